@@ -1,0 +1,7 @@
+// Block-wide sizing
+package tsm_pkg;
+
+  // Multiplier lanes per match tile, set from the first synthesis counts
+  localparam int LANES = 8;
+
+endpackage

@@ -1,0 +1,25 @@
+// Two-flop synchronizer for single-bit level signals
+module tsm_sync2 (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Synchronous clear: the first stage must stay free of any other logic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= async_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign sync_out = stage2;
+
+endmodule

@@ -1,0 +1,19 @@
+// Simulation model of the kit's ICG cell for the project's own Verilator and Icarus runs
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
