@@ -1,0 +1,170 @@
+Design review findings
+======================
+
+The plan was reviewed before design work, and a second review of the plan
+followed. Each finding below has the case that fails, its severity, the fix
+that is now in the specification, and the test or run that covers it. The
+status column says whether that test or run exists and passes at the commit
+named in the README; a finding whose cover has not run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Five pivots in series, each a table look-up and three dependent
+       multiplies, make one pair take 40 to 70 cycles. One pair at a time
+       gives 163 pairs per 1000 cycles against 253 needed.
+     - serious
+     - Modulo schedule with interval ``ceil(141 / LANES)`` and several pairs
+       in flight, each with its own working set. The input register is
+       released when its pair starts.
+     - Tile bench ``FIGURE pair_interval`` against the locked goal. The
+       schedule script checks ``LANES`` 6 to 10 and is seen to fail on a
+       corrupted schedule.
+   * - R2
+     - A dense window (256 segments a side, 3,040 pairs) with LOAD before
+       PAIR gives 250 pairs per 1000 cycles, under the 253 needed, while a
+       figure counted inside one window still passes.
+     - serious
+     - PAIR overlaps LOAD bin by bin, the next LOAD overlaps DRAIN, and the
+       throughput is measured over three windows with the gaps.
+     - Top workload ``FIGURE pairs_per_kcycle`` over three dense windows.
+   * - R3
+     - About 830 wires cross the centre's east cut, and over the tiles and
+       SRAM row only M6 runs east-west. The plan's "under half the tracks"
+       did not hold.
+     - serious
+     - Budget of 60% of the free horizontal tracks after straps at every cut,
+       counted from the layout. M4 in the feeder bands, sparser M6 straps
+       over the buses or a three-beat pair bus are the remedies.
+     - Track count at each cut and the top's global-route congestion map,
+       committed with the first top placement.
+   * - R4
+     - An empty side-A window gives no merged record and no ``mt_last``, so
+       downstream falls a window behind. A core reset in DRAIN does the same.
+     - serious
+     - Every merged window ends with a trailer carrying ``mt_last``, an empty
+       one too.
+     - Top bench: empty side-A, empty side-B and both empty windows, and a
+       core reset in DRAIN.
+   * - R5
+     - The kit's ``fakeram_256x128`` model ORs each write into the old word
+       and ``fakeram7_64x28`` has only a stub, so rewritten stores hold the
+       OR of two segments.
+     - serious
+     - Own behavioural models of both macros that overwrite, used in RTL and
+       netlist runs. Read data is registered in the cycle it arrives.
+     - Top bench windows that rewrite every store and table entry, and a
+       table entry improved twice in one window.
+   * - R6
+     - A toggle crossing lets the parity of ring updates decide whether a
+       core reset alone reloads the configuration.
+     - serious
+     - Four-phase request and acknowledge. The core asks for the held
+       configuration after its own reset, and the ring raises a fresh request
+       after its reset.
+     - Top bench: core reset after an even and an odd number of ring updates,
+       ring reset alone mid-window, ring update during a core reset.
+   * - R7
+     - A core reset alone with the sides a window and some beats apart
+       leaves the feeders misaligned, and every later pair mixes windows.
+     - serious
+     - Window numbers in every record. After a core reset each feeder
+       discards up to the end of the next trailer, and the older side's
+       window is discarded.
+     - Top bench: core reset with the sides a window apart, and unequal
+       window numbers.
+   * - R8
+     - A saturated sum of two positive-definite covariances gives a negative
+       pivot, and the chi-square goes negative or zero and wins the table.
+     - serious
+     - A pivot at or below the floor of 32 forces the chi-square to 65535.
+     - Tile bench: saturated sums, a zero pivot and nearly singular sums.
+   * - R9
+     - 0.13 um2 a cell leaves out the scan flops and working sets, so the
+       tile would sit at 64 to 68% utilization.
+     - minor
+     - Tile sized from the first synthesis with the operand store and scan
+       flops, outline frozen after it.
+     - First synthesis cell and area count, and the floorplan utilization.
+   * - R10
+     - The floorplan drawing showed two rows of SRAMs, 168 um in a die
+       about 129 um tall.
+     - minor
+     - One row of upright SRAMs with shared pin channels.
+     - The floorplan script and its committed picture.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The configuration is taken when the next window's LOAD starts, while
+       the last pairs of the previous window are still in the tiles. With one
+       static gate, a pending ring update to a lower gate rejects a pair of
+       the old window that should match.
+     - serious
+     - The gate taken at LOAD start waits in a second register and reaches
+       ``cfg_gate`` only at the window's PAIR start, after the previous
+       DRAIN, when every tile is empty.
+     - Top bench: a lower gate arriving while the previous window's last
+       pairs are in flight.
+   * - S2
+     - The top-level IR run sees no current for the eight tiles, because a
+       timing abstract carries no power.
+     - serious
+     - The top takes each tile's power from the tile's own sign-off run, the
+       default of the sign-off command for a hardened block, whose check of
+       the levels fails when that run is missing.
+     - Top IR run with the tiles' power, once both levels are routed.
+   * - S3
+     - The bin is computed after the step, so two segments sent in angle
+       order can arrive in reverse bin order, and the second is lost.
+     - serious
+     - Per-bin linked lists through the record bits that the window number
+       used, with the list head in the bin index. A bin closes when the
+       highest raw bin is two past it, or at the trailer. A segment that
+       still lands in a closed bin is dropped and counted.
+     - Top bench: segments stepped across a bin edge, and one far out of
+       order that is dropped and counted.
+   * - S4
+     - After a core reset the first window can start before the
+       configuration handshake has brought the programmed values.
+     - serious
+     - After a core reset the ready outputs stay low until the handshake has
+       completed. A ring held in reset therefore holds off both streams.
+     - Top bench: core reset with the ring held in reset.
+   * - S5
+     - A merged record has no window or side-A index, so after a core reset
+       during DRAIN the receiver assigns the next window's records to the
+       wrong segments.
+     - serious
+     - A ``first`` bit marks the first beat of every window, a lone trailer
+       included. The receiver drops an unfinished window when it sees it.
+     - Top bench: core reset in DRAIN followed by a new window, checked by a
+       receiver that follows the rule.
+   * - S6
+     - The drop along the tile's M5 straps between the top's M6 straps is
+       counted at neither level when the tile's whole M5 straps are its
+       sources.
+     - serious
+     - The M6 strap positions over the tiles are fixed in both floorplans,
+       and the tile's IR run is fed only where those straps cross M5.
+     - Tile IR run with those sources, rerun when the M6 pitch changes.
