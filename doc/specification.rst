@@ -307,7 +307,7 @@ table and one Newton step, in integers:
    SEED[n] = round(65536 / (1 + (2n + 1) / 128))        n = 0..63
 
 ``round`` in the table is to nearest with ties away from zero. The table runs
-from 65027 down to 32896. A pivot below 33 (singular) is replaced by 33 before
+from 65028 down to 32897. A pivot below 33 (singular) is replaced by 33 before
 ``recip``.
 
 Tile schedule
