@@ -168,8 +168,10 @@ Port              Dir    Width  Function
 ``scan_out``      out    2      Scan chain outputs
 ================  =====  =====  ===========================================
 
-All tile inputs are registered at the pins and all outputs come from
-registers.
+All tile inputs except ``rs_ready`` are registered at the pins, and all
+outputs come from registers. ``rs_ready`` is an ordinary ready: it enables the
+tile's result register in the same cycle, so the path from the collector's
+register to that enable is one cycle long.
 
 Pair bus
 ~~~~~~~~
@@ -211,9 +213,11 @@ Beat    Bits       Field
 1       [72:60]    zero
 ======  =========  ==========================================
 
-``rs_valid`` stays high from beat 0 until beat 1 is taken. The collector takes
-the two beats of one result in consecutive transfers, so results of different
-tiles never interleave.
+A beat moves at every edge where ``rs_valid`` and ``rs_ready`` are both high.
+``rs_valid`` stays high from beat 0 until beat 1 is taken. The collector raises
+``rs_ready`` for exactly two consecutive cycles per result, so it takes beat 0
+and beat 1 in consecutive transfers and results of different tiles never
+interleave.
 
 Where requests meet
 -------------------

@@ -415,7 +415,11 @@ Core reset alone
    itself in reset, both streams are held off until it leaves reset and
    answers. Then each feeder discards beats up to and including the next beat
    with ``sa_last`` (or ``sb_last``), which is the end of a trailer, and the
-   sides are matched by window number as usual. The receiver of ``mt_`` sees
+   sides are matched by window number as usual. This holds after power-on too,
+   so a sender that starts after a reset should send a lone trailer first,
+   or its first window is discarded. Only a window's first record, or its lone
+   trailer, sets the window number; the numbers of later records are not
+   checked. The receiver of ``mt_`` sees
    the next window's first beat with ``first`` set, and drops any unfinished
    window.
 Ring reset alone
