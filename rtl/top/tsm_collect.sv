@@ -1,0 +1,123 @@
+// Result collector: serves the eight tile result buses round robin, starting
+// after the tile served last. A grant holds rs_ready high for exactly two
+// cycles, so the two beats of one result are taken in consecutive transfers.
+// Results under the gate go to a two-entry queue for the best-match table, the
+// others are retired here.
+module tsm_collect (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [72:0]  rs_data [8],
+  input  logic [7:0]   rs_valid,
+  output logic [7:0]   rs_ready,
+
+  output logic         result_valid,
+  output logic [131:0] result,
+  input  logic         result_take,
+  output logic         result_retired
+);
+
+  // Round-robin grant. A tile's valid is seen through a register, so the tile
+  // just served sits out one more cycle until its sampled valid is current.
+  logic [7:0] valid_sampled;
+  logic [7:0] cooldown;
+  logic [2:0] last_served;
+  logic       second_beat;
+  logic [7:0] request;
+  logic [7:0] grant;
+  logic [2:0] grant_index;
+  logic       grant_found;
+  logic [1:0] queue_count;
+  logic       queue_room;
+  logic       grant_free;
+
+  assign request    = valid_sampled & ~cooldown & ~rs_ready;
+  assign grant_free = rs_ready == 8'd0 || second_beat;
+  assign queue_room = {1'b0, queue_count} + {2'd0, rs_ready != 8'd0} - {2'd0, result_take} < 3'd2;
+
+  always_comb begin
+    grant_found = 1'b0;
+    grant_index = last_served;
+    for (int i = 1; i <= 8; i++) begin
+      if (!grant_found && request[3'(int'(last_served) + i)]) begin
+        grant_found = 1'b1;
+        grant_index = 3'(int'(last_served) + i);
+      end
+    end
+  end
+
+  assign grant = (grant_found && grant_free && queue_room) ? 8'd1 << grant_index : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_sampled <= '0;
+      cooldown      <= '0;
+      rs_ready      <= '0;
+      second_beat   <= 1'b0;
+      last_served   <= 3'd7;
+    end else begin
+      valid_sampled <= rs_valid;
+      cooldown      <= second_beat ? rs_ready : 8'd0;
+      if (grant != 8'd0) begin
+        rs_ready    <= grant;
+        second_beat <= 1'b0;
+        last_served <= grant_index;
+      end else if (second_beat) begin
+        rs_ready    <= '0;
+        second_beat <= 1'b0;
+      end else if (rs_ready != 8'd0) begin
+        second_beat <= 1'b1;
+      end
+    end
+  end
+
+  // Beat capture
+  logic [2:0]  serving;
+  logic [72:0] beat_data;
+  logic [72:0] first_beat;
+  logic        under;
+
+  assign serving   = last_served;
+  assign beat_data = rs_data[serving];
+  assign under     = first_beat[32];
+
+  always_ff @(posedge clk) begin
+    if (rs_ready != 8'd0 && !second_beat) begin
+      first_beat <= beat_data;
+    end
+  end
+
+  // Result queue: side-A index, side-B index, chi16 and x_0..x_4
+  logic         push;
+  logic [131:0] pushed;
+  logic [131:0] queue_head;
+  logic [131:0] queue_tail;
+
+  assign push   = rs_ready != 8'd0 && second_beat && under;
+  assign pushed = {beat_data[59:0], first_beat[72:33], first_beat[31:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count    <= '0;
+      result_retired <= 1'b0;
+    end else begin
+      queue_count    <= queue_count + {1'b0, push} - {1'b0, result_take};
+      result_retired <= rs_ready != 8'd0 && second_beat && !under;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && (queue_count == 2'd0 || (queue_count == 2'd1 && result_take))) begin
+      queue_head <= pushed;
+    end else if (result_take) begin
+      queue_head <= queue_tail;
+    end
+    if (push && ((queue_count == 2'd1 && !result_take) || queue_count == 2'd2)) begin
+      queue_tail <= pushed;
+    end
+  end
+
+  assign result_valid = queue_count != 2'd0;
+  assign result       = queue_head;
+
+endmodule

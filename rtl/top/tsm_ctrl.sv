@@ -1,0 +1,191 @@
+// Window control. The front window is loaded and, once both sides have given
+// the same window number, paired; the back window waits for its last result
+// and is then drained. The next window's LOAD starts as soon as PAIR ends, and
+// its PAIR waits until the back window's DRAIN has ended. The configuration is
+// copied at LOAD start, and the gate reaches the tiles at PAIR start.
+module tsm_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cfg_valid,
+  input  logic [15:0] cfg_gate,
+  input  logic [3:0]  cfg_bin_shift,
+  input  logic [19:0] cfg_phi_lo,
+
+  input  logic        a_window_valid,
+  input  logic [7:0]  a_window_number,
+  input  logic [8:0]  a_stored,
+  input  logic [9:0]  a_dropped,
+  input  logic        b_window_valid,
+  input  logic [7:0]  b_window_number,
+  input  logic [8:0]  b_stored,
+  input  logic [9:0]  b_dropped,
+
+  output logic        load_start,
+  output logic        a_discard,
+  output logic        b_discard,
+  output logic [19:0] window_phi_lo,
+  output logic [3:0]  window_bin_shift,
+
+  output logic        pair_start,
+  output logic [15:0] tile_gate,
+  input  logic        pair_done,
+  input  logic        pair_issue,
+  input  logic [15:0] pairs_issued,
+  input  logic        collect_retired,
+  input  logic        table_retired,
+
+  output logic        drain_start,
+  output logic [7:0]  drain_window,
+  output logic [8:0]  drain_a_stored,
+  output logic [8:0]  drain_b_stored,
+  output logic [9:0]  drain_a_dropped,
+  output logic [9:0]  drain_b_dropped,
+  output logic [15:0] drain_pairs,
+  input  logic        drain_done
+);
+
+  typedef enum logic [1:0] {
+    FRONT_NONE,
+    FRONT_LOAD,
+    FRONT_PAIR
+  } front_state_t;
+
+  typedef enum logic [1:0] {
+    BACK_NONE,
+    BACK_RESULTS,
+    BACK_DRAIN
+  } back_state_t;
+
+  front_state_t front_state;
+  back_state_t  back_state;
+  logic         matched;
+  logic [15:0]  window_gate;
+  logic [7:0]   outstanding;
+
+  // Window numbers: the older side, modulo 256, discards its window. The
+  // feeders clear their numbers one cycle after a load start or a discard,
+  // so we do not compare in that cycle.
+  logic       compare;
+  logic [7:0] number_difference;
+
+  assign compare           = front_state == FRONT_LOAD && !matched && !load_start && !a_discard && !b_discard
+                          && a_window_valid && b_window_valid;
+  assign number_difference = a_window_number - b_window_number;
+
+  logic pair_end;
+
+  assign pair_end = front_state == FRONT_PAIR && pair_done && !pair_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_state <= FRONT_NONE;
+      back_state  <= BACK_NONE;
+      matched     <= 1'b0;
+      load_start  <= 1'b0;
+      a_discard   <= 1'b0;
+      b_discard   <= 1'b0;
+      pair_start  <= 1'b0;
+      drain_start <= 1'b0;
+    end else begin
+      load_start  <= 1'b0;
+      a_discard   <= 1'b0;
+      b_discard   <= 1'b0;
+      pair_start  <= 1'b0;
+      drain_start <= 1'b0;
+
+      case (front_state)
+        FRONT_NONE: begin
+          if (cfg_valid) begin
+            front_state <= FRONT_LOAD;
+            load_start  <= 1'b1;
+          end
+        end
+        FRONT_LOAD: begin
+          if (compare) begin
+            if (number_difference == 8'd0) begin
+              matched <= 1'b1;
+            end else if (number_difference[7]) begin
+              a_discard <= 1'b1;
+            end else begin
+              b_discard <= 1'b1;
+            end
+          end
+          if (matched && back_state == BACK_NONE) begin
+            front_state <= FRONT_PAIR;
+            matched     <= 1'b0;
+            pair_start  <= 1'b1;
+          end
+        end
+        FRONT_PAIR: begin
+          if (pair_end) begin
+            front_state <= FRONT_NONE;
+          end
+        end
+        default: begin
+          front_state <= FRONT_NONE;
+        end
+      endcase
+
+      case (back_state)
+        BACK_NONE: begin
+          if (pair_end) begin
+            back_state <= BACK_RESULTS;
+          end
+        end
+        BACK_RESULTS: begin
+          if (outstanding == 8'd0) begin
+            back_state  <= BACK_DRAIN;
+            drain_start <= 1'b1;
+          end
+        end
+        BACK_DRAIN: begin
+          if (drain_done) begin
+            back_state <= BACK_NONE;
+          end
+        end
+        default: begin
+          back_state <= BACK_NONE;
+        end
+      endcase
+    end
+  end
+
+  // Pairs issued and not yet retired
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + {7'd0, pair_issue} - {7'd0, collect_retired} - {7'd0, table_retired};
+    end
+  end
+
+  // Configuration of the loading window, and the gate of the pairing one
+  always_ff @(posedge clk) begin
+    if (front_state == FRONT_NONE && cfg_valid) begin
+      window_gate   <= cfg_gate;
+      window_phi_lo <= cfg_phi_lo;
+      if (cfg_bin_shift < 4'd11) begin
+        window_bin_shift <= 4'd11;
+      end else begin
+        window_bin_shift <= cfg_bin_shift;
+      end
+    end
+    if (front_state == FRONT_LOAD && matched && back_state == BACK_NONE) begin
+      tile_gate <= window_gate;
+    end
+  end
+
+  // Counts of the window that leaves PAIR, for its trailer
+  always_ff @(posedge clk) begin
+    if (pair_end) begin
+      drain_window    <= a_window_number;
+      drain_a_stored  <= a_stored;
+      drain_b_stored  <= b_stored;
+      drain_a_dropped <= a_dropped;
+      drain_b_dropped <= b_dropped;
+      drain_pairs     <= pairs_issued;
+    end
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+// Pair distributor: reserves a free tile when the pair generator issues a
+// side-B read, then drives the pair bus with the side-A half and, in the next
+// cycle, the side-B half, with a one-hot load to the reserved tile.
+module tsm_distrib (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         pair_issue,
+  output logic         tile_available,
+  input  logic [7:0]   tile_ready,
+
+  input  logic [347:0] a_half,
+  input  logic [347:0] b_half,
+  input  logic         b_read_start,
+  input  logic [7:0]   b_read_address,
+
+  output logic [347:0] pr_data,
+  output logic [7:0]   pr_load,
+  output logic         pr_half
+);
+
+  // Free tiles. After a reservation the tile is held off until its pr_ready
+  // has had time to show the load: the side-B half is on the bus four cycles
+  // after the reservation, the tile reflects a load within three cycles, and
+  // we see pr_ready through one more register.
+  logic [7:0] ready_sampled;
+  logic [3:0] holdoff [8];
+  logic [7:0] eligible;
+  logic [7:0] selected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_sampled <= '0;
+    end else begin
+      ready_sampled <= tile_ready;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      eligible[t] = ready_sampled[t] && holdoff[t] == 4'd0;
+    end
+  end
+
+  assign selected       = eligible & (~eligible + 8'd1);
+  assign tile_available = eligible != 8'd0;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 8; t++) begin
+      if (!rst_n) begin
+        holdoff[t] <= '0;
+      end else if (pair_issue && selected[t]) begin
+        holdoff[t] <= 4'd8;
+      end else if (holdoff[t] != 4'd0) begin
+        holdoff[t] <= holdoff[t] - 4'd1;
+      end
+    end
+  end
+
+  // Delivery pipeline: reservation at the side-B read request, side-B address
+  // into the store one edge later (edge k), side-A half on the bus at k + 1,
+  // side-B half at k + 2, in the tile's input register at k + 3.
+  logic [7:0] reserved_1;
+  logic [7:0] reserved_2;
+  logic [7:0] reserved_3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved_1 <= '0;
+      reserved_2 <= '0;
+      reserved_3 <= '0;
+      pr_load    <= '0;
+      pr_half    <= 1'b0;
+    end else begin
+      reserved_1 <= pair_issue ? selected : 8'd0;
+      reserved_2 <= reserved_1;
+      reserved_3 <= reserved_2;
+      if (reserved_2 != 8'd0) begin
+        pr_load <= reserved_2;
+        pr_half <= 1'b0;
+      end else begin
+        pr_load <= reserved_3;
+        pr_half <= reserved_3 != 8'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserved_2 != 8'd0) begin
+      pr_data <= a_half;
+    end else if (reserved_3 != 8'd0) begin
+      pr_data <= b_half;
+    end
+  end
+
+  // The side-B half must be on the bus two edges after the edge that starts
+  // its store read, so that it is in the tile's input register at k + 3.
+  delivery_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(b_read_start, 3) |-> (pr_half && pr_load != 8'd0 && pr_data[347:340] == $past(b_read_address, 3)));
+
+  single_tile_load: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(pr_load));
+
+endmodule

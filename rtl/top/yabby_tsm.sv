@@ -1,0 +1,585 @@
+// Yabby-TSM top level: two feeders with their segment stores and bin
+// indices, the window control, the pair generator and distributor, eight match
+// tiles, the result collector, the best-match table, the merged-track egress
+// and the register ring.
+module yabby_tsm (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ring_clk,
+  input  logic         ring_rst_n,
+
+  input  logic [127:0] sa_data,
+  input  logic         sa_valid,
+  input  logic         sa_last,
+  output logic         sa_ready,
+
+  input  logic [127:0] sb_data,
+  input  logic         sb_valid,
+  input  logic         sb_last,
+  output logic         sb_ready,
+
+  output logic [127:0] mt_data,
+  output logic         mt_valid,
+  output logic         mt_last,
+  input  logic         mt_ready,
+
+  input  logic         ring_si,
+  input  logic         ring_shift,
+  input  logic         ring_update,
+  output logic         ring_so,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [16:0]  scan_in,
+  output logic [16:0]  scan_out
+);
+
+  // Resets, one synchronizer per clock domain
+  logic core_rst_n;
+  logic ring_domain_rst_n;
+
+  tsm_rst_sync u_core_rst_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  tsm_rst_sync u_ring_rst_sync (
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_domain_rst_n)
+  );
+
+  // Register ring and configuration
+  logic [15:0] cfg_gate;
+  logic [3:0]  cfg_bin_shift;
+  logic [19:0] cfg_phi_lo;
+  logic        cfg_valid;
+
+  tsm_ring u_ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_domain_rst_n),
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .ring_si       (ring_si),
+    .ring_shift    (ring_shift),
+    .ring_update   (ring_update),
+    .ring_so       (ring_so),
+    .cfg_gate      (cfg_gate),
+    .cfg_bin_shift (cfg_bin_shift),
+    .cfg_phi_lo    (cfg_phi_lo),
+    .cfg_valid     (cfg_valid)
+  );
+
+  // Window control
+  logic        load_start;
+  logic        a_discard;
+  logic        b_discard;
+  logic [19:0] window_phi_lo;
+  logic [3:0]  window_bin_shift;
+  logic        pair_start;
+  logic [15:0] tile_gate;
+  logic        pair_done;
+  logic        pair_issue;
+  logic [15:0] pairs_issued;
+  logic        collect_retired;
+  logic        table_retired;
+  logic        drain_start;
+  logic [7:0]  drain_window;
+  logic [8:0]  drain_a_stored;
+  logic [8:0]  drain_b_stored;
+  logic [9:0]  drain_a_dropped;
+  logic [9:0]  drain_b_dropped;
+  logic [15:0] drain_pairs;
+  logic        drain_done;
+
+  logic        a_window_valid;
+  logic [7:0]  a_window_number;
+  logic [8:0]  a_stored;
+  logic [9:0]  a_dropped;
+  logic [6:0]  a_closed;
+  logic        b_window_valid;
+  logic [7:0]  b_window_number;
+  logic [8:0]  b_stored;
+  logic [9:0]  b_dropped;
+  logic [6:0]  b_closed;
+
+  tsm_ctrl u_ctrl (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .cfg_valid        (cfg_valid),
+    .cfg_gate         (cfg_gate),
+    .cfg_bin_shift    (cfg_bin_shift),
+    .cfg_phi_lo       (cfg_phi_lo),
+    .a_window_valid   (a_window_valid),
+    .a_window_number  (a_window_number),
+    .a_stored         (a_stored),
+    .a_dropped        (a_dropped),
+    .b_window_valid   (b_window_valid),
+    .b_window_number  (b_window_number),
+    .b_stored         (b_stored),
+    .b_dropped        (b_dropped),
+    .load_start       (load_start),
+    .a_discard        (a_discard),
+    .b_discard        (b_discard),
+    .window_phi_lo    (window_phi_lo),
+    .window_bin_shift (window_bin_shift),
+    .pair_start       (pair_start),
+    .tile_gate        (tile_gate),
+    .pair_done        (pair_done),
+    .pair_issue       (pair_issue),
+    .pairs_issued     (pairs_issued),
+    .collect_retired  (collect_retired),
+    .table_retired    (table_retired),
+    .drain_start      (drain_start),
+    .drain_window     (drain_window),
+    .drain_a_stored   (drain_a_stored),
+    .drain_b_stored   (drain_b_stored),
+    .drain_a_dropped  (drain_a_dropped),
+    .drain_b_dropped  (drain_b_dropped),
+    .drain_pairs      (drain_pairs),
+    .drain_done       (drain_done)
+  );
+
+  // Side A: feeder, segment store and bin index
+  logic         a_ready_register;
+  logic         a_store_claim;
+  logic         a_store_write;
+  logic [7:0]   a_store_index;
+  logic [383:0] a_store_data;
+  logic         a_index_claim;
+  logic [5:0]   a_index_bin;
+  logic [16:0]  a_index_entry;
+  logic         a_index_clear;
+
+  tsm_feeder #(
+    .SIDE (0)
+  ) u_feeder_a (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .beat_data     (sa_data),
+    .beat_valid    (sa_valid),
+    .beat_last     (sa_last),
+    .beat_ready    (a_ready_register),
+    .stream_enable (cfg_valid),
+    .load_start    (load_start),
+    .discard       (a_discard),
+    .phi_lo        (window_phi_lo),
+    .bin_shift     (window_bin_shift),
+    .window_valid  (a_window_valid),
+    .window_number (a_window_number),
+    .stored_count  (a_stored),
+    .dropped_count (a_dropped),
+    .closed_bins   (a_closed),
+    .store_claim   (a_store_claim),
+    .store_write   (a_store_write),
+    .store_index   (a_store_index),
+    .store_data    (a_store_data),
+    .index_claim   (a_index_claim),
+    .index_bin     (a_index_bin),
+    .index_entry   (a_index_entry),
+    .index_clear   (a_index_clear)
+  );
+
+  assign sa_ready = a_ready_register && core_rst_n;
+
+  logic         a_store_request;
+  logic [7:0]   a_store_address;
+  logic         a_store_grant;
+  logic [7:0]   a_store_next;
+  logic         a_store_done;
+  logic [347:0] a_half;
+
+  tsm_segstore u_store_a (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .write_claim  (a_store_claim),
+    .write_enable (a_store_write),
+    .write_index  (a_store_index),
+    .write_data   (a_store_data),
+    .read_request (a_store_request),
+    .read_index   (a_store_address),
+    .read_grant   (a_store_grant),
+    .read_start   (),
+    .read_address (),
+    .read_next    (a_store_next),
+    .read_done    (a_store_done),
+    .read_half    (a_half)
+  );
+
+  logic         a_index_request;
+  logic [5:0]   a_index_read_bin;
+  logic         a_index_grant;
+  logic         a_index_done;
+  logic [7:0]   a_index_head;
+  logic [8:0]   a_index_count;
+
+  tsm_binidx u_index_a (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .clear        (a_index_clear),
+    .write_claim  (a_index_claim),
+    .write_bin    (a_index_bin),
+    .write_entry  (a_index_entry),
+    .read_request (a_index_request),
+    .read_bin     (a_index_read_bin),
+    .read_grant   (a_index_grant),
+    .read_done    (a_index_done),
+    .read_head    (a_index_head),
+    .read_count   (a_index_count)
+  );
+
+  // Side B: feeder, segment store and bin index
+  logic         b_ready_register;
+  logic         b_store_claim;
+  logic         b_store_write;
+  logic [7:0]   b_store_index;
+  logic [383:0] b_store_data;
+  logic         b_index_claim;
+  logic [5:0]   b_index_bin;
+  logic [16:0]  b_index_entry;
+  logic         b_index_clear;
+
+  tsm_feeder #(
+    .SIDE (1)
+  ) u_feeder_b (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .beat_data     (sb_data),
+    .beat_valid    (sb_valid),
+    .beat_last     (sb_last),
+    .beat_ready    (b_ready_register),
+    .stream_enable (cfg_valid),
+    .load_start    (load_start),
+    .discard       (b_discard),
+    .phi_lo        (window_phi_lo),
+    .bin_shift     (window_bin_shift),
+    .window_valid  (b_window_valid),
+    .window_number (b_window_number),
+    .stored_count  (b_stored),
+    .dropped_count (b_dropped),
+    .closed_bins   (b_closed),
+    .store_claim   (b_store_claim),
+    .store_write   (b_store_write),
+    .store_index   (b_store_index),
+    .store_data    (b_store_data),
+    .index_claim   (b_index_claim),
+    .index_bin     (b_index_bin),
+    .index_entry   (b_index_entry),
+    .index_clear   (b_index_clear)
+  );
+
+  assign sb_ready = b_ready_register && core_rst_n;
+
+  logic         b_store_request;
+  logic [7:0]   b_store_address;
+  logic         b_store_grant;
+  logic         b_read_start;
+  logic [7:0]   b_read_address;
+  logic [7:0]   b_store_next;
+  logic [347:0] b_half;
+
+  tsm_segstore u_store_b (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .write_claim  (b_store_claim),
+    .write_enable (b_store_write),
+    .write_index  (b_store_index),
+    .write_data   (b_store_data),
+    .read_request (b_store_request),
+    .read_index   (b_store_address),
+    .read_grant   (b_store_grant),
+    .read_start   (b_read_start),
+    .read_address (b_read_address),
+    .read_next    (b_store_next),
+    .read_done    (),
+    .read_half    (b_half)
+  );
+
+  logic         b_index_request;
+  logic [5:0]   b_index_read_bin;
+  logic         b_index_grant;
+  logic         b_index_done;
+  logic [7:0]   b_index_head;
+  logic [8:0]   b_index_count;
+
+  tsm_binidx u_index_b (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .clear        (b_index_clear),
+    .write_claim  (b_index_claim),
+    .write_bin    (b_index_bin),
+    .write_entry  (b_index_entry),
+    .read_request (b_index_request),
+    .read_bin     (b_index_read_bin),
+    .read_grant   (b_index_grant),
+    .read_done    (b_index_done),
+    .read_head    (b_index_head),
+    .read_count   (b_index_count)
+  );
+
+  // Pair generation and delivery
+  logic         tile_available;
+  logic [347:0] pr_data;
+  logic [7:0]   pr_load;
+  logic         pr_half;
+  logic [7:0]   pr_ready;
+
+  tsm_pairgen u_pairgen (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .start           (pair_start),
+    .closed_a        (a_closed),
+    .closed_b        (b_closed),
+    .a_index_request (a_index_request),
+    .a_index_bin     (a_index_read_bin),
+    .a_index_grant   (a_index_grant),
+    .a_index_done    (a_index_done),
+    .a_index_head    (a_index_head),
+    .a_index_count   (a_index_count),
+    .b_index_request (b_index_request),
+    .b_index_bin     (b_index_read_bin),
+    .b_index_grant   (b_index_grant),
+    .b_index_done    (b_index_done),
+    .b_index_head    (b_index_head),
+    .b_index_count   (b_index_count),
+    .a_store_request (a_store_request),
+    .a_store_address (a_store_address),
+    .a_store_grant   (a_store_grant),
+    .a_store_done    (a_store_done),
+    .a_store_next    (a_store_next),
+    .b_store_request (b_store_request),
+    .b_store_address (b_store_address),
+    .b_store_grant   (b_store_grant),
+    .b_store_next    (b_store_next),
+    .tile_available  (tile_available),
+    .pair_issue      (pair_issue),
+    .done            (pair_done),
+    .pairs_issued    (pairs_issued)
+  );
+
+  tsm_distrib u_distrib (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .pair_issue     (pair_issue),
+    .tile_available (tile_available),
+    .tile_ready     (pr_ready),
+    .a_half         (a_half),
+    .b_half         (b_half),
+    .b_read_start   (b_read_start),
+    .b_read_address (b_read_address),
+    .pr_data        (pr_data),
+    .pr_load        (pr_load),
+    .pr_half        (pr_half)
+  );
+
+  // Match tiles
+  logic [72:0] rs_data [8];
+  logic [7:0]  rs_valid;
+  logic [7:0]  rs_ready;
+
+  tsm_tile u_tile0 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .pr_data   (pr_data),
+    .pr_load   (pr_load[0]),
+    .pr_half   (pr_half),
+    .pr_ready  (pr_ready[0]),
+    .rs_data   (rs_data[0]),
+    .rs_valid  (rs_valid[0]),
+    .rs_ready  (rs_ready[0]),
+    .cfg_gate  (tile_gate),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[1:0]),
+    .scan_out  (scan_out[1:0])
+  );
+
+  tsm_tile u_tile1 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .pr_data   (pr_data),
+    .pr_load   (pr_load[1]),
+    .pr_half   (pr_half),
+    .pr_ready  (pr_ready[1]),
+    .rs_data   (rs_data[1]),
+    .rs_valid  (rs_valid[1]),
+    .rs_ready  (rs_ready[1]),
+    .cfg_gate  (tile_gate),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[3:2]),
+    .scan_out  (scan_out[3:2])
+  );
+
+  tsm_tile u_tile2 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .pr_data   (pr_data),
+    .pr_load   (pr_load[2]),
+    .pr_half   (pr_half),
+    .pr_ready  (pr_ready[2]),
+    .rs_data   (rs_data[2]),
+    .rs_valid  (rs_valid[2]),
+    .rs_ready  (rs_ready[2]),
+    .cfg_gate  (tile_gate),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[5:4]),
+    .scan_out  (scan_out[5:4])
+  );
+
+  tsm_tile u_tile3 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .pr_data   (pr_data),
+    .pr_load   (pr_load[3]),
+    .pr_half   (pr_half),
+    .pr_ready  (pr_ready[3]),
+    .rs_data   (rs_data[3]),
+    .rs_valid  (rs_valid[3]),
+    .rs_ready  (rs_ready[3]),
+    .cfg_gate  (tile_gate),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[7:6]),
+    .scan_out  (scan_out[7:6])
+  );
+
+  tsm_tile u_tile4 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .pr_data   (pr_data),
+    .pr_load   (pr_load[4]),
+    .pr_half   (pr_half),
+    .pr_ready  (pr_ready[4]),
+    .rs_data   (rs_data[4]),
+    .rs_valid  (rs_valid[4]),
+    .rs_ready  (rs_ready[4]),
+    .cfg_gate  (tile_gate),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[9:8]),
+    .scan_out  (scan_out[9:8])
+  );
+
+  tsm_tile u_tile5 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .pr_data   (pr_data),
+    .pr_load   (pr_load[5]),
+    .pr_half   (pr_half),
+    .pr_ready  (pr_ready[5]),
+    .rs_data   (rs_data[5]),
+    .rs_valid  (rs_valid[5]),
+    .rs_ready  (rs_ready[5]),
+    .cfg_gate  (tile_gate),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[11:10]),
+    .scan_out  (scan_out[11:10])
+  );
+
+  tsm_tile u_tile6 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .pr_data   (pr_data),
+    .pr_load   (pr_load[6]),
+    .pr_half   (pr_half),
+    .pr_ready  (pr_ready[6]),
+    .rs_data   (rs_data[6]),
+    .rs_valid  (rs_valid[6]),
+    .rs_ready  (rs_ready[6]),
+    .cfg_gate  (tile_gate),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[13:12]),
+    .scan_out  (scan_out[13:12])
+  );
+
+  tsm_tile u_tile7 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .pr_data   (pr_data),
+    .pr_load   (pr_load[7]),
+    .pr_half   (pr_half),
+    .pr_ready  (pr_ready[7]),
+    .rs_data   (rs_data[7]),
+    .rs_valid  (rs_valid[7]),
+    .rs_ready  (rs_ready[7]),
+    .cfg_gate  (tile_gate),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[15:14]),
+    .scan_out  (scan_out[15:14])
+  );
+
+  assign scan_out[16] = 1'b0;
+
+  // Results and the best-match table
+  logic         result_valid;
+  logic [131:0] result;
+  logic         result_take;
+  logic         table_read_request;
+  logic [7:0]   table_read_index;
+  logic         table_read_valid;
+  logic [123:0] table_read_entry;
+  logic         table_read_matched;
+
+  tsm_collect u_collect (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .rs_data        (rs_data),
+    .rs_valid       (rs_valid),
+    .rs_ready       (rs_ready),
+    .result_valid   (result_valid),
+    .result         (result),
+    .result_take    (result_take),
+    .result_retired (collect_retired)
+  );
+
+  tsm_bmt u_bmt (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .clear          (pair_start),
+    .result_valid   (result_valid),
+    .result         (result),
+    .result_take    (result_take),
+    .result_retired (table_retired),
+    .read_request   (table_read_request),
+    .read_index     (table_read_index),
+    .read_valid     (table_read_valid),
+    .read_entry     (table_read_entry),
+    .read_matched   (table_read_matched)
+  );
+
+  // Merged-track output
+  logic mt_valid_register;
+
+  tsm_egress u_egress (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .drain_start   (drain_start),
+    .window_number (drain_window),
+    .a_stored      (drain_a_stored),
+    .b_stored      (drain_b_stored),
+    .a_dropped     (drain_a_dropped),
+    .b_dropped     (drain_b_dropped),
+    .pairs         (drain_pairs),
+    .drain_done    (drain_done),
+    .read_request  (table_read_request),
+    .read_index    (table_read_index),
+    .read_valid    (table_read_valid),
+    .read_entry    (table_read_entry),
+    .read_matched  (table_read_matched),
+    .mt_data       (mt_data),
+    .mt_valid      (mt_valid_register),
+    .mt_last       (mt_last),
+    .mt_ready      (mt_ready)
+  );
+
+  assign mt_valid = mt_valid_register && core_rst_n;
+
+endmodule
