@@ -156,9 +156,12 @@ A discarded window gives no merged records and no trailer.
 Configuration taken at window start
 -----------------------------------
 
-When LOAD of a window starts, the control unit copies the held configuration
-(``phi_lo``, ``bin_shift`` and ``gate``) into the window's copy. The feeders use
-that copy for the whole window. The gate is held in a second register and
+During LOAD, until the first beat of the window is accepted on either side,
+the control unit copies the held configuration (``phi_lo``, ``bin_shift`` and
+``gate``) into the window's copy at every edge. From the edge that accepts that
+first beat on, the copy is frozen, and the feeders use it for the whole window.
+A ring update made while the block waits for a window therefore applies to
+that window. The gate is held in a second register and
 reaches the tiles' ``cfg_gate`` only when the window's PAIR starts. At that
 point the previous window's DRAIN has ended, so every tile is empty, and no
 pair of the previous window is ever compared with the new gate. A ring update
@@ -388,7 +391,9 @@ request and acknowledge through two-flop synchronizers.
    lowers ``ack``.
 
 The held register does not change while ``req`` is high, so the core always
-copies settled data. A toggle is not used, because after a reset of one domain
+copies settled data. A handshake takes at most three ``ring_clk`` edges and
+three ``clk`` edges after ``ring_update``, and twice that when it has to wait
+for an earlier handshake to finish. A toggle is not used, because after a reset of one domain
 alone its parity would decide whether the configuration is reloaded.
 
 Resets

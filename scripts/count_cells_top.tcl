@@ -61,8 +61,10 @@ endmodule}
 close $out
 
 set sources [concat rtl/lib/tsm_pkg.sv \
-  [lsort [glob rtl/lib/tsm_rst_sync.sv rtl/lib/tsm_sync2.sv rtl/lib/tsm_sram_*.sv]] \
+  [lsort [glob rtl/lib/tsm_icg.sv rtl/lib/tsm_rst_sync.sv rtl/lib/tsm_sync2.sv rtl/lib/tsm_sram_*.sv]] \
   $stubs [lsort [glob rtl/top/*.sv]]]
+# The clock gate wrapper instantiates the kit's ICG cell, known from its Liberty
+read_liberty -lib $sequential
 read_slang --ignore-assertions --top yabby_tsm {*}$sources
 
 synth -top yabby_tsm -flatten
@@ -76,6 +78,7 @@ tee -o [file join $work stat.txt] stat {*}$liberty_args
 # Own cells, without the eight tiles and the nine macros
 set cells 0
 set flops 0
+set gates 0
 set boxes 0
 foreach line [split [read [open [file join $work stat.txt]]] "\n"] {
   if {[regexp {^\s+(\d+)\s+\S+\s+(\S+)$} $line -> count type]} {
@@ -86,10 +89,14 @@ foreach line [split [read [open [file join $work stat.txt]]] "\n"] {
       if {[regexp {^(DFF|SDF|DHL|DLL)} $type]} {
         incr flops $count
       }
+      if {[regexp {^ICG} $type]} {
+        incr gates $count
+      }
     }
   }
 }
 puts "COUNT top cells $cells"
 puts "COUNT top flops $flops"
+puts "COUNT top clock gates $gates"
 puts "COUNT black boxes $boxes"
 file delete -force $work

@@ -4,6 +4,7 @@
 module tsm_binidx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        clear,
   input  logic        write_claim,
@@ -48,10 +49,22 @@ module tsm_binidx (
     end
   end
 
+  logic write_clk;
+
+  tsm_icg u_write_gate (
+    .clk         (clk),
+    .enable      (write_claim),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    pin_data <= write_entry;
+  end
+
   always_ff @(posedge clk) begin
     if (write_claim) begin
       pin_address <= write_bin;
-      pin_data    <= write_entry;
     end else if (read_request) begin
       pin_address <= read_bin;
       pin_written <= bin_written[read_bin];
@@ -83,12 +96,22 @@ module tsm_binidx (
     end
   end
 
+  logic read_clk;
+
+  tsm_icg u_read_gate (
+    .clk         (clk),
+    .enable      (raw_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   always_ff @(posedge clk) begin
     raw_written <= pin_written;
-    if (raw_valid) begin
-      read_head  <= word[7:0];
-      read_count <= raw_written ? word[16:8] : 9'd0;
-    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_head  <= word[7:0];
+    read_count <= raw_written ? word[16:8] : 9'd0;
   end
 
 endmodule

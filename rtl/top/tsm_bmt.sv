@@ -8,6 +8,7 @@
 module tsm_bmt (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         clear,
 
@@ -60,44 +61,62 @@ module tsm_bmt (
   assign stage_1_valid = started_1;
   assign stage_2_valid = started_2;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      stage_1 <= result;
-    end
-    if (stage_1_valid) begin
-      stage_2 <= stage_1;
-    end
+  logic stage_1_clk;
+  logic stage_2_clk;
+
+  tsm_icg u_stage_1_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (stage_1_clk)
+  );
+
+  tsm_icg u_stage_2_gate (
+    .clk         (clk),
+    .enable      (stage_1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_2_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
+    stage_1 <= result;
   end
 
-  // The valid bit is sampled at the start. A write that lands after that is
-  // the previous start's, and is forwarded below.
-  logic stage_1_mask;
-
-  always_ff @(posedge clk) begin
-    stage_1_mask <= entry_valid[result[7:0]];
-    stage_2_mask <= stage_1_mask;
+  always_ff @(posedge stage_2_clk) begin
+    stage_2 <= stage_1;
   end
 
-  // Compare
+  // The valid bit is sampled in stage 1. It then holds every write decided up
+  // to two cycles before the compare; the write decided one cycle before is
+  // forwarded below, and none can be decided in between.
+  always_ff @(posedge clk) begin
+    stage_2_mask <= entry_valid[stage_1[7:0]];
+  end
+
+  // Compare. Chi-square and side-B index together form one key, and the key
+  // against the forwarded write is ready a cycle early, so only one compare
+  // and a select follow the read data.
   logic [123:0] raw_entry;
   logic         forward;
-  logic         stored_valid;
-  logic [15:0]  stored_chi;
-  logic [7:0]   stored_b;
-  logic [15:0]  new_chi;
-  logic [7:0]   new_b;
+  logic [23:0]  new_key;
+  logic [23:0]  read_key;
+  logic [23:0]  forward_key;
   logic         better;
   logic [123:0] new_entry;
 
-  assign forward      = pin_enable && pin_write && pin_address == stage_2[7:0];
-  assign stored_valid = forward || stage_2_mask;
-  assign stored_chi   = forward ? pin_data[115:100] : raw_entry[115:100];
-  assign stored_b     = forward ? pin_data[123:116] : raw_entry[123:116];
-  assign new_chi      = stage_2[31:16];
-  assign new_b        = stage_2[15:8];
-  assign better       = !stored_valid || new_chi < stored_chi
-                     || (new_chi == stored_chi && new_b < stored_b);
-  assign new_entry    = {new_b, new_chi, stage_2[131:32]};
+  assign forward     = pin_enable && pin_write && pin_address == stage_2[7:0];
+  assign new_key     = {stage_2[31:16], stage_2[15:8]};
+  assign read_key    = {raw_entry[115:100], raw_entry[123:116]};
+  assign forward_key = {pin_data[115:100], pin_data[123:116]};
+  assign new_entry   = {stage_2[15:8], stage_2[31:16], stage_2[131:32]};
+
+  always_comb begin
+    if (forward) begin
+      better = new_key < forward_key;
+    end else begin
+      better = !stage_2_mask || new_key < read_key;
+    end
+  end
 
   logic write_back;
 
@@ -113,10 +132,24 @@ module tsm_bmt (
     end
   end
 
+  // The write data is loaded for every compared result, so it does not wait
+  // for the compare; it is used only when pin_write is set.
+  logic data_clk;
+
+  tsm_icg u_data_gate (
+    .clk         (clk),
+    .enable      (stage_2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    pin_data <= new_entry;
+  end
+
   always_ff @(posedge clk) begin
     if (write_back) begin
       pin_address <= stage_2[7:0];
-      pin_data    <= new_entry;
     end else if (start) begin
       pin_address <= result[7:0];
     end else if (read_request) begin
@@ -124,11 +157,13 @@ module tsm_bmt (
     end
   end
 
+  // The mask is set from the pin registers, a cycle after the decision, to
+  // keep the compare off the 256 mask flops.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       entry_valid <= '0;
-    end else if (write_back) begin
-      entry_valid[stage_2[7:0]] <= 1'b1;
+    end else if (pin_enable && pin_write) begin
+      entry_valid[pin_address] <= 1'b1;
     end
   end
 

@@ -6,6 +6,7 @@
 module tsm_collect (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [72:0]  rs_data [8],
   input  logic [7:0]   rs_valid,
@@ -71,20 +72,31 @@ module tsm_collect (
     end
   end
 
-  // Beat capture
-  logic [2:0]  serving;
+  // Beat capture. The served tile is the one whose rs_ready is high, so the
+  // buses are merged by an AND-OR on the one-hot rs_ready register.
   logic [72:0] beat_data;
   logic [72:0] first_beat;
   logic        under;
+  logic        first_clk;
 
-  assign serving   = last_served;
-  assign beat_data = rs_data[serving];
-  assign under     = first_beat[32];
-
-  always_ff @(posedge clk) begin
-    if (rs_ready != 8'd0 && !second_beat) begin
-      first_beat <= beat_data;
+  always_comb begin
+    beat_data = '0;
+    for (int t = 0; t < 8; t++) begin
+      beat_data = beat_data | (rs_data[t] & {73{rs_ready[t]}});
     end
+  end
+
+  assign under = first_beat[32];
+
+  tsm_icg u_first_gate (
+    .clk         (clk),
+    .enable      (rs_ready != 8'd0 && !second_beat),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_beat <= beat_data;
   end
 
   // Result queue: side-A index, side-B index, chi16 and x_0..x_4
@@ -106,15 +118,34 @@ module tsm_collect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && (queue_count == 2'd0 || (queue_count == 2'd1 && result_take))) begin
-      queue_head <= pushed;
-    end else if (result_take) begin
+  // A head that is empty afterwards may load a stale result
+  logic head_clk;
+  logic tail_clk;
+
+  tsm_icg u_head_gate (
+    .clk         (clk),
+    .enable      (result_take || (push && queue_count == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  tsm_icg u_tail_gate (
+    .clk         (clk),
+    .enable      (push && ((queue_count == 2'd1 && !result_take) || queue_count == 2'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (queue_count == 2'd2) begin
       queue_head <= queue_tail;
+    end else begin
+      queue_head <= pushed;
     end
-    if (push && ((queue_count == 2'd1 && !result_take) || queue_count == 2'd2)) begin
-      queue_tail <= pushed;
-    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    queue_tail <= pushed;
   end
 
   assign result_valid = queue_count != 2'd0;

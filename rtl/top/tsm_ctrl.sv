@@ -6,6 +6,7 @@
 module tsm_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cfg_valid,
   input  logic [15:0] cfg_gate,
@@ -161,31 +162,53 @@ module tsm_ctrl (
   end
 
   // Configuration of the loading window, and the gate of the pairing one
-  always_ff @(posedge clk) begin
-    if (front_state == FRONT_NONE && cfg_valid) begin
-      window_gate   <= cfg_gate;
-      window_phi_lo <= cfg_phi_lo;
-      if (cfg_bin_shift < 4'd11) begin
-        window_bin_shift <= 4'd11;
-      end else begin
-        window_bin_shift <= cfg_bin_shift;
-      end
-    end
-    if (front_state == FRONT_LOAD && matched && back_state == BACK_NONE) begin
-      tile_gate <= window_gate;
+  logic window_clk;
+  logic gate_clk;
+  logic drain_clk;
+
+  tsm_icg u_window_gate (
+    .clk         (clk),
+    .enable      (front_state == FRONT_NONE && cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  tsm_icg u_tile_gate (
+    .clk         (clk),
+    .enable      (front_state == FRONT_LOAD && matched && back_state == BACK_NONE),
+    .test_enable (scan_en),
+    .gated_clk   (gate_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_gate   <= cfg_gate;
+    window_phi_lo <= cfg_phi_lo;
+    if (cfg_bin_shift < 4'd11) begin
+      window_bin_shift <= 4'd11;
+    end else begin
+      window_bin_shift <= cfg_bin_shift;
     end
   end
 
+  always_ff @(posedge gate_clk) begin
+    tile_gate <= window_gate;
+  end
+
   // Counts of the window that leaves PAIR, for its trailer
-  always_ff @(posedge clk) begin
-    if (pair_end) begin
-      drain_window    <= a_window_number;
-      drain_a_stored  <= a_stored;
-      drain_b_stored  <= b_stored;
-      drain_a_dropped <= a_dropped;
-      drain_b_dropped <= b_dropped;
-      drain_pairs     <= pairs_issued;
-    end
+  tsm_icg u_drain_gate (
+    .clk         (clk),
+    .enable      (pair_end),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_window    <= a_window_number;
+    drain_a_stored  <= a_stored;
+    drain_b_stored  <= b_stored;
+    drain_a_dropped <= a_dropped;
+    drain_b_dropped <= b_dropped;
+    drain_pairs     <= pairs_issued;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module tsm_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         drain_start,
   input  logic [7:0]   window_number,
@@ -34,14 +35,17 @@ module tsm_egress (
   logic       first_pending;
   logic [8:0] matched_count;
 
-  // Output queue: the mt_ registers and one spare entry
-  logic [127:0] spare_data;
-  logic         spare_last;
+  // Output queue: the mt_ registers and one spare entry. Bit 127 of a record
+  // is always zero, and bit 126 is the trailer flag, which is also mt_last.
+  logic [126:0] out_data;
+  logic [126:0] spare_data;
   logic         spare_valid;
   logic         pop;
   logic         push;
-  logic [127:0] push_data;
-  logic         push_last;
+  logic [126:0] push_data;
+
+  assign mt_data = {1'b0, out_data};
+  assign mt_last = out_data[126];
   logic [2:0]   places_used;
   logic         room;
 
@@ -59,22 +63,21 @@ module tsm_egress (
   assign send_trailer = active && !records_left && in_flight == 2'd0 && !trailer_sent && room;
 
   // Record and trailer formats
-  logic [127:0] record;
-  logic [127:0] trailer;
+  logic [126:0] record;
+  logic [126:0] trailer;
 
   always_comb begin
     if (read_matched) begin
-      record = {2'b00, first_pending, 1'b1, read_entry};
+      record = {1'b0, first_pending, 1'b1, read_entry};
     end else begin
-      record = {2'b00, first_pending, 1'b0, 8'd0, 16'hFFFF, 100'd0};
+      record = {1'b0, first_pending, 1'b0, 8'd0, 16'hFFFF, 100'd0};
     end
-    trailer = {2'b01, first_pending, 54'd0, matched_count, pairs, b_dropped, a_dropped,
+    trailer = {1'b1, first_pending, 54'd0, matched_count, pairs, b_dropped, a_dropped,
                b_stored, a_stored, window_number};
   end
 
   assign push      = read_valid || send_trailer;
   assign push_data = read_valid ? record : trailer;
-  assign push_last = !read_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,20 +136,33 @@ module tsm_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!mt_valid || pop) begin
-      if (spare_valid) begin
-        mt_data <= spare_data;
-        mt_last <= spare_last;
-      end else if (push) begin
-        mt_data <= push_data;
-        mt_last <= push_last;
-      end
+  logic out_clk;
+  logic spare_clk;
+
+  tsm_icg u_out_gate (
+    .clk         (clk),
+    .enable      ((!mt_valid || pop) && (spare_valid || push)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  tsm_icg u_spare_gate (
+    .clk         (clk),
+    .enable      (push && ((mt_valid && !pop) || spare_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (spare_valid) begin
+      out_data <= spare_data;
+    end else begin
+      out_data <= push_data;
     end
-    if (push && ((mt_valid && !pop) || spare_valid)) begin
-      spare_data <= push_data;
-      spare_last <= push_last;
-    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= push_data;
   end
 
 endmodule

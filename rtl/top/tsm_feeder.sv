@@ -12,6 +12,7 @@ module tsm_feeder #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [127:0] beat_data,
   input  logic         beat_valid,
@@ -32,7 +33,7 @@ module tsm_feeder #(
   output logic         store_claim,
   output logic         store_write,
   output logic [7:0]   store_index,
-  output logic [383:0] store_data,
+  output logic [355:0] store_data,
 
   output logic         index_claim,
   output logic [5:0]   index_bin,
@@ -88,15 +89,40 @@ module tsm_feeder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && (fifo_count == 2'd0 || (fifo_count == 2'd1 && pop))) begin
-      fifo_head <= {beat_last, beat_data};
-    end else if (pop) begin
+  // Both entries are clock gated. An entry that is not valid afterwards may
+  // load a stale beat, so the enables need not wait for the handshake.
+  logic head_load;
+  logic tail_load;
+  logic head_clk;
+  logic tail_clk;
+
+  assign head_load = pop || (fifo_count == 2'd0 && beat_valid);
+  assign tail_load = fifo_count == 2'd1 && beat_valid;
+
+  tsm_icg u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  tsm_icg u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (fifo_count == 2'd2) begin
       fifo_head <= fifo_tail;
+    end else begin
+      fifo_head <= {beat_last, beat_data};
     end
-    if (push && ((fifo_count == 2'd1 && !pop) || fifo_count == 2'd2)) begin
-      fifo_tail <= {beat_last, beat_data};
-    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    fifo_tail <= {beat_last, beat_data};
   end
 
   logic [127:0] head_data;
@@ -217,13 +243,34 @@ module tsm_feeder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_rest && !record_dropped && beat_number == 2'd1) begin
-      cov_low <= head_data;
-    end
-    if (take_rest && !record_dropped && beat_number == 2'd2) begin
-      cov_high <= head_data[111:0];
-    end
+  logic cov_low_load;
+  logic cov_high_load;
+  logic cov_low_clk;
+  logic cov_high_clk;
+
+  assign cov_low_load  = take_rest && !record_dropped && beat_number == 2'd1;
+  assign cov_high_load = take_rest && !record_dropped && beat_number == 2'd2;
+
+  tsm_icg u_cov_low_gate (
+    .clk         (clk),
+    .enable      (cov_low_load),
+    .test_enable (scan_en),
+    .gated_clk   (cov_low_clk)
+  );
+
+  tsm_icg u_cov_high_gate (
+    .clk         (clk),
+    .enable      (cov_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (cov_high_clk)
+  );
+
+  always_ff @(posedge cov_low_clk) begin
+    cov_low <= head_data;
+  end
+
+  always_ff @(posedge cov_high_clk) begin
+    cov_high <= head_data[111:0];
   end
 
   // Parameter pipeline, one stage a cycle from beat 0
@@ -250,10 +297,17 @@ module tsm_feeder #(
     stage_trailer <= {stage_trailer[3:0], first_trailer};
   end
 
-  always_ff @(posedge clk) begin
-    if (start_record) begin
-      first_params <= head_data[99:0];
-    end
+  logic params_clk;
+
+  tsm_icg u_params_gate (
+    .clk         (clk),
+    .enable      (start_record),
+    .test_enable (scan_en),
+    .gated_clk   (params_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
+    first_params <= head_data[99:0];
   end
 
   // Stage 0: rotation. Stage 1: raw bin.
@@ -261,10 +315,20 @@ module tsm_feeder #(
 
   assign rotated = $signed({{2{first_params[59]}}, first_params[59:40]}) + 22'(ROT);
 
+  logic stage_0_clk;
+
+  tsm_icg u_stage_0_gate (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_0_clk)
+  );
+
+  always_ff @(posedge stage_0_clk) begin
+    phi_r <= sat20(rotated);
+  end
+
   always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      phi_r <= sat20(rotated);
-    end
     if (stage_valid[1]) begin
       raw_bin <= angle_bin(phi_r, phi_lo, bin_shift);
     end
@@ -296,6 +360,7 @@ module tsm_feeder #(
     .SIDE (SIDE)
   ) u_stepmul (
     .clk     (clk),
+    .scan_en (scan_en),
     .issue   (stage_valid[0] || stage_valid[1] || stage_valid[2]),
     .operand (multiply_operand),
     .use_t1  (multiply_t1),
@@ -316,15 +381,31 @@ module tsm_feeder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      phi_b         <= sat20($signed({{2{phi_r[19]}}, phi_r}) + 22'(turn));
-      passed_params <= first_params[99:60];
-    end
-    if (stage_valid[3]) begin
-      final_bin <= angle_bin(phi_b, phi_lo, bin_shift);
-      z_b       <= product;
-    end
+  logic stage_2_clk;
+  logic stage_3_clk;
+
+  tsm_icg u_stage_2_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_2_clk)
+  );
+
+  tsm_icg u_stage_3_gate (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_3_clk)
+  );
+
+  always_ff @(posedge stage_2_clk) begin
+    phi_b         <= sat20($signed({{2{phi_r[19]}}, phi_r}) + 22'(turn));
+    passed_params <= first_params[99:60];
+  end
+
+  always_ff @(posedge stage_3_clk) begin
+    final_bin <= angle_bin(phi_b, phi_lo, bin_shift);
+    z_b       <= product;
   end
 
   // Decision slot. A segment is decided once its parameters are done (y_b is
@@ -450,15 +531,34 @@ module tsm_feeder #(
   assign store_write = keep;
   assign store_index = stored_count[7:0];
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      store_data[255:128] <= cov_low;
-      store_data[383:256] <= {16'd0, cov_high};
-    end
-    if (store_claim) begin
-      store_data[127:0] <= {12'd0, stored_count[7:0], next_index,
-                            passed_params, phi_b, z_b, product};
-    end
+  // The write register leaves out the zero bits of words 0 and 2
+  logic [115:0] store_word;
+  logic [239:0] store_cov;
+  logic         word_clk;
+  logic         cov_clk;
+
+  assign store_data = {store_cov, store_word};
+
+  tsm_icg u_word_gate (
+    .clk         (clk),
+    .enable      (store_claim),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  tsm_icg u_cov_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (cov_clk)
+  );
+
+  always_ff @(posedge cov_clk) begin
+    store_cov <= {cov_high, cov_low};
+  end
+
+  always_ff @(posedge word_clk) begin
+    store_word <= {stored_count[7:0], next_index, passed_params, phi_b, z_b, product};
   end
 
   // Write-back of closed bins, at most three per decision. A decision comes
@@ -500,12 +600,21 @@ module tsm_feeder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((store_claim && keep) || decide_trailer) begin
-      for (int k = 0; k < 3; k++) begin
-        writeback_bin[k]   <= 6'(max_raw + 6'(k) - 6'd1);
-        writeback_entry[k] <= {live_count[k], live_head[k]};
-      end
+  // Loading on a dropped segment is harmless: no write-back is pending then,
+  // and the valid bits above are set only for a kept one.
+  logic writeback_clk;
+
+  tsm_icg u_writeback_gate (
+    .clk         (clk),
+    .enable      (store_claim || decide_trailer),
+    .test_enable (scan_en),
+    .gated_clk   (writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      writeback_bin[k]   <= 6'(max_raw + 6'(k) - 6'd1);
+      writeback_entry[k] <= {live_count[k], live_head[k]};
     end
   end
 

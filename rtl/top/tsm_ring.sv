@@ -8,6 +8,7 @@ module tsm_ring (
   input  logic        ring_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ring_si,
   input  logic        ring_shift,
@@ -56,10 +57,21 @@ module tsm_ring (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  // The update and held registers are clock gated, and the gates open during
+  // the reset so that both take their reset values.
+  logic update_clk;
+
+  tsm_icg u_update_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || (ring_update && !ring_shift)),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     if (!ring_rst_n) begin
       update_reg <= FRAME_RESET;
-    end else if (ring_update && !ring_shift) begin
+    end else begin
       update_reg <= shift_reg;
     end
   end
@@ -76,7 +88,6 @@ module tsm_ring (
     if (!ring_rst_n) begin
       update_pending <= 1'b1;
       req            <= 1'b0;
-      held_reg       <= FRAME_RESET;
     end else begin
       if (ring_update && !ring_shift) begin
         update_pending <= 1'b1;
@@ -85,11 +96,27 @@ module tsm_ring (
       end
 
       if (send) begin
-        held_reg <= update_reg;
-        req      <= 1'b1;
+        req <= 1'b1;
       end else if (req && ack_sync) begin
         req <= 1'b0;
       end
+    end
+  end
+
+  logic held_clk;
+
+  tsm_icg u_held_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || send),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!ring_rst_n) begin
+      held_reg <= FRAME_RESET;
+    end else begin
+      held_reg <= update_reg;
     end
   end
 
@@ -121,12 +148,19 @@ module tsm_ring (
 
   // The held register is stable while req is high, so these flops capture
   // settled data even though it comes from the ring clock domain.
-  always_ff @(posedge clk) begin
-    if (req_sync && !ack) begin
-      cfg_gate      <= held_reg[15:0];
-      cfg_bin_shift <= held_reg[19:16];
-      cfg_phi_lo    <= held_reg[39:20];
-    end
+  logic copy_clk;
+
+  tsm_icg u_copy_gate (
+    .clk         (clk),
+    .enable      (req_sync && !ack),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    cfg_gate      <= held_reg[15:0];
+    cfg_bin_shift <= held_reg[19:16];
+    cfg_phi_lo    <= held_reg[39:20];
   end
 
 endmodule

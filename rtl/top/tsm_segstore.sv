@@ -1,14 +1,16 @@
 // Segment store: three 256x128 macros side by side, one record a word.
 // Word 0 holds the stepped parameters, the list link and the own index, words 1
-// and 2 the covariance. The feeder's write always wins the port.
+// and 2 the covariance. The feeder's write always wins the port. The write data
+// comes without the zero bits at the top of words 0 and 2.
 module tsm_segstore (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         write_claim,
   input  logic         write_enable,
   input  logic [7:0]   write_index,
-  input  logic [383:0] write_data,
+  input  logic [355:0] write_data,
 
   input  logic         read_request,
   input  logic [7:0]   read_index,
@@ -59,7 +61,7 @@ module tsm_segstore (
     .enable     (pin_enable),
     .write      (pin_write),
     .address    (pin_address),
-    .write_data (write_data[127:0]),
+    .write_data ({12'd0, write_data[115:0]}),
     .read_data  (word[0])
   );
 
@@ -68,7 +70,7 @@ module tsm_segstore (
     .enable     (pin_enable),
     .write      (pin_write),
     .address    (pin_address),
-    .write_data (write_data[255:128]),
+    .write_data (write_data[243:116]),
     .read_data  (word[1])
   );
 
@@ -77,7 +79,7 @@ module tsm_segstore (
     .enable     (pin_enable),
     .write      (pin_write),
     .address    (pin_address),
-    .write_data (write_data[383:256]),
+    .write_data ({16'd0, write_data[355:244]}),
     .read_data  (word[2])
   );
 
@@ -97,11 +99,18 @@ module tsm_segstore (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (raw_valid) begin
-      read_half <= {word[0][115:108], word[2][111:0], word[1], word[0][99:0]};
-      next_held <= word[0][107:100];
-    end
+  logic read_clk;
+
+  tsm_icg u_read_gate (
+    .clk         (clk),
+    .enable      (raw_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_half <= {word[0][115:108], word[2][111:0], word[1], word[0][99:0]};
+    next_held <= word[0][107:100];
   end
 
   assign read_next = raw_valid ? word[0][107:100] : next_held;

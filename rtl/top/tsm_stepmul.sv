@@ -3,6 +3,7 @@ module tsm_stepmul #(
   parameter int SIDE = 0
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        issue,
   input  logic [19:0] operand,
   input  logic        use_t1,
@@ -25,13 +26,23 @@ module tsm_stepmul #(
   logic               stage_product_negative;
   logic               stage_valid;
 
+  logic issue_clk;
+
+  tsm_icg u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
   always_ff @(posedge clk) begin
     stage_valid <= issue;
-    if (issue) begin
-      stage_times_273        <= times_273;
-      stage_addend           <= addend;
-      stage_product_negative <= (SIDE == 0) ? operand[19] : !operand[19];
-    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    stage_times_273        <= times_273;
+    stage_addend           <= addend;
+    stage_product_negative <= (SIDE == 0) ? operand[19] : !operand[19];
   end
 
   // Stage 2: rnd(x, 12) is floor((x + 2047 + (x >= 0)) / 4096), and the
@@ -50,15 +61,22 @@ module tsm_stepmul #(
   assign shifted       = total[33:12];
 
   // The result is held until the next product arrives
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      if (shifted > 22'sd524287) begin
-        result <= 20'h7FFFF;
-      end else if (shifted < -22'sd524288) begin
-        result <= 20'h80000;
-      end else begin
-        result <= shifted[19:0];
-      end
+  logic result_clk;
+
+  tsm_icg u_result_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (shifted > 22'sd524287) begin
+      result <= 20'h7FFFF;
+    end else if (shifted < -22'sd524288) begin
+      result <= 20'h80000;
+    end else begin
+      result <= shifted[19:0];
     end
   end
 

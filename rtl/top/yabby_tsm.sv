@@ -63,6 +63,7 @@ module yabby_tsm (
     .ring_rst_n    (ring_domain_rst_n),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ring_si       (ring_si),
     .ring_shift    (ring_shift),
     .ring_update   (ring_update),
@@ -109,6 +110,7 @@ module yabby_tsm (
   tsm_ctrl u_ctrl (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_gate         (cfg_gate),
     .cfg_bin_shift    (cfg_bin_shift),
@@ -148,7 +150,7 @@ module yabby_tsm (
   logic         a_store_claim;
   logic         a_store_write;
   logic [7:0]   a_store_index;
-  logic [383:0] a_store_data;
+  logic [355:0] a_store_data;
   logic         a_index_claim;
   logic [5:0]   a_index_bin;
   logic [16:0]  a_index_entry;
@@ -159,6 +161,7 @@ module yabby_tsm (
   ) u_feeder_a (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .beat_data     (sa_data),
     .beat_valid    (sa_valid),
     .beat_last     (sa_last),
@@ -195,6 +198,7 @@ module yabby_tsm (
   tsm_segstore u_store_a (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .write_claim  (a_store_claim),
     .write_enable (a_store_write),
     .write_index  (a_store_index),
@@ -219,6 +223,7 @@ module yabby_tsm (
   tsm_binidx u_index_a (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .clear        (a_index_clear),
     .write_claim  (a_index_claim),
     .write_bin    (a_index_bin),
@@ -236,7 +241,7 @@ module yabby_tsm (
   logic         b_store_claim;
   logic         b_store_write;
   logic [7:0]   b_store_index;
-  logic [383:0] b_store_data;
+  logic [355:0] b_store_data;
   logic         b_index_claim;
   logic [5:0]   b_index_bin;
   logic [16:0]  b_index_entry;
@@ -247,6 +252,7 @@ module yabby_tsm (
   ) u_feeder_b (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .beat_data     (sb_data),
     .beat_valid    (sb_valid),
     .beat_last     (sb_last),
@@ -284,6 +290,7 @@ module yabby_tsm (
   tsm_segstore u_store_b (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .write_claim  (b_store_claim),
     .write_enable (b_store_write),
     .write_index  (b_store_index),
@@ -308,6 +315,7 @@ module yabby_tsm (
   tsm_binidx u_index_b (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .clear        (b_index_clear),
     .write_claim  (b_index_claim),
     .write_bin    (b_index_bin),
@@ -322,9 +330,11 @@ module yabby_tsm (
 
   // Pair generation and delivery
   logic         tile_available;
-  logic [347:0] pr_data;
+  logic [347:0] pr_data_west;
+  logic [347:0] pr_data_east;
   logic [7:0]   pr_load;
-  logic         pr_half;
+  logic         pr_half_west;
+  logic         pr_half_east;
   logic [7:0]   pr_ready;
 
   tsm_pairgen u_pairgen (
@@ -363,6 +373,7 @@ module yabby_tsm (
   tsm_distrib u_distrib (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pair_issue     (pair_issue),
     .tile_available (tile_available),
     .tile_ready     (pr_ready),
@@ -370,12 +381,14 @@ module yabby_tsm (
     .b_half         (b_half),
     .b_read_start   (b_read_start),
     .b_read_address (b_read_address),
-    .pr_data        (pr_data),
+    .pr_data_west   (pr_data_west),
+    .pr_data_east   (pr_data_east),
     .pr_load        (pr_load),
-    .pr_half        (pr_half)
+    .pr_half_west   (pr_half_west),
+    .pr_half_east   (pr_half_east)
   );
 
-  // Match tiles
+  // Match tiles, west 0 to 3 and east 4 to 7, each half on its own copy of the pair bus
   logic [72:0] rs_data [8];
   logic [7:0]  rs_valid;
   logic [7:0]  rs_ready;
@@ -383,9 +396,9 @@ module yabby_tsm (
   tsm_tile u_tile0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .pr_data   (pr_data),
+    .pr_data   (pr_data_west),
     .pr_load   (pr_load[0]),
-    .pr_half   (pr_half),
+    .pr_half   (pr_half_west),
     .pr_ready  (pr_ready[0]),
     .rs_data   (rs_data[0]),
     .rs_valid  (rs_valid[0]),
@@ -400,9 +413,9 @@ module yabby_tsm (
   tsm_tile u_tile1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .pr_data   (pr_data),
+    .pr_data   (pr_data_west),
     .pr_load   (pr_load[1]),
-    .pr_half   (pr_half),
+    .pr_half   (pr_half_west),
     .pr_ready  (pr_ready[1]),
     .rs_data   (rs_data[1]),
     .rs_valid  (rs_valid[1]),
@@ -417,9 +430,9 @@ module yabby_tsm (
   tsm_tile u_tile2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .pr_data   (pr_data),
+    .pr_data   (pr_data_west),
     .pr_load   (pr_load[2]),
-    .pr_half   (pr_half),
+    .pr_half   (pr_half_west),
     .pr_ready  (pr_ready[2]),
     .rs_data   (rs_data[2]),
     .rs_valid  (rs_valid[2]),
@@ -434,9 +447,9 @@ module yabby_tsm (
   tsm_tile u_tile3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .pr_data   (pr_data),
+    .pr_data   (pr_data_west),
     .pr_load   (pr_load[3]),
-    .pr_half   (pr_half),
+    .pr_half   (pr_half_west),
     .pr_ready  (pr_ready[3]),
     .rs_data   (rs_data[3]),
     .rs_valid  (rs_valid[3]),
@@ -451,9 +464,9 @@ module yabby_tsm (
   tsm_tile u_tile4 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .pr_data   (pr_data),
+    .pr_data   (pr_data_east),
     .pr_load   (pr_load[4]),
-    .pr_half   (pr_half),
+    .pr_half   (pr_half_east),
     .pr_ready  (pr_ready[4]),
     .rs_data   (rs_data[4]),
     .rs_valid  (rs_valid[4]),
@@ -468,9 +481,9 @@ module yabby_tsm (
   tsm_tile u_tile5 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .pr_data   (pr_data),
+    .pr_data   (pr_data_east),
     .pr_load   (pr_load[5]),
-    .pr_half   (pr_half),
+    .pr_half   (pr_half_east),
     .pr_ready  (pr_ready[5]),
     .rs_data   (rs_data[5]),
     .rs_valid  (rs_valid[5]),
@@ -485,9 +498,9 @@ module yabby_tsm (
   tsm_tile u_tile6 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .pr_data   (pr_data),
+    .pr_data   (pr_data_east),
     .pr_load   (pr_load[6]),
-    .pr_half   (pr_half),
+    .pr_half   (pr_half_east),
     .pr_ready  (pr_ready[6]),
     .rs_data   (rs_data[6]),
     .rs_valid  (rs_valid[6]),
@@ -502,9 +515,9 @@ module yabby_tsm (
   tsm_tile u_tile7 (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .pr_data   (pr_data),
+    .pr_data   (pr_data_east),
     .pr_load   (pr_load[7]),
-    .pr_half   (pr_half),
+    .pr_half   (pr_half_east),
     .pr_ready  (pr_ready[7]),
     .rs_data   (rs_data[7]),
     .rs_valid  (rs_valid[7]),
@@ -531,6 +544,7 @@ module yabby_tsm (
   tsm_collect u_collect (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .rs_data        (rs_data),
     .rs_valid       (rs_valid),
     .rs_ready       (rs_ready),
@@ -543,6 +557,7 @@ module yabby_tsm (
   tsm_bmt u_bmt (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .clear          (pair_start),
     .result_valid   (result_valid),
     .result         (result),
@@ -561,6 +576,7 @@ module yabby_tsm (
   tsm_egress u_egress (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .drain_start   (drain_start),
     .window_number (drain_window),
     .a_stored      (drain_a_stored),
