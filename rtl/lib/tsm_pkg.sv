@@ -2,6 +2,6 @@
 package tsm_pkg;
 
   // Multiplier lanes per match tile, set from the first synthesis counts
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
 endpackage
