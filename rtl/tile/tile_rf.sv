@@ -61,6 +61,7 @@ module tile_rf #(
   for (genvar r = 0; r < COUNT; r++) begin : g_register
     localparam int PRODUCER = REGISTER_SOURCE[at_register(LANES, r)];
     localparam bit CHAINED = REGISTER_CHAINED[LANES - FIRST_LANES][r];
+    localparam int GROUP = REGISTER_GROUP[at_register(LANES, r)];
 
     if (CHAINED || PRODUCER >= 0) begin : g_used
       logic [19:0] next;
@@ -74,7 +75,7 @@ module tile_rf #(
         assign next = source[PRODUCER];
       end
 
-      always_ff @(posedge gated_clk[REGISTER_GROUP[at_register(LANES, r)]]) begin
+      always_ff @(posedge gated_clk[GROUP]) begin
         held <= next;
       end
 
