@@ -80,7 +80,9 @@ set cells 0
 set flops 0
 set gates 0
 set boxes 0
+set area 0
 foreach line [split [read [open [file join $work stat.txt]]] "\n"] {
+  regexp {Chip area for module '\\yabby_tsm': (\S+)} $line -> area
   if {[regexp {^\s+(\d+)\s+\S+\s+(\S+)$} $line -> count type]} {
     if {[regexp {^(tsm_tile|fakeram)} $type]} {
       incr boxes $count
@@ -98,5 +100,6 @@ foreach line [split [read [open [file join $work stat.txt]]] "\n"] {
 puts "COUNT top cells $cells"
 puts "COUNT top flops $flops"
 puts "COUNT top clock gates $gates"
+puts "COUNT top area um2 [format %.0f $area]"
 puts "COUNT black boxes $boxes"
 file delete -force $work

@@ -2,7 +2,8 @@
 // the same window number, paired; the back window waits for its last result
 // and is then drained. The next window's LOAD starts as soon as PAIR ends, and
 // its PAIR waits until the back window's DRAIN has ended. The configuration is
-// copied at LOAD start, and the gate reaches the tiles at PAIR start.
+// copied from LOAD start until the window's first beat is in, and the gate
+// reaches the tiles at PAIR start.
 module tsm_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,9 +11,9 @@ module tsm_ctrl (
 
   input  logic        cfg_valid,
   input  logic [15:0] cfg_gate,
-  input  logic [3:0]  cfg_bin_shift,
-  input  logic [19:0] cfg_phi_lo,
 
+  input  logic        a_beat_waiting,
+  input  logic        b_beat_waiting,
   input  logic        a_window_valid,
   input  logic [7:0]  a_window_number,
   input  logic [8:0]  a_stored,
@@ -25,8 +26,7 @@ module tsm_ctrl (
   output logic        load_start,
   output logic        a_discard,
   output logic        b_discard,
-  output logic [19:0] window_phi_lo,
-  output logic [3:0]  window_bin_shift,
+  output logic        window_capture,
 
   output logic        pair_start,
   output logic [15:0] tile_gate,
@@ -161,14 +161,31 @@ module tsm_ctrl (
     end
   end
 
-  // Configuration of the loading window, and the gate of the pairing one
+  // Configuration of the loading window, and the gate of the pairing one.
+  // The copy is taken at LOAD start and at every edge after it until a beat of
+  // the window waits in either feeder, so the copy taken at the edge that
+  // accepted that beat stands. The feeders keep their own copies of the bin
+  // configuration, taken at the same edges as the gate below.
+  logic config_frozen;
   logic window_clk;
   logic gate_clk;
   logic drain_clk;
 
+  assign window_capture = cfg_valid && (front_state == FRONT_NONE
+                                        || (front_state == FRONT_LOAD && !config_frozen
+                                            && !a_beat_waiting && !b_beat_waiting));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || front_state != FRONT_LOAD) begin
+      config_frozen <= 1'b0;
+    end else if (a_beat_waiting || b_beat_waiting) begin
+      config_frozen <= 1'b1;
+    end
+  end
+
   tsm_icg u_window_gate (
     .clk         (clk),
-    .enable      (front_state == FRONT_NONE && cfg_valid),
+    .enable      (window_capture),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -181,13 +198,7 @@ module tsm_ctrl (
   );
 
   always_ff @(posedge window_clk) begin
-    window_gate   <= cfg_gate;
-    window_phi_lo <= cfg_phi_lo;
-    if (cfg_bin_shift < 4'd11) begin
-      window_bin_shift <= 4'd11;
-    end else begin
-      window_bin_shift <= cfg_bin_shift;
-    end
+    window_gate <= cfg_gate;
   end
 
   always_ff @(posedge gate_clk) begin

@@ -43,11 +43,11 @@ module tsm_egress (
   logic         pop;
   logic         push;
   logic [126:0] push_data;
+  logic [2:0]   places_used;
+  logic         room;
 
   assign mt_data = {1'b0, out_data};
   assign mt_last = out_data[126];
-  logic [2:0]   places_used;
-  logic         room;
 
   assign pop         = mt_valid && mt_ready;
   assign places_used = {2'd0, mt_valid} + {2'd0, spare_valid} + {1'b0, in_flight};

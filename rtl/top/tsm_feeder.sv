@@ -20,10 +20,12 @@ module tsm_feeder #(
   output logic         beat_ready,
 
   input  logic         stream_enable,
+  output logic         beat_waiting,
   input  logic         load_start,
   input  logic         discard,
-  input  logic [19:0]  phi_lo,
-  input  logic [3:0]   bin_shift,
+  input  logic         window_capture,
+  input  logic [19:0]  cfg_phi_lo,
+  input  logic [3:0]   cfg_bin_shift,
   output logic         window_valid,
   output logic [7:0]   window_number,
   output logic [8:0]   stored_count,
@@ -53,20 +55,66 @@ module tsm_feeder #(
     end
   endfunction
 
+  // The bin shift is kept within 11 to 15, so the bin is one of five bit
+  // fields of the relative angle, or 63 when bits above it are set.
   function automatic logic [5:0] angle_bin(input logic [19:0] angle, input logic [19:0] low,
                                            input logic [3:0] shift);
-    logic signed [21:0] relative;
-    logic        [20:0] scaled;
-    relative = $signed({{2{angle[19]}}, angle}) - $signed({{2{low[19]}}, low});
-    scaled   = relative[20:0] >> shift;
+    logic [21:0] relative;
+    logic [5:0]  field;
+    logic        over;
+    relative = {{2{angle[19]}}, angle} - {{2{low[19]}}, low};
+    case (shift)
+      4'd11: begin
+        field = relative[16:11];
+        over  = relative[20:17] != 4'd0;
+      end
+      4'd12: begin
+        field = relative[17:12];
+        over  = relative[20:18] != 3'd0;
+      end
+      4'd13: begin
+        field = relative[18:13];
+        over  = relative[20:19] != 2'd0;
+      end
+      4'd14: begin
+        field = relative[19:14];
+        over  = relative[20];
+      end
+      default: begin
+        field = relative[20:15];
+        over  = 1'b0;
+      end
+    endcase
     if (relative[21]) begin
       return 6'd0;
-    end else if (scaled > 21'd63) begin
+    end else if (over) begin
       return 6'd63;
     end else begin
-      return scaled[5:0];
+      return field;
     end
   endfunction
+
+  // Bin configuration of the window, a copy beside each feeder's bin logic.
+  // It is taken at the same edges as the control unit's copy of the gate.
+  logic [19:0] phi_lo;
+  logic [3:0]  bin_shift;
+  logic        window_clk;
+
+  tsm_icg u_window_gate (
+    .clk         (clk),
+    .enable      (window_capture),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    phi_lo <= cfg_phi_lo;
+    if (cfg_bin_shift < 4'd11) begin
+      bin_shift <= 4'd11;
+    end else begin
+      bin_shift <= cfg_bin_shift;
+    end
+  end
 
   // Input skid buffer, two beats
   logic [128:0] fifo_head;
@@ -182,6 +230,10 @@ module tsm_feeder #(
   logic start_record;
 
   assign start_record = take_first && !window_reset && window_state == WINDOW_LOAD;
+
+  // A beat of a window is waiting (beats before the first end of a trailer
+  // after a core reset belong to no window)
+  assign beat_waiting = head_valid && !syncing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,22 +387,23 @@ module tsm_feeder #(
   end
 
   // Shared multiplier: turn from p4 at stage 0, z from p3 at stage 1, y from
-  // phi_r at stage 2. Each result arrives two cycles after its issue.
+  // phi_r at stage 2. Its operands are loaded in the cycle before each of
+  // these, and each result arrives two cycles after its stage.
   logic [19:0] multiply_operand;
   logic [19:0] multiply_addend;
   logic        multiply_t1;
 
   always_comb begin
-    if (stage_valid[1]) begin
+    if (stage_valid[0]) begin
       multiply_operand = first_params[79:60];
       multiply_addend  = first_params[39:20];
       multiply_t1      = 1'b1;
-    end else if (stage_valid[2]) begin
+    end else if (stage_valid[1]) begin
       multiply_operand = phi_r;
       multiply_addend  = first_params[19:0];
       multiply_t1      = 1'b1;
     end else begin
-      multiply_operand = first_params[99:80];
+      multiply_operand = head_data[99:80];
       multiply_addend  = '0;
       multiply_t1      = 1'b0;
     end
@@ -361,25 +414,18 @@ module tsm_feeder #(
   ) u_stepmul (
     .clk     (clk),
     .scan_en (scan_en),
-    .issue   (stage_valid[0] || stage_valid[1] || stage_valid[2]),
+    .load    (start_record || stage_valid[0] || stage_valid[1]),
     .operand (multiply_operand),
     .use_t1  (multiply_t1),
     .addend  (multiply_addend),
     .result  (product)
   );
 
-  // Stage 2: turn, clamped below the narrowest bin. Stage 3: final bin.
-  logic signed [19:0] turn;
+  // Stage 2: phi_b. The multiplier has clamped the turn to +-2047, below the
+  // narrowest bin. Stage 3: final bin.
+  logic signed [21:0] turn;
 
-  always_comb begin
-    if ($signed(product) > 20'sd2047) begin
-      turn = 20'sd2047;
-    end else if ($signed(product) < -20'sd2047) begin
-      turn = -20'sd2047;
-    end else begin
-      turn = $signed(product);
-    end
-  end
+  assign turn = {{10{product[11]}}, product[11:0]};
 
   logic stage_2_clk;
   logic stage_3_clk;
@@ -399,7 +445,7 @@ module tsm_feeder #(
   );
 
   always_ff @(posedge stage_2_clk) begin
-    phi_b         <= sat20($signed({{2{phi_r[19]}}, phi_r}) + 22'(turn));
+    phi_b         <= sat20($signed({{2{phi_r[19]}}, phi_r}) + turn);
     passed_params <= first_params[99:60];
   end
 

@@ -78,8 +78,7 @@ module yabby_tsm (
   logic        load_start;
   logic        a_discard;
   logic        b_discard;
-  logic [19:0] window_phi_lo;
-  logic [3:0]  window_bin_shift;
+  logic        window_capture;
   logic        pair_start;
   logic [15:0] tile_gate;
   logic        pair_done;
@@ -96,6 +95,8 @@ module yabby_tsm (
   logic [15:0] drain_pairs;
   logic        drain_done;
 
+  logic        a_beat_waiting;
+  logic        b_beat_waiting;
   logic        a_window_valid;
   logic [7:0]  a_window_number;
   logic [8:0]  a_stored;
@@ -113,8 +114,8 @@ module yabby_tsm (
     .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_gate         (cfg_gate),
-    .cfg_bin_shift    (cfg_bin_shift),
-    .cfg_phi_lo       (cfg_phi_lo),
+    .a_beat_waiting   (a_beat_waiting),
+    .b_beat_waiting   (b_beat_waiting),
     .a_window_valid   (a_window_valid),
     .a_window_number  (a_window_number),
     .a_stored         (a_stored),
@@ -126,8 +127,7 @@ module yabby_tsm (
     .load_start       (load_start),
     .a_discard        (a_discard),
     .b_discard        (b_discard),
-    .window_phi_lo    (window_phi_lo),
-    .window_bin_shift (window_bin_shift),
+    .window_capture   (window_capture),
     .pair_start       (pair_start),
     .tile_gate        (tile_gate),
     .pair_done        (pair_done),
@@ -159,31 +159,33 @@ module yabby_tsm (
   tsm_feeder #(
     .SIDE (0)
   ) u_feeder_a (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .beat_data     (sa_data),
-    .beat_valid    (sa_valid),
-    .beat_last     (sa_last),
-    .beat_ready    (a_ready_register),
-    .stream_enable (cfg_valid),
-    .load_start    (load_start),
-    .discard       (a_discard),
-    .phi_lo        (window_phi_lo),
-    .bin_shift     (window_bin_shift),
-    .window_valid  (a_window_valid),
-    .window_number (a_window_number),
-    .stored_count  (a_stored),
-    .dropped_count (a_dropped),
-    .closed_bins   (a_closed),
-    .store_claim   (a_store_claim),
-    .store_write   (a_store_write),
-    .store_index   (a_store_index),
-    .store_data    (a_store_data),
-    .index_claim   (a_index_claim),
-    .index_bin     (a_index_bin),
-    .index_entry   (a_index_entry),
-    .index_clear   (a_index_clear)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .beat_data      (sa_data),
+    .beat_valid     (sa_valid),
+    .beat_last      (sa_last),
+    .beat_ready     (a_ready_register),
+    .stream_enable  (cfg_valid),
+    .beat_waiting   (a_beat_waiting),
+    .load_start     (load_start),
+    .discard        (a_discard),
+    .window_capture (window_capture),
+    .cfg_phi_lo     (cfg_phi_lo),
+    .cfg_bin_shift  (cfg_bin_shift),
+    .window_valid   (a_window_valid),
+    .window_number  (a_window_number),
+    .stored_count   (a_stored),
+    .dropped_count  (a_dropped),
+    .closed_bins    (a_closed),
+    .store_claim    (a_store_claim),
+    .store_write    (a_store_write),
+    .store_index    (a_store_index),
+    .store_data     (a_store_data),
+    .index_claim    (a_index_claim),
+    .index_bin      (a_index_bin),
+    .index_entry    (a_index_entry),
+    .index_clear    (a_index_clear)
   );
 
   assign sa_ready = a_ready_register && core_rst_n;
@@ -250,31 +252,33 @@ module yabby_tsm (
   tsm_feeder #(
     .SIDE (1)
   ) u_feeder_b (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .beat_data     (sb_data),
-    .beat_valid    (sb_valid),
-    .beat_last     (sb_last),
-    .beat_ready    (b_ready_register),
-    .stream_enable (cfg_valid),
-    .load_start    (load_start),
-    .discard       (b_discard),
-    .phi_lo        (window_phi_lo),
-    .bin_shift     (window_bin_shift),
-    .window_valid  (b_window_valid),
-    .window_number (b_window_number),
-    .stored_count  (b_stored),
-    .dropped_count (b_dropped),
-    .closed_bins   (b_closed),
-    .store_claim   (b_store_claim),
-    .store_write   (b_store_write),
-    .store_index   (b_store_index),
-    .store_data    (b_store_data),
-    .index_claim   (b_index_claim),
-    .index_bin     (b_index_bin),
-    .index_entry   (b_index_entry),
-    .index_clear   (b_index_clear)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .beat_data      (sb_data),
+    .beat_valid     (sb_valid),
+    .beat_last      (sb_last),
+    .beat_ready     (b_ready_register),
+    .stream_enable  (cfg_valid),
+    .beat_waiting   (b_beat_waiting),
+    .load_start     (load_start),
+    .discard        (b_discard),
+    .window_capture (window_capture),
+    .cfg_phi_lo     (cfg_phi_lo),
+    .cfg_bin_shift  (cfg_bin_shift),
+    .window_valid   (b_window_valid),
+    .window_number  (b_window_number),
+    .stored_count   (b_stored),
+    .dropped_count  (b_dropped),
+    .closed_bins    (b_closed),
+    .store_claim    (b_store_claim),
+    .store_write    (b_store_write),
+    .store_index    (b_store_index),
+    .store_data     (b_store_data),
+    .index_claim    (b_index_claim),
+    .index_bin      (b_index_bin),
+    .index_entry    (b_index_entry),
+    .index_clear    (b_index_clear)
   );
 
   assign sb_ready = b_ready_register && core_rst_n;
