@@ -156,10 +156,10 @@ A discarded window gives no merged records and no trailer.
 Configuration taken at window start
 -----------------------------------
 
-During LOAD, until the first beat of the window is accepted on either side,
+During LOAD, until a beat of the window waits in either feeder,
 the control unit copies the held configuration (``phi_lo``, ``bin_shift`` and
-``gate``) into the window's copy at every edge. From the edge that accepts that
-first beat on, the copy is frozen, and the feeders use it for the whole window.
+``gate``) into the window's copy at every edge. From the edge at which the
+window's first beat waits in a feeder on, the copy is frozen, and the feeders use it for the whole window.
 A ring update made while the block waits for a window therefore applies to
 that window. The gate is held in a second register and
 reaches the tiles' ``cfg_gate`` only when the window's PAIR starts. At that
@@ -333,8 +333,13 @@ every ``LANES`` from 6 to 10: every operation runs after its operands are
 ready, no lane runs two operations in one cycle, and no register is written
 while a pair in flight still needs its value.
 
-The input register holds one pair. It is released when its pair starts, so the
-next pair can wait in it. ``pr_ready`` is high while the input register is
+The input register holds one pair. The first operations of the schedule read
+the pair in place, so the register is released once the last of those reads
+has issued, and no later than 10 cycles before the next slot boundary. The top
+needs 8 cycles from a release to a full register again (the tile's
+``pr_ready`` register, the distributor's sampling register, the side-B read and
+delivery at ``k + 3``, and the tile's pin register), so a tile that is kept
+supplied starts a pair at every slot. ``pr_ready`` is high while the input register is
 empty and the result buffer can take the result of every pair in flight.
 
 Best-match table
