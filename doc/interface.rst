@@ -59,22 +59,22 @@ Segment record
 A segment record is 384 bits in three beats. The trailer of a window has the
 ``trailer`` bit set in beat 0 and its beats 1 and 2 are ignored.
 
-======  =========  ==========================================
-Beat    Bits       Field
-======  =========  ==========================================
-0       [19:0]     p0, y
-0       [39:20]    p1, z
-0       [59:40]    p2, phi
-0       [79:60]    p3, tan lambda
-0       [99:80]    p4, q/pT
-0       [107:100]  window number, unsigned
-0       [123:108]  tracker segment identifier, not used
-0       [126:124]  zero
-0       [127]      trailer
+======  ============  ==========================================
+Beat    Bits          Field
+======  ============  ==========================================
+0       [19:0]        p0, y
+0       [39:20]       p1, z
+0       [59:40]       p2, phi
+0       [79:60]       p3, tan lambda
+0       [99:80]       p4, q/pT
+0       [107:100]     window number, unsigned
+0       [123:108]     tracker segment identifier, not used
+0       [126:124]     zero
+0       [127]         trailer
 1       [16k+15:16k]  covariance element c_k, k = 0..7
 2       [16k+15:16k]  covariance element c_(k+8), k = 0..6
-2       [127:112]  zero
-======  =========  ==========================================
+2       [127:112]     zero
+======  ============  ==========================================
 
 ``sa_last`` (``sb_last``) is high on the third beat of a trailer and low on
 every other beat. The feeders count beats themselves and use ``sa_last`` only

@@ -56,15 +56,15 @@ index ``k = 5i - i(i-1)/2 + (j - i)``, so the order is (0,0), (0,1), (0,2),
 (4,4). ``c(j,i)`` means ``c(i,j)``. Inside the tile every covariance value is
 sign-extended to 20 bits.
 
-The step constants are Q12 values:
+The step constants are a rotation in urad and two Q12 factors:
 
-=========  ======  ======  ===============================================
-Constant   Side A  Side B  Meaning
-=========  ======  ======  ===============================================
-``ROT``    -174533 +174533 Half-sector rotation added to phi (10 degrees)
-``T1``     +1638   -1638   Step length, position per angle (0.4 in Q12)
-``T3``     +819    -819    Turn per unit q/pT (0.2 in Q12)
-=========  ======  ======  ===============================================
+=========  =======  =======  =============================================
+Constant   Side A   Side B   Meaning
+=========  =======  =======  =============================================
+``ROT``    -174533  +174533  Half-sector rotation added to phi, in urad
+``T1``     +1638    -1638    Step length, position per angle (0.4 in Q12)
+``T3``     +819     -819     Turn per unit q/pT (0.2 in Q12)
+=========  =======  =======  =============================================
 
 Feeder: rotation, step and bin
 ------------------------------
@@ -317,16 +317,37 @@ Tile schedule
 ~~~~~~~~~~~~~
 
 Each tile has ``LANES`` multiplier lanes. A lane performs one operation per
-cycle, pipelined, and the reciprocal unit is separate. The 141 operations of a
+cycle, pipelined, and the reciprocal unit is separate. A lane takes its
+operands into an issue register, forms the Booth rows and a carry-save sum in
+the first stage, the prefix addition and rounding in the second, and the
+clamp, the addition of ``c`` and ``sat20`` in the third, so its result can be
+read four cycles after issue. ``c`` is read two cycles after issue, or is the
+lane's own previous result, so a chain of sums runs at one operation a cycle.
+The reciprocal gives its result eight cycles after issue. The 141 operations of a
 pair are placed by a modulo schedule whose interval is ``II = ceil(141 /
 LANES)``, so a tile accepts a new pair every ``II`` cycles at most (24 at
 ``LANES`` = 6, 18 at 8, 15 at 10). The plan's estimate of about 240 operations
 gave ``ceil(240 / LANES)``. The exact operation count is lower, because the
 transport matrix is sparse and the combined parameters are formed from
 ``S^-1 r`` rather than from an explicit gain matrix, so the tile meets that
-interval with margin. Two or more pairs are in flight, each with its own
+interval with margin. Several pairs are in flight, each with its own
 working set. A pair's latency from the input register to the result register
-is fixed by the schedule and is the same for every pair.
+is fixed by the schedule and is the same for every pair: 123 cycles at
+``LANES`` = 6, with six pairs in flight. The plan's estimate was 40 to 70
+cycles with two or three pairs in flight. The chain of five pivots, each
+waiting for an eight-cycle reciprocal, and the back substitution after the
+last pivot make it longer. The latency costs registers, not throughput.
+
+The operand store keeps the working sets in chains of registers that shift by
+one place at every slot boundary, so a value keeps its place relative to its
+pair and the ROM needs only ``II`` words. Each chain belongs to one producer
+(a lane, the reciprocal or an input field), and each read port selects from a
+short list of sources that the schedule fixes. Registers that load in the
+same cycles share a clock gate.
+
+When the result buffer is still full as the next pair finishes, the whole
+datapath stops until the buffer is read, and ``pr_ready`` is low meanwhile.
+No result is ever dropped, and the schedule stays the same for every pair.
 
 The schedule is a ROM produced by a committed script, which also checks it for
 every ``LANES`` from 6 to 10: every operation runs after its operands are
