@@ -21,9 +21,10 @@ RECIP_SINGULAR = 2
 # lane's own result of the operation issued one cycle before
 ADDEND_READ = 2
 
-# Cycles of a slot left after the input register is released, so the next
-# pair can load over the pair bus before the slot ends
-RELEASE_MARGIN = 6
+# The top needs 8 cycles from a release to a full input register again. A release
+# in phase II - 10 or earlier has the next pair waiting in phase II - 1, so it
+# starts at the next slot boundary.
+RELEASE_LEAD = 10
 
 T1 = {"A": 1638, "B": -1638}
 T3 = {"A": 819, "B": -819}
@@ -324,7 +325,8 @@ class Schedule:
     def __init__(self, lanes):
         self.lanes = lanes
         self.ii = math.ceil(OPERATION_COUNT / lanes)
-        self.release = self.ii - RELEASE_MARGIN
+        self.release_limit = self.ii - RELEASE_LEAD
+        self.release_phase = None
         self.time = {}
         self.lane = {}
         self.recip_time = {}
@@ -346,6 +348,26 @@ def is_constant(value):
 
 def produced(program, value):
     return value is not None and not is_constant(value) and program.producer[value][0] != "input"
+
+
+def reads_pair(program, operation):
+    """True for an operation whose operands all come from the pair or are constants."""
+    return all(value is None or is_constant(value) or program.producer[value][0] == "input"
+               for _, value in operation.operands())
+
+
+def release_phase(program, schedule):
+    """The last cycle up to the release limit in which an operation reads a pair field. Later
+    reads of pair fields take copies that the store loads in this cycle."""
+    cycles = [0]
+    for operation in program.operations:
+        t = schedule.time[operation.name]
+        for slot, value in operation.operands():
+            if value is not None and not is_constant(value) and program.producer[value][0] == "input":
+                cycle = t + ADDEND_READ if slot == "c" else t
+                if cycle <= schedule.release_limit:
+                    cycles.append(cycle)
+    return max(cycles)
 
 
 def compute_heights(program):
@@ -379,9 +401,11 @@ def compute_heights(program):
     return height
 
 
-def make_schedule(program, lanes, rng, budget=20000):
+def make_schedule(program, lanes, rng, in_place, budget=20000):
     """Iterative modulo scheduling: each node goes to its earliest cycle, and a node of
-    higher priority may take the slot of a lower one, which is then placed again."""
+    higher priority may take the slot of a lower one, which is then placed again. With
+    in_place, the operations on pair fields only must read them before the release limit;
+    otherwise those reading later take copies from the store."""
     schedule = Schedule(lanes)
     ii = schedule.ii
     height = compute_heights(program)
@@ -418,6 +442,14 @@ def make_schedule(program, lanes, rng, budget=20000):
     length = max(asap[name] + height[name] for name in predecessors)
     rank = {name: -(length - asap[name] - height[name]) - asap[name] / 1000 + rng.random() * 0.0009
             for name in predecessors}
+    # Operations on pair fields read the input register in place, so they must
+    # issue early enough for the register to be released in time
+    deadline = {}
+    for operation in program.operations:
+        if in_place and reads_pair(program, operation):
+            addend = operation.c is not None and not is_constant(operation.c)
+            deadline[operation.name] = schedule.release_limit - (ADDEND_READ if addend else 0)
+
     lane_owner = {}
     recip_owner = {}
     time = schedule.time
@@ -497,7 +529,20 @@ def make_schedule(program, lanes, rng, budget=20000):
                     ahead = [l for l in free if ((t + 1) % ii, l) not in lane_owner]
                     lane = rng.choice(ahead or free)
                 else:
-                    weaker = [l for l in lanes_ok if rank[lane_owner[t % ii, l]] < rank[name]]
+                    # An operation with a deadline is never pushed out by one without, and
+                    # at its deadline it takes the latest slot held by one without
+                    weaker = [l for l in lanes_ok if rank[lane_owner[t % ii, l]] < rank[name]
+                              and (name in deadline or lane_owner[t % ii, l] not in deadline)]
+                    if not weaker and t == deadline.get(name):
+                        for latest in range(t, earliest(name) - 1, -1):
+                            weaker = [l for l in range(lanes) if satisfied(name, latest, l)
+                                      and lane_owner.get((latest % ii, l), name) not in deadline]
+                            if weaker:
+                                t = latest
+                                break
+                        else:
+                            raise Fault("LANES %d: no slot for %s before the input register is "
+                                        "released" % (lanes, name))
                     lane = min(weaker, key=lambda l: rank[lane_owner[t % ii, l]]) if weaker else None
                     if lane is not None:
                         occupant = lane_owner[t % ii, lane]
@@ -565,7 +610,7 @@ def value_timing(program, schedule, value):
     if kind == "recip":
         seen = schedule.recip_time[value] + RECIP_RESULT
         return seen, seen + 1, SOURCE_RECIP
-    return None, schedule.release, SOURCE_INPUT + item
+    return None, schedule.release_phase + 1, SOURCE_INPUT + item
 
 
 def pack(intervals, ii):
@@ -603,7 +648,8 @@ def allocate(program, schedule):
     machine.schedule = schedule
     machine.lanes = schedule.lanes
     machine.ii = ii
-    machine.release_phase = schedule.release - 1
+    schedule.release_phase = release_phase(program, schedule)
+    machine.release_phase = schedule.release_phase
     machine.capture_phase = schedule.out_time % ii
     machine.out_stage = schedule.out_time // ii
     machine.stages = machine.out_stage + 1
@@ -618,7 +664,7 @@ def allocate(program, schedule):
         seen, first, source = value_timing(program, schedule, value)
         if seen is not None and read.cycle == seen:
             read.source = source
-        elif seen is None and read.cycle < schedule.release:
+        elif seen is None and read.cycle <= schedule.release_phase:
             read.source = source
         else:
             stored.setdefault(value, []).append(read)
@@ -714,13 +760,20 @@ def allocate(program, schedule):
 
 def best_machine(program, lanes, tries, seed):
     best = None
+    failures = []
     for attempt in range(tries):
         rng = random.Random(seed * 1000 + attempt)
-        schedule = make_schedule(program, lanes, rng)
+        try:
+            schedule = make_schedule(program, lanes, rng, attempt % 2 == 0)
+        except Fault as fault:
+            failures.append(str(fault))
+            continue
         machine = allocate(program, schedule)
         score = (len(machine.registers), sum(len(s) for s in machine.port_sources), schedule.out_time)
         if best is None or score < best[0]:
             best = (score, machine)
+    if best is None:
+        raise Fault("LANES %d: every try failed, the first with: %s" % (lanes, failures[0]))
     return best[1]
 
 
@@ -771,8 +824,32 @@ def check_rules(program, machine):
     for value in [program.chi] + program.params:
         if not ready(value, schedule.out_time):
             faults.append("result capture reads %s before it is ready" % value)
-    if schedule.release + RELEASE_MARGIN > ii:
-        faults.append("input register released too late in the slot")
+    # Input register: read only in the pair's first slot up to the release, which
+    # comes early enough for the top to refill it before the next slot boundary
+    release = machine.release_phase
+    uses = [read.cycle for read in machine.reads
+            if read.source is not None and SOURCE_INPUT <= read.source < SOURCE_CONSTANT]
+    uses += [phase for register in machine.registers
+             if register["source"] is not None and SOURCE_INPUT <= register["source"] < SOURCE_CONSTANT
+             for phase in register["load"] - register["shift"]]
+    if release != max(uses):
+        faults.append("release in phase %d, but the input register is last used in cycle %d"
+                      % (release, max(uses)))
+    if release > ii - RELEASE_LEAD:
+        faults.append("input register released in phase %d, later than II - %d = %d"
+                      % (release, RELEASE_LEAD, ii - RELEASE_LEAD))
+    for read in machine.reads:
+        if read.source is not None and SOURCE_INPUT <= read.source < SOURCE_CONSTANT:
+            if not 0 <= read.cycle <= release:
+                faults.append("%s read from the input register in cycle %d, after its release in "
+                              "phase %d" % (read.value, read.cycle, release))
+    for index, register in enumerate(machine.registers):
+        source = register["source"]
+        if source is not None and SOURCE_INPUT <= source < SOURCE_CONSTANT:
+            late = sorted(phase for phase in register["load"] - register["shift"] if phase > release)
+            if late:
+                faults.append("register %d copies an input field in phase %d, after the release"
+                              % (index, late[0]))
 
     # Register lifetimes: spans on one chain never overlap, and every read finds its value
     spans = {}
@@ -976,6 +1053,27 @@ def corrupt(program, machine, kind, rng):
         machine.select[phase][port] = (select + 1) % len(machine.port_sources[port])
         return machine, "port %d reads source %d instead of %d in phase %d" % (
             port, machine.select[phase][port], select, phase)
+    if kind == "release":
+        machine.release_phase -= 1
+        return machine, "input register released in phase %d" % machine.release_phase
+    if kind == "late":
+        # An operation on pair fields moved so that it reads the input register one cycle
+        # after the release limit, on a lane that is free in its new phase if there is one
+        late = ii - RELEASE_LEAD + 1
+        schedule.release_limit = late
+        used = {(schedule.time[o.name] % ii, schedule.lane[o.name]) for o in program.operations}
+        choices = []
+        for operation in program.operations:
+            if reads_pair(program, operation):
+                t = late - ADDEND_READ if operation.c is not None else late
+                choices += [(lane in used, operation.name, t, lane) for lane in range(schedule.lanes)]
+        choices.sort()
+        _, name, t, lane = rng.choice([choice for choice in choices if choice[0] == choices[0][0]])
+        schedule.time[name] = t
+        schedule.lane[name] = lane
+        schedule.out_time = max(available(program, schedule, v)
+                                for v in program.params + [program.chi])
+        return allocate(program, schedule), "%s reads the pair in cycle %d" % (name, late)
     if kind == "early":
         candidates = []
         for operation in program.operations:
@@ -1200,10 +1298,11 @@ def describe(machine):
     both = sum(1 for r in registers if r["chained"] and r["source"] is not None
                and (r["load"] - r["shift"]))
     sources = [len(s) for s in machine.port_sources]
-    return ("LANES %2d  II %2d  latency %3d  stages %d  registers %3d (chained %d, two inputs %d)"
-            "  gates %d  port inputs %d (max %d)"
+    return ("LANES %2d  II %2d  latency %3d  stages %d  release phase %2d  registers %3d (chained %d,"
+            " two inputs %d)  gates %d  port inputs %d (max %d)"
             % (machine.lanes, machine.ii, machine.schedule.out_time + 1, machine.stages,
-               len(registers), chained, both, len(machine.groups), sum(sources), max(sources)))
+               machine.release_phase, len(registers), chained, both, len(machine.groups),
+               sum(sources), max(sources)))
 
 
 def main():
@@ -1211,10 +1310,10 @@ def main():
     parser.add_argument("--check", action="store_true", help="check the schedule of every LANES")
     parser.add_argument("--write", action="store_true", help="write %s" % OUTPUT_FILE)
     parser.add_argument("--lanes", type=int, choices=list(LANE_RANGE), help="one LANES value only")
-    parser.add_argument("--corrupt", choices=["rom", "early", "lane", "register"],
+    parser.add_argument("--corrupt", choices=["rom", "early", "lane", "register", "release", "late"],
                         help="break one entry before the check, which must then fail")
     parser.add_argument("--pairs", type=int, default=40, help="pairs simulated for each LANES")
-    parser.add_argument("--tries", type=int, default=40, help="schedules tried for each LANES")
+    parser.add_argument("--tries", type=int, default=120, help="schedules tried for each LANES")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", type=Path, help="write pair and result vectors to this file")
     parser.add_argument("--count", type=int, default=200, help="pairs in the vector file")

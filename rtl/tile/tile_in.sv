@@ -5,6 +5,7 @@
 module tile_in (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     port_reset,
   input  logic                     test_enable,
   input  logic [347:0]             pr_data,
   input  logic                     pr_load,
@@ -76,10 +77,16 @@ module tile_in (
     if (reset) begin
       side_a_valid <= 1'b0;
       full <= 1'b0;
-      pr_ready <= 1'b0;
     end else begin
       side_a_valid <= side_a_next;
       full <= full_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      pr_ready <= 1'b0;
+    end else begin
       pr_ready <= !side_a_next & !full_next & !stall;
     end
   end

@@ -4,6 +4,7 @@
 module tile_out (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             test_enable,
   input  logic             capture,
   input  logic [15:0]      indices,
@@ -59,26 +60,36 @@ module tile_out (
   always_ff @(posedge clk) begin
     if (reset) begin
       full <= 1'b0;
-      rs_valid <= 1'b0;
       second <= 1'b0;
     end else begin
       full <= capture | (full & !send_second);
       if (send_first) begin
-        rs_valid <= 1'b1;
         second <= 1'b0;
       end else if (send_second) begin
         second <= 1'b1;
-      end else if (fire) begin
-        rs_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_first) begin
-      rs_data <= {values_q[2], values_q[1], under, chi16, indices_q[15:8], indices_q[7:0]};
-    end else if (send_second) begin
-      rs_data <= {13'h0, values_q[5], values_q[4], values_q[3]};
+    if (port_reset) begin
+      rs_valid <= 1'b0;
+    end else if (send_first) begin
+      rs_valid <= 1'b1;
+    end else if (fire && second) begin
+      rs_valid <= 1'b0;
+    end
+  end
+
+  // rs_data has no reset. It holds while a reset runs, so it changes only at an edge after
+  // which rs_valid is high.
+  always_ff @(posedge clk) begin
+    if (!port_reset) begin
+      if (send_first) begin
+        rs_data <= {values_q[2], values_q[1], under, chi16, indices_q[15:8], indices_q[7:0]};
+      end else if (send_second) begin
+        rs_data <= {13'h0, values_q[5], values_q[4], values_q[3]};
+      end
     end
   end
 

@@ -28,6 +28,7 @@ module tsm_tile #(
   localparam int PORT_OUT = 3 * LANES + 1;
 
   logic                              reset;
+  logic                              port_reset;
   logic                              test_enable;
   logic                              datapath_clk;
   logic                              advance;
@@ -59,9 +60,15 @@ module tsm_tile #(
     reset <= !rst_n;
   end
 
+  // pr_ready and rs_valid drop at the first edge that sees rst_n low, one cycle ahead of the
+  // registered reset, because the top's own registers are reset at that edge and a ready or
+  // valid held one cycle longer would start a transfer that the reset then loses.
+  assign port_reset = reset | !rst_n;
+
   tile_in u_in (
     .clk          (clk),
     .reset        (reset),
+    .port_reset   (port_reset),
     .test_enable  (test_enable),
     .pr_data      (pr_data),
     .pr_load      (pr_load),
@@ -142,6 +149,7 @@ module tsm_tile #(
   tile_out u_out (
     .clk         (clk),
     .reset       (reset),
+    .port_reset  (port_reset),
     .test_enable (test_enable),
     .capture     (capture),
     .indices     (capture_indices),
