@@ -168,10 +168,20 @@ Port              Dir    Width  Function
 ``scan_out``      out    2      Scan chain outputs
 ================  =====  =====  ===========================================
 
-All tile inputs except ``rs_ready`` are registered at the pins, and all
-outputs come from registers. ``rs_ready`` is an ordinary ready: it enables the
-tile's result register in the same cycle, so the path from the collector's
-register to that enable is one cycle long.
+All tile inputs except ``rs_ready`` and ``rst_n`` are registered at the
+pins, and all outputs come from registers. ``rs_ready`` is an ordinary ready:
+it enables the tile's result register in the same cycle, so the path from the
+collector's register to that enable is one cycle long. ``rst_n`` is already
+synchronized by the top, and it clears ``pr_ready`` and ``rs_valid`` at the
+first edge that sees it low.
+
+While the tile is in reset (from the first edge R that sees ``rst_n`` low to
+the first edge D that sees it high), ``pr_ready`` and ``rs_valid`` are low.
+``pr_ready`` rises at edge D + 1, and the first beat the tile takes is the one
+sampled at D + 1. Everything the tile held at edge R is lost, including a
+result of which only beat 0 was taken. ``rs_data`` is not reset. It changes
+only at an edge after which ``rs_valid`` is high, and it holds its last beat
+while ``rs_valid`` is low.
 
 Pair bus
 ~~~~~~~~

@@ -332,7 +332,7 @@ transport matrix is sparse and the combined parameters are formed from
 ``S^-1 r`` rather than from an explicit gain matrix, so the tile meets that
 interval with margin. Several pairs are in flight, each with its own
 working set. A pair's latency from the input register to the result register
-is fixed by the schedule and is the same for every pair: 123 cycles at
+is fixed by the schedule and is the same for every pair: 121 cycles at
 ``LANES`` = 6, with six pairs in flight. The plan's estimate was 40 to 70
 cycles with two or three pairs in flight. The chain of five pivots, each
 waiting for an eight-cycle reciprocal, and the back substitution after the
@@ -355,8 +355,10 @@ ready, no lane runs two operations in one cycle, and no register is written
 while a pair in flight still needs its value.
 
 The input register holds one pair. The first operations of the schedule read
-the pair in place, so the register is released once the last of those reads
-has issued, and no later than 10 cycles before the next slot boundary. The top
+the pair in place, and a few later ones read copies that the operand store
+takes in the release cycle. The register is empty from the cycle after its
+last read, which the schedule puts no later than 10 cycles before the next
+slot boundary (phase 14 of 24 at ``LANES`` = 6). The top
 needs 8 cycles from a release to a full register again (the tile's
 ``pr_ready`` register, the distributor's sampling register, the side-B read and
 delivery at ``k + 3``, and the tile's pin register), so a tile that is kept
