@@ -5,6 +5,7 @@
     "rtl/tile/tile_schedule_pkg.sv",
     "rtl/lib/tsm_icg.sv",
     "rtl/lib/tsm_rst_sync.sv",
+    "rtl/lib/tsm_rst_copy.sv",
     "rtl/lib/tsm_sync2.sv",
     "rtl/lib/tsm_sram_256x128.sv",
     "rtl/lib/tsm_sram_64x28.sv",

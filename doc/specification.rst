@@ -428,10 +428,14 @@ Resets
 ------
 
 Each domain has its own active-low reset (``rst_n`` for ``clk``, ``ring_rst_n``
-for ``ring_clk``) and its own reset synchronizer of two plain flip-flops,
-because ASAP7 has no scan flip-flop with an asynchronous clear. The
-synchronized reset takes effect two clock edges after the reset input falls
-and ends two edges after it rises, and the clock must run during reset. In
+for ``ring_clk``) and its own reset synchronizer of plain flip-flops,
+because ASAP7 has no scan flip-flop with an asynchronous clear. Two flops
+synchronize, and a third drives the domain's reset, so the synchronized reset
+takes effect three clock edges after the reset input falls and ends three
+edges after it rises, and the clock must run during reset. The second flop
+also feeds local copies of the reset at the gated outputs and in each half of
+the tile row, which switch in the same cycles as the domain's reset but
+without its long wires. In
 ``test_mode`` the synchronizers are bypassed. All other flip-flops reset
 synchronously from the synchronized reset, or not at all. ``sa_ready``,
 ``sb_ready`` and ``mt_valid`` are register outputs gated by the synchronized

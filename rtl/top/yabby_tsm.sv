@@ -36,20 +36,62 @@ module yabby_tsm (
 
   // Resets, one synchronizer per clock domain
   logic core_rst_n;
+  logic core_rst_n_early;
   logic ring_domain_rst_n;
 
   tsm_rst_sync u_core_rst_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (core_rst_n_early),
+    .rst_n_out   (core_rst_n)
   );
 
   tsm_rst_sync u_ring_rst_sync (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_domain_rst_n)
+    .clk         (ring_clk),
+    .rst_n_in    (ring_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (),
+    .rst_n_out   (ring_domain_rst_n)
+  );
+
+  // Local reset copies at the gated outputs and in each half of the tile row.
+  // In functional mode each copy equals core_rst_n in every cycle, without the
+  // long wire from the synchronizer.
+  logic a_port_rst_n;
+  logic b_port_rst_n;
+  logic mt_port_rst_n;
+  logic west_tile_rst_n;
+  logic east_tile_rst_n;
+
+  tsm_rst_copy u_a_port_rst (
+    .clk         (clk),
+    .rst_n_early (core_rst_n_early),
+    .rst_n_local (a_port_rst_n)
+  );
+
+  tsm_rst_copy u_b_port_rst (
+    .clk         (clk),
+    .rst_n_early (core_rst_n_early),
+    .rst_n_local (b_port_rst_n)
+  );
+
+  tsm_rst_copy u_mt_port_rst (
+    .clk         (clk),
+    .rst_n_early (core_rst_n_early),
+    .rst_n_local (mt_port_rst_n)
+  );
+
+  tsm_rst_copy u_west_tile_rst (
+    .clk         (clk),
+    .rst_n_early (core_rst_n_early),
+    .rst_n_local (west_tile_rst_n)
+  );
+
+  tsm_rst_copy u_east_tile_rst (
+    .clk         (clk),
+    .rst_n_early (core_rst_n_early),
+    .rst_n_local (east_tile_rst_n)
   );
 
   // Register ring and configuration
@@ -188,7 +230,7 @@ module yabby_tsm (
     .index_clear    (a_index_clear)
   );
 
-  assign sa_ready = a_ready_register && core_rst_n;
+  assign sa_ready = a_ready_register && a_port_rst_n;
 
   logic         a_store_request;
   logic [7:0]   a_store_address;
@@ -281,7 +323,7 @@ module yabby_tsm (
     .index_clear    (b_index_clear)
   );
 
-  assign sb_ready = b_ready_register && core_rst_n;
+  assign sb_ready = b_ready_register && b_port_rst_n;
 
   logic         b_store_request;
   logic [7:0]   b_store_address;
@@ -399,7 +441,7 @@ module yabby_tsm (
 
   tsm_tile u_tile0 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (west_tile_rst_n),
     .pr_data   (pr_data_west),
     .pr_load   (pr_load[0]),
     .pr_half   (pr_half_west),
@@ -416,7 +458,7 @@ module yabby_tsm (
 
   tsm_tile u_tile1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (west_tile_rst_n),
     .pr_data   (pr_data_west),
     .pr_load   (pr_load[1]),
     .pr_half   (pr_half_west),
@@ -433,7 +475,7 @@ module yabby_tsm (
 
   tsm_tile u_tile2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (west_tile_rst_n),
     .pr_data   (pr_data_west),
     .pr_load   (pr_load[2]),
     .pr_half   (pr_half_west),
@@ -450,7 +492,7 @@ module yabby_tsm (
 
   tsm_tile u_tile3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (west_tile_rst_n),
     .pr_data   (pr_data_west),
     .pr_load   (pr_load[3]),
     .pr_half   (pr_half_west),
@@ -467,7 +509,7 @@ module yabby_tsm (
 
   tsm_tile u_tile4 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (east_tile_rst_n),
     .pr_data   (pr_data_east),
     .pr_load   (pr_load[4]),
     .pr_half   (pr_half_east),
@@ -484,7 +526,7 @@ module yabby_tsm (
 
   tsm_tile u_tile5 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (east_tile_rst_n),
     .pr_data   (pr_data_east),
     .pr_load   (pr_load[5]),
     .pr_half   (pr_half_east),
@@ -501,7 +543,7 @@ module yabby_tsm (
 
   tsm_tile u_tile6 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (east_tile_rst_n),
     .pr_data   (pr_data_east),
     .pr_load   (pr_load[6]),
     .pr_half   (pr_half_east),
@@ -518,7 +560,7 @@ module yabby_tsm (
 
   tsm_tile u_tile7 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (east_tile_rst_n),
     .pr_data   (pr_data_east),
     .pr_load   (pr_load[7]),
     .pr_half   (pr_half_east),
@@ -600,6 +642,6 @@ module yabby_tsm (
     .mt_ready      (mt_ready)
   );
 
-  assign mt_valid = mt_valid_register && core_rst_n;
+  assign mt_valid = mt_valid_register && mt_port_rst_n;
 
 endmodule
