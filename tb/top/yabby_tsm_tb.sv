@@ -12,6 +12,7 @@ module yabby_tsm_tb;
   localparam real NEVER = 1.0e30;
   localparam int STALL_LIMIT_CYCLES = 40000;
   localparam int MAX_ERRORS = 12;
+  localparam int RESET_STAGES = 3;
 
 
   // Ring commands
@@ -146,23 +147,25 @@ module yabby_tsm_tb;
     end
   end
 
-  // Reset synchronizers as the specification times them
-  logic core_sync1 = 1'b1;
-  logic core_sync2 = 1'b1;
-  logic ring_sync1 = 1'b1;
-  logic ring_sync2 = 1'b1;
+  // Reset synchronizers as the specification times them: each reset takes
+  // effect, and ends, three edges after its input changes
+  logic [RESET_STAGES-1:0] core_sync = '1;
+  logic [RESET_STAGES-1:0] ring_sync = '1;
+  logic core_synced;
+  logic ring_synced;
   bit core_reset_seen = 1'b0;
   bit ring_reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    core_sync1 <= rst_n;
-    core_sync2 <= core_sync1;
+    core_sync <= {core_sync[RESET_STAGES-2:0], rst_n};
   end
 
   always @(posedge ring_clk) begin
-    ring_sync1 <= ring_rst_n;
-    ring_sync2 <= ring_sync1;
+    ring_sync <= {ring_sync[RESET_STAGES-2:0], ring_rst_n};
   end
+
+  assign core_synced = core_sync[RESET_STAGES-1];
+  assign ring_synced = ring_sync[RESET_STAGES-1];
 
   // Random sources for the records and for the stalls, so that the records do not depend on the design's timing
   random_source record_random = new(1);
@@ -571,7 +574,7 @@ module yabby_tsm_tb;
 
   always @(negedge clk) begin
     logic ready;
-    if (core_sync2 == 1'b0) begin
+    if (core_synced == 1'b0) begin
       core_reset_seen = 1'b1;
       offered = 1'b0;
     end
@@ -580,7 +583,7 @@ module yabby_tsm_tb;
       ready = 1'b0;
     end
     mt_ready = ready;
-    if (core_reset_seen && core_sync2 == 1'b0) begin
+    if (core_reset_seen && core_synced == 1'b0) begin
       if (sa_ready !== 1'b0 || sb_ready !== 1'b0 || mt_valid !== 1'b0) begin
         fail($sformatf("sa_ready %b sb_ready %b mt_valid %b while the core is in reset", sa_ready, sb_ready, mt_valid));
       end
@@ -707,7 +710,7 @@ module yabby_tsm_tb;
     ring_update = command.kind == RING_UPDATE || command.kind == RING_SHIFT_UPDATE;
     ring_si = ring_shift ? command.data : stall_random.next() % 2 == 1;
     ring_applied = command;
-    ring_applied_in_reset = ring_sync2 == 1'b0;
+    ring_applied_in_reset = ring_synced == 1'b0;
   end
 
   // Watchdog
@@ -924,6 +927,8 @@ module yabby_tsm_tb;
     int pairs;
     realtime start;
     real kilocycles;
+    real capacity;
+    int interval;
     time_limit = 60000.0;
     frame = reset_frame();
     start_run(9);
@@ -977,6 +982,17 @@ module yabby_tsm_tb;
     end
     kilocycles = (last_window.last_record_at - start) / clk_period / 1000.0;
     $display("workload: %0d pairs in %0.0f cycles", pairs, kilocycles * 1000.0);
+
+    // A dense window keeps every tile supplied, so the block must come close to
+    // eight pairs every interval of the tile schedule, or to the pair bus's one
+    // pair every two cycles. We allow 15% for the starts and ends of windows. A
+    // tile that never takes a pair costs an eighth and fails here.
+    interval = (141 + LANES - 1) / LANES;
+    capacity = 8000.0 / interval < 500.0 ? 8000.0 / interval : 500.0;
+    if (pairs / kilocycles < 0.85 * capacity) begin
+      fail($sformatf("workload rate %0.1f pairs per 1000 cycles, under 85%% of the %0.1f that eight tiles take",
+                     pairs / kilocycles, capacity));
+    end
     $display("FIGURE pairs_per_kcycle %0.1f", pairs / kilocycles);
     $display("FIGURE workload_start_ns %0.1f", start);
     $display("FIGURE workload_end_ns %0.1f", last_window.last_record_at);
@@ -1283,7 +1299,7 @@ module yabby_tsm_tb;
     ring_command(RING_RESET);
     repeat (6) ring_command(RING_IDLE);
     ring_command(RING_RELEASE);
-    ring_command(RING_IDLE);
+    repeat (RESET_STAGES - 1) ring_command(RING_IDLE);
     ring_write(frames[2]);
     wait_config_settled();
     send_window(34, probed(plain_style(10, 40, 2, 2)), frames[2]);
@@ -1295,6 +1311,13 @@ module yabby_tsm_tb;
     ring_command(RING_RESET);
     repeat (4) @(negedge ring_clk);
     assert_core_reset();
+
+    // We offer the lone trailer only once the reset has taken effect. Its three
+    // beats fit in the three edges before that, and then the resync after the
+    // release would drop window 36 instead.
+    while (core_synced !== 1'b0) begin
+      @(negedge clk);
+    end
     queue_trailers(34);
     send_window(36, probed(plain_style(10, 40, 2, 2)), frames[0]);
     cycles(16);
