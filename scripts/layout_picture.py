@@ -1,6 +1,8 @@
 # Draws a placed or routed database as a PNG for runs/: die, macros, and
-# standard cells shaded by the first level of their instance name.
-# Usage: openroad -python scripts/layout_picture.py DB.odb OUT.png [WIDTH]
+# standard cells shaded by the first level of their instance name. With a
+# global-route congestion report, its overflowing cells are drawn in red.
+# Usage: openroad -python scripts/layout_picture.py DB.odb OUT.png [WIDTH [CONGESTION.rpt]]
+import re
 import struct
 import sys
 import zlib
@@ -9,6 +11,7 @@ import odb
 
 database, picture = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
+congestion = sys.argv[4] if len(sys.argv) > 4 else None
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
@@ -50,6 +53,20 @@ for inst in block.getInsts():
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(inst.getBBox(), (60, 60, 60))
+
+# Overflowing global-route cells
+if congestion:
+    dbu = block.getDbUnitsPerMicron()
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    marked = 0
+    with open(congestion) as report:
+        for line in report:
+            found = pattern.search(line)
+            if found:
+                x0, y0, x1, y1 = (int(float(value) * dbu) for value in found.groups())
+                fill(odb.Rect(x0, y0, x1, y1), (220, 0, 0))
+                marked += 1
+    print("congestion cells marked", marked)
 
 # Die edge
 for box in (odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + 1),
