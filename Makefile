@@ -1,0 +1,145 @@
+# Yabby-TSM build: each level through OpenROAD-flow-scripts, stage by stage
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+THREADS ?= 8
+STAGE_TIMEOUT ?= 3h
+
+# The platform's list plus DFFHQx4, which has no scan twin. ORFS lets the
+# platform overwrite this list, so it goes on make's command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# One flow run at a time in a level's build folder
+orfs = mkdir -p $(BUILD)/$(1) && flock $(BUILD)/$(1)/.lock timeout $(STAGE_TIMEOUT) \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)' $(if $($(1)_rtl),VERILOG_FILES='$($(1)_rtl)')
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stamps = $(BUILD)/$(1)/stamps
+
+.PHONY: all tile top ci-place FORCE
+all: top-place
+FORCE:
+
+# A stage reruns only when the content of its inputs changes: its .inputs
+# file lists their hashes and is rewritten only when one of them differs.
+# $(1) level, $(2) stage, $(3) input files, $(4) stages that come first
+define inputs
+$(call stamps,$(1))/$(2).inputs: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@echo "settings $(DONT_USE) $($(1)_rtl)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Other sources for a level, for trials of the flow outside the repository
+tsm_tile_rtl = $(TILE_RTL)
+yabby_tsm_rtl = $(TOP_RTL)
+
+tile_results = $(call results,tsm_tile)
+top_results = $(call results,yabby_tsm)
+tile_sources = $(or $(TILE_RTL),$(wildcard rtl/lib/*.sv rtl/tile/*.sv))
+top_sources = $(or $(TOP_RTL),$(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/tile/*.sv))
+synth_inputs = flow/synth.mk constraints/ocv.sdc
+layout_inputs = flow/synth.mk flow/common.mk flow/plan.tcl flow/scripts/scan.tcl
+
+# Tile
+top_abstract = $(BUILD)/tsm_tile/abstract
+$(eval $(call inputs,tsm_tile,synth,$(synth_inputs) $(tile_sources) \
+  flow/tsm_tile/config.mk flow/tsm_tile/hierarchy.tcl $(wildcard constraints/tsm_tile/*.sdc)))
+$(eval $(call inputs,tsm_tile,floorplan,$(layout_inputs) flow/tsm_tile/config.mk \
+  $(wildcard flow/tsm_tile/*.tcl) flow/scripts/scan_swap.tcl \
+  $(tile_results)/1_2_yosys.v $(tile_results)/1_2_yosys.sdc,$(call stamps,tsm_tile)/synth))
+$(eval $(call inputs,tsm_tile,place,$(layout_inputs) flow/tsm_tile/config.mk \
+  flow/tsm_tile/scan_chains.tcl flow/scripts/post_place.tcl flow/scripts/report_place.tcl \
+  $(tile_results)/2_floorplan.odb $(tile_results)/2_floorplan.sdc,$(call stamps,tsm_tile)/floorplan))
+$(eval $(call inputs,tsm_tile,abstract,flow/scripts/abstract.tcl \
+  $(tile_results)/3_place.odb $(tile_results)/3_place.sdc,$(call stamps,tsm_tile)/place))
+
+$(call stamps,tsm_tile)/synth: $(call stamps,tsm_tile)/synth.inputs
+	$(call orfs,tsm_tile) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(call stamps,tsm_tile)/floorplan: $(call stamps,tsm_tile)/floorplan.inputs
+	$(call orfs,tsm_tile) do-1_synth do-floorplan
+	touch $@
+
+$(call stamps,tsm_tile)/place: $(call stamps,tsm_tile)/place.inputs
+	$(call orfs,tsm_tile) do-place
+	touch $@
+
+# Timing views and abstract of the placed tile, for the top until the
+# routed tile exists. Each corner is written in a session of its own.
+$(call stamps,tsm_tile)/abstract: $(call stamps,tsm_tile)/abstract.inputs
+	for corner in slow typical fast; do \
+	  $(call orfs,tsm_tile) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(top_abstract) || exit 1; \
+	done
+	touch $@
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check tile-early
+tile-synth: $(call stamps,tsm_tile)/synth
+tile-floorplan: $(call stamps,tsm_tile)/floorplan
+tile-place: $(call stamps,tsm_tile)/place
+tile-abstract: $(call stamps,tsm_tile)/abstract
+tile: tile-place
+
+tile-check: tile-place
+	$(call orfs,tsm_tile) run RUN_SCRIPT=flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	$(call orfs,tsm_tile) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+tile-early: tile-place
+	timeout 30m signoff run signoff/tsm_tile.toml --early $(tile_results)/3_place.odb \
+	  --out $(BUILD)/flow/early_tile
+
+# Top
+$(eval $(call inputs,yabby_tsm,synth,$(synth_inputs) $(top_sources) \
+  flow/yabby_tsm/config.mk flow/yabby_tsm/blackbox.tcl $(wildcard constraints/yabby_tsm/*.sdc)))
+$(eval $(call inputs,yabby_tsm,floorplan,$(layout_inputs) flow/yabby_tsm/config.mk \
+  $(wildcard flow/yabby_tsm/*.tcl) flow/scripts/scan_swap.tcl \
+  $(top_results)/1_2_yosys.v $(top_results)/1_2_yosys.sdc \
+  $(top_abstract)/tsm_tile.lef $(top_abstract)/tsm_tile_slow.lib $(top_abstract)/tsm_tile_fast.lib, \
+  $(call stamps,yabby_tsm)/synth $(call stamps,tsm_tile)/abstract))
+$(eval $(call inputs,yabby_tsm,place,$(layout_inputs) flow/yabby_tsm/config.mk \
+  flow/yabby_tsm/scan_chains.tcl flow/scripts/post_place.tcl flow/scripts/report_place.tcl \
+  $(top_results)/2_floorplan.odb $(top_results)/2_floorplan.sdc,$(call stamps,yabby_tsm)/floorplan))
+
+$(call stamps,yabby_tsm)/synth: $(call stamps,yabby_tsm)/synth.inputs
+	$(call orfs,yabby_tsm) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(call stamps,yabby_tsm)/floorplan: $(call stamps,yabby_tsm)/floorplan.inputs
+	$(call orfs,yabby_tsm) TILE_ABSTRACT=$(top_abstract) do-1_synth do-floorplan
+	touch $@
+
+$(call stamps,yabby_tsm)/place: $(call stamps,yabby_tsm)/place.inputs
+	$(call orfs,yabby_tsm) TILE_ABSTRACT=$(top_abstract) do-place
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-check top-early
+top-synth: $(call stamps,yabby_tsm)/synth
+top-floorplan: $(call stamps,yabby_tsm)/floorplan
+top-place: $(call stamps,yabby_tsm)/place
+top: top-place
+
+top-check: top-place
+	$(call orfs,yabby_tsm) TILE_ABSTRACT=$(top_abstract) run RUN_SCRIPT=flow/scripts/check_place.tcl \
+	  RUN_LOG_NAME_STEM=check_place
+	$(call orfs,yabby_tsm) TILE_ABSTRACT=$(top_abstract) run RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan
+
+top-early: top-synth
+	timeout 30m signoff run signoff/yabby_tsm.toml --early $(top_results)/1_2_yosys.v \
+	  --out $(BUILD)/flow/early_top
+
+# CI: the tile through placement with its checks, and the top's constraints
+# on its netlist
+ci-place: tile-check tile-early top-early
+
+.PHONY: clean-tile clean-top
+clean-tile:
+	rm -rf $(BUILD)/tsm_tile
+clean-top:
+	rm -rf $(BUILD)/yabby_tsm
+
+include flow/ci.mk

@@ -1,0 +1,38 @@
+# Yabby-TSM top level, with the tiles as hard macros
+
+export DESIGN_NAME = yabby_tsm
+include flow/synth.mk
+include flow/common.mk
+
+# Macros
+TILE_ABSTRACT ?= build/tsm_tile/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+  $(TILE_ABSTRACT)/tsm_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export MACRO_LIB_FILES = $(ADDITIONAL_LIBS)
+export MACRO_SLOW_LIB_FILES = $(TILE_ABSTRACT)/tsm_tile_slow.lib
+export MACRO_FAST_LIB_FILES = $(TILE_ABSTRACT)/tsm_tile_fast.lib
+
+# Synthesis
+export VERILOG_FILES = rtl/lib/tsm_pkg.sv $(filter-out rtl/lib/tsm_pkg.sv,$(wildcard rtl/lib/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+export SYNTH_BLACKBOXES = tsm_tile
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = flow/yabby_tsm/blackbox.tcl
+# Functional constraints, scan_en held low: its tree reaches every flop
+# across the die and is timed at 10 ns in shift. The scan flops' SI checks
+# carry no condition, so shift paths still get hold repair.
+export SDC_FILE = constraints/yabby_tsm/func.sdc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/yabby_tsm/floorplan.tcl
+export FOOTPRINT_TCL = flow/yabby_tsm/pins.tcl
+export POST_MACRO_PLACE_TCL = flow/yabby_tsm/rows.tcl
+export MACRO_PLACEMENT_TCL = flow/yabby_tsm/macros.tcl
+export PDN_TCL = flow/yabby_tsm/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/yabby_tsm/scan_chains.tcl

@@ -1,0 +1,39 @@
+# Top supply grid: M6 and M7 straps over the whole die, supply pins on M7
+
+global plan
+source flow/plan.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells in the centre and the channels: M1 and M2 rails, M5 straps
+define_pdn_grid -name top -voltage_domains CORE -pins M7 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $plan(m5_width) -spacing $plan(m5_spacing) \
+  -pitch $plan(m5_pitch) -offset $plan(m5_offset)
+add_pdn_stripe -grid top -layer M6 -width $plan(m6_width) -spacing $plan(m6_spacing) \
+  -pitch $plan(m6_pitch) -offset $plan(m6_offset)
+add_pdn_stripe -grid top -layer M7 -width $plan(m7_width) -spacing $plan(m7_spacing) \
+  -pitch $plan(m7_pitch) -offset $plan(m7_offset) -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The stock M6 to M7 vias stand closer than the V6 spacing rule allows.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Tiles: their M5 straps are their supply pins, joined where M6 crosses
+define_pdn_grid -name tiles -macro -cells tsm_tile -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+# SRAMs: M5 straps over each macro join its M4 supply pins to M6. They
+# start 1.5 um in, so that no strap hangs over the end of the pins.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x28} -voltage_domains CORE \
+  -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width $plan(m5_width) -spacing $plan(m5_spacing) \
+  -pitch $plan(m5_pitch) -offset 1.5
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
