@@ -59,6 +59,16 @@ A dash means the run did not reach that stage.
      - \-
      - 3,921 cells
      - r03_placement.rst
+   * - Top placement 4, RTL b17b9e6
+     - top
+     - placement
+     - -108.4
+     - -475.9
+     - -39.9
+     - \-
+     - \-
+     - 3,924 cells
+     - r03_placement.rst
    * - Top global route, placement 3
      - top
      - global route

@@ -15,7 +15,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $plan(m5_width) -spacing $plan(m5_spacing) \
   -pitch $plan(m5_pitch) -offset $plan(m5_offset)
 add_pdn_stripe -grid top -layer M6 -width $plan(m6_width) -spacing $plan(m6_spacing) \
-  -pitch $plan(m6_pitch) -offset $plan(m6_offset)
+  -pitch $plan(m6_pitch) -offset $plan(m6_offset) -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width $plan(m7_width) -spacing $plan(m7_spacing) \
   -pitch $plan(m7_pitch) -offset $plan(m7_offset) -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
