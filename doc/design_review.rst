@@ -4,8 +4,10 @@ Design review findings
 The plan was reviewed before design work, and a second review of the plan
 followed. Each finding below has the case that fails, its severity, the fix
 that is now in the specification, and the test or run that covers it. The
-status column says whether that test or run exists and passes at the commit
-named in the README; a finding whose cover has not run yet says so.
+bench cases of R1, R2, R4 to R8 and S1, S3 to S5 run in the testbenches today,
+and the schedule check of R1 runs in CI.
+The runs for S2 and S6 need a routed layout and have not run yet, and R3's
+overflow is still open (see the run records).
 
 First review
 ------------

@@ -500,11 +500,23 @@ delay, taken from their timing views. ``ring_clk`` feeds only the ring.
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The main sizes follow from the first synthesis, recorded with the run that
-made it. The tile outline is its synthesized cell area at 58% utilization.
-With the tiles in one row and the centre set by the SRAM row, the die height is
-the tile height and the width is five times that. The SRAM row is 84 um tall,
-which sets a lower bound on the die height.
+The main sizes follow from the first synthesis and placement (run record
+"First placements of both levels"). The tile's cells with scan flops take
+5,137.5 um2 at ``LANES`` = 6, so at 58% utilization the tile needs 8,858 um2.
+The tiles stand in one row and fill the die height, and the die is five times
+as wide as it is tall, so the height ``h`` follows from
+
+.. code-block:: text
+
+   5 h = 8 w + 6 c + m,   w = 8858 / (h - 1.08) + 2.16
+
+where the tile's core keeps margins of 1.08 um at its sides and 0.54 um at top
+and bottom, the channel ``c`` between tiles is 10.044 um, and the centre ``m``
+of about 188.6 um holds the SRAM row (7 x 16.72 um of macros, three pin
+channels and the mid logic). This gives ``h`` = 149.04 um on the row grid, a tile 62.046 um
+wide and a die of 745.2 by 149.04 um. The SRAM row is 84 um tall, and the
+feeder bands above and below it take the remaining 65 um. The plan's first
+estimate, 700 by 140 um, assumed 24,000 cells a tile.
 
 Throughput
 ~~~~~~~~~~
