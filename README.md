@@ -52,7 +52,7 @@ Closed:
   second review's six cases settled in the specification.
 - Reference model, tile and top RTL, and both benches. `signoff run --only
   lock,design,bench,coverage` passes at both levels, and the tile's mutants
-  pass (28 of 30 and the control draw).
+  pass (28 of 30 and the control draw) in `make ci` at commit 901e7d2.
 - Tile schedule for every `LANES` from 6 to 10, checked by its generator.
 - `LANES` set from the synthesis counts.
 - Both levels floorplanned and placed with scan chains; the R3 track count
@@ -60,8 +60,11 @@ Closed:
 
 Open:
 
-- The top's mutants: 23 of 30 caught against a bar of 26, listed in
-  `tb/pending` with the tests they need.
+- The top's mutants: 25 of 30 caught against a bar of 26, listed in
+  `tb/pending` with the tests they need. The tile's two survivors (a result
+  bit while `rs_valid` is low, which the interface now fixes, and a
+  reciprocal error-sum bit) also need better tests, although the tile passes
+  its bar.
 - Top setup at placement: -108.4 ps on the egress output path to `mt_data`
   on the east edge. The output register must move to the east end.
 - Top global-route overflow of 17,379, in bands on M6 over the tiles.
