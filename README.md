@@ -9,11 +9,13 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Placed top level](runs/pictures/yabby_tsm_place.png)
+![Top level after placement 3: tiles and SRAMs dark, top-level cells shaded by unit](runs/pictures/yabby_tsm_place.png)
 
 **Status: not signed off.** Both levels are synthesized, floorplanned and
 placed, with scan chains stitched. Clock trees, routing, GDS and the sign-off
-runs of the layout have not been run yet.
+runs of the layout have not been run yet. RTL freeze has not been declared.
+The figures below come from the commits named in the table; `make ci` passed
+from a clean clone of commit 901e7d2 in 41 minutes.
 
 ## Targets and measured results
 
