@@ -936,7 +936,6 @@ module yabby_tsm_tb;
       style_t style = plain_style(0, 63, 4, 4);
       style.cluster = 200;
       style.partner = w < 2 ? 100 : 85;
-      style.wide = w < 2 ? 0 : 50;
       maker.make(10 + w, style, frame, a_records, b_records);
       queue_window(0, a_records, 10 + w);
       queue_window(1, b_records, 10 + w);
