@@ -41,7 +41,7 @@ top_results = $(call results,yabby_tsm)
 tile_sources = $(or $(TILE_RTL),$(wildcard rtl/lib/*.sv rtl/tile/*.sv))
 top_sources = $(or $(TOP_RTL),$(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/tile/*.sv))
 synth_inputs = flow/synth.mk constraints/ocv.sdc
-layout_inputs = flow/synth.mk flow/common.mk flow/plan.tcl flow/scripts/scan.tcl
+layout_inputs = flow/synth.mk flow/common.mk flow/plan.tcl flow/scripts/scan.tcl flow/scripts/common.tcl
 
 # Tile
 top_abstract = $(BUILD)/tsm_tile/abstract

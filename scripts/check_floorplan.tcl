@@ -4,6 +4,7 @@
 # CHECK_ODB names another database (a path) than the level's 3_place.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/common.tcl
 source flow/plan.tcl
 source flow/scripts/scan.tcl
 
@@ -17,15 +18,6 @@ set dbu [$block getDefUnits]
 set level $::env(DESIGN_NAME)
 set failures 0
 
-proc expect {condition message} {
-  global failures
-  if {$condition} {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
 
 proc um {value} {
   global dbu

@@ -2,17 +2,8 @@
 # constrained, every name in the SDC matched, macros legal, supplies joined
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/common.tcl
 set failures 0
-
-proc expect {condition message} {
-  global failures
-  if {$condition} {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
 
 # Names that the SDC looks up must match something
 set unmatched {}

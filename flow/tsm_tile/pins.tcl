@@ -2,27 +2,14 @@
 
 global plan
 source flow/plan.tcl
+source flow/scripts/common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Bus order from south to north, with the clock in the middle
 set groups {scan_out scan_in test_mode scan_en rst_n cfg_gate rs_ready rs_valid rs_data clk
   pr_ready pr_half pr_load pr_data}
-set pins {}
-foreach group $groups {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name eq $group} {
-      lappend bits [list 0 $name]
-    } elseif {[regexp "^${group}\\\[(\[0-9\]+)\\\]\$" $name -> index]} {
-      lappend bits [list $index $name]
-    }
-  }
-  foreach bit [lsort -integer -index 0 $bits] {
-    lappend pins [lindex $bit 1]
-  }
-}
+set pins [group_ports $block $groups]
 if {[llength $pins] != [llength [$block getBTerms]]} {
   utl::error FLW 920 "Tile pin order names [llength $pins] of [llength [$block getBTerms]] ports"
 }

@@ -2,32 +2,13 @@
 
 global plan block dbu width height
 source flow/plan.tcl
+source flow/scripts/common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 set centre [expr {$width / 2}]
-
-# Ports of one group in bit order
-proc group_ports {block names} {
-  set ports {}
-  foreach group $names {
-    set bits {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {$name eq $group} {
-        lappend bits [list 0 $name]
-      } elseif {[regexp "^${group}\\\[(\[0-9\]+)\\\]\$" $name -> index]} {
-        lappend bits [list $index $name]
-      }
-    }
-    foreach bit [lsort -integer -index 0 $bits] {
-      lappend ports [lindex $bit 1]
-    }
-  }
-  return $ports
-}
 
 # Place ports at a pitch from a start along one edge, on tracks of the
 # layer and clear of its supply straps (width, spacing, pitch, offset)
