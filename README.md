@@ -15,7 +15,7 @@ macros in the middle.
 placed, with scan chains stitched. Clock trees, routing, GDS and the sign-off
 runs of the layout have not been run yet. RTL freeze has not been declared.
 The figures below come from the commits named in the table; `make ci` passed
-from a clean clone of commit 901e7d2 in 41 minutes.
+from a clean clone of commit 4579844, with an empty HOME, in 37 minutes.
 
 ## Targets and measured results
 
