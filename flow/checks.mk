@@ -1,8 +1,9 @@
 # The project's own checks beside the sign-off command: scan shift and
 # four-state runs in Icarus, and the targets that the command does not measure.
 # CHECK_CORRUPT spoils the input on purpose, to see a check fail: cut or skip
-# for the scan runs, no-reset or force-x for the X runs, and slvt,
-# utilization, channel or aspect for the targets.
+# for the scan runs, no-reset or force-x for the X runs, slvt, utilization,
+# channel or aspect for the targets, and ir-drop or ir-rail for the IR drop of
+# both levels.
 
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TILE_ODB ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/base/3_place.odb
@@ -10,6 +11,8 @@ CHECK_TILE_FLOORPLAN_ODB ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/base/2_floo
 CHECK_TOP_ODB ?= $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/base/3_place.odb
 CHECK_TILE_NETLIST ?= $(CHECK_DIR)/tsm_tile.v
 CHECK_TOP_NETLIST ?= $(CHECK_DIR)/yabby_tsm.v
+CHECK_IR_TILE ?= $(BUILD)/signoff/tsm_tile
+CHECK_IR_TOP ?= $(BUILD)/signoff/yabby_tsm
 CHECK_CORRUPT ?=
 
 check_corrupt = $(if $(CHECK_CORRUPT),--corrupt $(CHECK_CORRUPT))
@@ -17,8 +20,8 @@ check_netlist = mkdir -p $(@D) && CHECK_ODB=$< CHECK_NETLIST=$@ \
   openroad -exit -no_init -no_splash scripts/write_netlist.tcl > $@.log
 
 .PHONY: checks check-scan-tile check-scan-top check-xprop check-xprop-tile check-xprop-top \
-  check-xprop-tile-netlist check-xprop-top-netlist check-targets
-checks: check-scan-tile check-scan-top check-xprop check-targets
+  check-xprop-tile-netlist check-xprop-top-netlist check-targets check-ir
+checks: check-scan-tile check-scan-top check-xprop check-targets check-ir
 
 $(CHECK_DIR)/tsm_tile.v: $(CHECK_TILE_ODB)
 	$(check_netlist)
@@ -56,3 +59,7 @@ check-xprop-top-netlist: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 check-targets:
 	TILE_FLOORPLAN_ODB=$(CHECK_TILE_FLOORPLAN_ODB) TILE_ODB=$(CHECK_TILE_ODB) TOP_ODB=$(CHECK_TOP_ODB) \
 	  CHECK_CORRUPT=$(CHECK_CORRUPT) openroad -exit -no_init -no_splash scripts/check_targets.tcl
+
+# Static IR drop of tile and top added per rail, from their whole sign-off runs
+check-ir:
+	python3 scripts/check_ir_sum.py --tile $(CHECK_IR_TILE) --top $(CHECK_IR_TOP) $(check_corrupt)

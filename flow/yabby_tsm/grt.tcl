@@ -10,3 +10,19 @@ source flow/yabby_tsm/legalizer.tcl
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
+
+# M6 over the tiles
+# The global router halves a layer wherever the layer below it is blocked
+# by a macro, if that layer's default via is wider than 0.8 of its track
+# pitch, to leave room for fat vias. VIA67 is 0.054 um wide on M6 against
+# a 0.064 um pitch, so M6 lost half its tracks over every tile, where no
+# via can land on the tile's M5 anyway, and global routing did not converge.
+# The router takes its default vias from the OR_DEFAULT property when any
+# via has it, so every via but VIA67 gets it and M6 has no default via.
+# The kit has exactly one via for each pair of layers, so no via choice of
+# either router changes.
+foreach via [[ord::get_db_tech] getVias] {
+  if {[$via getName] ne "VIA67" && [odb::dbStringProperty_find $via OR_DEFAULT] eq "NULL"} {
+    odb::dbStringProperty_create $via OR_DEFAULT 1
+  }
+}
