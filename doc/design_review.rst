@@ -196,8 +196,10 @@ with records in either queue or on the port gave no fault.
        the interface's rule that ``mt_last`` is low whenever ``mt_valid`` is.
      - minor
      - ``mt_last`` is the stage's last bit gated by ``mt_valid``.
-     - Not yet covered: the top bench checks ``mt_last`` only on records it
-       takes, and no run puts a trailer on the port at a reset edge.
+     - Top bench, ``core_reset`` (both seeds): a trailer is held on the port
+       until the reset takes effect, one is taken at the last edge before
+       it, and one waits in the stage; ``mt_last`` is checked in every cycle.
+       With the gate by ``mt_valid`` removed, both runs fail.
    * - P2
      - The specification placed the stage at both ends of the channel, while
        the floorplan fences it into the north end only.

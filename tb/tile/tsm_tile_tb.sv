@@ -105,6 +105,7 @@ module tsm_tile_tb;
   bit prev_transfer = 1'b0;
   bit prev_transfer_beat1 = 1'b0;
   logic [72:0] prev_data;
+  bit data_watched = 1'b0;
   longint valid_seen = -1;
   longint latency_low = -1;
   longint latency_high = -1;
@@ -766,6 +767,8 @@ module tsm_tile_tb;
       if (!prev_transfer && rs_data !== prev_data)
         fail("rs_data changed while waiting for rs_ready");
     end
+    if (data_watched && !rs_valid && rs_data !== prev_data)
+      fail("rs_data changed at an edge after which rs_valid is low");
     if (applied_rst_n && applied_rst_n_before && !pr_ready && flight.size() == 0 && !b_pending &&
         !have_beat0 && !rs_valid && cycle - last_beat > 8 && cycle - release_cycle > 8)
       fail("pr_ready low in an empty tile");
@@ -824,6 +827,7 @@ module tsm_tile_tb;
     end
     prev_valid = rs_valid;
     prev_data = rs_data;
+    data_watched = 1'b1;
     rs_ready = ready;
   endfunction
 

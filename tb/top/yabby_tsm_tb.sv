@@ -455,13 +455,15 @@ module yabby_tsm_tb;
 
   // Merged-track receiver
   logic [127:0] partial[$];
-  bit partial_cut = 1'b0;
+  bit after_reset = 1'b0;
   bit attributed = 1'b0;
   int checked_windows = 0;
   int dropped_partials = 0;
   int ambiguous_windows = 0;
   int mt_ready_percent = 100;
   int mt_hold_after = -1;
+  bit mt_hold_trailer = 1'b0;
+  int mt_release_stage = -1;
   bit ready_forbidden = 1'b0;
 
   function automatic void check_window(input realtime at);
@@ -544,7 +546,7 @@ module yabby_tsm_tb;
 
   function automatic void receive_record(input logic [127:0] record, input logic last, input realtime at);
     last_progress = at;
-    if (partial_cut) begin
+    if (after_reset) begin
       if (!record[125]) begin
         fail("the first merged record after a core reset has first clear");
       end
@@ -552,7 +554,7 @@ module yabby_tsm_tb;
         dropped_partials++;
         partial.delete();
       end
-      partial_cut = 1'b0;
+      after_reset = 1'b0;
     end else if (partial.size() > 0 && record[125]) begin
       fail($sformatf("first set inside a merged window after %0d records", partial.size()));
       partial.delete();
@@ -582,7 +584,20 @@ module yabby_tsm_tb;
     if (mt_hold_after >= 0 && partial.size() >= mt_hold_after) begin
       ready = 1'b0;
     end
+    if (mt_hold_trailer && mt_valid === 1'b1 && mt_data[126] === 1'b1) begin
+      ready = 1'b0;
+    end
+
+    // Ready from the cycle after the given synchronizer stage has seen rst_n low
+    if (mt_release_stage >= 0 && core_sync[mt_release_stage] === 1'b0) begin
+      ready = 1'b1;
+    end
     mt_ready = ready;
+
+    // mt_last in every cycle, taken or not, and low in reset
+    if (core_reset_seen && (mt_valid === 1'b1 ? mt_last !== mt_data[126] : mt_last !== 1'b0)) begin
+      fail($sformatf("mt_last %b with mt_valid %b and trailer bit %b", mt_last, mt_valid, mt_data[126]));
+    end
     if (core_reset_seen && core_synced == 1'b0) begin
       if (sa_ready !== 1'b0 || sb_ready !== 1'b0 || mt_valid !== 1'b0) begin
         fail($sformatf("sa_ready %b sb_ready %b mt_valid %b while the core is in reset", sa_ready, sb_ready, mt_valid));
@@ -635,7 +650,7 @@ module yabby_tsm_tb;
     epoch++;
     reset_at = asserted;
     release_at = $realtime;
-    partial_cut = partial.size() > 0;
+    after_reset = 1'b1;
     attributed = 1'b0;
   endfunction
 
@@ -820,6 +835,13 @@ module yabby_tsm_tb;
     end
   endtask
 
+  task automatic wait_trailer_offered();
+    while (mt_valid !== 1'b1 || mt_data[126] !== 1'b1) begin
+      @(negedge clk);
+    end
+    cycles(3);
+  endtask
+
   task automatic wait_checked(input int count);
     while (checked_windows < count) begin
       @(negedge clk);
@@ -898,7 +920,6 @@ module yabby_tsm_tb;
   task automatic start_run(input int number);
     add_event(reset_frame(), 0.0, 0.0);
     begin_epoch(0.0);
-    partial_cut = 1'b0;
     repeat (4) @(negedge ring_clk);
     ring_command(RING_RELEASE);
     repeat (3) @(negedge ring_clk);
@@ -1338,7 +1359,8 @@ module yabby_tsm_tb;
     end
   endtask
 
-  // Core reset alone in each phase, with the sides a window apart, and against ring updates
+  // Core reset alone in each phase, with the sides a window apart, against ring
+  // updates, and with a trailer on the merged-track port or in its stage
   task automatic test_core_reset(input int seed);
     logic [383:0] a_records[$];
     logic [383:0] b_records[$];
@@ -1464,6 +1486,62 @@ module yabby_tsm_tb;
     expect_config(53, frames[3]);
     expect_differs(53, frames[2]);
     wait_idle();
+
+    // Trailer of window 54 held on the port until the reset takes effect, and
+    // mt_ready high from the first reset cycle on, so the window is cut there
+    send_window(54, probed(plain_style(10, 30, 2, 2)), frames[3]);
+    mt_hold_trailer = 1'b1;
+    wait_trailer_offered();
+    count_before = dropped_partials;
+    mt_release_stage = RESET_STAGES - 1;
+    core_reset(12);
+    mt_hold_trailer = 1'b0;
+    mt_release_stage = -1;
+    queue_trailers(54);
+    send_window(55, probed(plain_style(10, 30, 2, 2)), frames[3]);
+    wait_idle();
+    if (window_log.exists(54) || dropped_partials != count_before + 1 || !window_log.exists(55)) begin
+      fail("trailer on the port at the reset: expected window 54 cut and window 55 whole");
+    end
+
+    // Trailer of window 56 taken at the last edge before the reset takes effect
+    send_window(56, probed(plain_style(10, 30, 2, 2)), frames[3]);
+    mt_hold_trailer = 1'b1;
+    wait_trailer_offered();
+    count_before = dropped_partials;
+    mt_release_stage = RESET_STAGES - 2;
+    core_reset(12);
+    mt_hold_trailer = 1'b0;
+    mt_release_stage = -1;
+    queue_trailers(56);
+    send_window(57, probed(plain_style(10, 30, 2, 2)), frames[3]);
+    wait_idle();
+    if (!window_log.exists(56) || dropped_partials != count_before || !window_log.exists(57)) begin
+      fail("trailer taken just before the reset: expected windows 56 and 57 whole");
+    end
+
+    // Window 58 has one side-A segment. Its record waits on the port and its
+    // trailer in the port stage behind it when the reset takes effect.
+    maker.make(58, probed(plain_style(10, 30, 2, 2)), frames[3], a_records, b_records);
+    queue_records(0, a_records, 0, 1);
+    queue_record(0, trailer_record(8'd58));
+    queue_window(1, b_records, 58);
+    mt_hold_after = 0;
+    while (mt_valid !== 1'b1) begin
+      @(negedge clk);
+    end
+    cycles(30);
+    count_before = dropped_partials;
+    mt_release_stage = RESET_STAGES - 1;
+    core_reset(12);
+    mt_hold_after = -1;
+    mt_release_stage = -1;
+    queue_trailers(58);
+    send_window(59, probed(plain_style(10, 30, 2, 2)), frames[3]);
+    wait_idle();
+    if (window_log.exists(58) || dropped_partials != count_before || !window_log.exists(59)) begin
+      fail("trailer in the port stage at the reset: expected window 59 alone");
+    end
   endtask
 
   // Arithmetic corners under the highest gate: first pivots at the floor, one
