@@ -509,16 +509,32 @@ the north part of the east edge. The last tile is flush with the east edge,
 so these are the nearest rows to the pins (about 70 um away, over the tile
 on M6). The rest of the channel holds the last tile's pin buffers.
 
-One ``clk`` tree feeds the top's registers, the SRAM clock pins and the eight
-tile clock pins. The top tree is balanced against the tiles' own insertion
-delay, taken from their timing views. ``ring_clk`` feeds only the ring.
+The ``clk`` port feeds two trees at the top. The register tree reaches the
+top's registers and clock gates, and the SRAM clock pins hang on its leaves.
+The tile trunk reaches the eight tile clock pins: a spine from a buffer at the
+port, with one buffer in each channel on the way west and east, and a tap in
+the channel that each tile's pins face. ``ring_clk`` feeds only the ring.
 
-The SRAM clock pins are taken off the clock net before the tree is built and
-joined afterwards to the leaf net of the nearest flop whose clock comes from
-the port through buffers only, so that each SRAM is clocked with the
-registers around it rather than on a macro tree of its own. The tile's
-views are written one corner a session from the routed tile, without input
-drivers, so that their clock insertion is the tile's alone.
+The tree builder would put the tiles on a macro tree of its own and every
+clock gate with them, balanced to the tiles' pins, so the gated registers
+ended up about 250 ps ahead of the others. The tile and SRAM clock pins are
+therefore taken off the clock net before the tree is built. Afterwards each
+SRAM joins the leaf net of the nearest flop whose clock comes from the port
+through buffers only, so that it is clocked with the registers around it.
+
+The two trees are then timed to each other at the slow corner. A tile's
+registers see its pin's arrival plus its own insertion, the mean of the
+minimum and maximum clock-tree paths of its slow view (339 and 422 ps for the
+routed tile). Buffers go ahead of the register tree until its mean arrival is
+no earlier than the latest tile's registers, and then ahead of each tile's tap
+until that tile is within half a buffer's delay of the mean. The tile's views
+are written one corner a session from the routed tile, without input drivers,
+so that their clock insertion is the tile's alone.
+
+The port stage stands about 200 um east of any other register outside the
+tiles, and the tree reaches its ungated registers through long wires. They
+are moved onto the net that clocks the stage's clock gates, behind buffers,
+until they are within half a buffer's delay of the registers' mean.
 
 Inside the tile, the operand store's 54 clock gates sit under the datapath
 gate, and the tree builder balances gated branches only coarsely. Short

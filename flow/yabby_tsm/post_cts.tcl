@@ -69,11 +69,10 @@ if {[llength $leaves] == 0} {
   utl::error FLW 952 "No flop on an ungated leaf of the clk tree"
 }
 
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name old_net
+foreach inst_name $::sram_clock_pins {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm clk]
-  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [$inst getBBox]
     set x [$box xMin]
@@ -93,5 +92,238 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 953 [format "%s clk on %s, %.1f um from its flop" $inst_name [$best getName] \
     [expr {double($best_distance) / [$block getDefUnits]}]]
 }
+
+# Tile clock trunk
+# The tiles' clock pins hang on a spine of their own from a buffer at the
+# clk port, one buffer in each channel on the way west and east, since
+# cells can stand only in the channels. Each tile is fed from the channel
+# that its pins face.
+set ::clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set units [$block getDefUnits]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMin] - 4 * $units}]
+
+proc add_clock_buffer {name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::clock_buffer $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  if {$output ne ""} {
+    foreach iterm $output {
+      $iterm connect $net
+    }
+  }
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+set port_net [$block findNet clk]
+set tile_root [add_clock_buffer tile_clock_root $port_net {} $port_x $port_y]
+set ::tile_taps [dict create]
+foreach side {west east} {
+  set tiles {}
+  foreach inst_name $::tile_clock_pins {
+    set iterm [[$block findInst $inst_name] findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    if {($side eq "west") == ($x < $port_x)} {
+      lappend tiles [list [expr {abs($x - $port_x)}] $x $y $iterm $inst_name]
+    }
+  }
+  set driver $tile_root
+  foreach tile [lsort -real -index 0 $tiles] {
+    lassign $tile distance x y iterm inst_name
+    set spine [add_clock_buffer tile_clock_spine_[string range $inst_name 2 end] [output_net $driver] {} $x $y]
+    set tap [add_clock_buffer tile_clock_tap_[string range $inst_name 2 end] [output_net $spine] [list $iterm] $x $y]
+    dict set ::tile_taps $inst_name $tap
+    set driver $spine
+  }
+}
+detailed_placement
+
+# Tiles against the registers
+# A tile's registers see its clock pin's arrival plus the tile's own
+# insertion, the mean of the clock-tree paths of its slow view. Buffers go
+# ahead of the top's tree until its mean arrival is no earlier than the
+# latest tile's registers, then ahead of each tile's tap until the tile is
+# within half a buffer's delay of the top's mean.
+set view [open $::env(TILE_ABSTRACT)/tsm_tile_slow.lib]
+set text [read $view]
+close $view
+set insertion {}
+foreach kind {min max} {
+  set pattern "timing_type : ${kind}_clock_tree_path;\[^\"\]*\"(\[0-9.\]+)\""
+  if {![regexp $pattern $text match value]} {
+    utl::error FLW 956 "No $kind clock-tree path in the tile's slow view"
+  }
+  lappend insertion $value
+}
+set ::tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+
+set ::register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $ref] && ![string match fakeram* $ref] && $ref ne "tsm_tile"} {
+    lappend ::register_pins $pin
+  }
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    utl::error FLW 957 "No clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# Mean register arrival and each tile's register arrival, in ps
+proc measure_clocks {} {
+  estimate_parasitics -placement
+  set total 0.0
+  set low 1e9
+  set high -1e9
+  foreach pin $::register_pins {
+    set value [arrival $pin]
+    set total [expr {$total + $value}]
+    set low [expr {min($low, $value)}]
+    set high [expr {max($high, $value)}]
+  }
+  set ::register_mean [expr {$total / [llength $::register_pins]}]
+  set ::tile_arrivals {}
+  foreach inst_name $::tile_clock_pins {
+    dict set ::tile_arrivals $inst_name [expr {[arrival [get_pins $inst_name/clk]] + $::tile_insertion}]
+  }
+  set tiles [dict values $::tile_arrivals]
+  utl::info FLW 958 [format "Clock arrival: registers %.1f to %.1f, mean %.1f ps; tile registers %.1f to %.1f ps" \
+    $low $high $::register_mean [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+}
+
+proc insert_ahead {pin name} {
+  set inst [$pin getInst]
+  lassign [$inst getLocation] x y
+  set buffer [add_clock_buffer $name [$pin getNet] [list $pin] $x $y]
+  return [$buffer findITerm A]
+}
+
+set_propagated_clock [all_clocks]
+measure_clocks
+
+# Port-stage registers
+# The port stage stands 200 um east of any other register outside the
+# tiles, and the tree reached its few ungated registers through long wires,
+# about 190 ps after the registers' mean. They move onto the net that clocks
+# the stage's clock gates, behind buffers until they are within half a
+# buffer's delay of the mean.
+set stage_pins {}
+set stage_db_pins {}
+set gate_net ""
+foreach cell [get_cells u_mt_stage/*] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    set gate_net [[$inst findITerm CLK] getNet]
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {![$master isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  if {[ungated_from_port [$clock_pin getNet] clk]} {
+    lappend stage_db_pins $clock_pin
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend stage_pins $pin
+      }
+    }
+  }
+}
+if {$gate_net eq "" || [llength $stage_pins] == 0 || [llength $stage_pins] != [llength $stage_db_pins]} {
+  utl::error FLW 961 "Port stage: no clock gate or no ungated register found"
+}
+
+proc mean_of {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+lassign [[[lindex $stage_db_pins 0] getInst] getLocation] x y
+set first_pin [[add_clock_buffer port_stage_clock_0 $gate_net $stage_db_pins $x $y] findITerm A]
+set added 1
+set step 0.0
+measure_clocks
+set stage_mean [mean_of $stage_pins]
+while {$::register_mean - $stage_mean > $step / 2 && $added < 16} {
+  set before $stage_mean
+  set first_pin [insert_ahead $first_pin port_stage_clock_$added]
+  incr added
+  measure_clocks
+  set stage_mean [mean_of $stage_pins]
+  set step [expr {$stage_mean - $before}]
+}
+utl::info FLW 962 [format "%d port-stage registers on %d buffers behind the stage's gate net, at %.1f ps" \
+  [llength $stage_pins] $added $stage_mean]
+
+
+set loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root} {
+    lappend loads $iterm
+  }
+}
+set added 0
+set step 0.0
+while {[tcl::mathfunc::max {*}[dict values $::tile_arrivals]] - $::register_mean > $step / 2 && $added < 24} {
+  set before $::register_mean
+  if {$added == 0} {
+    set first_pin [[add_clock_buffer clock_align_0 $port_net $loads $port_x $port_y] findITerm A]
+  } else {
+    set first_pin [insert_ahead $first_pin clock_align_$added]
+  }
+  incr added
+  measure_clocks
+  set step [expr {$::register_mean - $before}]
+}
+utl::info FLW 959 "$added alignment buffers ahead of the top's tree"
+
+set tile_pins [dict create]
+set tile_steps [dict create]
+dict for {inst_name tap} $::tile_taps {
+  dict set tile_pins $inst_name [$tap findITerm A]
+  dict set tile_steps $inst_name 0.0
+}
+set tile_buffers 0
+for {set round 0} {$round < 24} {incr round} {
+  set before $::tile_arrivals
+  set early {}
+  dict for {inst_name value} $::tile_arrivals {
+    if {$::register_mean - $value > [dict get $tile_steps $inst_name] / 2} {
+      lappend early $inst_name
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach inst_name $early {
+    dict set tile_pins $inst_name [insert_ahead [dict get $tile_pins $inst_name] \
+      tile_clock_delay_[string range $inst_name 2 end]_$round]
+    incr tile_buffers
+  }
+  measure_clocks
+  foreach inst_name $early {
+    dict set tile_steps $inst_name [expr {[dict get $::tile_arrivals $inst_name] - [dict get $before $inst_name]}]
+  }
+}
+utl::info FLW 960 "$tile_buffers delay buffers ahead of the tiles' taps"
+detailed_placement
+measure_clocks
 
 source flow/scripts/post_cts.tcl

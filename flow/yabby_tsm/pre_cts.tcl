@@ -1,24 +1,35 @@
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers around them. Their clock pins are taken off
-# the clock net here and joined to the register tree after it is built.
+# SRAM and tile clock pins off the tree
+# The tree builder puts macros on a tree of their own and every clock gate
+# with them, balanced to the tiles' pins, so the gated registers ended up
+# 250 ps ahead of the others. The SRAMs' and tiles' clock pins are taken off
+# the clock net here. The SRAMs join the register tree after it is built,
+# and the tiles get a trunk of their own, timed to the registers.
 
 source flow/scripts/pre_cts.tcl
 source flow/yabby_tsm/legalizer.tcl
 
-set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
-    continue
+proc take_clock_pins {pattern pin} {
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {[[$iterm getNet] getName] ne "clk"} {
+      utl::error FLW 954 "[$inst getName] is clocked from [[$iterm getNet] getName], not the clk port"
+    }
+    lappend taken [$inst getName]
+    $iterm disconnect
   }
-  set iterm [$inst findITerm clk]
-  if {[[$iterm getNet] getName] ne "clk"} {
-    utl::error FLW 954 "[$inst getName] is clocked from [[$iterm getNet] getName], not the clk port"
-  }
-  lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-  $iterm disconnect
+  return $taken
 }
+
+set ::sram_clock_pins [take_clock_pins fakeram* clk]
 if {[llength $::sram_clock_pins] != 9} {
   utl::error FLW 950 "Expected 9 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
-utl::info FLW 951 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net"
+set ::tile_clock_pins [take_clock_pins tsm_tile clk]
+if {[llength $::tile_clock_pins] != 8} {
+  utl::error FLW 955 "Expected 8 tile clock pins, found [llength $::tile_clock_pins]"
+}
+utl::info FLW 951 "Took 9 SRAM and 8 tile clock pins off the clock net"
