@@ -405,7 +405,10 @@ queue, the port stage, sits in the channel west of the last tile, next to the
 neither the 300 um from the centre to the east edge nor ``mt_ready`` has to be
 crossed within the output budget. A record therefore reaches ``mt_`` one cycle
 later than it leaves the egress, and up to four records can be held against a
-low ``mt_ready``.
+low ``mt_ready``. The port stage's data registers load through enables rather
+than clock gates, because ``mt_ready`` arrives half a cycle into the period
+and a clock gate's enable is timed against the gate's own clock, which the
+tree places about 190 ps ahead of the registers.
 
 Register ring
 -------------
@@ -530,11 +533,6 @@ no earlier than the latest tile's registers, and then ahead of each tile's tap
 until that tile is within half a buffer's delay of the mean. The tile's views
 are written one corner a session from the routed tile, without input drivers,
 so that their clock insertion is the tile's alone.
-
-The port stage stands about 200 um east of any other register outside the
-tiles, and the tree reaches its ungated registers through long wires. They
-are moved onto the net that clocks the stage's clock gates, behind buffers,
-until they are within half a buffer's delay of the registers' mean.
 
 Inside the tile, the operand store's 54 clock gates sit under the datapath
 gate, and the tree builder balances gated branches only coarsely. Short

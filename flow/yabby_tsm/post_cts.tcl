@@ -214,65 +214,6 @@ proc insert_ahead {pin name} {
 set_propagated_clock [all_clocks]
 measure_clocks
 
-# Port-stage registers
-# The port stage stands 200 um east of any other register outside the
-# tiles, and the tree reached its few ungated registers through long wires,
-# about 190 ps after the registers' mean. They move onto the net that clocks
-# the stage's clock gates, behind buffers until they are within half a
-# buffer's delay of the mean.
-set stage_pins {}
-set stage_db_pins {}
-set gate_net ""
-foreach cell [get_cells u_mt_stage/*] {
-  set inst [sta::sta_to_db_inst $cell]
-  set master [$inst getMaster]
-  if {[string match ICG* [$master getName]]} {
-    set gate_net [[$inst findITerm CLK] getNet]
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {![$master isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  if {[ungated_from_port [$clock_pin getNet] clk]} {
-    lappend stage_db_pins $clock_pin
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        lappend stage_pins $pin
-      }
-    }
-  }
-}
-if {$gate_net eq "" || [llength $stage_pins] == 0 || [llength $stage_pins] != [llength $stage_db_pins]} {
-  utl::error FLW 961 "Port stage: no clock gate or no ungated register found"
-}
-
-proc mean_of {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-lassign [[[lindex $stage_db_pins 0] getInst] getLocation] x y
-set first_pin [[add_clock_buffer port_stage_clock_0 $gate_net $stage_db_pins $x $y] findITerm A]
-set added 1
-set step 0.0
-measure_clocks
-set stage_mean [mean_of $stage_pins]
-while {$::register_mean - $stage_mean > $step / 2 && $added < 16} {
-  set before $stage_mean
-  set first_pin [insert_ahead $first_pin port_stage_clock_$added]
-  incr added
-  measure_clocks
-  set stage_mean [mean_of $stage_pins]
-  set step [expr {$stage_mean - $before}]
-}
-utl::info FLW 962 [format "%d port-stage registers on %d buffers behind the stage's gate net, at %.1f ps" \
-  [llength $stage_pins] $added $stage_mean]
-
-
 set loads {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root} {

@@ -6,7 +6,6 @@
 module tsm_mt_stage (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   input  logic [126:0] in_data,
   input  logic         in_valid,
@@ -21,10 +20,18 @@ module tsm_mt_stage (
   logic         spare_valid;
   logic         push;
   logic         pop;
+  logic         load_out;
+  logic         load_spare;
 
   assign in_ready = !spare_valid;
   assign push     = in_valid && in_ready;
   assign pop      = out_valid && out_ready;
+
+  // The data registers load through enables, not clock gates. pop comes from
+  // mt_ready half a cycle into the period, and a gate's enable is timed
+  // against its own clock, which the tree puts about 190 ps ahead.
+  assign load_out   = (!out_valid || pop) && (spare_valid || push);
+  assign load_spare = push && out_valid && !pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,33 +47,16 @@ module tsm_mt_stage (
     end
   end
 
-  logic out_clk;
-  logic spare_clk;
-
-  tsm_icg u_out_gate (
-    .clk         (clk),
-    .enable      ((!out_valid || pop) && (spare_valid || push)),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  tsm_icg u_spare_gate (
-    .clk         (clk),
-    .enable      (push && out_valid && !pop),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (spare_valid) begin
-      out_data <= spare_data;
-    end else begin
-      out_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (load_out) begin
+      out_data <= spare_valid ? spare_data : in_data;
     end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (load_spare) begin
+      spare_data <= in_data;
+    end
   end
 
 endmodule

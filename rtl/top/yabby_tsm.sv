@@ -651,7 +651,6 @@ module yabby_tsm (
   tsm_mt_stage u_mt_stage (
     .clk       (clk),
     .rst_n     (mt_port_rst_n),
-    .scan_en   (scan_en),
     .in_data   (egress_data[126:0]),
     .in_valid  (egress_valid),
     .in_ready  (egress_ready),
