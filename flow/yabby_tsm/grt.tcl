@@ -18,11 +18,28 @@ set_global_routing_layer_adjustment M7 0.10
 # a 0.064 um pitch, so M6 lost half its tracks over every tile, where no
 # via can land on the tile's M5 anyway, and global routing did not converge.
 # The router takes its default vias from the OR_DEFAULT property when any
-# via has it, so every via but VIA67 gets it and M6 has no default via.
-# The kit has exactly one via for each pair of layers, so no via choice of
-# either router changes.
-foreach via [[ord::get_db_tech] getVias] {
-  if {[$via getName] ne "VIA67" && [odb::dbStringProperty_find $via OR_DEFAULT] eq "NULL"} {
-    odb::dbStringProperty_create $via OR_DEFAULT 1
+# via has it, so every via but VIA67 gets it while global_route runs, and M6
+# has no default via there. The kit has exactly one via for each pair of
+# layers, so the router's choice of via does not change. The property comes
+# off again after each run, since the antenna checker builds its wires from
+# the default vias and crashes on a layer without one.
+proc mark_default_vias {marked} {
+  foreach via [[ord::get_db_tech] getVias] {
+    set property [odb::dbStringProperty_find $via OR_DEFAULT]
+    if {$marked && [$via getName] ne "VIA67" && $property eq "NULL"} {
+      odb::dbStringProperty_create $via OR_DEFAULT 1
+    } elseif {!$marked && $property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
+  }
+}
+
+if {[info commands ::global_route_default] eq ""} {
+  rename ::global_route ::global_route_default
+  proc ::global_route {args} {
+    mark_default_vias 1
+    set status [catch {::global_route_default {*}$args} result options]
+    mark_default_vias 0
+    return -options $options $result
   }
 }

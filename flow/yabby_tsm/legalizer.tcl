@@ -41,10 +41,28 @@ proc join_port_stage {} {
   utl::info FLW 944 "$joined cells joined the port-stage region"
 }
 
+# check_placement stops with a vector range error (550 >= 549) whenever the
+# region's group has members, so the group is emptied before each check and
+# filled again from the box before the next legalization.
+proc leave_port_stage {} {
+  set group [[ord::get_db_block] findGroup mt_port_stage]
+  if {$group eq "NULL"} {
+    return
+  }
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+}
+
 if {[info commands ::detailed_placement_default] eq ""} {
   rename ::detailed_placement ::detailed_placement_default
   proc ::detailed_placement {args} {
     join_port_stage
     ::detailed_placement_default -max_displacement {65 60} {*}$args
+  }
+  rename ::check_placement ::check_placement_default
+  proc ::check_placement {args} {
+    leave_port_stage
+    ::check_placement_default {*}$args
   }
 }
