@@ -235,6 +235,90 @@ while {[tcl::mathfunc::max {*}[dict values $::tile_arrivals]] - $::register_mean
 }
 utl::info FLW 959 "$added alignment buffers ahead of the top's tree"
 
+# Port-stage clock
+# The port stage stands 200 um east of any other register outside the
+# tiles, and the tree reached it through long wires, up to 200 ps after the
+# registers' mean. The leaf buffers that clock it move onto the tile trunk's
+# spine buffer in the same channel, behind delay buffers until the stage is
+# within half a buffer's delay of the registers' mean. Tree buffers left
+# without loads are removed.
+set stage_pins {}
+set stage_leaves [dict create]
+foreach cell [get_cells u_mt_stage/*] {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_pin [$inst findITerm CLK]
+  if {![[$inst getMaster] isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend stage_pins $pin
+    }
+  }
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set stage_leaves [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+if {[llength $stage_pins] == 0 || [dict size $stage_leaves] == 0} {
+  utl::error FLW 961 "Port stage: no clocked register found"
+}
+
+set leaf_inputs {}
+set old_nets {}
+dict for {name leaf} $stage_leaves {
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    utl::error FLW 963 "Port stage: leaf driver $name is not a buffer"
+  }
+  set input [$leaf findITerm A]
+  lappend old_nets [$input getNet]
+  lappend leaf_inputs $input
+}
+set spine [$block findInst tile_clock_spine_tile7]
+if {$spine eq "NULL"} {
+  utl::error FLW 964 "Port stage: no spine buffer for u_tile7"
+}
+lassign [[lindex $leaf_inputs 0] getAvgXY] found x y
+set first_pin [[add_clock_buffer port_stage_clock_0 [output_net $spine] $leaf_inputs $x $y] findITerm A]
+
+foreach net [lsort -unique $old_nets] {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc mean_of {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set added 1
+set step 0.0
+measure_clocks
+set stage_mean [mean_of $stage_pins]
+while {$::register_mean - $stage_mean > $step / 2 && $added < 32} {
+  set before $stage_mean
+  set first_pin [insert_ahead $first_pin port_stage_clock_$added]
+  incr added
+  measure_clocks
+  set stage_mean [mean_of $stage_pins]
+  set step [expr {$stage_mean - $before}]
+}
+utl::info FLW 962 [format "Port stage: %d registers on %d leaf buffers, %d buffers from the spine, at %.1f ps" \
+  [llength $stage_pins] [llength $leaf_inputs] $added $stage_mean]
+detailed_placement
+
 set tile_pins [dict create]
 set tile_steps [dict create]
 dict for {inst_name tap} $::tile_taps {
