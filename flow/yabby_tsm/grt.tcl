@@ -43,3 +43,8 @@ if {[info commands ::global_route_default] eq ""} {
     return -options $options $result
   }
 }
+
+# Antenna repair after global route
+# The kit has no antenna rules and no diode cell, and the repair ran for
+# over 16 minutes at the top without finishing, so it is skipped here.
+set ::env(SKIP_ANTENNA_REPAIR) 1
