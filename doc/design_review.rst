@@ -214,3 +214,14 @@ with records in either queue or on the port gave no fault.
      - The specification says when DRAIN ends and what the stage may still
        hold.
      - Documents; the top bench's core-reset runs.
+   * - P4
+     - ``mt_ready`` arrives half a cycle into the period and reaches the
+       stage's 256 load enables through logic, so the same paths need delay
+       for hold at FF and have almost none to give at SS. On the first pass
+       they end at +9.1 ps setup and -60.2 ps hold after global route.
+     - major
+     - Register ``mt_ready`` at the port and add a third entry to the stage
+       for the record that arrives while the registered ready is late. Not
+       made yet: it reruns the top's layout.
+     - Open; the top's first pass (run record "Top level: global-route
+       capacity, clock trees and routing").

@@ -190,3 +190,63 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r05_top_port_stage.rst
+   * - Top global route, M6 without a default via (trial from placement 5)
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0 (M6 28% used), 1 min 18 s
+     - \-
+     - \-
+     - r06_top_clock_route.rst
+   * - Top clock tree, register tree and tile trunk (trial 9, placement 5)
+     - top
+     - clock tree
+     - +0.3
+     - 0
+     - -10.9
+     - \-
+     - \-
+     - \-
+     - r06_top_clock_route.rst
+   * - Top placement 6, port-stage enables, RTL 84965aa
+     - top
+     - placement
+     - -51.9
+     - -51.9
+     - -39.2
+     - \-
+     - \-
+     - 4,070 um2 of cells
+     - r06_top_clock_route.rst
+   * - Top clock tree, port stage on the spine, flow 86e731e
+     - top
+     - clock tree
+     - -0.9
+     - -0.9
+     - -46.0
+     - \-
+     - \-
+     - +0.5% area
+     - r06_top_clock_route.rst
+   * - Top global route, flow 518130a
+     - top
+     - global route
+     - +9.1
+     - 0
+     - -60.2
+     - 0
+     - \-
+     - \-
+     - r06_top_clock_route.rst
+   * - Top clock tree, port stage fed by repeaters (trial 10)
+     - top
+     - clock tree
+     - -11.2
+     - -11.2
+     - -26.0
+     - \-
+     - \-
+     - +0.5% area
+     - r06_top_clock_route.rst

@@ -3,6 +3,9 @@
 include = "signoff/yabby_tsm.limits.toml"
 design = "designs/yabby_tsm.json"
 
+# The top is twelve times the tile in area, with the tiles inside it
+patience = 4
+
 [files]
 synth = "build/yabby_tsm/results/asap7/yabby_tsm/base/1_2_yosys.v"
 odb = "build/yabby_tsm/results/asap7/yabby_tsm/base/6_final.odb"

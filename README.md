@@ -9,23 +9,11 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level after placement 5: tiles and SRAMs dark, top-level cells shaded by unit; the port stage is the green box at the top of the last channel](runs/pictures/yabby_tsm_place.png)
+![Top level after global route (commit 518130a): tiles and SRAMs dark, top-level cells shaded by unit; the port stage is the box at the top of the last channel](runs/pictures/yabby_tsm_grt.png)
 
-**Status: not signed off.** The tile is routed, streamed to GDS, mended by a
-threshold-swap ECO and has had two whole sign-off runs: 25 checks pass, and
-`electrical` (three pins up to 4 ps over the slew limit) and `rtl` stay open
-(`signoff/pending`). The top is placed within the 5% setup bound and has a
-first clock tree, but is not routed: its tree is not yet good enough and
-global routing overflows over the tiles. RTL freeze has not been declared.
-`make ci` (`.ci/run`) passed from a clean clone of commit 3ba91c1 with an
-empty HOME in 34 minutes. The commits after it change documents, the
-flat-timing and post-tree scripts, which CI does not run, and the list of
-files whose content decides when the tile's floorplan reruns; that last
-change was checked only by make's dry run from a clean clone.
-Figures below name their run; the tile's layout was built by the flow of
-commit 389e1a1 (RTL of commit b17b9e6) with the ECO of commit 41e4b59, the
-top's placement by commit a29b3c3. The top's RTL has changed once since
-then, in commit 3ba91c1, which gates `mt_last` by `mt_valid`.
+**Status: not signed off.** The tile is routed, streamed to GDS and mended by a threshold-swap ECO, and its whole sign-off run at commit 16985f0 passes 26 checks, with `rtl` and `electrical` open (`signoff/pending`). The top's first full pass (RTL of commit 84965aa, flow of commit 518130a) has a clock tree timed to the tiles' insertion and a global route with no overflow. Its detailed route was still running when these figures were taken, so the top has no GDS, no whole sign-off run and no flat timing yet. After global route its setup slack is +9.1 ps and its hold slack -60.2 ps, on the port stage's paths from `mt_ready`. RTL freeze is not declared.
+
+`make ci` (`.ci/run`) passed from a clean clone of commit 86e731e with an empty HOME in 35 minutes. The commits after it change the top's global-route script, the top's sign-off time-out factor and documents, none of which CI runs. The tile's layout was rebuilt at commit 54e0420 and gave an ECO database byte-identical to the earlier build (flow of commit 389e1a1, ECO of commit 41e4b59); no tile file of the flow has changed since.
 
 ## Targets and measured results
 
@@ -37,79 +25,79 @@ Records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +4.1 ps at SS, hold +2.0 ps at FF; top: -41.2 ps after placement | tile's second sign-off run (`runs/r04_tile_layout.rst`); top placement 5 (`runs/r05_top_port_stage.rst`) |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +4.1 ps at SS, hold +2.0 ps at FF; top: after global route setup +9.1 ps, hold -60.2 ps (port stage, from `mt_ready`) | tile's whole sign-off run of commit 16985f0 (`runs/r04_tile_layout.rst`); top first pass (`runs/r06_top_clock_route.rst`) |
 | Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay` | top `signoff run --early` on its netlist in `make ci` |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed on the tile; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops with the tile chain in the middle, each shifted through in simulation | tile sign-off run; `scripts/check_floorplan.tcl`; `make check-scan-tile` and `check-scan-top` on placement 5 (`runs/r5/scan_shift_top.txt`) |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed on the tile; 6,087 scan flops in 2 chains a tile, 17 top chains with the tile chain in the middle, each shifted through in simulation on placement 5 | tile sign-off run; `make check-scan-top` on placement 5 (`runs/r5/scan_shift_top.txt`) |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS in the tile run |
-| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC; pins on the edges given | top floorplan check, placement 5 |
+| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; the `mt_ready` paths miss hold at the top (see open items) | top first pass |
+| Clock insertion at the top | top balanced to the tiles' own insertion | tiles' registers 726.7 to 748.3 ps against a mean of 737.6 ps for the top's registers (664.1 to 884.7 ps), slow corner, estimated wires | top first pass, clock-tree stage |
 | Outline | 5:1 | 745.2 x 149.04 um (5.000) | top floorplan check, placement 5 |
 | Tile utilization | 58% at start | 57.1% placed, 65.8% routed | tile placement; tile sign-off run |
 | Channels | at most 12 um | 10.044 um | top floorplan check; `make check-targets` |
-| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top planned M2 to M7 | tile sign-off run (routing PASS) |
-| SLVT share | at most 28% of cells | tile 23.3% after routing and ECO, top 14.0% at placement, 22.6% of all placed cells | `make check-targets` on the tile's ECO database and top placement 5 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.79% (5.5 mV); top not run | tile's second sign-off run (ir PASS) |
-| Power | estimate | tile 18.1 mW at TT on the tile bench's workload | tile's second sign-off run (power) |
+| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top global route on M2 to M7 with no overflow; detailed route not finished | tile sign-off run (routing PASS); top first pass |
+| SLVT share | at most 28% of cells | tile 23.3% after routing and ECO, top 14.4% at placement 6 | `make check-targets` on the tile's ECO database; top placement 6 report |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.79% (5.5 mV); top not run, so `make check-ir` fails | tile sign-off run (ir PASS); `make check-ir` |
+| Power | estimate | tile 18.1 mW at TT on the tile bench's workload; top not run | tile sign-off run (power) |
 | Pair delivery | at most 4 cycles | 3 cycles (k + 3), asserted in the RTL | top bench |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
 | `LANES` | 6 to 10 | 6, nearest to 24,000 cells a tile | `runs/r01_lanes_counts.rst` |
 | Pair interval | ceil(240 / LANES) = 40 | 24 cycles (FIGURE pair_interval) | tile bench |
-| Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench workload, commit a29b3c3 |
-| Mutants | the command's bar (85%) | tile 28 of 30, top 29 of 30 | tile sign-off run; `signoff --only mutants` on the top |
-| Cells | about 24,000 a tile, 18,000 top | 37,362 placed a tile after routing, 25,449 top after placement | tile sign-off run; top placement 5 |
-| Horizontal tracks (R3) | at most 60% of free tracks at each cut | at most 33.4% | `runs/r02_top_tracks_congestion.rst` |
+| Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench, commit 84965aa |
+| Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 | tile sign-off run; `signoff --only mutants` on the top at commit 84965aa |
+| Cells | about 24,000 a tile, 18,000 top | 37,362 placed a tile after routing; 25,923 top cells at placement 6 | tile sign-off run; top first pass |
+| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow | `runs/r06_top_clock_route.rst` |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and design review table (`doc/`), with a review
-  of the merged-track port stage (P1 to P3).
+- Specification, interface and design review table (`doc/`), with the
+  merged-track port stage (P1 to P3); P1 is now covered by the top bench's
+  `core_reset` runs.
 - Reference model, tile and top RTL, both benches (tile 6 runs, top 12), and
-  the mutants of both levels above the bar.
-- Top placement within 5% of the period: the merged-track port stage removed
-  the worst path of placement 4 (-108.4 ps to the `mt_` pins), and
-  placement 5 ends at -41.2 ps on an internal fanout.
-- The top floorplan check passes whole, with supply pins on M7 only.
+  the mutants of both levels above the bar (29 of 30 each).
 - Tile: clock tree, global and detailed route with no violations, fill,
   GDS, ECO, views at SS, TT and FF from the routed tile, and its whole
-  sign-off run: slack in both modes at SS, TT and FF, placement, grid,
-  routing, drc, lvs, equiv, gatesim, crossings, clocks, sdc, constrained,
-  exceptions, power and ir pass, and `runs/signoff.csv` is recorded.
+  sign-off run at commit 16985f0: 26 checks pass, and `runs/signoff.csv` is
+  recorded. The tile's layout rebuilt from that commit gave a byte-identical
+  ECO database to the one of the day before.
+- Top global route: the router had halved M6 over every tile (its rule for
+  layers whose default via is wide); with M6 left without a default via
+  while global route runs, it converges with no overflow in under two
+  minutes (`runs/r06_top_clock_route.rst`).
+- Top clock: one register tree for the top's registers and clock gates, the
+  SRAMs on its leaves, and a tile trunk timed to it, so the tiles' registers
+  sit within 11 ps of the top's mean at SS.
 - The project's own checks (`flow/checks.mk`): scan shift through every chain,
-  the four-state run after each reset, and the SLVT, utilization, channel and
-  aspect targets, each seen to fail on its `CHECK_CORRUPT` input.
+  the four-state run after each reset, the SLVT, utilization, channel and
+  aspect targets, and the IR drop of tile plus top (`make check-ir`), each
+  seen to fail on its `CHECK_CORRUPT` input.
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
-- Tile `rtl`: 29 registers of the reciprocal unit's error product differ from
-  the RTL in the command's register-by-register proof, while `equiv` against
-  the synthesized netlist and the gate-level bench pass. Not explained yet.
-- Tile slew: three loads of one net, up to 324.0 ps against 320 ps. The
-  threshold-swap ECO (`make tile-eco`) closed hold and took this from
-  332.5 ps; the net needs a buffer, and a repair ECO with rerouting stalled
-  in the detailed router, so it is not kept.
-- Top clock tree: the tree builder puts the 52 clock gates on the macro tree
-  with the tiles, and the top's registers spread over 280 ps, about 100 ps
-  behind the tiles' own registers. `-balance_levels` brought the spread to
-  164 ps in a trial and is now the top's setting, but has not run in the
-  flow; the tree still needs one target for the tiles, the gates and the
-  register leaves.
-- Top global route does not converge: the overflow sits over tile 4, where
-  the east pair bus, three result buses and the egress bus to the port stage
-  cross, and the router sees two or three M6 tracks in a cell where the
-  track count gives far more (`runs/r05_top_port_stage.rst`). Detailed
-  routing, GDS and the top's whole sign-off run have not run, so flat timing
-  has nothing to read.
-- The tile's two surviving mutants and the top's one (a clock gate's test
-  enable, which shows only with `scan_en` or `test_mode` high, where the
-  documents define no behaviour) have no test yet.
-- No bench run puts a trailer on the port at a core reset's edge, the case
-  of review finding P1, and the bench checks `mt_last` only on records it
-  takes.
+- Top: detailed route, fill, GDS, the whole sign-off run (`signoff run signoff/yabby_tsm.toml`), flat timing (`make flat-timing`) and the IR drop of tile plus top have not run on the first pass; they follow the detailed route.
+- Top hold: after global route the worst hold slack is -60.2 ps (flow's repair log). Timed again on the global-route database, 217 endpoints miss hold (TNS -2,973 ps), every one at the port stage's registers, on paths from `mt_ready`, whose setup slack is only +9.1 ps. The stage is clocked from the tile spine, whose long first hop makes it 127 ps later than the port budgets' reference register at FF while aligned at SS. Feeding it from the register tree through repeaters halved the miss in a trial; registering `mt_ready` at the port, with a third entry in the stage, removes the path and is the RTL change for the next pass (`runs/r06_top_clock_route.rst`).
+- Placement 6 ends at -51.9 ps (above the 5% bound of -44.4 ps) on the functional path from the last flop of scan chain 15 to `scan_out[15]`; the repair after the tree closes it.
+- Tile `rtl`: 29 registers of the reciprocal unit differ from the RTL in the
+  command's register-by-register proof. The cause is known: a register of
+  the Booth encoder's constant top digit (`mantissa_negative_q[8]`, always
+  1, no reset) that synthesis folds. The RTL change that closes it (no
+  register for the constant digit) reruns both levels' layouts, so it waits
+  for the next pass.
+- Tile slew: three loads of one net, up to 324.0 ps against 320 ps; the net
+  needs a buffer, which needs a routing ECO.
+- Surviving mutants: the tile's number 23 is proved unobservable (a
+  9-cycle sat miter from any start state, and a sweep of all 2^20 pivots),
+  which the command's proof time does not reach. The top's number 6 (a clock
+  gate's test enable stuck low in `u_tile1`) shows only with `scan_en` high;
+  the bench may not reach inside the design, and the documents define no
+  behaviour at the ports in that mode. The scan-shift check on the netlist
+  would see it but is not run on mutants.
 - Sizes exceed the plan: 37,362 placed cells a tile (plan 24,000) and a pair
   latency of 121 cycles (plan 40 to 70).
-- RTL freeze: not declared, since the tile's `rtl` miss and the top's clock
-  tree and routing may still call for RTL changes.
+- RTL freeze is not declared. This pass calls for two RTL changes, the
+  reciprocal unit's constant digit and a registered `mt_ready` with a third
+  entry in the port stage, and both rerun the layouts.
 
 ## Layout of the repository
 
@@ -136,12 +124,12 @@ scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off function checks of both levels (lock, design, bench, coverage, mutants), the schedule check, the tile through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | The test command (`.ci/run` installs what it uses and calls it): sign-off function checks of both levels (lock, design, bench, coverage, mutants), the schedule check, the tile through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` (and `top-` alike) | One level through each stage; a stage reruns only when the content of its inputs changes |
 | `make tile-abstract` | Tile LEF and Liberty at SS, TT and FF from the routed tile, each from its own session |
 | `make tile-eco` | Threshold-swap ECO on the routed tile; the top's views and sign-off read its result |
 | `make signoff` | Whole sign-off runs of both levels, flat timing and the own checks |
-| `make checks`, `make flat-timing` | The project's own checks; flat timing over both levels' sign-off netlists and parasitics |
+| `make checks`, `make flat-timing`, `make check-ir` | The project's own checks; flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
 Sign-off is `signoff run signoff/NAME.toml`. Only SIGNOFF PASS counts as signed
