@@ -156,7 +156,8 @@ route_inputs = flow/common.mk
 final_inputs = flow/common.mk
 
 tsm_tile_layout_args =
-yabby_tsm_layout_args = TILE_ABSTRACT=$(top_abstract)
+tile_gds = $(BUILD)/tsm_tile/results/asap7/tsm_tile/eco/6_final.gds
+yabby_tsm_layout_args = TILE_ABSTRACT=$(top_abstract) ADDITIONAL_GDS=$(tile_gds)
 level_inputs = flow/$(1)/config.mk flow/$(1)/layout.mk $(wildcard flow/$(1)/place.mk constraints/$(1)/*.sdc)
 cts_level_inputs = $(call level_inputs,$(1)) $(wildcard flow/$(1)/*_cts.tcl flow/$(1)/legalizer.tcl)
 grt_level_inputs = $(call level_inputs,$(1)) $(wildcard flow/$(1)/grt.tcl flow/$(1)/legalizer.tcl)
@@ -164,7 +165,8 @@ grt_level_inputs = $(call level_inputs,$(1)) $(wildcard flow/$(1)/grt.tcl flow/$
 $(foreach level,tsm_tile yabby_tsm,$(eval $(call layout_stage,$(level),cts,$(cts_inputs) $(call cts_level_inputs,$(level)),place,3_place,do-cts)))
 $(foreach level,tsm_tile yabby_tsm,$(eval $(call layout_stage,$(level),grt,$(grt_inputs) $(call grt_level_inputs,$(level)),cts,4_cts,do-grt)))
 $(foreach level,tsm_tile yabby_tsm,$(eval $(call layout_stage,$(level),route,$(route_inputs) $(call level_inputs,$(level)),grt,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)))
-$(foreach level,tsm_tile yabby_tsm,$(eval $(call layout_stage,$(level),final,$(final_inputs) $(call level_inputs,$(level)),route,5_route,do-finish do-gds)))
+$(foreach level,tsm_tile yabby_tsm,$(eval $(call layout_stage,$(level),final,$(final_inputs) $(call level_inputs,$(level)) \
+  $(if $(filter yabby_tsm,$(level)),$(tile_gds)),route,5_route,do-finish do-gds)))
 
 .PHONY: tile-cts tile-grt tile-route tile-final top-cts top-grt top-route top-final
 tile-cts: $(call stamps,tsm_tile)/cts
