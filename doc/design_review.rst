@@ -220,8 +220,12 @@ with records in either queue or on the port gave no fault.
        for hold at FF and have almost none to give at SS. On the first pass
        they end at +9.1 ps setup and -60.2 ps hold after global route.
      - major
-     - Register ``mt_ready`` at the port and add a third entry to the stage
-       for the record that arrives while the registered ready is late. Not
-       made yet: it reruns the top's layout.
+     - A registered ``mt_ready`` cannot keep the stream rule, because a
+       record that is not taken must be offered again in the very next
+       cycle. The candidate on branch ``next-pass-mt-ready`` sends
+       ``mt_ready`` to the ``mt_valid`` register only and carries at most one
+       record every two cycles (top bench 16 of 16, workload 7 ns longer). A
+       second output register with a registered pointer would keep the full
+       rate. Not made yet: either reruns the top's layout.
      - Open; the top's first pass (run record "Top level: global-route
        capacity, clock trees and routing").

@@ -144,10 +144,11 @@ register tree's root through repeaters every 60 um instead of from the
 spine: hold after the tree improved from -46.0 to -26.0 ps (TNS -930.8 to
 -102.6), while ``sa_ready`` fell to -11.2 ps. That is not enough either;
 the window closes because ``mt_ready`` reaches 256 registers combinationally
-within half a cycle. Registering ``mt_ready`` at the port, with a third entry
-in the stage to take the record that arrives while the registered ready is
-late, removes the path from the port to the enables. That is an RTL change
-for the next pass.
+within half a cycle. A registered ``mt_ready`` cannot keep the stream rule
+(a record that is not taken must be offered again in the next cycle); a
+candidate on branch ``next-pass-mt-ready`` sends ``mt_ready`` to the
+``mt_valid`` register only, at one record every two cycles, and passes the
+top bench. That is an RTL change for the next pass.
 
 Antenna repair after global route ran for over 16 minutes without finishing
 and was stopped. The kit has no antenna rules and no diode cell, and the

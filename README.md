@@ -76,7 +76,7 @@ Closed:
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
 - Top: detailed route, fill, GDS, the whole sign-off run (`signoff run signoff/yabby_tsm.toml`), flat timing (`make flat-timing`) and the IR drop of tile plus top have not run on the first pass; they follow the detailed route.
-- Top hold: after global route the worst hold slack is -60.2 ps (flow's repair log). Timed again on the global-route database, 217 endpoints miss hold (TNS -2,973 ps), every one at the port stage's registers, on paths from `mt_ready`, whose setup slack is only +9.1 ps. The stage is clocked from the tile spine, whose long first hop makes it 127 ps later than the port budgets' reference register at FF while aligned at SS. Feeding it from the register tree through repeaters halved the miss in a trial; registering `mt_ready` at the port, with a third entry in the stage, removes the path and is the RTL change for the next pass (`runs/r06_top_clock_route.rst`).
+- Top hold: after global route the worst hold slack is -60.2 ps (flow's repair log). Timed again on the global-route database, 217 endpoints miss hold (TNS -2,973 ps), every one at the port stage's registers, on paths from `mt_ready`, whose setup slack is only +9.1 ps. The stage is clocked from the tile spine, whose long first hop makes it 127 ps later than the port budgets' reference register at FF while aligned at SS. Feeding it from the register tree through repeaters halved the miss in a trial. The RTL change for the next pass takes `mt_ready` off the 256 enables: a candidate on branch `next-pass-mt-ready` sends it to the `mt_valid` register only, at one record every two cycles, and passes the top bench (review finding P4, `runs/r06_top_clock_route.rst`).
 - Placement 6 ends at -51.9 ps (above the 5% bound of -44.4 ps) on the functional path from the last flop of scan chain 15 to `scan_out[15]`; the repair after the tree closes it.
 - Tile `rtl`: 29 registers of the reciprocal unit differ from the RTL in the
   command's register-by-register proof. The cause is known: a register of
@@ -96,8 +96,8 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
 - Sizes exceed the plan: 37,362 placed cells a tile (plan 24,000) and a pair
   latency of 121 cycles (plan 40 to 70).
 - RTL freeze is not declared. This pass calls for two RTL changes, the
-  reciprocal unit's constant digit and a registered `mt_ready` with a third
-  entry in the port stage, and both rerun the layouts.
+  reciprocal unit's constant digit and `mt_ready` off the port stage's
+  enables (finding P4), and both rerun the layouts.
 
 ## Layout of the repository
 
