@@ -250,3 +250,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - +0.5% area
      - r06_top_clock_route.rst
+   * - Top detailed route, fill and GDS, flow 518130a
+     - top
+     - GDS
+     - -45.1
+     - -1,111.6
+     - -69.4
+     - 0
+     - 0
+     - \-
+     - r06_top_clock_route.rst

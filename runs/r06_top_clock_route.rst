@@ -153,3 +153,31 @@ top bench. That is an RTL change for the next pass.
 Antenna repair after global route ran for over 16 minutes without finishing
 and was stopped. The kit has no antenna rules and no diode cell, and the
 sign-off antenna check does not apply, so the top skips it.
+
+Detailed route, fill and GDS
+----------------------------
+
+The detailed router ended with no violations after the sixth iteration
+(11,378 after the first), in 2 h 11 min on 8 threads, with 676,903 um of wire
+(M6 carries most of it) and 323,877 vias. Its antenna checks found no
+violation but took about 15 minutes each. The filler step then stopped with
+the legalizer's vector range error, because the port-stage group still had
+its members; they were removed from ``5_2_route.odb`` by hand (1,367 of
+them, the step that ``flow/yabby_tsm/post_grt.tcl`` now takes), and fill, the
+final report and the GDS ran from there. The GDS holds the tiles' ECO GDS
+(``ADDITIONAL_GDS``) and leaves the SRAMs empty, as the kit ships them.
+
+The flow's final report, with parasitics from the flow's extraction:
+
+.. code-block:: text
+
+   wns max -45.13            (mt_ready to u_mt_stage/out_data[7], setup at SS)
+   tns max -1111.59
+   -69.41   slack (VIOLATED) (mt_ready to u_mt_stage/out_data[84], hold at FF)
+
+Both worst paths are the port stage's paths from ``mt_ready`` (finding P4).
+The whole sign-off run of the top, flat timing and the IR drop of tile plus
+top have not run on this database yet.
+
+.. image:: pictures/yabby_tsm_final.png
+   :width: 700
