@@ -59,15 +59,15 @@ Closed:
 - Tile: clock tree, global and detailed route with no violations, fill,
   GDS, ECO, views at SS, TT and FF from the routed tile, and its whole
   sign-off run at commit 16985f0: 26 checks pass, and `runs/signoff.csv` is
-  recorded. The tile's layout rebuilt from that commit gave a byte-identical
-  ECO database to the one of the day before.
+  recorded. The tile's layout rebuilt at commit 54e0420 gave a
+  byte-identical ECO database to the one of the day before.
 - Top global route: the router had halved M6 over every tile (its rule for
   layers whose default via is wide); with M6 left without a default via
   while global route runs, it converges with no overflow in under two
   minutes (`runs/r06_top_clock_route.rst`).
 - Top clock: one register tree for the top's registers and clock gates, the
   SRAMs on its leaves, and a tile trunk timed to it, so the tiles' registers
-  sit within 11 ps of the top's mean at SS.
+  sit within 11 ps of the top's mean at SS with estimated wires.
 - The project's own checks (`flow/checks.mk`): scan shift through every chain,
   the four-state run after each reset, the SLVT, utilization, channel and
   aspect targets, and the IR drop of tile plus top (`make check-ir`), each
@@ -86,13 +86,14 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   for the next pass.
 - Tile slew: three loads of one net, up to 324.0 ps against 320 ps; the net
   needs a buffer, which needs a routing ECO.
-- Surviving mutants: the tile's number 23 is proved unobservable (a
-  9-cycle sat miter from any start state, and a sweep of all 2^20 pivots),
-  which the command's proof time does not reach. The top's number 6 (a clock
+- Surviving mutants: the tile's number 23 is unobservable by a
+  9-cycle sat miter from any start state and a sweep of all 2^20 pivots
+  (runs outside the sign-off command, not kept in the repository), a proof
+  longer than the command's time limit. The top's number 6 (a clock
   gate's test enable stuck low in `u_tile1`) shows only with `scan_en` high;
   the bench may not reach inside the design, and the documents define no
-  behaviour at the ports in that mode. The scan-shift check on the netlist
-  would see it but is not run on mutants.
+  behaviour at the ports in that mode. By reasoning, the scan-shift check on a
+  mutated netlist would see it; that has not been run.
 - Sizes exceed the plan: 37,362 placed cells a tile (plan 24,000) and a pair
   latency of 121 cycles (plan 40 to 70).
 - RTL freeze is not declared. This pass calls for two RTL changes, the
