@@ -260,3 +260,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0
      - \-
      - r06_top_clock_route.rst
+   * - Top sign-off checks on the routed first pass (11 of the command's checks)
+     - top
+     - sign-off
+     - -36.7
+     - \-
+     - -68.4
+     - \-
+     - 0
+     - 4,979 (cell_area_um2)
+     - r06_top_clock_route.rst; r6/signoff_top_timing.txt

@@ -176,7 +176,34 @@ The flow's final report, with parasitics from the flow's extraction:
    -69.41   slack (VIOLATED) (mt_ready to u_mt_stage/out_data[84], hold at FF)
 
 Both worst paths are the port stage's paths from ``mt_ready`` (finding P4).
-The whole sign-off run of the top, flat timing and the IR drop of tile plus
+
+Sign-off checks of the routed top
+---------------------------------
+
+The command ran eleven of its checks on this database (``--only placement,
+macros,routing,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions,levels``, 10 minutes; excerpt in ``r6/signoff_top_timing.txt``).
+Placement, parasitics, macros, routing, sdc, constrained and exceptions
+pass. The misses:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.036731 ns, mt_ready to u_mt_stage/out_data[7]$_DFFE_PP_/D; 48 of 17006 endpoints miss
+   fail output_setup/func/SS: -0.006479 ns, u_a_port_rst/rst_n_local$_DFF_P_/QN to sa_ready
+   fail hold/func/FF: -0.0684 ns, mt_ready to u_mt_stage/out_data[84]$_DFFE_PP_/D; 415 of 16961 endpoints miss
+   fail port_skew/func/SS/clk: 0.15055 ns (at most 0.04444), u_a_port_rst/rst_n_local$_DFF_P_/CLK at 0.8308, mean 0.6802
+   fail slew/func/TT: 135.53 ps (at most 60), u_mt_stage/out_data[126]$_DFFE_PP_/CLK; 50 of 6521 pins over
+   fail slew/func/SS: 6613 pins over; worst u_distrib/pr_data_west[299]$_DFF_P_/SE 225.3 ns (at most 0.32)
+
+The timing misses are finding P4. The port skew comes from the side-A
+port's reset copy, which still hangs on a late leaf, and the clock slew from
+the port stage's leaves behind the delay chain. The electrical miss is the
+``scan_en`` net: the flow's SDC holds it by case analysis, so no repair step
+buffered its 6,577 loads. The next pass needs a buffer tree on it, the
+reset copy on a leaf near the mean, and the port stage's change.
+
+The rest of the whole run (function, equiv, rtl, structure, crossings, grid,
+power, ir, drc, lvs and the others), flat timing and the IR drop of tile plus
 top have not run on this database yet.
 
 .. image:: pictures/yabby_tsm_final.png

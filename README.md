@@ -11,7 +11,7 @@ macros in the middle.
 
 ![Top level routed (first pass, flow of commit 518130a): tiles and SRAMs dark, top-level cells shaded by unit; the port stage is the box at the top of the last channel](runs/pictures/yabby_tsm_final.png)
 
-**Status: not signed off.** The tile is routed, streamed to GDS and mended by a threshold-swap ECO, and its whole sign-off run at commit 16985f0 passes 26 checks, with `rtl` and `electrical` open (`signoff/pending`). The top's first full pass (RTL of commit 84965aa, flow of commit 518130a) is routed with no violations, filled and streamed to GDS with the tiles in it. The flow's final report gives setup -45.1 ps and hold -69.4 ps, both on the port stage's paths from `mt_ready` (review finding P4). The top's whole sign-off run, flat timing and the IR drop of tile plus top have not run on it yet. RTL freeze is not declared.
+**Status: not signed off.** The tile is routed, streamed to GDS and mended by a threshold-swap ECO, and its whole sign-off run at commit 16985f0 passes 26 checks, with `rtl` and `electrical` open (`signoff/pending`). The top's first full pass (RTL of commit 84965aa, flow of commit 518130a) is routed with no violations, filled and streamed to GDS with the tiles in it. The flow's final report gives setup -45.1 ps and hold -69.4 ps, both on the port stage's paths from `mt_ready` (review finding P4). Eleven of the command's checks ran on it: placement, parasitics, macros, routing, sdc, constrained and exceptions pass, and slack (setup -36.7 ps, hold -68.4 ps at FF, both at the port stage), clocks (port skew 150.6 ps) and electrical (the unbuffered `scan_en` net) fail. The rest of the top's whole run, flat timing and the IR drop of tile plus top have not run yet. RTL freeze is not declared.
 
 `make ci` (`.ci/run`) passed from a clean clone of commit 86e731e with an empty HOME in 35 minutes. The commits after it change the top's layout scripts, the Makefile's top stages, the top's sign-off time-out factor and documents, none of which CI runs. The tile's layout was rebuilt at commit 54e0420 and gave an ECO database byte-identical to the earlier build (flow of commit 389e1a1, ECO of commit 41e4b59); no tile file of the flow has changed since. The top's routed database was finished by hand at one step: the port-stage group was emptied before fill, which the flow now does itself (commit efacebc), so a rebuild reruns the top from global route.
 
@@ -25,7 +25,7 @@ Records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +4.1 ps at SS, hold +2.0 ps at FF; top: flow's final report setup -45.1 ps, hold -69.4 ps (port stage, from `mt_ready`); no sign-off run yet | tile's whole sign-off run of commit 16985f0 (`runs/r04_tile_layout.rst`); top first pass (`runs/r06_top_clock_route.rst`) |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +4.1 ps at SS, hold +2.0 ps at FF; top: sign-off setup -36.7 ps at SS and hold -68.4 ps at FF, both on the port stage's paths from `mt_ready` | tile's whole sign-off run of commit 16985f0 (`runs/r04_tile_layout.rst`); top first pass (`runs/r06_top_clock_route.rst`) |
 | Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay` | top `signoff run --early` on its netlist in `make ci` |
 | Modes | functional and scan shift, full scan, clock gating | both modes timed on the tile; 6,087 scan flops in 2 chains a tile, 17 top chains with the tile chain in the middle, each shifted through in simulation on placement 5 | tile sign-off run; `make check-scan-top` on placement 5 (`runs/r5/scan_shift_top.txt`) |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS in the tile run |
@@ -75,8 +75,10 @@ Closed:
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
-- Top: the whole sign-off run (`signoff run signoff/yabby_tsm.toml`), flat timing (`make flat-timing`) and the IR drop of tile plus top (`make check-ir`) have not run on the routed first pass.
-- Top timing at the port stage (finding P4): the flow's final report gives setup -45.1 ps (`mt_ready` to `u_mt_stage/out_data[7]`) and hold -69.4 ps (to `out_data[84]`). After global route, 217 endpoints missed hold (TNS -2,973 ps), every one at the port stage's registers. `mt_ready` arrives at half the period and reaches 256 load enables, and the stage, clocked from the tile spine, sits 127 ps later than the port budgets' reference register at FF while aligned at SS. The RTL change for the next pass takes `mt_ready` off the enables: a candidate on branch `next-pass-mt-ready` sends it to the `mt_valid` register only, at one record every two cycles, and passes the top bench (`runs/r06_top_clock_route.rst`).
+- Top: of the whole sign-off run only eleven checks ran on the routed first pass (`runs/r6/signoff_top_timing.txt`); the rest, flat timing (`make flat-timing`) and the IR drop of tile plus top (`make check-ir`) have not run.
+- Top clocks: port skew 150.6 ps against 44.4 ps at the side-A port's reset copy, which hangs on a late leaf, and clock slew 135.5 ps against 60 ps at the port stage's leaves.
+- Top electrical: 6,613 pins over the slew limit, worst 225 ns at scan enable pins. The flow's SDC holds `scan_en` by case analysis, so no repair step buffered its 6,577 loads; the next pass needs a buffer tree on it.
+- Top timing at the port stage (finding P4): sign-off gives setup -36.7 ps at SS (48 endpoints, `mt_ready` to `u_mt_stage/out_data`) and hold -68.4 ps at FF (415 endpoints, worst to `out_data[84]`), and -6.5 ps at `sa_ready`. After global route, 217 endpoints missed hold (TNS -2,973 ps), every one at the port stage's registers. `mt_ready` arrives at half the period and reaches 256 load enables, and the stage, clocked from the tile spine, sits 127 ps later than the port budgets' reference register at FF while aligned at SS. The RTL change for the next pass takes `mt_ready` off the enables: a candidate on branch `next-pass-mt-ready` sends it to the `mt_valid` register only, at one record every two cycles, and passes the top bench (`runs/r06_top_clock_route.rst`).
 - Placement 6 ends at -51.9 ps (above the 5% bound of -44.4 ps) on the functional path from the last flop of scan chain 15 to `scan_out[15]`; the repair after the tree closes it.
 - Tile `rtl`: 29 registers of the reciprocal unit differ from the RTL in the
   command's register-by-register proof. The cause is known: a register of
