@@ -202,9 +202,21 @@ the port stage's leaves behind the delay chain. The electrical miss is the
 buffered its 6,577 loads. The next pass needs a buffer tree on it, the
 reset copy on a leaf near the mean, and the port stage's change.
 
-The rest of the whole run (function, equiv, rtl, structure, crossings, grid,
-power, ir, drc, lvs and the others), flat timing and the IR drop of tile plus
-top have not run on this database yet.
+Flat timing (``scripts/flat_timing.tcl``, functional mode, slow and fast)
+ran once on this database, with the top's parasitics from those checks and
+the tile's from its whole run. It needed two fixes first (the command names
+its SPEF files by corner tag, and ``get_full_name`` takes one object), and
+then both corners stopped before timing, as the script requires:
+
+.. code-block:: text
+
+   Found 2766 unannotated drivers.
+   FAIL: 2766 drivers without parasitics
+
+Which drivers lack parasitics has not been found yet. The rest of the whole
+run (function, equiv, rtl, structure, crossings, grid, power, ir, drc, lvs
+and the others) and the IR drop of tile plus top have not run on this
+database yet.
 
 .. image:: pictures/yabby_tsm_final.png
    :width: 700

@@ -46,15 +46,19 @@ read_verilog [need $::env(TILE_OUT)/layout/final.v]
 read_verilog [need $::env(TOP_OUT)/layout/final.v]
 link_design yabby_tsm
 
-set tiles [lsort [get_full_name [get_cells -filter "ref_name == tsm_tile" *]]]
+set tiles {}
+foreach cell [get_cells -filter "ref_name == tsm_tile" *] {
+  lappend tiles [get_full_name $cell]
+}
+set tiles [lsort $tiles]
 if {[llength $tiles] != 8} {
   fail "expected 8 tile copies, found [llength $tiles]"
 }
 
 # Parasitics of the top and of each tile copy
-read_spef [need $::env(TOP_OUT)/parasitics/$corner.spef]
+read_spef [need $::env(TOP_OUT)/parasitics/$corner_tag.spef]
 foreach tile $tiles {
-  read_spef -path $tile [need $::env(TILE_OUT)/parasitics/$corner.spef]
+  read_spef -path $tile [need $::env(TILE_OUT)/parasitics/$corner_tag.spef]
 }
 
 # The top's constraints for the mode, with clocks propagated through both levels

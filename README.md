@@ -75,7 +75,7 @@ Closed:
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
-- Top: of the whole sign-off run only eleven checks ran on the routed first pass (`runs/r6/signoff_top_timing.txt`); the rest, flat timing (`make flat-timing`) and the IR drop of tile plus top (`make check-ir`) have not run.
+- Top: of the whole sign-off run only eleven checks ran on the routed first pass (`runs/r6/signoff_top_timing.txt`); the rest and the IR drop of tile plus top (`make check-ir`) have not run. Flat timing ran once and stops on 2,766 drivers without parasitics, cause not yet found.
 - Top clocks: port skew 150.6 ps against 44.4 ps at the side-A port's reset copy, which hangs on a late leaf, and clock slew 135.5 ps against 60 ps at the port stage's leaves.
 - Top electrical: 6,613 pins over the slew limit, worst 225 ns at scan enable pins. The flow's SDC holds `scan_en` by case analysis, so no repair step buffered its 6,577 loads; the next pass needs a buffer tree on it.
 - Top timing at the port stage (finding P4): sign-off gives setup -36.7 ps at SS (48 endpoints, `mt_ready` to `u_mt_stage/out_data`) and hold -68.4 ps at FF (415 endpoints, worst to `out_data[84]`), and -6.5 ps at `sa_ready`. After global route, 217 endpoints missed hold (TNS -2,973 ps), every one at the port stage's registers. `mt_ready` arrives at half the period and reaches 256 load enables, and the stage, clocked from the tile spine, sits 127 ps later than the port budgets' reference register at FF while aligned at SS. The RTL change for the next pass takes `mt_ready` off the enables: a candidate on branch `next-pass-mt-ready` sends it to the `mt_valid` register only, at one record every two cycles, and passes the top bench (`runs/r06_top_clock_route.rst`).
