@@ -152,7 +152,9 @@ top bench. That is an RTL change for the next pass.
 
 Antenna repair after global route ran for over 16 minutes without finishing
 and was stopped. The kit has no antenna rules and no diode cell, and the
-sign-off antenna check does not apply, so the top skips it.
+sign-off antenna check does not apply, so the top skips it. After detailed
+route each antenna check took about 15 minutes and found no violation, so
+the top's route settings skip the repair there too.
 
 Detailed route, fill and GDS
 ----------------------------

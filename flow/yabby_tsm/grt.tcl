@@ -44,11 +44,3 @@ if {[info commands ::global_route_default] eq ""} {
   }
 }
 
-# Antenna repair after global route
-# The kit has no antenna rules and no diode cell, and the repair ran for
-# over 16 minutes at the top without finishing, so it is skipped here.
-set ::env(SKIP_ANTENNA_REPAIR) 1
-
-# The stages after global route legalize nothing, so the port-stage group
-# is emptied once global route is done.
-set ::env(POST_GLOBAL_ROUTE_TCL) flow/yabby_tsm/post_grt.tcl

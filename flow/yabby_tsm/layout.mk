@@ -9,4 +9,8 @@ yabby_tsm_cts = PRE_CTS_TCL=flow/yabby_tsm/pre_cts.tcl POST_CTS_TCL=flow/yabby_t
   CTS_ARGS='-sink_clustering_enable -repair_clock_nets -balance_levels'
 
 # Global and detailed route
-yabby_tsm_route = PRE_GLOBAL_ROUTE_TCL=flow/yabby_tsm/grt.tcl
+# The kit has no antenna rules and no diode cell; the repair after global
+# route ran over 16 minutes without finishing, and each antenna check after
+# detailed route took about 15 minutes and found nothing.
+yabby_tsm_route = PRE_GLOBAL_ROUTE_TCL=flow/yabby_tsm/grt.tcl POST_GLOBAL_ROUTE_TCL=flow/yabby_tsm/post_grt.tcl \
+  SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1

@@ -9,11 +9,11 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level routed (first pass, flow of commit 518130a): tiles and SRAMs dark, top-level cells shaded by unit; the port stage is the box at the top of the last channel](runs/pictures/yabby_tsm_final.png)
+![Top level routed (first pass, commit 518130a, routed database after fill): tiles and SRAMs dark, top-level cells shaded by unit; the port stage is the box at the top of the last channel](runs/pictures/yabby_tsm_final.png)
 
-**Status: not signed off.** The tile is routed, streamed to GDS and mended by a threshold-swap ECO, and its whole sign-off run at commit 16985f0 passes 26 checks, with `rtl` and `electrical` open (`signoff/pending`). The top's first full pass (RTL of commit 84965aa, flow of commit 518130a) is routed with no violations, filled and streamed to GDS with the tiles in it. The flow's final report gives setup -45.1 ps and hold -69.4 ps, both on the port stage's paths from `mt_ready` (review finding P4). Eleven of the command's checks ran on it: placement, parasitics, macros, routing, sdc, constrained and exceptions pass, and slack (setup -36.7 ps, hold -68.4 ps at FF, both at the port stage), clocks (port skew 150.6 ps) and electrical (the unbuffered `scan_en` net) fail. The rest of the top's whole run, flat timing and the IR drop of tile plus top have not run yet. RTL freeze is not declared.
+**Status: not signed off.** The tile is routed, streamed to GDS and mended by a threshold-swap ECO, and its whole sign-off run at commit 16985f0 passes 26 checks, with `rtl` and `electrical` open (`signoff/pending`). The top's first full pass (RTL of commit 84965aa, flow of commits 518130a and, for the GDS, b5c0a41) is routed with no violations, filled and streamed to GDS with the tiles in it. The flow's final report gives setup -45.1 ps and hold -69.4 ps, both on the port stage's paths from `mt_ready` (review finding P4). Eleven of the command's checks ran on it at commit 46437e9: placement, parasitics, macros, routing, sdc, constrained and exceptions pass, and slack (setup -36.7 ps, hold -68.4 ps at FF, both at the port stage), clocks (port skew 150.6 ps) and electrical (the unbuffered `scan_en` net) fail. The rest of the top's whole run, flat timing and the IR drop of tile plus top have not run yet. RTL freeze is not declared.
 
-`make ci` (`.ci/run`) passed from a clean clone of commit 86e731e with an empty HOME in 35 minutes. The commits after it change the top's layout scripts, the Makefile's top stages, the top's sign-off time-out factor and documents, none of which CI runs. The tile's layout was rebuilt at commit 54e0420 and gave an ECO database byte-identical to the earlier build (flow of commit 389e1a1, ECO of commit 41e4b59); no tile file of the flow has changed since. The top's routed database was finished by hand at one step: the port-stage group was emptied before fill, which the flow now does itself (commit efacebc), so a rebuild reruns the top from global route.
+`make ci` (`.ci/run`) passed from a clean clone of commit 86e731e with an empty HOME in 35 minutes. The commits after it change the top's layout scripts, the Makefile's top stages, the top's sign-off time-out factor and documents, none of which CI runs. The tile's layout was rebuilt at commit 54e0420 and gave an ECO database byte-identical to the earlier build (flow of commit 389e1a1, ECO of commit 41e4b59); no tile file of the flow has changed since. The top's routed database was finished by hand at one step: the port-stage group was emptied before fill, which the flow now does itself after global route. The antenna settings have since moved into the top's stage settings, so a rebuild reruns the top from the clock tree.
 
 ## Targets and measured results
 
