@@ -222,10 +222,13 @@ with records in either queue or on the port gave no fault.
      - major
      - A registered ``mt_ready`` cannot keep the stream rule, because a
        record that is not taken must be offered again in the very next
-       cycle. The candidate on branch ``next-pass-mt-ready`` sends
-       ``mt_ready`` to the ``mt_valid`` register only and carries at most one
-       record every two cycles (top bench 16 of 16, workload 7 ns longer). A
-       second output register with a registered pointer would keep the full
-       rate. Not made yet: either reruns the top's layout.
-     - Open; the top's first pass (run record "Top level: global-route
-       capacity, clock trees and routing").
+       cycle. The stage now holds its records in two slots, and a registered
+       head pointer selects the one on the port. ``mt_ready`` reaches three
+       flops (the head pointer and the two slot flags) and no data enable,
+       and the full rate of one record a cycle is kept. The top's layout
+       must be rerun for it.
+     - Port-equivalence proof against the stage before the change (``make
+       check-mt-stage``), and the top bench (16 of 16, 310.9 pairs per 1000
+       cycles, workload end unchanged at 26146 ns). The first pass is in the
+       run record "Top level: global-route capacity, clock trees and
+       routing", and the timing outcome is to be confirmed on the second pass.

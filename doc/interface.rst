@@ -42,12 +42,13 @@ Port              Dir    Width  Function
 ``scan_out``      out    17     Scan chain outputs
 ================  =====  =====  ===========================================
 
-Every output comes from a register. ``sa_ready``, ``sb_ready`` and
-``mt_valid`` are also gated by the synchronized core reset, and ``mt_last`` by
-``mt_valid``. Every stream is a valid/ready stream: a
-beat is transferred on a rising ``clk`` edge where both are high. The sender
-must hold a beat and its valid until it is taken, and ``sa_ready``,
-``sb_ready`` and ``mt_valid`` may change at any edge.
+Every output comes from a register, except that ``mt_data`` and ``mt_valid``
+come from one of two port-stage registers, selected by a registered pointer.
+``sa_ready``, ``sb_ready`` and ``mt_valid`` are also gated by the
+synchronized core reset, and ``mt_last`` by ``mt_valid``. Every stream is a
+valid/ready stream: a beat is transferred on a rising ``clk`` edge where both
+are high. The sender must hold a beat and its valid until it is taken, and
+``sa_ready``, ``sb_ready`` and ``mt_valid`` may change at any edge.
 
 Scan chains 0 to 15 each run through top-level flip-flops of the ``clk`` domain,
 then one chain of one tile (chain ``2t + c`` holds chain ``c`` of tile ``t``),

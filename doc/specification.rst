@@ -400,15 +400,23 @@ trailer.
 
 The egress keeps a two-entry queue in the centre, and a second two-entry
 queue, the port stage, sits in the channel west of the last tile, next to the
-``mt_`` pins. Both pass records in order. The port stage registers
-``mt_data``, ``mt_last`` and ``mt_valid`` and its ready towards the egress, so
-neither the 300 um from the centre to the east edge nor ``mt_ready`` has to be
-crossed within the output budget. A record therefore reaches ``mt_`` one cycle
+``mt_`` pins. Both pass records in order. A record reaches ``mt_`` one cycle
 later than it leaves the egress, and up to four records can be held against a
-low ``mt_ready``. The port stage's data registers load through enables rather
-than clock gates, because ``mt_ready`` arrives half a cycle into the period
-and a clock gate's enable is timed against the gate's own clock, which the
-tree places about 190 ps ahead of the registers.
+low ``mt_ready``. The port stage's ready towards the egress falls when both of
+its entries are full.
+
+The port stage holds its records in two slots, and a registered head pointer
+selects the slot on the port. ``mt_data``, ``mt_last`` and ``mt_valid``
+therefore come from the slot registers through a two-to-one select, and the
+ready towards the egress from the two slot flags, so neither the 300 um from
+the centre to the east edge nor ``mt_ready`` has to be crossed within the
+output budget. ``mt_ready`` arrives half a cycle into the period and reaches
+only three flops: the head pointer and the two slot flags. The 254 data
+registers load on the egress's valid and registered state, to keep
+``mt_ready`` off their enables, where it missed setup at SS and hold at FF on
+the first pass. At its ports the stage matches, cycle for cycle, the output
+register and spare register that it replaced, which ``make check-mt-stage``
+proves.
 
 Register ring
 -------------

@@ -3,7 +3,7 @@
 # CHECK_CORRUPT spoils the input on purpose, to see a check fail: cut or skip
 # for the scan runs, no-reset or force-x for the X runs, slvt, utilization,
 # channel or aspect for the targets, and ir-drop or ir-rail for the IR drop of
-# both levels.
+# both levels. MT_STAGE_RTL puts another port stage into its equivalence proof.
 
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TILE_ODB ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/base/3_place.odb
@@ -14,14 +14,16 @@ CHECK_TOP_NETLIST ?= $(CHECK_DIR)/yabby_tsm.v
 CHECK_IR_TILE ?= $(BUILD)/signoff/tsm_tile
 CHECK_IR_TOP ?= $(BUILD)/signoff/yabby_tsm
 CHECK_CORRUPT ?=
+MT_STAGE_RTL ?= rtl/top/tsm_mt_stage.sv
+MT_STAGE_DIR = $(BUILD)/formal/mt_stage
 
 check_corrupt = $(if $(CHECK_CORRUPT),--corrupt $(CHECK_CORRUPT))
 check_netlist = mkdir -p $(@D) && CHECK_ODB=$< CHECK_NETLIST=$@ \
   openroad -exit -no_init -no_splash scripts/write_netlist.tcl > $@.log
 
 .PHONY: checks check-scan-tile check-scan-top check-xprop check-xprop-tile check-xprop-top \
-  check-xprop-tile-netlist check-xprop-top-netlist check-targets check-ir
-checks: check-scan-tile check-scan-top check-xprop check-targets check-ir
+  check-xprop-tile-netlist check-xprop-top-netlist check-targets check-ir check-mt-stage
+checks: check-scan-tile check-scan-top check-xprop check-targets check-ir check-mt-stage
 
 $(CHECK_DIR)/tsm_tile.v: $(CHECK_TILE_ODB)
 	$(check_netlist)
@@ -63,3 +65,12 @@ check-targets:
 # Static IR drop of tile and top added per rail, from their whole sign-off runs
 check-ir:
 	python3 scripts/check_ir_sum.py --tile $(CHECK_IR_TILE) --top $(CHECK_IR_TOP) $(check_corrupt)
+
+# Merged-track port stage equal at its ports to the queue it replaced
+check-mt-stage:
+	test -f '$(MT_STAGE_RTL)'
+	mkdir -p $(dir $(MT_STAGE_DIR))
+	MT_STAGE_RTL=$(MT_STAGE_RTL) timeout 10m sby -f -d $(MT_STAGE_DIR) tb/formal/mt_stage.sby > $(MT_STAGE_DIR).log 2>&1 || \
+	  { tail -4 $(MT_STAGE_DIR).log; exit 1; }
+	grep -q '^PASS' $(MT_STAGE_DIR)/status
+	tail -1 $(MT_STAGE_DIR).log

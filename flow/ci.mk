@@ -9,7 +9,7 @@ SIGNOFF = timeout 90m signoff run
 ci: ci-function ci-schedule ci-place
 	@echo "ci: 4 passed, 0 failed"
 
-ci-function:
+ci-function: check-mt-stage
 	$(SIGNOFF) signoff/tsm_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 	$(SIGNOFF) signoff/yabby_tsm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 

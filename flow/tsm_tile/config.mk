@@ -27,3 +27,8 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = flow/tsm_tile/scan_chains.tcl
+
+# Repairs aim 15% under the Liberty slew limit: on the routed first build an
+# input buffer's net of 19 loads, repaired to the limit at placement, came out
+# 4 ps over it (sign-off electrical, 324.0 ps against 320 ps).
+export SLEW_MARGIN = 15

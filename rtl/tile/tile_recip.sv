@@ -27,7 +27,7 @@ module tile_recip (
   logic [8:0]  mantissa_negative;
   logic [8:0]  mantissa_one_q;
   logic [8:0]  mantissa_two_q;
-  logic [8:0]  mantissa_negative_q;
+  logic [7:0]  mantissa_negative_q;
   logic [4:0]  exponent_q2;
   logic [31:0] error_sum;
   logic [31:0] error_carry;
@@ -81,7 +81,9 @@ module tile_recip (
     exponent_q <= floor_hit ? 5'd5 : lead;
   end
 
-  // stage 2: seed table, and Booth digits of m
+  // stage 2: seed table, and Booth digits of m. The top digit of {0, m} is
+  // zero and negated, so its negative flag is always 1: it goes to the tree as
+  // a constant, not through a register.
   always_comb begin
     seed_value = '0;
     for (int n = 0; n < 64; n++) begin
@@ -105,7 +107,7 @@ module tile_recip (
     seed_q <= seed_value;
     mantissa_one_q <= mantissa_one;
     mantissa_two_q <= mantissa_two;
-    mantissa_negative_q <= mantissa_negative;
+    mantissa_negative_q <= mantissa_negative[7:0];
     exponent_q2 <= exponent_q;
   end
 
@@ -118,7 +120,7 @@ module tile_recip (
     .multiplicand ({1'b0, seed_q}),
     .one          (mantissa_one_q),
     .two          (mantissa_two_q),
-    .negative     (mantissa_negative_q),
+    .negative     ({1'b1, mantissa_negative_q}),
     .addend       (32'h0000_8000),
     .sum          (error_sum),
     .carry        (error_carry)

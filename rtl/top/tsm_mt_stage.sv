@@ -1,8 +1,11 @@
 // Merged-track port stage: a two-entry queue placed at the east end of the
-// strip, next to the mt_ ports. Its outputs and its ready towards the egress
-// are registers, so neither the egress-to-port wire nor mt_ready crosses the
-// east half of the strip within one path. Records leave in the order they
-// arrive; a full queue holds the egress off one cycle after it fills.
+// strip, next to the mt_ ports. The entries are two slots, and a registered
+// head pointer selects the one on the port. mt_ready reaches only the head
+// pointer and the two slot flags; the slots' data registers load from
+// registered state and in_valid, so mt_ready never fans out to the 254 data
+// enables. Records leave in the order they arrive, one a cycle, and a record
+// that is not taken stays on the port. At the ports the stage behaves as a
+// queue of two: ready towards the egress falls when both slots are full.
 module tsm_mt_stage (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,46 +19,64 @@ module tsm_mt_stage (
   input  logic         out_ready
 );
 
-  logic [126:0] spare_data;
-  logic         spare_valid;
+  logic [126:0] slot0_data;
+  logic [126:0] slot1_data;
+  logic         slot0_valid;
+  logic         slot1_valid;
+  logic         head;
+  logic         head_valid;
+  logic         tail;
   logic         push;
   logic         pop;
-  logic         load_out;
-  logic         load_spare;
+  logic         load0;
+  logic         load1;
 
-  assign in_ready = !spare_valid;
+  // The head slot holds a record whenever the queue is not empty, so a new
+  // record goes behind it, or into the head slot of an empty queue.
+  assign head_valid = head ? slot1_valid : slot0_valid;
+  assign tail       = head_valid ? !head : head;
+
+  assign in_ready = !(slot0_valid && slot1_valid);
   assign push     = in_valid && in_ready;
-  assign pop      = out_valid && out_ready;
+  assign pop      = head_valid && out_ready;
 
-  // The data registers load through enables, not clock gates. pop comes from
-  // mt_ready half a cycle into the period, and a gate's enable is timed
-  // against its own clock, which the tree puts about 190 ps ahead.
-  assign load_out   = (!out_valid || pop) && (spare_valid || push);
-  assign load_spare = push && out_valid && !pop;
+  assign load0 = push && !tail;
+  assign load1 = push && tail;
+
+  assign out_valid = head_valid;
+  assign out_data  = head ? slot1_data : slot0_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
+      head        <= 1'b0;
+      slot0_valid <= 1'b0;
+      slot1_valid <= 1'b0;
     end else begin
-      if (!out_valid || pop) begin
-        out_valid   <= spare_valid || push;
-        spare_valid <= 1'b0;
-      end else if (push) begin
-        spare_valid <= 1'b1;
+      if (pop) begin
+        head <= !head;
+      end
+      if (load0) begin
+        slot0_valid <= 1'b1;
+      end else if (pop && !head) begin
+        slot0_valid <= 1'b0;
+      end
+      if (load1) begin
+        slot1_valid <= 1'b1;
+      end else if (pop && head) begin
+        slot1_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_out) begin
-      out_data <= spare_valid ? spare_data : in_data;
+    if (load0) begin
+      slot0_data <= in_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_spare) begin
-      spare_data <= in_data;
+    if (load1) begin
+      slot1_data <= in_data;
     end
   end
 
