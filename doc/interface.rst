@@ -50,10 +50,10 @@ valid/ready stream: a beat is transferred on a rising ``clk`` edge where both
 are high. The sender must hold a beat and its valid until it is taken, and
 ``sa_ready``, ``sb_ready`` and ``mt_valid`` may change at any edge.
 
-Scan chains 0 to 15 each run through top-level flip-flops of the ``clk`` domain,
-then one chain of one tile (chain ``2t + c`` holds chain ``c`` of tile ``t``),
-then more top-level flip-flops. The two halves of top-level flip-flops differ
-in length by at most one. Chain 16 holds the ``ring_clk`` flip-flops. In functional mode
+Scan chains 0 to 15 each run through one chain of one tile (chain ``2t + c``
+holds chain ``c`` of tile ``t``) and then through top-level flip-flops of the
+``clk`` domain, so ``scan_in`` enters the tile directly, as in the RTL. Chain 16
+holds the ``ring_clk`` flip-flops. In functional mode
 ``scan_en`` and ``test_mode`` are low.
 
 Segment record

@@ -70,6 +70,12 @@ scheme = "qualified"
 from = ["u_ring/held_reg"]
 reason = "Held configuration, stable while req is high and copied by the core only once the synchronized request is seen."
 
+# Record format
+[[allow]]
+what = "constant_output"
+names = ["mt_data[127]"]
+reason = "Bit 127 of every merged-track beat, segment record and trailer alike, is zero by the record format."
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -19,10 +19,13 @@ export VERILOG_FILES = rtl/lib/tsm_pkg.sv $(filter-out rtl/lib/tsm_pkg.sv,$(wild
 export SYNTH_BLACKBOXES = tsm_tile
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = flow/yabby_tsm/blackbox.tcl
-# Functional constraints, scan_en held low: its tree reaches every flop
-# across the die and is timed at 10 ns in shift. The scan flops' SI checks
-# carry no condition, so shift paths still get hold repair.
-export SDC_FILE = constraints/yabby_tsm/func.sdc
+# Functional constraints with scan_en and test_mode free. Held low by case
+# analysis, scan_en got no buffer at all on the first pass: 225 ns of slew
+# at the scan flops' SE pins.
+export SDC_FILE = constraints/yabby_tsm/flow.sdc
+
+# Repairs aim 15% under the Liberty slew limit, as in the tile
+export SLEW_MARGIN = 15
 
 # Floorplan and placement, kept apart so that a change there does not
 # rerun synthesis

@@ -124,6 +124,20 @@ proc output_net {inst} {
   return [[$inst findITerm Y] getNet]
 }
 
+# Remove a net left without loads, with the buffers that fed only it
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 set port_net [$block findNet clk]
 set tile_root [add_clock_buffer tile_clock_root $port_net {} $port_x $port_y]
 set ::tile_taps [dict create]
@@ -166,6 +180,13 @@ foreach kind {min max} {
 }
 set ::tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
 
+# Spine-fed clocks aim this much ahead of the registers' estimated mean.
+# On the routed first pass, with sign-off's parasitics at SS, the register
+# tree came out 11 ps earlier than the placement estimate, the tiles' pins
+# 37 to 42 ps later and the port stage 36 ps later: the spine's long hops
+# route slower than the M5 wires of the estimate.
+set ::spine_lag 38.0
+
 set ::register_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set ref [get_property [get_cells -of_objects $pin] ref_name]
@@ -177,7 +198,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
-    utl::error FLW 957 "No clock arrival at [get_full_name $pin]"
+    set net [get_nets -of_objects $pin]
+    utl::error FLW 957 "No clock arrival at [get_full_name $pin] on net [get_full_name $net]"
   }
   return $value
 }
@@ -222,7 +244,7 @@ foreach iterm [$port_net getITerms] {
 }
 set added 0
 set step 0.0
-while {[tcl::mathfunc::max {*}[dict values $::tile_arrivals]] - $::register_mean > $step / 2 && $added < 24} {
+while {[tcl::mathfunc::max {*}[dict values $::tile_arrivals]] + $::spine_lag - $::register_mean > $step / 2 && $added < 24} {
   set before $::register_mean
   if {$added == 0} {
     set first_pin [[add_clock_buffer clock_align_0 $port_net $loads $port_x $port_y] findITerm A]
@@ -243,27 +265,137 @@ utl::info FLW 959 "$added alignment buffers ahead of the top's tree"
 # within half a buffer's delay of the registers' mean. Tree buffers left
 # without loads are removed.
 set stage_pins {}
-set stage_leaves [dict create]
+set stage_flops [dict create]
 foreach cell [get_cells u_mt_stage/*] {
   set inst [sta::sta_to_db_inst $cell]
   set clock_pin [$inst findITerm CLK]
   if {![[$inst getMaster] isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
+  dict set stage_flops [$inst getName] $inst
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq "CLK"} {
       lappend stage_pins $pin
     }
   }
-  foreach iterm [[$clock_pin getNet] getITerms] {
+}
+if {[llength $stage_pins] == 0} {
+  utl::error FLW 961 "Port stage: no clocked register found"
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set stage_leaves [[$iterm getInst] getName] [$iterm getInst]
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# A leaf that also clocks registers outside the stage gives them up first:
+# on the first pass one such leaf reached 144 um west, and its clock pins saw
+# 135 ps of slew at TT once it hung on the spine. They move to the nearest
+# ungated leaf that clocks no stage register, a repeater of the tree to one
+# outside its own branch. The tree's dummy loads stay. The stage's reset copy
+# stands beside it and joins its nearest leaf.
+set reset_copy [sta::sta_to_db_inst [get_cells {u_mt_port_rst/rst_n_local$_DFF_P_}]]
+# Nets below a clock buffer, so that a moved buffer never drives its own input
+proc clock_cone {inst} {
+  set nets [dict create]
+  set pending [list $inst]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[dict exists $nets [$net getName]]} {
+        continue
+      }
+      dict set nets [$net getName] 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$load getInst] getMaster] getName]]} {
+          lappend pending [$load getInst]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set stage_leaves [dict create]
+set others {}
+dict for {name inst} $stage_flops {
+  set net [[$inst findITerm CLK] getNet]
+  set leaf [leaf_driver $net]
+  if {$leaf eq "NULL"} {
+    utl::error FLW 967 "Port stage: no driver on the clock net of $name"
+  }
+  dict set stage_leaves [$leaf getName] $leaf
+  foreach iterm [$net getITerms] {
+    set load_name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![dict exists $stage_flops $load_name] && [$iterm getInst] ne $reset_copy
+        && ![string match clkload* $load_name]} {
+      lappend others $iterm
     }
   }
 }
-if {[llength $stage_pins] == 0 || [dict size $stage_leaves] == 0} {
-  utl::error FLW 961 "Port stage: no clocked register found"
+
+set stage_nets [dict create]
+dict for {name leaf} $stage_leaves {
+  dict set stage_nets [[[$leaf findITerm Y] getNet] getName] 1
 }
+set free_leaves {}
+foreach leaf $leaves {
+  lassign $leaf ok leaf_x leaf_y net
+  if {![dict exists $stage_nets [$net getName]]} {
+    lappend free_leaves $leaf
+  }
+}
+foreach iterm [lsort -unique $others] {
+  lassign [$iterm getAvgXY] found x y
+  set cone [clock_cone [$iterm getInst]]
+  set best ""
+  set best_distance 0
+  foreach leaf $free_leaves {
+    lassign $leaf ok leaf_x leaf_y net
+    if {[dict exists $cone [$net getName]]} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 965 "Port stage: no other leaf for [[$iterm getInst] getName]"
+  }
+  utl::info FLW 970 "Port stage: [[$iterm getInst] getName] from [[$iterm getNet] getName] to [$best getName]"
+  $iterm disconnect
+  $iterm connect $best
+}
+utl::info FLW 966 "Port stage: [llength [lsort -unique $others]] other registers moved off its leaves"
+
+lassign [$reset_copy getLocation] x y
+set best ""
+set best_distance 0
+dict for {name leaf} $stage_leaves {
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best $leaf
+    set best_distance $distance
+  }
+}
+set clock_pin [$reset_copy findITerm CLK]
+set old_net [$clock_pin getNet]
+$clock_pin disconnect
+$clock_pin connect [[$best findITerm Y] getNet]
+remove_unloaded $old_net
+dict set stage_flops [$reset_copy getName] $reset_copy
+lappend stage_pins [get_pins {u_mt_port_rst/rst_n_local$_DFF_P_/CLK}]
 
 set leaf_inputs {}
 set old_nets {}
@@ -283,16 +415,7 @@ lassign [[lindex $leaf_inputs 0] getAvgXY] found x y
 set first_pin [[add_clock_buffer port_stage_clock_0 [output_net $spine] $leaf_inputs $x $y] findITerm A]
 
 foreach net [lsort -unique $old_nets] {
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
+  remove_unloaded $net
 }
 
 proc mean_of {pins} {
@@ -307,7 +430,7 @@ set added 1
 set step 0.0
 measure_clocks
 set stage_mean [mean_of $stage_pins]
-while {$::register_mean - $stage_mean > $step / 2 && $added < 32} {
+while {$::register_mean - $::spine_lag - $stage_mean > $step / 2 && $added < 32} {
   set before $stage_mean
   set first_pin [insert_ahead $first_pin port_stage_clock_$added]
   incr added
@@ -330,7 +453,7 @@ for {set round 0} {$round < 24} {incr round} {
   set before $::tile_arrivals
   set early {}
   dict for {inst_name value} $::tile_arrivals {
-    if {$::register_mean - $value > [dict get $tile_steps $inst_name] / 2} {
+    if {$::register_mean - $::spine_lag - $value > [dict get $tile_steps $inst_name] / 2} {
       lappend early $inst_name
     }
   }
@@ -349,6 +472,94 @@ for {set round 0} {$round < 24} {incr round} {
 }
 utl::info FLW 960 "$tile_buffers delay buffers ahead of the tiles' taps"
 detailed_placement
+measure_clocks
+
+# Port registers near the mean
+# Sign-off holds every register on a port path within 44.4 ps of the
+# registers' mean arrival; on the first pass a reset copy sat on a leaf
+# 150 ps late. A port register of the ungated tree that is more than 20 ps
+# off moves to the nearest ungated leaf, within 50 um, whose registers
+# arrive within 10 ps of the mean. The port stage keeps its own leaves.
+proc port_registers {} {
+  set data_ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![regexp {^(scan_|test_mode|rst_n|ring_rst_n)} [get_full_name $port]]} {
+      lappend data_ports $port
+    }
+  }
+  set cells [concat [get_fanout -from $data_ports -endpoints_only -only_cells] \
+    [get_fanin -to $data_ports -startpoints_only -only_cells]]
+  set names [dict create]
+  foreach cell $cells {
+    dict set names [get_full_name $cell] 1
+  }
+  return $names
+}
+
+set port_names [port_registers]
+set leaf_totals [dict create]
+set movable {}
+foreach pin $::register_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $checked $name]} {
+    dict set checked $name [ungated_from_port $net clk]
+  }
+  if {![dict get $checked $name] || [dict exists $stage_flops [$inst getName]]} {
+    continue
+  }
+  set value [arrival $pin]
+  if {[dict exists $leaf_totals $name]} {
+    lassign [dict get $leaf_totals $name] total count
+    dict set leaf_totals $name [list [expr {$total + $value}] [expr {$count + 1}]]
+  } else {
+    dict set leaf_totals $name [list $value 1]
+  }
+  if {[dict exists $port_names [$inst getName]] && abs($value - $::register_mean) > 20.0} {
+    lappend movable [list $inst $value]
+  }
+}
+
+set targets {}
+dict for {name totals} $leaf_totals {
+  lassign $totals total count
+  if {abs($total / $count - $::register_mean) <= 10.0} {
+    set net [$block findNet $name]
+    set driver [leaf_driver $net]
+    if {$driver ne "NULL"} {
+      lappend targets [concat [$driver getLocation] [list $net]]
+    }
+  }
+}
+
+set moved 0
+foreach entry $movable {
+  lassign $entry inst value
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach target $targets {
+    lassign $target leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > 50 * $units} {
+    utl::warn FLW 968 [format "Port register %s stays %.1f ps from the mean: no leaf near it" \
+      [$inst getName] [expr {$value - $::register_mean}]]
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved
+  remove_unloaded $old_net
+}
+utl::info FLW 969 "[llength $movable] port registers over 20 ps from the mean, $moved moved to leaves near it"
 measure_clocks
 
 source flow/scripts/post_cts.tcl

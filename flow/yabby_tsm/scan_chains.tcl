@@ -1,5 +1,5 @@
-# Top chains: 0 to 15 through top clk flops with chain c of tile t in the
-# middle (chain 2t + c), 16 through the ring_clk flops
+# Top chains: 0 to 15 through chain c of tile t (chain 2t + c), then top clk
+# flops, 16 through the ring_clk flops
 
 source flow/scripts/scan.tcl
 set block [ord::get_db_block]
@@ -13,23 +13,27 @@ foreach inst [$block getInsts] {
 set tiles [lsort -dictionary $tiles]
 
 # Core flops from west to east, a group for each chain, so that each group
-# lies on the side of its tile. A chain runs through the first half of its
-# group, the tile's chain and then the second half back towards the west
-# edge, so that no tile output drives a scan port across the die: the
-# resizer leaves nets driven by a block's pin unbuffered.
+# lies on the side of its tile. A tile's scan inputs stay on their ports, as
+# in the RTL, since sign-off compares a macro's inputs with the synthesized
+# netlist and lists only ports as rewired. The tile's scan output feeds the
+# end of its group nearer the tile, since the resizer leaves nets driven by a
+# block's pin unbuffered, and the group's other end drives the scan port.
 set groups [scan_split [scan_serpentine [scan_domain_flops clk] y 2.0] 16]
 for {set chain 0} {$chain < 16} {incr chain} {
   set tile [$block findInst [lindex $tiles [expr {$chain / 2}]]]
   set c [expr {$chain % 2}]
   set flops [lindex $groups $chain]
-  set half [expr {[llength $flops] / 2}]
-  set last [scan_link [scan_port_net "scan_in\[$chain\]"] [lrange $flops 0 [expr {$half - 1}]]]
-  scan_move_pin [$tile findITerm "scan_in\[$c\]"] $last
   set tile_out [$tile findITerm "scan_out\[$c\]"]
   if {[$tile_out getNet] eq "NULL"} {
     $tile_out connect [odb::dbNet_create $block "scan_chain_$chain"]
   }
-  set last [scan_link [$tile_out getNet] [lreverse [lrange $flops $half end]]]
+  lassign [$tile_out getAvgXY] found x y
+  lassign [[lindex $flops 0] getLocation] first_x first_y
+  lassign [[lindex $flops end] getLocation] last_x last_y
+  if {abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y)} {
+    set flops [lreverse $flops]
+  }
+  set last [scan_link [$tile_out getNet] $flops]
   scan_drive_port "scan_out\[$chain\]" $last
 }
 
