@@ -29,7 +29,7 @@ module tsm_distrib (
   // after the reservation, the tile reflects a load within three cycles, and
   // we see pr_ready through one more register.
   logic [7:0] ready_sampled;
-  logic [3:0] holdoff [8];
+  logic [7:0][3:0] holdoff;
   logic [7:0] eligible;
   logic [7:0] selected;
 
@@ -71,6 +71,7 @@ module tsm_distrib (
   logic       issued_1;
   logic       launch_a;
   logic       launch_b;
+  logic       pr_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,8 +82,7 @@ module tsm_distrib (
       launch_a     <= 1'b0;
       launch_b     <= 1'b0;
       pr_load      <= '0;
-      pr_half_west <= 1'b0;
-      pr_half_east <= 1'b0;
+      pr_half      <= 1'b0;
     end else begin
       reserved_1 <= pair_issue ? selected : 8'd0;
       reserved_2 <= reserved_1;
@@ -91,16 +91,19 @@ module tsm_distrib (
       launch_a   <= issued_1;
       launch_b   <= launch_a;
       if (launch_a) begin
-        pr_load      <= reserved_2;
-        pr_half_west <= 1'b0;
-        pr_half_east <= 1'b0;
+        pr_load <= reserved_2;
+        pr_half <= 1'b0;
       end else begin
-        pr_load      <= reserved_3;
-        pr_half_west <= launch_b;
-        pr_half_east <= launch_b;
+        pr_load <= reserved_3;
+        pr_half <= launch_b;
       end
     end
   end
+
+  // One flop serves both halves. A copy per half would hold the same value
+  // and synthesis merges it into the other.
+  assign pr_half_west = pr_half;
+  assign pr_half_east = pr_half;
 
   // Bus registers, one copy a half
   logic [347:0] bus_next;

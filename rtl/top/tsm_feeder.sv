@@ -612,6 +612,9 @@ module tsm_feeder #(
   // the buffer is always empty again in time.
   logic [2:0] writeback_valid;
   logic [5:0] writeback_bin   [3];
+  logic [5:0] low_bin;
+  logic [5:0] middle_bin;
+  logic [5:1] high_bin;
   logic [16:0] writeback_entry [3];
   logic [1:0] writeback_first;
 
@@ -624,6 +627,12 @@ module tsm_feeder #(
       writeback_first = 2'd2;
     end
   end
+
+  // Bins max_raw - 1, max_raw and max_raw + 1. The first and the last share
+  // bit 0, so that bit is held once.
+  assign writeback_bin[0] = low_bin;
+  assign writeback_bin[1] = middle_bin;
+  assign writeback_bin[2] = {high_bin, low_bin[0]};
 
   assign index_claim = |writeback_valid;
   assign index_bin   = writeback_bin[writeback_first];
@@ -657,9 +666,15 @@ module tsm_feeder #(
     .gated_clk   (writeback_clk)
   );
 
+  logic [5:0] next_high_bin;
+
+  assign next_high_bin = max_raw + 6'd1;
+
   always_ff @(posedge writeback_clk) begin
+    low_bin    <= max_raw - 6'd1;
+    middle_bin <= max_raw;
+    high_bin   <= next_high_bin[5:1];
     for (int k = 0; k < 3; k++) begin
-      writeback_bin[k]   <= 6'(max_raw + 6'(k) - 6'd1);
       writeback_entry[k] <= {live_count[k], live_head[k]};
     end
   end

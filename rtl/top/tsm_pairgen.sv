@@ -147,14 +147,16 @@ module tsm_pairgen (
     ISSUE_PAIRS
   } issue_state_t;
 
-  issue_state_t issue_state;
+  // The issue state and the list number keep their encoding. Synthesis would
+  // recode both, and the equivalence check then finds no partner for them.
+  (* fsm_encoding = "none" *) issue_state_t issue_state;
   logic [7:0]   window_head  [3];
   logic [8:0]   window_count [3];
   logic [7:0]   a_first_head;
   logic [8:0]   a_remaining;
   logic         a_first;
   logic         a_loaded;
-  logic [1:0]   list;
+  (* fsm_encoding = "none" *) logic [1:0] list;
   logic [8:0]   b_remaining;
   logic         from_head;
   logic         issued_last;

@@ -105,9 +105,10 @@ module tsm_stepmul #(
   assign level_4  = csa(level_3[33:0], level_3[67:34], base);
   assign low_sum  = {1'b0, level_4[11:0]} + {1'b0, level_4[45:34]};
 
-  // Issue registers
-  logic [21:0] upper_sum;
-  logic [21:0] upper_carry;
+  // Issue registers. The top three bits of each word out of level_4 are
+  // always equal, so we hold only the lowest of them and extend it.
+  logic [19:0] upper_sum;
+  logic [19:0] upper_carry;
   logic        low_carry;
   logic        stage_turn;
   logic        stage_valid;
@@ -125,8 +126,8 @@ module tsm_stepmul #(
   end
 
   always_ff @(posedge issue_clk) begin
-    upper_sum   <= level_4[33:12];
-    upper_carry <= level_4[67:46];
+    upper_sum   <= level_4[31:12];
+    upper_carry <= level_4[65:46];
     low_carry   <= low_sum[12];
     stage_turn  <= held_turn;
   end
@@ -134,7 +135,8 @@ module tsm_stepmul #(
   // Upper bits, clamp and saturation
   logic [21:0] shifted;
 
-  assign shifted = upper_sum + upper_carry + {21'd0, low_carry};
+  assign shifted = {{2{upper_sum[19]}}, upper_sum} + {{2{upper_carry[19]}}, upper_carry}
+                   + {21'd0, low_carry};
 
   // The result is held until the next product arrives
   logic result_clk;
