@@ -19,10 +19,10 @@ export VERILOG_FILES = rtl/lib/tsm_pkg.sv $(filter-out rtl/lib/tsm_pkg.sv,$(wild
 export SYNTH_BLACKBOXES = tsm_tile
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = flow/yabby_tsm/blackbox.tcl
-# Functional constraints with scan_en and test_mode free. Held low by case
-# analysis, scan_en got no buffer at all on the first pass: 225 ns of slew
-# at the scan flops' SE pins.
-export SDC_FILE = constraints/yabby_tsm/flow.sdc
+# Functional constraints, scan_en and test_mode held low. Left free, the
+# registers' clock spread turned them into 4,200 hold misses at the tree;
+# scan_chains.tcl builds their buffer trees instead.
+export SDC_FILE = constraints/yabby_tsm/func.sdc
 
 # Repairs aim 15% under the Liberty slew limit, as in the tile
 export SLEW_MARGIN = 15

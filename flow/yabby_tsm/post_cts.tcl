@@ -295,50 +295,72 @@ proc leaf_driver {net} {
 # A leaf that also clocks registers outside the stage gives them up first:
 # on the first pass one such leaf reached 144 um west, and its clock pins saw
 # 135 ps of slew at TT once it hung on the spine. They move to the nearest
-# ungated leaf that clocks no stage register, a repeater of the tree to one
-# outside its own branch. The tree's dummy loads stay. The stage's reset copy
-# stands beside it and joins its nearest leaf.
+# ungated leaf that clocks no stage register. A leaf that also drives a
+# repeater of the tree stays on the tree whole, and its stage registers move
+# to the nearest other stage leaf. The tree's dummy loads stay where they
+# are. The stage's reset copy stands beside it and joins its nearest leaf.
 set reset_copy [sta::sta_to_db_inst [get_cells {u_mt_port_rst/rst_n_local$_DFF_P_}]]
-# Nets below a clock buffer, so that a moved buffer never drives its own input
-proc clock_cone {inst} {
-  set nets [dict create]
-  set pending [list $inst]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {[dict exists $nets [$net getName]]} {
-        continue
-      }
-      dict set nets [$net getName] 1
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$load getInst] getMaster] getName]]} {
-          lappend pending [$load getInst]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-set stage_leaves [dict create]
-set others {}
+set leaf_loads [dict create]
+set leaf_insts [dict create]
 dict for {name inst} $stage_flops {
-  set net [[$inst findITerm CLK] getNet]
-  set leaf [leaf_driver $net]
+  set leaf [leaf_driver [[$inst findITerm CLK] getNet]]
   if {$leaf eq "NULL"} {
     utl::error FLW 967 "Port stage: no driver on the clock net of $name"
   }
-  dict set stage_leaves [$leaf getName] $leaf
-  foreach iterm [$net getITerms] {
-    set load_name [[$iterm getInst] getName]
-    if {[$iterm isInputSignal] && ![dict exists $stage_flops $load_name] && [$iterm getInst] ne $reset_copy
-        && ![string match clkload* $load_name]} {
-      lappend others $iterm
+  dict set leaf_insts [$leaf getName] $leaf
+}
+set stage_leaves [dict create]
+set shared_leaves [dict create]
+dict for {leaf_name leaf} $leaf_insts {
+  set repeaters 0
+  set loads {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set load_name [$inst getName]
+    if {![$iterm isInputSignal] || [dict exists $stage_flops $load_name] || $inst eq $reset_copy
+        || [string match clkload* $load_name]} {
+      continue
     }
+    if {[[$inst getMaster] isSequential]} {
+      lappend loads $iterm
+    } else {
+      incr repeaters
+    }
+  }
+  if {$repeaters > 0} {
+    dict set shared_leaves $leaf_name $leaf
+  } else {
+    dict set stage_leaves $leaf_name $leaf
+    dict set leaf_loads $leaf_name $loads
+  }
+}
+if {[dict size $stage_leaves] == 0} {
+  utl::error FLW 965 "Port stage: every leaf also drives a repeater of the tree"
+}
+
+proc nearest_leaf {x y leaves} {
+  set best ""
+  set best_distance 0
+  dict for {name leaf} $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set stage_moved 0
+dict for {name inst} $stage_flops {
+  set clock_pin [$inst findITerm CLK]
+  if {[dict exists $shared_leaves [[leaf_driver [$clock_pin getNet]] getName]]} {
+    lassign [$inst getLocation] x y
+    set best [nearest_leaf $x $y $stage_leaves]
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm Y] getNet]
+    incr stage_moved
   }
 }
 
@@ -353,16 +375,13 @@ foreach leaf $leaves {
     lappend free_leaves $leaf
   }
 }
-foreach iterm [lsort -unique $others] {
+set others [concat {*}[dict values $leaf_loads]]
+foreach iterm $others {
   lassign [$iterm getAvgXY] found x y
-  set cone [clock_cone [$iterm getInst]]
   set best ""
   set best_distance 0
   foreach leaf $free_leaves {
     lassign $leaf ok leaf_x leaf_y net
-    if {[dict exists $cone [$net getName]]} {
-      continue
-    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -370,25 +389,16 @@ foreach iterm [lsort -unique $others] {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 965 "Port stage: no other leaf for [[$iterm getInst] getName]"
+    utl::error FLW 971 "Port stage: no other leaf for [[$iterm getInst] getName]"
   }
   utl::info FLW 970 "Port stage: [[$iterm getInst] getName] from [[$iterm getNet] getName] to [$best getName]"
   $iterm disconnect
   $iterm connect $best
 }
-utl::info FLW 966 "Port stage: [llength [lsort -unique $others]] other registers moved off its leaves"
+utl::info FLW 966 "Port stage: [llength $others] other registers moved off its leaves, $stage_moved stage registers off [dict size $shared_leaves] leaves that drive repeaters"
 
 lassign [$reset_copy getLocation] x y
-set best ""
-set best_distance 0
-dict for {name leaf} $stage_leaves {
-  lassign [$leaf getLocation] leaf_x leaf_y
-  set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-  if {$best eq "" || $distance < $best_distance} {
-    set best $leaf
-    set best_distance $distance
-  }
-}
+set best [nearest_leaf $x $y $stage_leaves]
 set clock_pin [$reset_copy findITerm CLK]
 set old_net [$clock_pin getNet]
 $clock_pin disconnect

@@ -41,3 +41,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set ring [scan_serpentine [scan_domain_flops ring_clk] y 2.0]
 scan_drive_port "scan_out\[16\]" [scan_link [scan_port_net "scan_in\[16\]"] $ring]
 scan_report [concat $groups [list $ring]]
+
+# Test-control trees
+# The flow's SDC holds scan_en and test_mode low, so buffer_ports skips them
+# and no repair step buffers their nets (scan_en reaches every scan flop; on
+# the first pass it had no buffer and 225 ns of slew). Each gets a buffer at
+# its pin here, and one repair with both freed builds the trees behind it.
+# The repair only resized that buffer until a fanout limit was set; the limit
+# holds for this step alone, since the next stage reads the SDC again.
+set units [$block getDefUnits]
+foreach port {scan_en test_mode} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $units + 1.0}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -location [list $x $y] \
+    -buffer_name ${port}_input -net_name ${port}_buffered
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
