@@ -206,17 +206,20 @@ signoff-tile: tile-eco
 signoff-top: top-final
 	timeout 6h signoff run signoff/yabby_tsm.toml
 
+flat-timing: TILE_OUT ?= $(SIGNOFF_OUT)/tsm_tile
+flat-timing: TOP_OUT ?= $(SIGNOFF_OUT)/yabby_tsm
 flat-timing:
 	mkdir -p $(FLAT_OUT)
+	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    FLOW_HOME=$(FLOW_HOME) TILE_OUT=$(SIGNOFF_OUT)/tsm_tile TOP_OUT=$(SIGNOFF_OUT)/yabby_tsm MODE=$$mode CORNER=$$corner \
-	      REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt timeout 30m sta -no_init -no_splash -exit \
-	      scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || \
-	      { tail -3 $(FLAT_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	    FLOW_HOME=$(FLOW_HOME) TILE_OUT=$(TILE_OUT) TOP_OUT=$(TOP_OUT) MODE=$$mode CORNER=$$corner \
+	      REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt timeout 30m sta -threads 2 -no_init -no_splash -exit \
+	      scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || failed=1; \
 	    tail -2 $(FLAT_OUT)/$${mode}_$$corner.log; \
 	  done; \
-	done
+	done; \
+	exit $$failed
 
 signoff:
 	$(MAKE) -k signoff-tile signoff-top

@@ -1,10 +1,10 @@
 # Flat timing of the top with every tile copy in place of its timing view
 #
 # Run in sta with the environment set by make flat-timing: TILE_OUT and
-# TOP_OUT are the folders of whole sign-off runs of each level (their
+# TOP_OUT are the folders of sign-off runs of each level (their
 # layout/final.v and parasitics/CORNER.spef), CORNER is slow or fast and
-# MODE is func or shift. Writes the worst paths to REPORT and exits
-# non-zero on a negative slack or anything that could not be read.
+# MODE is func or shift. Writes the figures and worst paths to REPORT and
+# exits non-zero on a negative slack or anything that could not be read.
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -23,9 +23,13 @@ foreach name {TILE_OUT TOP_OUT CORNER MODE REPORT FLOW_HOME} {
     fail "$name is not set"
   }
 }
+set start [clock seconds]
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+if {![dict exists {slow SS fast FF} $corner]} {
+  fail "unknown corner $corner"
+}
+set corner_tag [dict get {slow SS fast FF} $corner]
 
 # Cells and macros at one corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -42,8 +46,10 @@ read_liberty [need $lib_dir/fakeram_256x128.lib]
 read_liberty [need $lib_dir/fakeram7_64x28.lib]
 
 # Both netlists, linked flat
-read_verilog [need $::env(TILE_OUT)/layout/final.v]
-read_verilog [need $::env(TOP_OUT)/layout/final.v]
+set tile_netlist [need $::env(TILE_OUT)/layout/final.v]
+set top_netlist [need $::env(TOP_OUT)/layout/final.v]
+read_verilog $tile_netlist
+read_verilog $top_netlist
 link_design yabby_tsm
 
 set tiles {}
@@ -56,41 +62,209 @@ if {[llength $tiles] != 8} {
 }
 
 # Parasitics of the top and of each tile copy
-read_spef [need $::env(TOP_OUT)/parasitics/$corner_tag.spef]
+# A SPEF of the wrong level would mostly find no names, so its header is
+# checked before it is read.
+proc spef_design {path} {
+  set channel [open $path]
+  set header [read $channel 4096]
+  close $channel
+  if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> design]} {
+    fail "$path has no *DESIGN line"
+  }
+  return $design
+}
+
+# Any warning from the reader means names that did not match, so it fails
+# the run. The top goes first because a D_NET read at the top replaces the
+# network already on that net, which would drop the tile side of every
+# boundary net.
+proc read_parasitics {path design args} {
+  set found [spef_design $path]
+  if {$found ne $design} {
+    fail "$path is a SPEF of $found, not $design"
+  }
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args $path} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    fail "read_spef $path: $message"
+  }
+  if {[regexp -line {^(Warning|Error).*$} $log line]} {
+    fail "read_spef $path: $line"
+  }
+}
+
+set top_spef [need $::env(TOP_OUT)/parasitics/$corner_tag.spef]
+set tile_spef [need $::env(TILE_OUT)/parasitics/$corner_tag.spef]
+read_parasitics $top_spef yabby_tsm
 foreach tile $tiles {
-  read_spef -path $tile [need $::env(TILE_OUT)/parasitics/$corner_tag.spef]
+  read_parasitics $tile_spef tsm_tile -path $tile
+}
+
+# Drivers without parasitics
+# A driver whose output is open, or whose net has no other pin, has no wire
+# and so no D_NET. These are the CTS dummy loads (clkload*), unused SRAM
+# read bits and buffers left without a load. They are counted by class and
+# level in the report. Any other unannotated driver fails the run, and the
+# search stops at the twentieth because a missing SPEF leaves
+# hundreds of thousands.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "no parasitic annotation summary"
+}
+
+set names {}
+set partial_lines {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[string match Found* $line]} {
+    set section [lindex $line 2]
+  } elseif {[string trim $line] eq ""} {
+    continue
+  } elseif {$section eq "unannotated"} {
+    lappend names [string trim $line]
+  } else {
+    lappend partial_lines $line
+  }
+}
+if {$partial != 0} {
+  puts "Drivers and their loads outside the parasitics, the first lines:"
+  puts [join [lrange $partial_lines 0 39] \n]
+  fail "$partial drivers with loads outside their parasitics"
+}
+if {[llength $names] != $unannotated} {
+  fail "listed [llength $names] unannotated drivers, counted $unannotated"
+}
+
+set classes {}
+set loadless {}
+set wired {}
+foreach name $names {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    # A top-level input port
+    lappend wired $name
+    if {[llength $wired] == 20} {
+      break
+    }
+    continue
+  }
+  set instance [get_cells -of_objects $pin]
+  set level top
+  foreach tile $tiles {
+    if {[string match $tile/* $name]} {
+      set level $tile
+    }
+  }
+  set stem [regsub {\d+$} [lindex [split [get_name $instance] /] end] {}]
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    dict incr classes [list "open output" $level $stem]
+    continue
+  }
+  set others 0
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    if {[$iterator next] ne $pin} {
+      incr others
+    }
+  }
+  $iterator finish
+  if {$others == 0} {
+    dict incr classes [list "no load on net" $level $stem]
+    lappend loadless "$name ([get_property $instance ref_name])"
+  } else {
+    lappend wired $name
+    if {[llength $wired] == 20} {
+      break
+    }
+  }
+}
+if {[llength $wired] > 0} {
+  puts "Drivers with loads but no parasitics, the first [llength $wired]:"
+  foreach name $wired {
+    puts "  $name"
+  }
+  fail "drivers with loads but no parasitics among $unannotated unannotated"
 }
 
 # The top's constraints for the mode, with clocks propagated through both levels
 set ::clock_tree_built 1
-set sdc constraints/yabby_tsm/$mode.sdc
-read_sdc [need $sdc]
+read_sdc [need constraints/yabby_tsm/$mode.sdc]
 set_propagated_clock [all_clocks]
 
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "no parasitic annotation summary"
+# Figures
+# The timer's own units are seconds; the libraries' user unit is ps.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+
+# Port budgets are measured from the register nearest the mean clock
+# arrival. Flat, that mean takes in every tile register, so port paths read
+# differently from the top's own sign-off. Paths between flops are free of
+# it and are given apart.
+proc worst_between_flops {side} {
+  set ends [find_timing_paths -path_delay $side -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    fail "no $side path between flops"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
-if {$unannotated != 0} {
-  fail "$unannotated drivers without parasitics"
+set flop_setup [worst_between_flops max]
+set flop_hold [worst_between_flops min]
+set references {}
+if {[array exists ::clock_arrival::chosen]} {
+  set references [lsort [array names ::clock_arrival::chosen]]
 }
 
-# The timer's own units are seconds; the libraries' user unit is ps
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set report [open $::env(REPORT) w]
-puts $report "Flat timing, $mode mode, $corner corner, tiles [join $tiles { }]"
-puts $report [format "setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
+puts $report "Flat timing, $mode mode, $corner corner"
+puts $report "Tile copies: [join $tiles { }]"
+puts $report "Netlists: $top_netlist, $tile_netlist"
+puts $report "Parasitics: $top_spef, $tile_spef on each copy"
+puts $report ""
+puts $report [format "setup WNS %.1f ps, TNS %.1f ps" $setup $setup_total]
+puts $report [format "hold WNS %.1f ps, TNS %.1f ps" $hold $hold_total]
+puts $report [format "between flops: setup WNS %.1f ps, hold WNS %.1f ps" $flop_setup $flop_hold]
+puts $report "Port budget references:"
+foreach reference $references {
+  puts $report "  [join [split $reference ,] {: }]"
+}
+puts $report ""
+puts $report "Worst paths, three for each path group, by slack"
+close $report
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format summary >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -format summary >> $::env(REPORT)
+
+set report [open $::env(REPORT) a]
+puts $report ""
+puts $report "Drivers without a wire: $unannotated, all open or loadless"
+puts $report [format "  %-15s  %-8s  %-10s  %s" class level cell count]
+foreach key [lsort [dict keys $classes]] {
+  lassign $key class level stem
+  puts $report [format "  %-15s  %-8s  %-10s  %d" $class $level $stem [dict get $classes $key]]
+}
+puts $report "Loadless drivers:"
+foreach line $loadless {
+  puts $report "  $line"
+}
+puts $report ""
+puts $report "Run time [expr {[clock seconds] - $start}] s"
+puts $report ""
 close $report
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORT)
-report_checks -path_delay min -format full_clock_expanded >> $::env(REPORT)
 report_checks -path_delay max -format full_clock_expanded >> $::env(REPORT)
+report_checks -path_delay min -format full_clock_expanded >> $::env(REPORT)
 
-puts [format "flat %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup $hold]
+puts [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d s" \
+  $mode $corner $setup $setup_total $hold $hold_total [expr {[clock seconds] - $start}]]
 if {$setup < 0 || $hold < 0} {
   fail "negative slack in $mode at $corner"
 }
