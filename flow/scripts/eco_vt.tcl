@@ -1,9 +1,11 @@
 # Threshold-swap ECO on a routed database
 #
-# Mends slew and hold misses by swapping cells between threshold flavours,
-# which share their footprint, so no cell moves and no wire changes: a
-# driver over the slew limit becomes its SLVT twin, and a buffer on a path
-# short of hold becomes its next slower twin (SLVT to LVT to RVT). Reads
+# Mends slew, hold and setup misses by swapping cells between threshold
+# flavours, which share their footprint, so no cell moves and no wire
+# changes: a driver over the slew limit becomes its SLVT twin, a buffer on a
+# path short of hold its next slower twin (SLVT to LVT to RVT), and a buffer
+# on a path short of setup its next faster twin while the path keeps its
+# hold margin. Reads
 # 6_0_eco.odb with its SDC and SPEF in the ECO variant's results folder and
 # writes 6_1_fill.odb there, for the flow's final report and GDS steps.
 
@@ -104,6 +106,66 @@ foreach name $endpoints {
         utl::info FLW 981 [format "hold %.1f ps at [get_full_name $endpoint]: [get_full_name $cell] to $to" $worst]
         break
       }
+    }
+    if {!$swapped} {
+      break
+    }
+  }
+}
+
+# Setup: faster buffers on each long path, while its hold keeps the margin
+# Hold repair before routing can leave delay cells on an input path that the
+# routed clock no longer needs: on the tile's second build, two HB4 cells
+# held pr_data[88] at -35.8 ps setup and +47.8 ps hold.
+set faster {R L L SL}
+set endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach name $endpoints {
+  set endpoint [get_pins $name]
+  set tried {}
+  for {set round 0} {$round < 12} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+    set worst [get_property $path slack]
+    if {$worst >= 0} {
+      break
+    }
+    set swapped 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      if {![regexp {^(BUF|HB)} [get_property $cell ref_name]] || $cell_name in $tried} {
+        continue
+      }
+      if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} {
+        continue
+      }
+      set from [flavour $cell]
+      if {$from eq "SL"} {
+        continue
+      }
+      set lib_cell [twin $cell [dict get $faster $from]]
+      if {$lib_cell eq ""} {
+        continue
+      }
+      set original [get_lib_cells -of_objects $cell]
+      replace_cell $cell $lib_cell
+      set hold [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+      if {$hold < $hold_margin} {
+        replace_cell $cell $original
+        lappend tried $cell_name
+        continue
+      }
+      incr swaps
+      incr swapped
+      utl::info FLW 983 [format "setup %.1f ps at $name: $cell_name to [dict get $faster $from], hold %.1f ps" \
+        $worst $hold]
+      break
     }
     if {!$swapped} {
       break
