@@ -49,6 +49,9 @@ scan_report [concat $groups [list $ring]]
 # its pin here, and one repair with both freed builds the trees behind it.
 # The repair only resized that buffer until a fanout limit was set; the limit
 # holds for this step alone, since the next stage reads the SDC again.
+# The placer's parasitics predate the stitching, and insert_buffer stops on
+# them (EST-0104), so they are estimated again first.
+estimate_parasitics -placement
 set units [$block getDefUnits]
 foreach port {scan_en test_mode} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
