@@ -4,8 +4,9 @@
 # channel between the two easternmost tiles, the nearest standard-cell rows
 # to the mt_ pins (the last tile is flush with the east edge). One box only:
 # the legalizer's region check rejected cells of a two-box region that lay
-# inside its boxes. It is 38.5 um tall, since the stage's 125 um2 of cells
-# with the legalizer's one-site padding did not fit in 19 um.
+# inside its boxes. It is 77 um tall, half the channel: at 38.5 um the
+# second pass's stage, with the test-control tree's buffers and the port
+# buffers that join it, had 1,493 members and left a port buffer unplaced.
 
 global plan
 source flow/plan.tcl
@@ -30,7 +31,7 @@ if {$x1 - $x0 < 2 * $dbu} {
 }
 set margin [expr {round($plan(tile_margin_y) * $dbu)}]
 set row [expr {round($plan(row_height) * $dbu)}]
-set end_height [expr {round(38.5 * $dbu / $row) * $row}]
+set end_height [expr {round(77.0 * $dbu / $row) * $row}]
 set y_north [expr {[$die yMax] - $margin}]
 
 set region [odb::dbRegion_create $block mt_port_stage]
