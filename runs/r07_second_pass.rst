@@ -1,0 +1,163 @@
+Whole sign-off of the first pass, the last RTL changes and the second pass
+==========================================================================
+
+Whole sign-off run of the top's first pass
+------------------------------------------
+
+The command's whole run on the top's first pass (layout of RTL 84965aa, flow
+518130a, GDS b5c0a41, with the tile of commit 16985f0) ran at repository
+commit 766b53e with ``-j 4`` and took about 2 h 10 min, most of it DRC
+(7,845 s in 225 windows, beside the other checks). Its lines are in
+``r7/signoff_top_whole_pass1.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - PASS (21)
+     - lock, placement, size, grid, design, crossings, parasitics, corners,
+       lvs, power, routing, macros, bench, exceptions, constrained, sdc,
+       coverage, gatesim, mutants, drc, goals
+   * - FAIL
+     - structure (``mt_data[127]`` constant), equiv (tile ``scan_in`` pins
+       rewired by the chains), rtl (223 registers), ir (3.5% VDD, 3.7% VSS
+       against 2%), record (no row for the top in ``runs/signoff.csv``)
+   * - OPEN (pending rows)
+     - slack (port stage, P4), clocks (port skew 150.6 ps, clock slew
+       135.5 ps), electrical (unbuffered ``scan_en``), levels (tile open)
+
+The power figure is 218.3 mW at TT on the top bench's workload, nine SRAMs at
+3.2 mW each included. Each failure and its fix:
+
+- structure: bit 127 of every merged-track beat is zero by the record format.
+  It is now listed under ``[[allow]]`` with that reason.
+- equiv and rtl, macros: the chains ran from ``scan_in`` through top flops
+  into each tile, so the tiles' ``scan_in`` pins differed from the RTL, and
+  ``[[inserted]]`` takes ports only (a try with ``u_tile*/scan_in*`` was
+  refused: "matches no port of the final netlist"). The chains now enter each
+  tile straight from its port, as in the RTL, and run through the top flops
+  after it.
+- rtl, registers: 52 RTL registers had no partner in the netlist, and the
+  rest of the 223 followed from them. The causes were an unpacked array that
+  yosys turned into a memory (``holdoff``), two copies of one flop
+  (``pr_half_west``, ``pr_half_east``), two state machines that synthesis
+  recoded (``issue_state``, ``list``) and equal bits that synthesis merged
+  (``tsm_stepmul`` and ``tsm_feeder``). The RTL changes are in commit
+  7679f88. The check on the new synthesized top proves 6,500 of 6,500
+  registers, and on the old RTL's netlist it fails with 60.
+- ir: the worst drop is at the small SRAM ``u_index_a`` (24.5 mV), whose
+  macro grid is 6 um tall and reaches at most one M6 strap of each net, and
+  the end tiles see 14.5 mV (2.07%). Not changed in the second pass: the grid
+  needs straps over the small SRAMs that reach the M6 straps on both sides.
+
+Flat timing on the first pass
+-----------------------------
+
+``make flat-timing`` stopped on 2,766 drivers without parasitics. Every one
+of them drives no load: the trees' dummy loads (416 at the top, 280 in each
+tile), 82 unused SRAM read bits and 28 buffers whose outputs drive nothing.
+The script now counts those by class and fails on any other unannotated
+driver. It was seen to fail on a missing, empty, wrong-level, renamed and
+truncated tile SPEF.
+
+.. list-table:: Flat timing, first pass (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+     - Flop to flop, setup / hold
+     - Worst
+   * - func slow
+     - -105.1
+     - 8.0
+     - 36.8 / 8.0
+     - ``mt_ready`` to ``u_mt_stage/out_data``
+   * - func fast
+     - 80.6
+     - -28.5
+     - 336.1 / -28.5
+     - ``u_egress`` to ``u_mt_stage`` (hold)
+   * - shift slow
+     - 760.4
+     - 27.2
+     - 760.4 / 27.2
+     -
+   * - shift fast
+     - 823.0
+     - -26.2
+     - 823.0 / -3.3
+     - ``mt_ready`` to ``u_mt_stage/out_data`` (hold)
+
+Flat, the port budgets count from a register near the mean of every clock
+arrival, tiles included (794 ps at func slow against the top's own 680 ps), so
+the ``mt_ready`` paths start 114 ps later than in the top's own run. Hold
+inside a tile read 11.9 ps flat against 11.8 ps for the tile alone.
+
+RTL changes
+-----------
+
+Three RTL changes came out of the first pass, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+     - Evidence
+   * - b8a353a
+     - ``tile_recip``: no register for the Booth encoder's constant top digit
+     - tile rtl check, 29 registers (a constant 1 without reset, which
+       synthesis folds)
+     - tile bench 9 of 9, mutants 29 of 30
+   * - b8a353a
+     - ``tsm_mt_stage``: two slots and a registered head pointer
+     - finding P4: ``mt_ready`` reached 254 data enables (setup -36.7 ps,
+       hold -68.4 ps)
+     - ``make check-mt-stage`` (pdr proof of equal ports against the old
+       stage, fails on four mutated copies), top bench 16 of 16
+   * - 7679f88
+     - ``tsm_distrib``, ``tsm_pairgen``, ``tsm_stepmul``, ``tsm_feeder``:
+       every register keeps a partner through synthesis
+     - top rtl check, 223 registers
+     - rtl check on the synthesized top 6,500 of 6,500; top bench 16 of 16,
+       top mutants 29 of 30
+
+The top bench gives 310.9 pairs per 1000 cycles and ends its workload at
+26,146 ns before and after each change.
+
+Flow changes for the second pass
+--------------------------------
+
+- ``scan_en`` and ``test_mode``: freeing them in the flow's SDC (as the tile
+  does) was tried on the first pass's placement and gave 4,226 hold misses at
+  the tree, since the registers' clocks spread about 160 ps around the mean
+  that the inputs count from. The SDC holds them low again. After chain
+  stitching, each gets a buffer at its pin and one ``repair_design`` with
+  both freed and a fanout limit of 24 builds the trees (288 buffers on the
+  first pass's placement, no slew or capacitance violator left).
+- Spine lag: on the first pass, with sign-off's parasitics at SS, the register
+  tree came out 11 ps earlier than the placement estimate that the clock
+  scripts use, and the tiles' pins 37 to 42 ps and the port stage 36 ps later.
+  The spine-fed clocks now aim 38 ps ahead of the estimated register mean.
+- Port stage: a leaf shared with other registers had reached 144 um west and
+  saw 135 ps of clock slew once it hung on the spine. Other registers now move
+  off the stage's leaves, a leaf that also drives a repeater of the tree stays
+  on the tree, and the stage's reset copy joins the stage.
+- Port registers more than 20 ps from the registers' mean move to a leaf near
+  the mean (the side-A reset copy was 150 ps late).
+
+Tile, second build
+------------------
+
+The tile was rebuilt for the ``tile_recip`` change with a slew margin of 15%
+(its first build missed the slew limit by 4 ps on one net). The outline grew
+by one site to 62.100 x 149.040 um (5,139.8 um2 of cells with scan at 58%, a
+core of 8,868.7 um2). After routing, the flow's final report read -35.8 ps
+setup at ``pr_data[88]``: hold repair before routing had left two HB4 delay
+cells on the input path, which then had 47.8 ps of hold slack at FF. The ECO
+now also swaps buffers on failing setup paths to faster flavours while their
+hold keeps 5 ps (51 swaps), and the report reads -7.2 ps, on ``scan_en`` to a
+clock gate, which sign-off holds by case analysis.

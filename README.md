@@ -11,96 +11,114 @@ macros in the middle.
 
 ![Top level routed (first pass, commit 518130a, routed database after fill): tiles and SRAMs dark, top-level cells shaded by unit; the port stage is the box at the top of the last channel](runs/pictures/yabby_tsm_final.png)
 
-**Status: not signed off.** The tile is routed, streamed to GDS and mended by a threshold-swap ECO, and its whole sign-off run at commit 16985f0 passes 26 checks, with `rtl` and `electrical` open (`signoff/pending`). The top's first full pass (RTL of commit 84965aa, flow of commits 518130a and, for the GDS, b5c0a41) is routed with no violations, filled and streamed to GDS with the tiles in it. The flow's final report gives setup -45.1 ps and hold -69.4 ps, both on the port stage's paths from `mt_ready` (review finding P4). Eleven of the command's checks ran on it at commit 46437e9: placement, parasitics, macros, routing, sdc, constrained and exceptions pass, and slack (setup -36.7 ps, hold -68.4 ps at FF, both at the port stage), clocks (port skew 150.6 ps) and electrical (the unbuffered `scan_en` net) fail. The rest of the top's whole run, flat timing and the IR drop of tile plus top have not run yet. RTL freeze is not declared.
+**Status: the tile is signed off; the top is not.** The tile's second build (RTL of commit b8a353a, ECO of commit 9845860) gives SIGNOFF PASS in a whole run with all 27 checks (`runs/r7/signoff_tile_whole.txt`). The top's first pass (RTL 84965aa) had its whole sign-off run at commit 766b53e: 21 checks pass, DRC and LVS among them, and structure, equiv, rtl, ir and record fail, with slack, clocks, electrical and levels open (`runs/r7/signoff_top_whole_pass1.txt`). The RTL changes that these runs called for are made, and **RTL freeze is declared** (below). The top's second pass, on the frozen RTL, reached global route with no overflow and setup +4.3 ps and is in detailed routing; none of the command's checks has run on it yet.
 
-`make ci` (`.ci/run`) passed from a clean clone of commit 86e731e with an empty HOME in 35 minutes. The commits after it change the top's layout scripts, the Makefile's top stages, the top's sign-off time-out factor and documents, none of which CI runs. The tile's layout was rebuilt at commit 54e0420 and gave an ECO database byte-identical to the earlier build (flow of commit 389e1a1, ECO of commit 41e4b59); no tile file of the flow has changed since. The top's routed database was finished by hand at one step: the port-stage group was emptied before fill, which the flow now does itself after global route. The antenna settings have since moved into the top's stage settings, so a rebuild reruns the top from the clock tree.
+`make ci` (`.ci/run`) passed from a clean clone of commit 86e731e with an empty HOME in 35 minutes; a dry run on commit 80fb405 is recorded below when it ends.
+
+## RTL freeze
+
+The RTL is frozen at commit 7679f88. The last changes, each with its reason:
+
+| Commit | Change | Reason |
+|---|---|---|
+| b8a353a | `tile_recip`: no register for the Booth encoder's constant top digit | tile rtl check, 29 registers |
+| b8a353a | `tsm_mt_stage`: two slots and a registered head pointer | review finding P4, sign-off setup -36.7 ps and hold -68.4 ps from `mt_ready` |
+| 7679f88 | `tsm_distrib`, `tsm_pairgen`, `tsm_stepmul`, `tsm_feeder`: every register keeps a partner through synthesis | top rtl check, 223 registers |
+
+The frozen outline is a die of 745.200 x 149.040 um (5:1). The tile's 5,139.8 um2 of cells with scan, at 58% utilization, give a core of 8,868.7 um2 and a tile of 62.100 x 149.040 um; the top is five tile heights wide, with eight tiles, six channels of 10.044 um and the centre. From here on, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Slack at placement is from the flow's timer with estimated parasitics and
-ideal clocks, so it is an estimate. The tile's sign-off figures are the
-command's own, with extracted parasitics. The SRAM views are typical only and
-the tile's views are abstracts, so every top-level figure is an estimate.
-Records are in `runs/`.
+The tile's figures are the command's own, from its whole run with
+extracted parasitics. The top's sign-off figures are from the first pass's
+whole run; the SRAM views are typical only and the tile's views are
+abstracts, so every top-level timing figure is an estimate. Records are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +4.1 ps at SS, hold +2.0 ps at FF; top: sign-off setup -36.7 ps at SS and hold -68.4 ps at FF, both on the port stage's paths from `mt_ready` | tile's whole sign-off run of commit 16985f0 (`runs/r04_tile_layout.rst`); top first pass (`runs/r06_top_clock_route.rst`) |
-| Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay` | top `signoff run --early` on its netlist in `make ci` |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed on the tile; 6,087 scan flops in 2 chains a tile, 17 top chains with the tile chain in the middle, each shifted through in simulation on placement 5 | tile sign-off run; `make check-scan-top` on placement 5 (`runs/r5/scan_shift_top.txt`) |
-| Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS in the tile run |
-| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; the `mt_ready` paths miss hold at the top (see open items) | top first pass |
-| Clock insertion at the top | top balanced to the tiles' own insertion | tiles' registers 726.7 to 748.3 ps against a mean of 737.6 ps for the top's registers (664.1 to 884.7 ps), slow corner, estimated wires | top first pass, clock-tree stage |
-| Outline | 5:1 | 745.2 x 149.04 um (5.000) | top floorplan check, placement 5 |
-| Tile utilization | 58% at start | 57.1% placed, 65.8% routed | tile placement; tile sign-off run |
-| Channels | at most 12 um | 10.044 um | top floorplan check; `make check-targets` |
-| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations | tile sign-off run (routing PASS); top first pass |
-| SLVT share | at most 28% of cells | tile 23.3% after routing and ECO, top 14.4% at placement 6 | `make check-targets` on the tile's ECO database; top placement 6 report |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.79% (5.5 mV); top not run, so `make check-ir` fails | tile sign-off run (ir PASS); `make check-ir` |
-| Power | estimate | tile 18.1 mW at TT on the tile bench's workload; top not run | tile sign-off run (power) |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, first pass: setup -36.7 ps at SS and hold -68.4 ps at FF, both from `mt_ready` (P4, since changed in the RTL); top, second pass at global route: setup +4.3 ps, hold repaired to +10 ps | tile whole run, commit 80fb405; `runs/r7/`; `runs/r07_second_pass.rst` |
+| Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top whole run, first pass |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains, each entering its tile from its port; both tile chains shifted through on the second build | tile whole run; `make check-scan-tile` |
+| Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
+| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; the top's port registers missed the 44.4 ps port skew on the first pass (150.6 ps) | top whole run, first pass |
+| Clock insertion at the top | top balanced to the tiles' own insertion | second pass: tiles' registers 745.4 to 767.7 ps against a register mean of 794.4 ps with estimated wires, aimed 38 ps early for the spine's measured lag | top second pass, clock-tree stage |
+| Outline | 5:1 | 745.2 x 149.04 um (5.000) | `make check-targets` on the second pass's placement |
+| Tile utilization | 58% at start | 57.65% placed, 65.4% of the core after routing (5,800.2 um2 of cells) | `make check-targets`; tile whole run |
+| Channels | at most 12 um | 10.044 um | `make check-targets` |
+| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5 (routing PASS); top first pass routed on M2 to M7 with no violations (routing PASS) | whole runs |
+| SLVT share | at most 28% of cells | tile 23.15%, top 12.88% at placement, block 22.31% | `make check-targets`, second pass |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top first pass 3.5% VDD and 3.7% VSS at the small SRAM `u_index_a` (ir FAIL) | tile whole run; top whole run, first pass |
+| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 218.3 mW on the top bench's workload, first pass | whole runs |
 | Pair delivery | at most 4 cycles | 3 cycles (k + 3), asserted in the RTL | top bench |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
 | `LANES` | 6 to 10 | 6, nearest to 24,000 cells a tile | `runs/r01_lanes_counts.rst` |
 | Pair interval | ceil(240 / LANES) = 40 | 24 cycles (FIGURE pair_interval) | tile bench |
-| Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench, commit 84965aa |
-| Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 | tile sign-off run; `signoff --only mutants` on the top at commit 84965aa |
-| Cells | about 24,000 a tile, 18,000 top | 37,362 placed a tile after routing; 25,923 top cells at placement 6 | tile sign-off run; top first pass |
-| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow | `runs/r06_top_clock_route.rst` |
+| Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench, frozen RTL |
+| Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 | tile whole run; `signoff --only mutants` on the frozen top RTL |
+| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 26,732 top cells at placement, second pass | `make check-targets` |
+| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow, both passes | `runs/r06_top_clock_route.rst` |
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface and design review table (`doc/`), with the
-  merged-track port stage (P1 to P3); P1 is now covered by the top bench's
-  `core_reset` runs.
+  merged-track port stage (P1 to P4); P4's fix is proved equal to the old
+  stage at its ports (`make check-mt-stage`).
 - Reference model, tile and top RTL, both benches (tile 6 runs, top 12), and
   the mutants of both levels above the bar (29 of 30 each).
-- Tile: clock tree, global and detailed route with no violations, fill,
-  GDS, ECO, views at SS, TT and FF from the routed tile, and its whole
-  sign-off run at commit 16985f0: 26 checks pass, and `runs/signoff.csv` is
-  recorded. The tile's layout rebuilt at commit 54e0420 gave a
-  byte-identical ECO database to the one of the day before.
-- Top global route: the router had halved M6 over every tile (its rule for
-  layers whose default via is wide); with M6 left without a default via
-  while global route runs, it converges with no overflow in under two
-  minutes (`runs/r06_top_clock_route.rst`).
-- Top clock: one register tree for the top's registers and clock gates, the
-  SRAMs on its leaves, and a tile trunk timed to it, so the tiles' registers
-  sit within 11 ps of the top's mean at SS with estimated wires.
+- Tile: signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` recorded),
+  with views at SS, TT and FF from the routed tile, each from a session of
+  its own.
+- Top first pass: routed with no violations, filled, streamed to GDS with the
+  tiles, and its whole sign-off run recorded: DRC, LVS, gate-level
+  simulation, crossings, power and routing pass.
+- Top global route converges with no overflow in under two minutes
+  (`runs/r06_top_clock_route.rst`).
+- RTL freeze, with the outline.
 - The project's own checks (`flow/checks.mk`): scan shift through every chain,
   the four-state run after each reset, the SLVT, utilization, channel and
-  aspect targets, and the IR drop of tile plus top (`make check-ir`), each
-  seen to fail on its `CHECK_CORRUPT` input.
+  aspect targets, the IR drop of tile plus top (`make check-ir`), the port
+  stage's equivalence proof and flat timing, each seen to fail on a bad
+  input.
 
-Open (the sign-off misses stand in `signoff/pending` with their figures):
+Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
 
-- Top: of the whole sign-off run only eleven checks ran on the routed first pass (`runs/r6/signoff_top_timing.txt`); the rest and the IR drop of tile plus top (`make check-ir`) have not run. Flat timing ran once and stops on 2,766 drivers without parasitics, cause not yet found.
-- Top clocks: port skew 150.6 ps against 44.4 ps at the side-A port's reset copy, which hangs on a late leaf, and clock slew 135.5 ps against 60 ps at the port stage's leaves.
-- Top electrical: 6,613 pins over the slew limit, worst 225 ns at scan enable pins. The flow's SDC holds `scan_en` by case analysis, so no repair step buffered its 6,577 loads; the next pass needs a buffer tree on it.
-- Top timing at the port stage (finding P4): sign-off gives setup -36.7 ps at SS (48 endpoints, `mt_ready` to `u_mt_stage/out_data`) and hold -68.4 ps at FF (415 endpoints, worst to `out_data[84]`), and -6.5 ps at `sa_ready`. After global route, 217 endpoints missed hold (TNS -2,973 ps), every one at the port stage's registers. `mt_ready` arrives at half the period and reaches 256 load enables, and the stage, clocked from the tile spine, sits 127 ps later than the port budgets' reference register at FF while aligned at SS. The RTL change for the next pass takes `mt_ready` off the enables: a candidate on branch `next-pass-mt-ready` sends it to the `mt_valid` register only, at one record every two cycles, and passes the top bench (`runs/r06_top_clock_route.rst`).
-- Placement 6 ends at -51.9 ps (above the 5% bound of -44.4 ps) on the functional path from the last flop of scan chain 15 to `scan_out[15]`; the repair after the tree closes it.
-- Tile `rtl`: 29 registers of the reciprocal unit differ from the RTL in the
-  command's register-by-register proof. The cause is known: a register of
-  the Booth encoder's constant top digit (`mantissa_negative_q[8]`, always
-  1, no reset) that synthesis folds. The RTL change that closes it (no
-  register for the constant digit) reruns both levels' layouts, so it waits
-  for the next pass.
-- Tile slew: three loads of one net, up to 324.0 ps against 320 ps; the net
-  needs a buffer, which needs a routing ECO.
+- Top second pass: detailed routing, fill and GDS, then the command's whole
+  run, flat timing, `make check-ir` and the scan and four-state checks on its
+  netlist. Its chains entered their tiles from the ports, and the scan shift
+  through them on its placement was still running at this writing.
+- Top IR drop: 3.5% (VDD) and 3.7% (VSS) against 2% on the first pass, worst
+  at the small SRAMs, whose 6 um tall macro grid reaches at most one M6 strap
+  of each net, and 2.07% at the end tiles. Not changed for the second pass.
+- Top record: `runs/signoff.csv` has no row for the top until a whole run with
+  `--record`; the first pass's run was made without it.
+- Top first pass, fixed for the second and not yet seen passing: structure
+  (`mt_data[127]`, now allowed by the record format), equiv and rtl (the
+  tiles' scan inputs, rewired by the chains, and 223 registers; the chains
+  now enter the tiles from their ports, and the RTL is changed), slack (P4),
+  clocks (port skew 150.6 ps, clock slew 135.5 ps at the port stage; its
+  leaves and the reset copies are now placed on the tree by the flow),
+  electrical (`scan_en` unbuffered; the flow now builds its tree).
+- Flat timing on the first pass fails: func slow -105.1 ps on the `mt_ready`
+  paths (flop to flop +36.8 ps), hold -28.5 ps at func fast and -26.2 ps at
+  shift fast, at the port stage. Flat, the port budgets count from a register
+  near the mean of all clock arrivals, tiles included, 114 ps later than the
+  top's own.
 - Surviving mutants: the tile's number 23 is unobservable by a
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
-  (runs outside the sign-off command, not kept in the repository), a proof
-  longer than the command's time limit. The top's number 6 (a clock
-  gate's test enable stuck low in `u_tile1`) shows only with `scan_en` high;
-  the bench may not reach inside the design, and the documents define no
-  behaviour at the ports in that mode. By reasoning, the scan-shift check on a
-  mutated netlist would see it; that has not been run.
-- Sizes exceed the plan: 37,362 placed cells a tile (plan 24,000) and a pair
+  (runs outside the sign-off command, not kept in the repository). The top's
+  number 6 (a clock gate's test enable stuck low in `u_tile1`) shows only
+  with `scan_en` high; the bench may not reach inside the design, and the
+  documents define no behaviour at the ports in that mode. By reasoning, the
+  scan-shift check on a mutated netlist would see it; that has not been run.
+- The single-module proofs behind commit 7679f88 (yosys sat and
+  `equiv_induct` for `tsm_stepmul` and `tsm_pairgen`) ran outside the
+  repository; `tsm_distrib` and `tsm_feeder` rest on the bench and the rtl
+  check on the synthesized top.
+- Sizes exceed the plan: 37,574 cells a tile (plan 24,000) and a pair
   latency of 121 cycles (plan 40 to 70).
-- RTL freeze is not declared. This pass calls for two RTL changes, the
-  reciprocal unit's constant digit and `mt_ready` off the port stage's
-  enables (finding P4), and both rerun the layouts.
 
 ## Layout of the repository
 
