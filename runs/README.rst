@@ -270,3 +270,33 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0
      - 4,979 (cell_area_um2)
      - r06_top_clock_route.rst; r6/signoff_top_timing.txt
+   * - Top whole sign-off run, first pass (commit 766b53e)
+     - top
+     - sign-off
+     - -36.7
+     - -567.2
+     - -68.4
+     - \-
+     - 0 (drc PASS)
+     - 4,979 (cell_area_um2)
+     - r07_second_pass.rst; r7/signoff_top_whole_pass1.txt
+   * - Tile second build, RTL b8a353a, ECO of 9845860
+     - tile
+     - sign-off
+     - +11.1
+     - 0
+     - +0.6
+     - 0
+     - 0 (drc PASS)
+     - 5,800 (cell_area_um2)
+     - r07_second_pass.rst; r7/signoff_tile_whole.txt
+   * - Top second pass, frozen RTL, global route
+     - top
+     - global route
+     - +4.3
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - r07_second_pass.rst
