@@ -161,3 +161,52 @@ cells on the input path, which then had 47.8 ps of hold slack at FF. The ECO
 now also swaps buffers on failing setup paths to faster flavours while their
 hold keeps 5 ps (51 swaps), and the report reads -7.2 ps, on ``scan_en`` to a
 clock gate, which sign-off holds by case analysis.
+
+The tile's whole run on this build gives SIGNOFF PASS with all 27 checks:
+setup +11.1 ps at SS, hold +0.6 ps at FF, IR drop 0.60% (4.2 mV), power
+18.3 mW (``r7/signoff_tile_whole.txt``).
+
+Top, second pass
+----------------
+
+The second pass runs the frozen RTL with the flow changes above and the
+tile's second build. Two stops on the way, each fixed and committed before the
+stage ran again:
+
+- Chain stitching: ``insert_buffer`` on the test-control nets stopped with
+  EST-0104 after the placer's parasitic estimate. The hook estimates again
+  after the stitching (with that line taken out, the same sequence on the
+  first pass's placement stops the same way).
+- Detailed placement stopped on an ``mt_data`` port buffer (DPL-0017): the
+  port stage's region of 38.5 um held 1,493 members with the tree buffers and
+  port buffers that join it. It is now 77 um tall, half of a channel that
+  holds little else.
+
+.. list-table:: Top second pass, flow figures
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold
+     - Notes
+   * - Placement
+     - -207.3
+     - \-
+     - ideal clocks; worst from the port stage's head pointer to ``mt_data``
+       through its 127-way select
+   * - Clock tree
+     - -142.7 after repair
+     - 4,987 hold buffers
+     - registers 724.3 to 861.2 ps (mean 794.4), tiles 745.4 to 767.7 ps,
+       port stage 745.2 ps, estimated wires; worst setup at
+       ``u_tile7/scan_in[0]``, now driven from the west edge
+   * - Global route
+     - +4.3
+     - +10.0 after 401 hold buffers
+     - no overflow, M6 28% used
+
+The clock-tree step repaired hold at 4,771 endpoints. The first pass's
+clock-tree log was not kept, so the count cannot be compared; the same flow on
+the first pass's placement gave 4,226. The endpoints listed first were data
+pins (``u_feeder_a/fifo_tail``) and scan inputs, against a register spread of
+about 137 ps with estimated wires. Not examined further.
