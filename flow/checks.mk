@@ -1,9 +1,9 @@
 # The project's own checks beside the sign-off command: scan shift and
 # four-state runs in Icarus, and the targets that the command does not measure.
-# CHECK_CORRUPT spoils the input on purpose, to see a check fail: cut or skip
-# for the scan runs, no-reset or force-x for the X runs, slvt, utilization,
-# channel or aspect for the targets, and ir-drop or ir-rail for the IR drop of
-# both levels. MT_STAGE_RTL puts another port stage into its equivalence proof.
+# CHECK_CORRUPT spoils the input on purpose, to see a check fail: cut, skip or
+# gate-test (a clock gate's test enable tied low) for the scan runs, no-reset
+# or force-x for the X runs, slvt, utilization, channel or aspect for the
+# targets, and ir-drop or ir-rail for the IR drop of both levels. MT_STAGE_RTL puts another port stage into its equivalence proof.
 
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TILE_ODB ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/base/3_place.odb

@@ -233,6 +233,21 @@ def corrupt_chain(text, module, chain, how):
     return text[:match.start(1)] + body + text[match.end(1):]
 
 
+def corrupt_gate(text, module):
+    """Bad input in a clock gate: the test enable of the middle ICG tied low,
+    the fault that the top's surviving mutant 6 puts in a tile"""
+    gates = sorted(name for name, (cell, pins) in module.instances.items()
+                   if cell.startswith("ICG") and "SE" in pins)
+    if not gates:
+        raise SystemExit("FAIL: no clock gate with a test enable to corrupt")
+    victim = gates[len(gates) // 2]
+    pattern = re.compile(re.escape(victim) + r"\s*\((.*?)\);", re.S)
+    match = pattern.search(text)
+    body = re.sub(r"\.SE\((.*?)\)", lambda _: ".SE(1'b0 )", match.group(1), count=1)
+    print(f"corrupt: SE of {victim} tied low")
+    return text[:match.start(1)] + body + text[match.end(1):]
+
+
 def testbench(module, chain_count, cycles, path):
     connections = []
     for port in module.port_order:
@@ -317,8 +332,9 @@ def main():
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--first-stages", default=FIRST_STAGES,
                         help="instance pattern of the synchronizers' first stages")
-    parser.add_argument("--corrupt", choices=["cut", "skip"],
-                        help="cut chain 0 in the middle, or skip one of its flops, to see the check fail")
+    parser.add_argument("--corrupt", choices=["cut", "skip", "gate-test"],
+                        help="cut chain 0 in the middle, skip one of its flops, or tie a clock gate's "
+                        "test enable low, to see the check fail")
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -345,7 +361,10 @@ def main():
     chains, scan_flops, plain = structure(module, blocks, args.first_stages, problems)
     if args.corrupt:
         del problems[level_start:]
-        text = corrupt_chain(text, module, chains[0], args.corrupt)
+        if args.corrupt == "gate-test":
+            text = corrupt_gate(text, module)
+        else:
+            text = corrupt_chain(text, module, chains[0], args.corrupt)
         module = netlist_sim.read_netlist(args.netlist, text)[args.top]
         chains, scan_flops, plain = structure(module, blocks, args.first_stages, problems)
     print(f"{args.top}: {scan_flops} scan flops, {plain} plain flops, {len(chains)} chains")

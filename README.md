@@ -110,9 +110,12 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
   (runs outside the sign-off command, not kept in the repository). The top's
   number 6 (a clock gate's test enable stuck low in `u_tile1`) shows only
-  with `scan_en` high; the bench may not reach inside the design, and the
-  documents define no behaviour at the ports in that mode. By reasoning, the
-  scan-shift check on a mutated netlist would see it; that has not been run.
+  with `scan_en` high, and the command's bench runs never shift. The
+  project's scan-shift check catches that fault: with a tile clock gate's
+  test enable tied low (`make check-scan-tile CHECK_CORRUPT=gate-test`, and
+  by hand at `u_rf/g_gate[46]`, the mutant's own gate) both tile chains stop
+  passing the pattern, where the routed tile's netlist passes. The command
+  still counts it as a survivor.
 - The single-module proofs behind commit 7679f88 (yosys sat and
   `equiv_induct` for `tsm_stepmul` and `tsm_pairgen`) ran outside the
   repository; `tsm_distrib` and `tsm_feeder` rest on the bench and the rtl
