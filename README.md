@@ -13,7 +13,7 @@ macros in the middle.
 
 **Status: the tile is signed off; the top is not.** The tile's second build (RTL of commit b8a353a, ECO of commit 9845860) gives SIGNOFF PASS in a whole run with all 27 checks (`runs/r7/signoff_tile_whole.txt`). The top's first pass (RTL 84965aa) had its whole sign-off run at commit 766b53e: 21 checks pass, DRC and LVS among them, and structure, equiv, rtl, ir and record fail, with slack, clocks, electrical and levels open (`runs/r7/signoff_top_whole_pass1.txt`). The RTL changes that these runs called for are made, and **RTL freeze is declared** (below). The top's second pass, on the frozen RTL, reached global route with no overflow and setup +4.3 ps and is in detailed routing; none of the command's checks has run on it yet.
 
-`make ci` (`.ci/run`) passed from a clean clone of commit 86e731e with an empty HOME in 35 minutes; a dry run on commit 80fb405 is recorded below when it ends.
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 80fb405 with an empty HOME in 44 minutes, beside the top's layout run. The commits after it change documents, records and the scan-shift script, which CI does not run.
 
 ## RTL freeze
 
