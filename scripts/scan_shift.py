@@ -393,10 +393,9 @@ def main():
                     problems.append(f"{args.top} chain {chain}: does not pass through {wanted} alone")
                     continue
                 before = stages.index(wanted)
-                after = len(stages) - before - 1
-                if abs(before - after) > 1:
-                    problems.append(f"{args.top} chain {chain}: {before} own flops before {wanted} "
-                                    f"and {after} after it")
+                if before != 0:
+                    problems.append(f"{args.top} chain {chain}: {before} own flops before {wanted}, "
+                                    f"which must take the chain's scan input directly")
 
     # Simulation
     netlist = out / f"{args.top}.sim.v"
