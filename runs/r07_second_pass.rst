@@ -210,3 +210,52 @@ clock-tree log was not kept, so the count cannot be compared; the same flow on
 the first pass's placement gave 4,226. The endpoints listed first were data
 pins (``u_feeder_a/fifo_tail``) and scan inputs, against a register spread of
 about 137 ps with estimated wires. Not examined further.
+
+Top IR drop: a grid for the next pass
+-------------------------------------
+
+The first pass's drop was reproduced outside the command by rerunning the
+body of its own IR script on the exported database with the grid rebuilt:
+3.5006% on VDD and 3.7157% on VSS, equal to the whole run's figures, with the
+same shape and via counts. The index SRAM draws 5.9 mA in that analysis, fed
+at the middle of its M4 rails, and all of it reaches one M6 strap through
+three M5 to M6 vias and two M6 to M7 vias. The tiles are fed at their M5 pins'
+mid-height, 3.8 to 4.3 um of M5 from the nearest M6 crossing. A larger halo
+for the small SRAMs does not help, since the macro grid's straps end with the
+pins, and a halo of 4 um stops pdngen (PDN-0179).
+
+.. list-table:: Drop of candidate grids, same analysis (%)
+   :header-rows: 1
+
+   * - Grid
+     - VDD worst
+     - VSS worst
+     - Index SRAMs (VSS)
+     - End tiles (VSS)
+   * - First pass
+     - 3.50
+     - 3.72
+     - 3.72 / 3.71
+     - 2.22 / 2.27
+   * - M6 at half pitch
+     - 3.46
+     - 3.69
+     - 3.69 / 3.63
+     - 1.28 / 1.34
+   * - and M7 at half pitch, index M5 at 2.7 um
+     - 2.02
+     - 2.30
+     - 2.30 / 2.27
+     - 0.96 / 1.01
+   * - and the index SRAMs' own M6 straps, M5 centred on the macro
+     - 1.27
+     - 1.88
+     - 1.85 / 1.84
+     - 0.96 / 1.01
+
+The last grid passes the top's 2% with 0.12% to spare on VSS. It doubles the
+top's M6 and M7 strap share (M6 from 5.3% to 10.7% of the area, M7 from 10.1%
+to 20.1%) and the parent's feed points (VDD 552 to 1,096), so
+``[power] sources`` must be written again. The edit is kept as
+``r7/pdn_ir_candidate.patch``; it is not in the flow yet, because no routed
+layout or DRC has seen it (the M6 over the tiles carries the top's buses).
