@@ -92,6 +92,10 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
 - Top IR drop: 3.5% (VDD) and 3.7% (VSS) against 2% on the first pass, worst
   at the small SRAMs, whose 6 um tall macro grid reaches at most one M6 strap
   of each net, and 2.07% at the end tiles. Not changed for the second pass.
+  A grid with M6 and M7 at half pitch and M6 straps of the index SRAMs' own
+  reads 1.27% and 1.88% by the body of the command's IR script on the first
+  pass (`runs/r7/pdn_ir_candidate.patch`, `runs/r07_second_pass.rst`); it
+  waits for a routed layout and DRC.
 - Top record: `runs/signoff.csv` has no row for the top until a whole run with
   `--record`; the first pass's run was made without it.
 - Top first pass, fixed for the second and not yet seen passing: structure
