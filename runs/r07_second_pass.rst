@@ -205,6 +205,12 @@ stage ran again:
      - +10.0 after 401 hold buffers
      - no overflow, M6 28% used
 
+.. figure:: pictures/yabby_tsm_pass2_grt.png
+
+   Second pass after global route (``5_1_grt.odb``): tiles and SRAMs dark,
+   top-level cells shaded by unit. The port stage fills the north half of the
+   last channel.
+
 The clock-tree step repaired hold at 4,771 endpoints. The first pass's
 clock-tree log was not kept, so the count cannot be compared; the same flow on
 the first pass's placement gave 4,226. The endpoints listed first were data
