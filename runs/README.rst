@@ -300,3 +300,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r07_second_pass.rst
+   * - Top second pass, routed, sign-off checks (19 of the command's checks)
+     - top
+     - sign-off
+     - -17.1
+     - -106.8
+     - -33.6
+     - 0
+     - 0
+     - 5,126 (cell_area_um2)
+     - r07_second_pass.rst; r7/signoff_top_pass2.txt

@@ -265,3 +265,55 @@ to 20.1%) and the parent's feed points (VDD 552 to 1,096), so
 ``[power] sources`` must be written again. The edit is kept as
 ``r7/pdn_ir_candidate.patch``; it is not in the flow yet, because no routed
 layout or DRC has seen it (the M6 over the tiles carries the top's buses).
+
+Detailed routing took about 1 h 45 min on 10 threads (9,542 violations after
+the first pass, none after the last), and the whole run from synthesis to GDS
+took under three hours. The flow's final report reads setup -15.3 ps (TNS
+-75.8 ps) at ``mt_data[35]`` from the head pointer, and hold -23.7 ps at FF
+from ``mt_ready`` to the head pointer.
+
+Nineteen of the command's checks then ran on it (``r7/signoff_top_pass2.txt``).
+The pending rows still held the first pass's misses, so structure, equiv, rtl
+and levels failed only on "nothing fails under the pending row": on the design
+they pass, and those rows are gone.
+
+.. list-table:: Top sign-off checks, first and second pass
+   :header-rows: 1
+
+   * - Item
+     - First pass
+     - Second pass
+   * - Setup at SS (worst, endpoints)
+     - -36.7 ps, 48 (``mt_ready`` to the data enables)
+     - every internal path met; output -17.1 ps, 19 (``mt_data`` from the
+       head pointer)
+   * - Hold at FF
+     - -68.4 ps, 415
+     - -15.2 ps, 6 (``mt_ready`` to the head pointer and slot flags); shift
+       mode -33.6 ps, 7 (``rst_n`` to the synchronizer)
+   * - Port skew at SS
+     - 150.6 ps, 145 of 810 registers
+     - 68.7 ps, 4 of 796 (63 at FF, up to 50.5 ps)
+   * - Clock slew at TT
+     - 135.5 ps, 50 pins (port stage)
+     - 109.9 ps, 25 pins (side-A reset copy)
+   * - Slew over 320 ps
+     - 6,613 pins, worst 225 ns (``scan_en``)
+     - 31 pins at SS, worst 426 ps; one pin at TT and FF
+   * - structure, equiv, rtl
+     - fail
+     - pass
+   * - IR drop
+     - 3.50% / 3.72%
+     - 3.50% / 3.72%
+   * - Power at TT
+     - 218.3 mW
+     - 220.3 mW
+
+What is left at the port stage is the select: the head pointer drives 127
+two-input selects on the way to ``mt_data``, and ``mt_ready`` reaches the head
+pointer in half a period with little to spare for hold at FF. A routed ECO
+(hold cells on ``mt_ready`` and ``rst_n``, the head pointer's fanout tree
+sized up) is the next step. The side-A reset copy's new leaf is within 50 um
+but drives it through a long wire; the leaf search should weigh distance
+against arrival.

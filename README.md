@@ -9,9 +9,9 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level routed (first pass, commit 518130a, routed database after fill): tiles and SRAMs dark, top-level cells shaded by unit; the port stage is the box at the top of the last channel](runs/pictures/yabby_tsm_final.png)
+![Top level routed (second pass: frozen RTL 7679f88, flow a06c5ff): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass2_grt.png)
 
-**Status: the tile is signed off; the top is not.** The tile's second build (RTL of commit b8a353a, ECO of commit 9845860) gives SIGNOFF PASS in a whole run with all 27 checks (`runs/r7/signoff_tile_whole.txt`). The top's first pass (RTL 84965aa) had its whole sign-off run at commit 766b53e: 21 checks pass, DRC and LVS among them, and structure, equiv, rtl, ir and record fail, with slack, clocks, electrical and levels open (`runs/r7/signoff_top_whole_pass1.txt`). The RTL changes that these runs called for are made, and **RTL freeze is declared** (below). The top's second pass, on the frozen RTL, reached global route with no overflow and setup +4.3 ps and is in detailed routing; none of the command's checks has run on it yet.
+**Status: the tile is signed off; the top is not.** The tile's second build (RTL of commit b8a353a, ECO of commit 9845860) gives SIGNOFF PASS in a whole run with all 27 checks (`runs/r7/signoff_tile_whole.txt`). The top's first pass (RTL 84965aa) had its whole sign-off run at commit 766b53e: 21 checks pass, DRC and LVS among them (`runs/r7/signoff_top_whole_pass1.txt`). The RTL changes that these runs called for are made, and **RTL freeze is declared** (below). The top's second pass, on the frozen RTL with flow a06c5ff, is routed with no violations, filled and streamed to GDS with the tiles (the flow's final report: setup -15.3 ps, hold -23.7 ps, both at the port stage). Nineteen of the command's checks ran on it at commit 2bd8acc (`runs/r7/signoff_top_pass2.txt`): structure, equiv, rtl and levels now pass, as do placement, routing, parasitics, power and the timing constraints; slack, clocks and electrical are down to a few port paths and pins, and ir still fails. Its DRC, LVS, gate-level, crossing and function checks have not run yet.
 
 `make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 80fb405 with an empty HOME in 44 minutes, beside the top's layout run. The commits after it change documents, records and the scan-shift script, which CI does not run.
 
@@ -37,19 +37,19 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, first pass: setup -36.7 ps at SS and hold -68.4 ps at FF, both from `mt_ready` (P4, since changed in the RTL); top, second pass at global route: setup +4.3 ps, hold repaired to +10 ps | tile whole run, commit 80fb405; `runs/r7/`; `runs/r07_second_pass.rst` |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, second pass: every internal path meets setup and hold at every corner; output setup -17.1 ps at SS (`mt_data` from the port stage's head pointer), hold -15.2 ps at FF (`mt_ready` to the head pointer) and, in shift mode, -33.6 ps (`rst_n` to the synchronizer) | tile whole run, recorded at commit 80fb405; top checks at 2bd8acc (`runs/r7/signoff_top_pass2.txt`) |
 | Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top whole run, first pass |
 | Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains, each entering its tile from its port; both tile chains shifted through on the second build | tile whole run; `make check-scan-tile` |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
-| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; the top's port registers missed the 44.4 ps port skew on the first pass (150.6 ps) | top whole run, first pass |
+| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew 68.7 ps against 44.4 ps on the second pass (4 of 796 port registers at SS, 63 at FF), 150.6 ps on the first | top checks, second pass |
 | Clock insertion at the top | top balanced to the tiles' own insertion | second pass: tiles' registers 745.4 to 767.7 ps against a register mean of 794.4 ps with estimated wires, aimed 38 ps early for the spine's measured lag | top second pass, clock-tree stage |
 | Outline | 5:1 | 745.2 x 149.04 um (5.000) | `make check-targets` on the second pass's placement |
 | Tile utilization | 58% at start | 57.65% placed, 65.4% of the core after routing (5,800.2 um2 of cells) | `make check-targets`; tile whole run |
 | Channels | at most 12 um | 10.044 um | `make check-targets` |
-| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5 (routing PASS); top first pass routed on M2 to M7 with no violations (routing PASS) | whole runs |
+| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, both passes (routing PASS) | tile whole run; top checks, second pass |
 | SLVT share | at most 28% of cells | tile 23.15%, top 12.88% at placement, block 22.31% | `make check-targets`, second pass |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top first pass 3.5% VDD and 3.7% VSS at the small SRAM `u_index_a` (ir FAIL) | tile whole run; top whole run, first pass |
-| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 218.3 mW on the top bench's workload, first pass | whole runs |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top 3.50% VDD and 3.72% VSS at the small SRAM `u_index_a` (ir fails, both passes); `make check-ir` not run on the second pass | tile whole run; top checks, second pass |
+| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.3 mW on the top bench's workload, second pass, tiles included | tile whole run; top checks, second pass |
 | Pair delivery | at most 4 cycles | 3 cycles (k + 3), asserted in the RTL | top bench |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
 | `LANES` | 6 to 10 | 6, nearest to 24,000 cells a tile | `runs/r01_lanes_counts.rst` |
@@ -74,6 +74,9 @@ Closed:
 - Top first pass: routed with no violations, filled, streamed to GDS with the
   tiles, and its whole sign-off run recorded: DRC, LVS, gate-level
   simulation, crossings, power and routing pass.
+- Top second pass on the frozen RTL: routed with no violations, filled and
+  streamed to GDS; structure, equiv, rtl and levels, which failed on the
+  first pass, pass.
 - Top global route converges with no overflow in under two minutes
   (`runs/r06_top_clock_route.rst`).
 - RTL freeze, with the outline.
@@ -85,26 +88,31 @@ Closed:
 
 Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
 
-- Top second pass: detailed routing, fill and GDS, then the command's whole
-  run, flat timing, `make check-ir` and the scan and four-state checks on its
-  netlist. Its chains entered their tiles from the ports, and the scan shift
-  through them on its placement was still running at this writing.
-- Top IR drop: 3.5% (VDD) and 3.7% (VSS) against 2% on the first pass, worst
+- Top second pass, timing: output setup -17.1 ps at SS on 19 `mt_data`
+  endpoints (the port stage's head pointer through its 127-way select), hold
+  -15.2 ps at FF from `mt_ready` to the head pointer and the slot flags, and
+  in shift mode -33.6 ps from `rst_n` to the core reset synchronizer. They
+  need a routed ECO with hold cells and a faster select (duplicated head
+  registers would be an RTL change, so only with a reason from these
+  reports).
+- Top second pass, clocks: port skew 68.7 ps at SS (4 of 796 port registers,
+  63 at FF) and 109.9 ps of clock slew at TT on the side-A reset copy, which
+  the flow moved to a leaf near the mean but far from it. Electrical: 31 pins
+  over 320 ps at SS (worst 426 ps), one at TT and FF.
+- Top second pass, not yet run: DRC, LVS, gate-level simulation, crossings,
+  the function checks, a whole run with `--record`, `make check-ir`, and the
+  four-state check on its netlist. The scan shift through all 17 chains came
+  out right on its placement; the run that checks the new chain order was
+  still going at this writing.
+- Top IR drop: 3.50% (VDD) and 3.72% (VSS) against 2% on both passes, worst
   at the small SRAMs, whose 6 um tall macro grid reaches at most one M6 strap
-  of each net, and 2.07% at the end tiles. Not changed for the second pass.
+  of each net, and 2.07% at the end tiles. The grid is the same in both.
   A grid with M6 and M7 at half pitch and M6 straps of the index SRAMs' own
   reads 1.27% and 1.88% by the body of the command's IR script on the first
   pass (`runs/r7/pdn_ir_candidate.patch`, `runs/r07_second_pass.rst`); it
   waits for a routed layout and DRC.
 - Top record: `runs/signoff.csv` has no row for the top until a whole run with
   `--record`; the first pass's run was made without it.
-- Top first pass, fixed for the second and not yet seen passing: structure
-  (`mt_data[127]`, now allowed by the record format), equiv and rtl (the
-  tiles' scan inputs, rewired by the chains, and 223 registers; the chains
-  now enter the tiles from their ports, and the RTL is changed), slack (P4),
-  clocks (port skew 150.6 ps, clock slew 135.5 ps at the port stage; its
-  leaves and the reset copies are now placed on the tree by the flow),
-  electrical (`scan_en` unbuffered; the flow now builds its tree).
 - Flat timing on the first pass fails: func slow -105.1 ps on the `mt_ready`
   paths (flop to flop +36.8 ps), hold -28.5 ps at func fast and -26.2 ps at
   shift fast, at the port stage. Flat, the port budgets count from a register
