@@ -267,8 +267,8 @@ to 20.1%) and the parent's feed points (VDD 552 to 1,096), so
 layout or DRC has seen it (the M6 over the tiles carries the top's buses).
 
 Detailed routing took about 1 h 45 min on 10 threads (9,542 violations after
-the first pass, none after the last), and the whole run from synthesis to GDS
-took under three hours. The flow's final report reads setup -15.3 ps (TNS
+the first pass, none after the last), and the run from placement to GDS took
+2 h 23 min. The flow's final report reads setup -15.3 ps (TNS
 -75.8 ps) at ``mt_data[35]`` from the head pointer, and hold -23.7 ps at FF
 from ``mt_ready`` to the head pointer.
 

@@ -39,7 +39,7 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 |---|---|---|---|
 | Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, second pass: every internal path meets setup and hold at every corner; output setup -17.1 ps at SS (`mt_data` from the port stage's head pointer), hold -15.2 ps at FF (`mt_ready` to the head pointer) and, in shift mode, -33.6 ps (`rst_n` to the synchronizer) | tile whole run, recorded at commit 80fb405; top checks at 2bd8acc (`runs/r7/signoff_top_pass2.txt`) |
 | Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top whole run, first pass |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains, each entering its tile from its port; both tile chains shifted through on the second build | tile whole run; `make check-scan-tile` |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation | tile whole run; `make check-scan-tile` on the routed tile, `make check-scan-top` on the second pass's placement |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
 | Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew 68.7 ps against 44.4 ps on the second pass (4 of 796 port registers at SS, 63 at FF), 150.6 ps on the first | top checks, second pass |
 | Clock insertion at the top | top balanced to the tiles' own insertion | second pass: tiles' registers 745.4 to 767.7 ps against a register mean of 794.4 ps with estimated wires, aimed 38 ps early for the spine's measured lag | top second pass, clock-tree stage |
@@ -101,9 +101,10 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   over 320 ps at SS (worst 426 ps), one at TT and FF.
 - Top second pass, not yet run: DRC, LVS, gate-level simulation, crossings,
   the function checks, a whole run with `--record`, `make check-ir`, and the
-  four-state check on its netlist. The scan shift through all 17 chains came
-  out right on its placement; the run that checks the new chain order was
-  still going at this writing.
+  four-state check on its netlist. The scan shift passes through all 17
+  chains of its placement, each entering its tile from the port
+  (`runs/r7/scan_shift_top_pass2.txt`), but has not run on the routed
+  netlist.
 - Top IR drop: 3.50% (VDD) and 3.72% (VSS) against 2% on both passes, worst
   at the small SRAMs, whose 6 um tall macro grid reaches at most one M6 strap
   of each net, and 2.07% at the end tiles. The grid is the same in both.
