@@ -317,3 +317,41 @@ pointer in half a period with little to spare for hold at FF. A routed ECO
 sized up) is the next step. The side-A reset copy's new leaf is within 50 um
 but drives it through a long wire; the leaf search should weigh distance
 against arrival.
+
+Flat timing of the second pass (``r7/flat_timing_pass2.txt``), with the
+signed-off tile in every copy:
+
+.. list-table:: Flat timing, second pass (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+     - Flop to flop, setup / hold
+     - Worst
+   * - func slow
+     - -73.1
+     - 1.3
+     - 6.3 / 1.3
+     - ``scan_in[12]`` to the first flop of tile 6's chain
+   * - func fast
+     - 137.6
+     - -2.0
+     - 323.4 / -2.0
+     - ``u_tile3/u_in.beat[209]`` (hold)
+   * - shift slow
+     - 763.6
+     - 15.8
+     - 763.6 / 30.9
+     -
+   * - shift fast
+     - 824.1
+     - -0.6
+     - 824.1 / -0.6
+     -
+
+The port stage no longer shows. The worst setup is new: the east tiles' scan
+inputs now come straight from the west-edge ports, 600 um away, and the top's
+own run times them only to the tiles' pins with the views' arcs. The hold
+misses inside the tiles are the 4 to 6 ps that flat timing costs a block,
+against the tile's own +0.6 ps.

@@ -83,8 +83,8 @@ Closed:
 - The project's own checks (`flow/checks.mk`): scan shift through every chain,
   the four-state run after each reset, the SLVT, utilization, channel and
   aspect targets, the IR drop of tile plus top (`make check-ir`), the port
-  stage's equivalence proof and flat timing, each seen to fail on a bad
-  input.
+  stage's equivalence proof and flat timing (run on both passes), each seen
+  to fail on a bad input.
 
 Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
 
@@ -114,11 +114,12 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   waits for a routed layout and DRC.
 - Top record: `runs/signoff.csv` has no row for the top until a whole run with
   `--record`; the first pass's run was made without it.
-- Flat timing on the first pass fails: func slow -105.1 ps on the `mt_ready`
-  paths (flop to flop +36.8 ps), hold -28.5 ps at func fast and -26.2 ps at
-  shift fast, at the port stage. Flat, the port budgets count from a register
-  near the mean of all clock arrivals, tiles included, 114 ps later than the
-  top's own.
+- Flat timing on the second pass fails by little: func slow setup -73.1 ps
+  on three `scan_in` ports that now feed the east tiles' chains straight from
+  the west edge (between flops +6.3 ps), func fast hold -2.0 ps at a tile's
+  input register and shift fast hold -0.6 ps; shift slow passes
+  (`runs/r7/flat_timing_pass2.txt`). On the first pass it failed by up to
+  -105.1 ps at the port stage.
 - Surviving mutants: the tile's number 23 is unobservable by a
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
   (runs outside the sign-off command, not kept in the repository). The top's
