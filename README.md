@@ -9,11 +9,11 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level routed (second pass: frozen RTL 7679f88, flow a06c5ff): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass2_grt.png)
+![Top level, second pass after global route (frozen RTL 7679f88, flow a06c5ff), with the same cell placement as the routed database: tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass2_grt.png)
 
 **Status: the tile is signed off; the top is not.** The tile's second build (RTL of commit b8a353a, ECO of commit 9845860) gives SIGNOFF PASS in a whole run with all 27 checks (`runs/r7/signoff_tile_whole.txt`). The top's first pass (RTL 84965aa) had its whole sign-off run at commit 766b53e: 21 checks pass, DRC and LVS among them (`runs/r7/signoff_top_whole_pass1.txt`). The RTL changes that these runs called for are made, and **RTL freeze is declared** (below). The top's second pass, on the frozen RTL with flow a06c5ff, is routed with no violations, filled and streamed to GDS with the tiles (the flow's final report: setup -15.3 ps, hold -23.7 ps, both at the port stage). Nineteen of the command's checks ran on it at commit 2bd8acc (`runs/r7/signoff_top_pass2.txt`): structure, equiv, rtl and levels now pass, as do placement, routing, parasitics, power and the timing constraints; slack, clocks and electrical are down to a few port paths and pins, and ir still fails. Its DRC, LVS, gate-level, crossing and function checks have not run yet.
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 80fb405 with an empty HOME in 44 minutes, beside the top's layout run. The commits after it change documents, records and the scan-shift script, which CI does not run.
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 80fb405 with an empty HOME in 44 minutes, beside the top's layout run. The commits after it change documents, records, the pending rows, the scan-shift script and a comment in `flow/checks.mk`; CI does not run the scan-shift script, and `signoff run --only lock,design` passes at both levels with the new rows.
 
 ## RTL freeze
 
