@@ -41,6 +41,25 @@ proc flavour {cell} {
   return $flavour
 }
 
+# Buffers on a path that drive its next pin alone, in path order
+proc path_buffers {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
 # Slew: drivers of nets whose loads see more than the limit
 set swaps 0
 foreach net [get_nets *] {
@@ -80,19 +99,7 @@ foreach name $endpoints {
       break
     }
     set swapped 0
-    foreach point [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {![regexp {^(BUF|HB)} $master]} {
-        continue
-      }
-      if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} {
-        continue
-      }
+    foreach cell [path_buffers [lindex [find_timing_paths -path_delay min -to $endpoint] 0]] {
       set from [flavour $cell]
       if {$from eq "R"} {
         continue
@@ -132,17 +139,9 @@ foreach name $endpoints {
       break
     }
     set swapped 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
+    foreach cell [path_buffers $path] {
       set cell_name [get_full_name $cell]
-      if {![regexp {^(BUF|HB)} [get_property $cell ref_name]] || $cell_name in $tried} {
-        continue
-      }
-      if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} {
+      if {$cell_name in $tried} {
         continue
       }
       set from [flavour $cell]
