@@ -290,6 +290,26 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0 (drc PASS)
      - 5,800 (cell_area_um2)
      - r07_second_pass.rst; r7/signoff_tile_whole.txt
+   * - Clock-tree trial on the first pass's placement, test controls free in the flow's SDC (failed)
+     - top
+     - clock tree
+     - \-
+     - \-
+     - 4,226 hold endpoints
+     - \-
+     - \-
+     - \-
+     - r07_second_pass.rst
+   * - Top second pass, placement attempts 1 and 2 (stopped: EST-0104 at chain stitching, DPL-0017 in the port-stage box)
+     - top
+     - placement
+     - -85.1 at resize
+     - -904
+     - \-
+     - \-
+     - \-
+     - \-
+     - r07_second_pass.rst
    * - Top second pass, frozen RTL, global route
      - top
      - global route

@@ -159,7 +159,8 @@ core of 8,868.7 um2). After routing, the flow's final report read -35.8 ps
 setup at ``pr_data[88]``: hold repair before routing had left two HB4 delay
 cells on the input path, which then had 47.8 ps of hold slack at FF. The ECO
 now also swaps buffers on failing setup paths to faster flavours while their
-hold keeps 5 ps (51 swaps), and the report reads -7.2 ps, on ``scan_en`` to a
+hold keeps 5 ps (51 swaps; the hold check after each swap looks at that
+endpoint only, and the swapped buffers each drive one pin), and the report reads -7.2 ps, on ``scan_en`` to a
 clock gate, which sign-off holds by case analysis.
 
 The tile's whole run on this build gives SIGNOFF PASS with all 27 checks:
@@ -180,7 +181,9 @@ stage ran again:
 - Detailed placement stopped on an ``mt_data`` port buffer (DPL-0017): the
   port stage's region of 38.5 um held 1,493 members with the tree buffers and
   port buffers that join it. It is now 77 um tall, half of a channel that
-  holds little else.
+  holds little else. That attempt's resize step had read -85.1 ps (TNS
+  -904 ps) with ideal clocks, worst from ``u_tile3`` to
+  ``u_distrib/ready_sampled[3]``.
 
 .. list-table:: Top second pass, flow figures
    :header-rows: 1
@@ -309,6 +312,13 @@ they pass, and those rows are gone.
    * - Power at TT
      - 218.3 mW
      - 220.3 mW
+
+The select's fanout tree is partly the flow's own doing. The repair that
+builds the test-control trees after chain stitching ran with a fanout limit of
+24 on every net (666 buffers in 155 nets in that step), and the head pointer's
+path in the placement report runs through BUFx2 cells of 24 loads each
+(``fanout10020``, ``fanout9992``). The limit should reach the two test-control
+nets only; that change has not been made or run.
 
 What is left at the port stage is the select: the head pointer drives 127
 two-input selects on the way to ``mt_data``, and ``mt_ready`` reaches the head

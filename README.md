@@ -54,8 +54,8 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
 | `LANES` | 6 to 10 | 6, nearest to 24,000 cells a tile | `runs/r01_lanes_counts.rst` |
 | Pair interval | ceil(240 / LANES) = 40 | 24 cycles (FIGURE pair_interval) | tile bench |
-| Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench, frozen RTL |
-| Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 | tile whole run; `signoff --only mutants` on the frozen top RTL |
+| Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench on the frozen RTL (`--only` run at commit 5c1d93c) |
+| Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 | tile whole run recorded at 80fb405; `signoff --only mutants` on the frozen top RTL at commit 5c1d93c |
 | Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 26,732 top cells at placement, second pass | `make check-targets` |
 | Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow, both passes | `runs/r06_top_clock_route.rst` |
 
@@ -91,10 +91,12 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
 - Top second pass, timing: output setup -17.1 ps at SS on 19 `mt_data`
   endpoints (the port stage's head pointer through its 127-way select), hold
   -15.2 ps at FF from `mt_ready` to the head pointer and the slot flags, and
-  in shift mode -33.6 ps from `rst_n` to the core reset synchronizer. They
-  need a routed ECO with hold cells and a faster select (duplicated head
-  registers would be an RTL change, so only with a reason from these
-  reports).
+  in shift mode -33.6 ps from `rst_n` to the core reset synchronizer. The select's
+  fanout tree is partly the flow's own doing: the repair that builds the
+  test-control trees after chain stitching ran with a fanout limit of 24 on
+  every net, not on those two alone (666 buffers in 155 nets in that step),
+  and split the head pointer's loads over BUFx2 cells of 24 loads each. They
+  need that repair limited to the two nets, and a routed ECO with hold cells.
 - Top second pass, clocks: port skew 68.7 ps at SS (4 of 796 port registers,
   63 at FF) and 109.9 ps of clock slew at TT on the side-A reset copy, which
   the flow moved to a leaf near the mean but far from it. Electrical: 31 pins
