@@ -13,7 +13,7 @@ macros in the middle.
 
 **Status: the tile is signed off; the top is not.** The tile's second build (RTL of commit b8a353a, ECO of commit 9845860) gives SIGNOFF PASS in a whole run with all 27 checks (`runs/r7/signoff_tile_whole.txt`). The top's first pass (RTL 84965aa) had its whole sign-off run at commit 766b53e: 21 checks pass, DRC and LVS among them (`runs/r7/signoff_top_whole_pass1.txt`). The RTL changes that these runs called for are made, and **RTL freeze is declared** (below). The top's second pass, on the frozen RTL with flow a06c5ff, is routed with no violations, filled and streamed to GDS with the tiles (the flow's final report: setup -15.3 ps, hold -23.7 ps, both at the port stage). Nineteen of the command's checks ran on it at commit 2bd8acc (`runs/r7/signoff_top_pass2.txt`): structure, equiv, rtl and levels now pass, as do placement, routing, parasitics, power and the timing constraints; slack, clocks and electrical are down to a few port paths and pins, and ir still fails. Its DRC, LVS, gate-level, crossing and function checks have not run yet.
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 80fb405 with an empty HOME in 44 minutes, beside the top's layout run. The commits after it change documents, records, the pending rows, the scan-shift script and a comment in `flow/checks.mk`; CI does not run the scan-shift script, and `signoff run --only lock,design` passes at both levels with the new rows.
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 69f51ea with an empty HOME in 44 minutes (2,621 s).
 
 ## RTL freeze
 
