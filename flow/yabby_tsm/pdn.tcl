@@ -14,10 +14,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $plan(m5_width) -spacing $plan(m5_spacing) \
   -pitch $plan(m5_pitch) -offset $plan(m5_offset)
+
+# M6 and M7 at half the plan's pitch, for the static drop at the tiles and
+# the index SRAMs. The plan's M6 straps stay where they are, so each tile
+# is still fed at the points its own sign-off assumes.
 add_pdn_stripe -grid top -layer M6 -width $plan(m6_width) -spacing $plan(m6_spacing) \
-  -pitch $plan(m6_pitch) -offset $plan(m6_offset) -extend_to_boundary
+  -pitch [expr {$plan(m6_pitch) / 2}] -offset $plan(m6_offset) -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width $plan(m7_width) -spacing $plan(m7_spacing) \
-  -pitch $plan(m7_pitch) -offset $plan(m7_offset) -extend_to_boundary
+  -pitch [expr {$plan(m7_pitch) / 2}] -offset $plan(m7_offset) -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -31,12 +35,28 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 
 # SRAMs: M5 straps over each macro join its M4 supply pins to M6. They
 # start 1.5 um in, so that no strap hangs over the end of the pins.
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x28} -voltage_domains CORE \
+define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE \
   -halo {2 2 2 2}
 add_pdn_stripe -grid srams -layer M5 -width $plan(m5_width) -spacing $plan(m5_spacing) \
   -pitch $plan(m5_pitch) -offset 1.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# Index SRAMs
+# A 64x28 macro is only 6 um tall, so it meets a single M6 strap of each
+# net. Its own M6 straps, at the widest M6 the rules allow, carry its
+# current to the M7 straps above instead. M5 runs at a quarter of the
+# plan's pitch, and its offset puts a strap pair on the macro's centre
+# line, where the drop analysis feeds each M4 pin.
+define_pdn_grid -name index -macro -cells fakeram7_64x28 -voltage_domains CORE \
+  -halo {2 2 2 2}
+add_pdn_stripe -grid index -layer M5 -width $plan(m5_width) -spacing $plan(m5_spacing) \
+  -pitch 1.35 -offset 1.819
+add_pdn_stripe -grid index -layer M6 -width 0.544 -spacing $plan(m6_spacing) \
+  -pitch 2.7 -offset 1.0
+add_pdn_connect -grid index -layers {M4 M5}
+add_pdn_connect -grid index -layers {M5 M6}
+add_pdn_connect -grid index -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Supply pins on M7 only
 # The core is as wide as the die, so pdngen also makes pins of the M6 strap

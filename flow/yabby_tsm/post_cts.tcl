@@ -153,6 +153,19 @@ foreach side {west east} {
   set driver $tile_root
   foreach tile [lsort -real -index 0 $tiles] {
     lassign $tile distance x y iterm inst_name
+    # Repeaters on a long hop. The first hop runs from the port on the
+    # north edge through the centre to the nearest tile's channel, about
+    # 190 um, and on the second pass the spine buffer there saw 324 ps of
+    # slew at TT and FF. A repeater every 80 um or less, on the straight
+    # line, which for that hop lies over the centre's rows.
+    lassign [$driver getLocation] driver_x driver_y
+    set hop [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set repeaters [expr {int(ceil(double($hop) / (80 * $units))) - 1}]
+    for {set i 1} {$i <= $repeaters} {incr i} {
+      set fraction [expr {double($i) / ($repeaters + 1)}]
+      set driver [add_clock_buffer tile_clock_repeat_[string range $inst_name 2 end]_$i [output_net $driver] {} \
+        [expr {round($driver_x + ($x - $driver_x) * $fraction)}] [expr {round($driver_y + ($y - $driver_y) * $fraction)}]]
+    }
     set spine [add_clock_buffer tile_clock_spine_[string range $inst_name 2 end] [output_net $driver] {} $x $y]
     set tap [add_clock_buffer tile_clock_tap_[string range $inst_name 2 end] [output_net $spine] [list $iterm] $x $y]
     dict set ::tile_taps $inst_name $tap
@@ -436,11 +449,16 @@ proc mean_of {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# The stage's chain of buffers scales with the corner more than the tree's
+# wires do: on the second pass, placed at the spine lag, the stage sat at the
+# port registers' mean at SS and 39 ps after it at FF (sign-off's
+# parasitics). It aims this much earlier, to sit between the two.
+set ::stage_lead 20.0
 set added 1
 set step 0.0
 measure_clocks
 set stage_mean [mean_of $stage_pins]
-while {$::register_mean - $::spine_lag - $stage_mean > $step / 2 && $added < 32} {
+while {$::register_mean - $::spine_lag - $::stage_lead - $stage_mean > $step / 2 && $added < 32} {
   set before $stage_mean
   set first_pin [insert_ahead $first_pin port_stage_clock_$added]
   incr added

@@ -49,6 +49,10 @@ scan_report [concat $groups [list $ring]]
 # its pin here, and one repair with both freed builds the trees behind it.
 # The repair only resized that buffer until a fanout limit was set; the limit
 # holds for this step alone, since the next stage reads the SDC again.
+# Every other net is marked do-not-touch for the repair: on the second pass
+# the limit reached all nets, and 666 buffers split 155 of them, among them
+# the port stage's head pointer, whose 127-way select then missed output
+# setup by 17 ps at SS.
 # The placer's parasitics predate the stitching, and insert_buffer stops on
 # them (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
@@ -60,8 +64,20 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -location [list $x $y] \
     -buffer_name ${port}_input -net_name ${port}_buffered
 }
+set held {}
+foreach net [$block getNets] {
+  if {[$net getName] ni {scan_en_buffered test_mode_buffered} && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
+set before [llength [$block getInsts]]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach net $held {
+  $net setDoNotTouch 0
+}
+utl::info FLW 990 "Test-control trees: [expr {[llength [$block getInsts]] - $before}] buffers, [llength $held] other nets held"
