@@ -49,10 +49,11 @@ scan_report [concat $groups [list $ring]]
 # its pin here, and one repair with both freed builds the trees behind it.
 # The repair only resized that buffer until a fanout limit was set; the limit
 # holds for this step alone, since the next stage reads the SDC again.
-# Every other net is marked do-not-touch for the repair: on the second pass
-# the limit reached all nets, and 666 buffers split 155 of them, among them
-# the port stage's head pointer, whose 127-way select then missed output
-# setup by 17 ps at SS.
+# Buffers that the repair puts on any other net come out again: on the
+# second pass the limit reached all nets, and 666 buffers split 155 of them,
+# among them the port stage's head pointer, whose 127-way select then missed
+# output setup by 17 ps at SS. (Marking the other nets do-not-touch for the
+# repair stopped it with ORD-2018.)
 # The placer's parasitics predate the stitching, and insert_buffer stops on
 # them (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
@@ -64,20 +65,41 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -location [list $x $y] \
     -buffer_name ${port}_input -net_name ${port}_buffered
 }
-set held {}
-foreach net [$block getNets] {
-  if {[$net getName] ni {scan_en_buffered test_mode_buffered} && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
-set before [llength [$block getInsts]]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-foreach net $held {
-  $net setDoNotTouch 0
+
+# The trees: new buffers reached from the two nets through new buffers
+set tree [dict create]
+set nets [list [$block findNet scan_en_buffered] [$block findNet test_mode_buffered]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[$iterm isInputSignal] && ![dict exists $existing $name] && ![dict exists $tree $name]} {
+        dict set tree $name 1
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $next
 }
-utl::info FLW 990 "Test-control trees: [expr {[llength [$block getInsts]] - $before}] buffers, [llength $held] other nets held"
+set others {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name] && ![dict exists $tree $name]} {
+    lappend others $name
+  }
+}
+if {[llength $others] > 0} {
+  remove_buffers {*}[get_cells $others]
+}
+utl::info FLW 990 "Test-control trees: [dict size $tree] buffers kept, [llength $others] on other nets removed"
