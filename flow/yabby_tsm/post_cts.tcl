@@ -590,4 +590,30 @@ foreach entry $movable {
 utl::info FLW 969 "[llength $movable] port registers over 20 ps from the mean, $moved moved to leaves near it"
 measure_clocks
 
+# Reset synchronizer in shift mode
+# In test mode the tester drives rst_n as data into the core synchronizer's
+# first stage, a path that the flow's functional constraints leave untimed
+# for hold. On the second pass sign-off's shift mode found hold -33.6 ps at
+# FF there (u_core_rst_sync/stage1, 7 endpoints at FF, the others through
+# the same net), and the flow's own parasitics -42.0 ps. Two HB4 delay cells
+# (about 34 ps each at FF and 67 ps at SS, from the Liberty tables) go ahead
+# of that D pin; functional setup there had 677 ps to spare.
+set delay_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
+unset_dont_use $delay_cell
+set sync_pins {}
+foreach pin [get_fanout -from [get_ports rst_n] -endpoints_only] {
+  if {[string match {u_core_rst_sync/stage1*/D} [get_full_name $pin]]} {
+    lappend sync_pins $pin
+  }
+}
+if {[llength $sync_pins] != 1} {
+  utl::error FLW 985 "Reset synchronizer: [llength $sync_pins] first-stage D pins behind rst_n, one expected"
+}
+for {set i 0} {$i < 2} {incr i} {
+  insert_buffer -load_pins [lindex $sync_pins 0] -buffer_cell HB4xp67_ASAP7_75t_R \
+    -buffer_name shift_hold_rst_$i -net_name shift_hold_rst_net_$i
+}
+set_dont_use $delay_cell
+utl::info FLW 986 "Reset synchronizer: two delay cells ahead of [get_full_name [lindex $sync_pins 0]]"
+
 source flow/scripts/post_cts.tcl

@@ -77,16 +77,28 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The trees: new buffers reached from the two nets through new buffers
 set tree [dict create]
-set nets [list [$block findNet scan_en_buffered] [$block findNet test_mode_buffered]]
+set nets {}
+foreach port {scan_en test_mode} {
+  set net [[[$block findInst ${port}_input] findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 989 "Test-control tree: no net behind ${port}_input"
+  }
+  lappend nets $net
+}
 while {[llength $nets] > 0} {
   set next {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set name [$inst getName]
-      if {[$iterm isInputSignal] && ![dict exists $existing $name] && ![dict exists $tree $name]} {
-        dict set tree $name 1
-        lappend next [[$inst findITerm Y] getNet]
+      if {![$iterm isInputSignal] || [dict exists $existing $name] || [dict exists $tree $name]} {
+        continue
+      }
+      dict set tree $name 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
       }
     }
   }
