@@ -78,12 +78,18 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The trees: new buffers reached from the two nets through new buffers
 set tree [dict create]
 set nets {}
+# insert_buffer appends a number to the names given, so each tree starts
+# from the buffer that its port now drives.
 foreach port {scan_en test_mode} {
-  set net [[[$block findInst ${port}_input] findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 989 "Test-control tree: no net behind ${port}_input"
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    utl::error FLW 989 "Test-control tree: $port drives [llength $loads] pins, its input buffer alone expected"
   }
-  lappend nets $net
+  foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
 }
 while {[llength $nets] > 0} {
   set next {}
