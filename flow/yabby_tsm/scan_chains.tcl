@@ -97,7 +97,8 @@ while {[llength $nets] > 0} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set name [$inst getName]
-      if {![$iterm isInputSignal] || [dict exists $existing $name] || [dict exists $tree $name]} {
+      if {![$iterm isInputSignal] || [dict exists $existing $name] || [dict exists $tree $name]
+          || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
       dict set tree $name 1
@@ -117,7 +118,16 @@ foreach inst [$block getInsts] {
     lappend others $name
   }
 }
+# remove_buffers strips every buffer when a name does not match, so the
+# count is checked.
 if {[llength $others] > 0} {
-  remove_buffers {*}[get_cells $others]
+  set count [llength [$block getInsts]]
+  remove_buffers {*}$others
+  set removed [expr {$count - [llength [$block getInsts]]}]
+  if {$removed > [llength $others]} {
+    utl::error FLW 987 "Test-control trees: removing [llength $others] buffers took $removed cells"
+  } elseif {$removed < [llength $others]} {
+    utl::warn FLW 988 "Test-control trees: [expr {[llength $others] - $removed}] of [llength $others] buffers on other nets stay"
+  }
 }
-utl::info FLW 990 "Test-control trees: [dict size $tree] buffers kept, [llength $others] on other nets removed"
+utl::info FLW 990 "Test-control trees: [dict size $tree] buffers kept, [llength $others] on other nets to remove"
