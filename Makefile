@@ -194,6 +194,29 @@ $(call stamps,tsm_tile)/eco: $(call stamps,tsm_tile)/eco.inputs
 .PHONY: tile-eco
 tile-eco: $(call stamps,tsm_tile)/eco
 
+# Routed ECO of the top, in the flow variant eco: the port stage's clock,
+# port registers off the mean, shift-mode hold (found in a session of its
+# own with the shift constraints), hold and slew repair, incremental route;
+# then the flow's final report and GDS
+top_eco = $(call eco_results,yabby_tsm)
+$(eval $(call inputs,yabby_tsm,eco,flow/yabby_tsm/eco.tcl flow/yabby_tsm/eco_shift.tcl flow/yabby_tsm/clock_lib.tcl \
+  flow/yabby_tsm/grt.tcl flow/yabby_tsm/legalizer.tcl constraints/yabby_tsm/shift.sdc \
+  $(top_results)/6_final.odb $(top_results)/6_final.sdc $(top_results)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/final))
+$(call stamps,yabby_tsm)/eco: $(call stamps,yabby_tsm)/eco.inputs
+	mkdir -p $(top_eco)
+	for ext in odb sdc spef; do cp $(top_results)/6_final.$$ext $(top_eco)/6_0_eco.$$ext; done
+	cp constraints/yabby_tsm/shift.sdc $(top_eco)/6_0_shift.sdc
+	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=eco run RUN_SCRIPT=flow/yabby_tsm/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift
+	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=eco run RUN_SCRIPT=flow/yabby_tsm/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) $(yabby_tsm_route) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(top_eco)/6_1_fill.sdc $(top_eco)/6_final.sdc
+	touch $@
+
+.PHONY: top-eco
+top-eco: $(call stamps,yabby_tsm)/eco
+
 # Sign-off: whole runs of both levels in their default folders, where the
 # top's levels check finds the tile's, then flat timing and the own checks
 SIGNOFF_OUT = $(BUILD)/signoff
