@@ -219,6 +219,7 @@ top-eco: $(call stamps,yabby_tsm)/eco
 
 # Sign-off: whole runs of both levels in their default folders, where the
 # top's levels check finds the tile's, then flat timing and the own checks
+# on the routed databases
 SIGNOFF_OUT = $(BUILD)/signoff
 FLAT_OUT = $(BUILD)/flat
 
@@ -246,7 +247,8 @@ flat-timing:
 
 signoff:
 	$(MAKE) -k signoff-tile signoff-top
-	$(MAKE) -k flat-timing checks
+	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_results)/6_final.odb \
+	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb
 
 # CI: the tile through placement with its checks, and the top's constraints
 # on its netlist

@@ -14,13 +14,29 @@ SRAM_MODELS = sorted((REPOSITORY / "rtl/models").glob("*.sv"))
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)\b")
 
 
-def cell_model_files():
-    """The kit's cell models, RVT only; dff.v is a Verilator stand-in that clashes"""
+def cell_model_files(work=None, output_delay=None):
+    """The kit's cell models, RVT only; dff.v is a Verilator stand-in that clashes.
+    With output_delay (ns), a copy of each model file written to work gives every
+    flop and latch output (Q, QN) that delay: the models have none, so behind a
+    clock tree a zero-delay run lets a flop whose clock passes more buffers
+    than its neighbour's take that neighbour's new value on the same edge."""
     files = sorted(CELL_MODELS.glob("asap7sc7p5t_*.v")) + [CELL_MODELS / "empty.v"]
     missing = [str(path) for path in files if not path.is_file()]
     if not files or missing:
         fail(f"cell models missing under {CELL_MODELS}: {missing}")
-    return files
+    if output_delay is None:
+        return files
+    copies = []
+    delayed = 0
+    for path in files:
+        text, count = re.subn(r"^(\s*)buf \((QN?),", rf"\1buf #({output_delay}) (\2,", path.read_text(), flags=re.M)
+        delayed += count
+        copy = Path(work) / path.name
+        copy.write_text(text)
+        copies.append(copy)
+    if delayed == 0:
+        fail("no flop or latch output found in the cell models to delay")
+    return copies
 
 
 def rvt_text(text):

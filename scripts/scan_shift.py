@@ -405,7 +405,10 @@ def main():
         copy = out / f"block{index}.sim.v"
         copy.write_text(netlist_sim.rvt_text(Path(path).read_text()))
         sources.append(copy)
-    sources += netlist_sim.cell_model_files() + netlist_sim.SRAM_MODELS
+    # Flop and latch outputs change 50 ps after the clock, so that the run
+    # follows the chains' order rather than the order of zero-delay events
+    # behind the clock tree; hold is sign-off's to judge.
+    sources += netlist_sim.cell_model_files(out, 0.05) + netlist_sim.SRAM_MODELS
     # The window covers the longest chain that the walk found and a balanced
     # share of the flops, so a chain that the walk lost is still measured
     block_longest = max((max(b.lengths) for b in blocks.values()), default=0)
