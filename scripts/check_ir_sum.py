@@ -79,7 +79,11 @@ def read_level(folder, name, corrupt):
             fail(f"ir item drop/{rail} of {name} is not understood: {text!r}")
         pct = number(match.group(1), f"drop/{rail} percent of {name}")
         mv = number(match.group(2), f"drop/{rail} mV of {name}")
-        if pct < 0 or abs(pct * supply_mv / 100 - mv) > 0.006 + 1e-4 * mv:
+        # The item prints its millivolts to three significant digits (24.5,
+        # 26), so they agree within half a unit of the last digit printed.
+        digits = match.group(2).split(".")[1] if "." in match.group(2) else ""
+        tolerance = 0.5 * 10 ** -len(digits) + 1e-4 * mv
+        if pct < 0 or abs(pct * supply_mv / 100 - mv) > tolerance:
             fail(f"drop/{rail} of {name} gives {pct} % and {mv} mV, which do not agree "
                  f"with a {supply_mv:.1f} mV supply")
         drops[rail] = {"pct": pct, "place": match.group(3)}
