@@ -89,7 +89,7 @@ def read_level(folder, name, corrupt):
         drops[rail] = {"pct": pct, "place": match.group(3)}
     if abs(max(drop["pct"] for drop in drops.values()) - worst_pct) > 1e-4:
         fail(f"ir_drop_pct of {name} ({worst_pct}) is not the worst of its rails' items")
-    return {"folder": folder, "supply_mv": supply_mv, "drops": drops}
+    return {"folder": folder, "supply_mv": supply_mv, "drops": drops, "report": report}
 
 
 # The top's drop at the supply pins of the tile copies, from the ir check's
@@ -144,6 +144,15 @@ def main():
 
     tile = read_level(args.tile, TILE, args.corrupt)
     top = read_level(args.top, TOP, args.corrupt)
+    # The top's analysis draws each tile copy's current from the tile's own
+    # run only when its levels check passed; otherwise the tiles draw what
+    # their Liberty states, and the drop at their pins comes out near zero
+    # (0.08 mV on the second pass's whole run, 13.4 mV with the tiles' power).
+    levels = top["report"].get("checks", {}).get("levels")
+    if not isinstance(levels, dict) or levels.get("status") != "pass":
+        status = levels.get("status") if isinstance(levels, dict) else None
+        fail(f"the top's run did not pass its levels check ({status!r}), so its ir check "
+             f"left out the tiles' own power")
     if abs(tile["supply_mv"] - top["supply_mv"]) > 1e-3 * tile["supply_mv"]:
         fail(f"the levels' ir checks use different supplies ({tile['supply_mv']:.1f} and {top['supply_mv']:.1f} mV)")
     supply_mv = tile["supply_mv"]
