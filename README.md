@@ -168,7 +168,8 @@ scripts.
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` (and `top-` alike) | One level through each stage; a stage reruns only when the content of its inputs changes |
 | `make tile-abstract` | Tile LEF and Liberty at SS, TT and FF from the routed tile, each from its own session |
 | `make tile-eco` | Threshold-swap ECO on the routed tile; the top's views and sign-off read its result |
-| `make signoff` | Whole sign-off runs of both levels, flat timing and the own checks |
+| `make top-eco` | Routed ECO of the top (trial, not part of `make signoff`): port stage and port-register clocks, shift-only hold cells, hold and slew repair, incremental route; its detailed route ran at a full route's pace and was stopped (`runs/r08_third_pass.rst`) |
+| `make signoff` | Whole sign-off runs of both levels, then flat timing and the own checks on the routed databases |
 | `make checks`, `make flat-timing`, `make check-ir` | The project's own checks; flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
