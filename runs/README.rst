@@ -330,3 +330,63 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0
      - 5,126 (cell_area_um2)
      - r07_second_pass.rst; r7/signoff_top_pass2.txt
+   * - Top second pass, whole sign-off run with --record
+     - top
+     - sign-off
+     - -17.1
+     - -106.8
+     - -33.6
+     - 0
+     - 0 (drc PASS)
+     - 5,126 (cell_area_um2)
+     - r08_third_pass.rst; r8/signoff_top_whole_pass2.txt
+   * - Tile whole sign-off run again (its ECO GDS written again)
+     - tile
+     - sign-off
+     - +11.1
+     - 0
+     - +0.6
+     - 0
+     - 0 (drc PASS)
+     - 5,800 (cell_area_um2)
+     - r08_third_pass.rst; r8/signoff_tile_whole.txt
+   * - Top routed ECO trial on the second pass (stopped: detailed route at a full route's pace)
+     - top
+     - ECO
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - +504 cells
+     - r08_third_pass.rst; r8/eco_trial_pass2.txt
+   * - Top third pass, placement attempts 1 to 3 (stopped in chain stitching: ORD-2018, then a renamed buffer twice)
+     - top
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r08_third_pass.rst
+   * - Top third pass, global route after repair
+     - top
+     - global route
+     - -43.7
+     - -73.7
+     - \-
+     - 0
+     - \-
+     - \-
+     - r08_third_pass.rst
+   * - Top third pass, routed, sign-off checks (27 of the command's checks, all but drc and mutants)
+     - top
+     - sign-off
+     - -54.6
+     - -79.9
+     - -9.5
+     - 0
+     - 0 (router)
+     - 5,146 (cell_area_um2)
+     - r08_third_pass.rst; r8/signoff_top_pass3.txt

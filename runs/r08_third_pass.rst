@@ -10,7 +10,30 @@ RTL 7679f88, flow a06c5ff, the tile of 9845860), from a worktree of commit
 ff96914 whose ``build/`` held copies of that layout, the tile's views and GDS,
 and the tile's whole-run report. Excerpt: ``r8/signoff_top_whole_pass2.txt``.
 
-RESULT_WHOLE_PASS2
+The run took 9,142 s, most of it DRC. 24 checks pass: lock, placement,
+size, grid, design, structure, equiv, crossings, lvs, parasitics, corners,
+routing, bench, rtl, macros, exceptions, constrained, sdc, coverage, power,
+gatesim, mutants, drc and goals. Open with the second pass's figures, as on
+its earlier ``--only`` run: slack, clocks, electrical and ir. levels failed:
+the tile's ECO GDS had been written again (same database) after the tile's
+whole run, and the command found no run that had judged it. Power then read
+73.6 mW, since the tile copies drew only what their Liberty states, and the
+IR run saw almost no current at the tiles.
+
+The tile's whole run was made again at commit 8884783: SIGNOFF PASS, 28
+checks, its record compared (``r8/signoff_tile_whole.txt``). Then levels,
+power and ir ran again on the top with ``--record``
+(``r8/signoff_top_levels_power_pass2.txt``): levels passes, power 220.27 mW
+with each tile copy at its own 18.33 mW, and the drop unchanged (3.50% and
+3.72%). ``runs/signoff.csv`` took the top's rows from these two runs.
+
+``make check-ir`` first failed on the whole run's report: the VDD item prints
+24.5 mV for 3.4957% of 700 mV (24.47 mV), beyond the script's 6 uV
+tolerance; it now allows half a unit of the last printed digit. It then read
+0.08 mV at the tile pins from that run, where the tiles drew no current of
+their own; it now refuses a top run whose levels check did not pass. On the
+levels, power and ir run it gives 1.919% + 0.565% = 2.484% on VDD and
+2.292% + 0.598% = 2.890% on VSS, against 3% (``r8/check_ir_pass2.txt``).
 
 The project's own checks on the routed second pass
 --------------------------------------------------
@@ -86,13 +109,47 @@ Flow changes (branch of commit ff96914, RTL unchanged at 7679f88):
   (2,055 feed points, from 1,035).
 - ``scan_chains.tcl``: the test-control repair keeps its fanout limit of 24,
   but the buffers it puts on other nets come out again (351 kept in the two
-  trees, 355 removed). Two attempts failed first: marking every other net
-  do-not-touch stopped the repair with ORD-2018, and ``insert_buffer``
-  renames the buffer and net that it is given (``scan_en_input9715``), so a
-  lookup by the given name found nothing.
+  trees, 355 removed). Three placement attempts stopped first, each about
+  10 minutes in: marking every other net do-not-touch stopped the repair
+  with ORD-2018, and twice a lookup by the name given to ``insert_buffer``
+  found nothing, since it appends a number to the buffer's and the net's
+  names (``scan_en_input9715``); the trees now start from the buffer that
+  each port drives.
 - ``post_cts.tcl``: repeaters every 80 um on a spine hop (the first hop, from
   the port on the north edge to the nearest tile's channel, is about 190 um);
   the port stage aims 20 ps before the spine-lag target; two HB4 delay cells
   ahead of ``u_core_rst_sync/stage1`` for shift-mode hold.
 
-RESULT_PASS3
+The run from the fourth placement attempt to GDS took 2 h 56 min on 10
+threads, 1 h 56 min of it in detailed routing (0 violations). The
+clock-tree step put the port stage at 728.0 ps with estimated wires, 17 ps
+earlier than on the second pass, and 26 delay buffers ahead of the tiles'
+taps; hold repair inserted 5,165 buffers there and 396 after global route.
+Global route: no overflow, M6 at 29.7% (28% before the denser straps). The
+flow's final report: setup -48.0 ps at ``scan_in[15]`` to ``u_tile7``, hold
+-14.4 ps at ``mt_ready`` to the head pointer.
+
+The command's checks, all but drc and mutants, with ``--only`` and
+``--record`` at commit 76f4e90 (``r8/signoff_top_pass3.txt``): 23 pass;
+ir's two items pass (1.8644% VDD, 13.1 mV; 1.8511% VSS, 13 mV) and it failed
+only on the second pass's pending row, now removed. Open:
+
+- slack: setup -54.6 ps at SS, ``scan_in[15]`` and ``scan_in[14]`` to
+  ``u_tile7``. The removal of the repair's buffers on other nets took the
+  long-wire buffers of these west-to-east nets too; the slew repair that
+  follows put fewer back, with gaps of up to 237 ps of slew. Hold -9.5 ps
+  at SS on scan paths, -6.9 ps at FF from ``mt_ready`` to the head pointer
+  (-15.2 ps before). Output setup and the reset synchronizer's shift-mode
+  hold pass.
+- clocks: port skew 65.0 ps at SS with 166 of 797 port registers over. From
+  the check's own arrivals: the port stage sits 41 to 61 ps before the
+  reference at SS and 7 to 28 ps before it at FF (second pass: 0 at SS, +39
+  at FF). The stage hangs on the spine, whose first hop now has two
+  repeaters; the 38 ps lag that the flow allows for was measured on the
+  unrepeated spine, and the 20 ps lead came on top. About one chain buffer
+  more (26 ps slow, 15 ps fast with the flow's parasitics on the second pass)
+  would centre it. Clock slew 69.6 ps at TT at ``u_egress/out_data[45]``.
+- electrical: 62 pins over 320 ps at SS (worst 398 ps), among them the
+  scan-enable tree's buffers and pins, 8 at TT and 2 at FF.
+
+PASS3_MORE

@@ -9,11 +9,11 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level, second pass after global route (frozen RTL 7679f88, flow a06c5ff), with the same cell placement as the routed database: tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass2_grt.png)
+![Top level, third pass, routed (frozen RTL 7679f88, flow of the merge of branch pass3): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass3_routed.png)
 
-**Status: the tile is signed off; the top is not.** The tile's second build (RTL of commit b8a353a, ECO of commit 9845860) gives SIGNOFF PASS in a whole run with all 27 checks (`runs/r7/signoff_tile_whole.txt`). The top's first pass (RTL 84965aa) had its whole sign-off run at commit 766b53e: 21 checks pass, DRC and LVS among them (`runs/r7/signoff_top_whole_pass1.txt`). The RTL changes that these runs called for are made, and **RTL freeze is declared** (below). The top's second pass, on the frozen RTL with flow a06c5ff, is routed with no violations, filled and streamed to GDS with the tiles (the flow's final report: setup -15.3 ps, hold -23.7 ps, both at the port stage). Nineteen of the command's checks ran on it at commit 2bd8acc (`runs/r7/signoff_top_pass2.txt`): structure, equiv, rtl and levels now pass, as do placement, routing, parasitics, power and the timing constraints; slack, clocks and electrical are down to a few port paths and pins, and ir still fails. Its DRC, LVS, gate-level, crossing and function checks have not run yet.
+**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC_PASS3_SENTENCE **RTL freeze is declared** (below).
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 69f51ea with an empty HOME in 44 minutes (2,621 s).
+CI_SENTENCE
 
 ## RTL freeze
 
@@ -30,34 +30,35 @@ The frozen outline is a die of 745.200 x 149.040 um (5:1). The tile's 5,139.8 um
 ## Targets and measured results
 
 The tile's figures are the command's own, from its whole run with
-extracted parasitics. The top's sign-off figures are from the first pass's
-whole run; the SRAM views are typical only and the tile's views are
+extracted parasitics. The top's figures are from the third pass's checks
+(`runs/r8/signoff_top_pass3.txt`, commit 76f4e90) unless a row says
+otherwise; the SRAM views are typical only and the tile's views are
 abstracts, so every top-level timing figure is an estimate. Records are in
 `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, second pass: every internal path meets setup and hold at every corner; output setup -17.1 ps at SS (`mt_data` from the port stage's head pointer), hold -15.2 ps at FF (`mt_ready` to the head pointer) and, in shift mode, -33.6 ps (`rst_n` to the synchronizer) | tile whole run, recorded at commit 80fb405; top checks at 2bd8acc (`runs/r7/signoff_top_pass2.txt`) |
-| Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top whole run, first pass |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation | tile whole run; `make check-scan-tile` on the routed tile, `make check-scan-top` on the second pass's placement |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, third pass: setup -54.6 ps at SS on two paths from `scan_in` across the die into `u_tile7` (every other path meets setup; output setup at the port stage, -17.1 ps on the second pass, passes), hold -9.5 ps at SS on scan paths and -6.9 ps at FF (`mt_ready` to the head pointer, -15.2 ps on the second pass); the reset synchronizer's shift-mode hold (-33.6 ps on the second pass) passes | tile whole run at 8884783; top third pass |
+| Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top, second pass's whole run and third pass |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second SCAN_PASS3 |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
-| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew 68.7 ps against 44.4 ps on the second pass (4 of 796 port registers at SS, 63 at FF), 150.6 ps on the first | top checks, second pass |
-| Clock insertion at the top | top balanced to the tiles' own insertion | second pass: tiles' registers 745.4 to 767.7 ps against a register mean of 794.4 ps with estimated wires, aimed 38 ps early for the spine's measured lag | top second pass, clock-tree stage |
-| Outline | 5:1 | 745.2 x 149.04 um (5.000) | `make check-targets` on the second pass's placement |
+| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew 65.0 ps against 44.4 ps at SS on the third pass (166 of 797 port registers, most of them the port stage, 41 to 61 ps early), 68.7 ps (4 registers) on the second | top, third and second pass |
+| Clock insertion at the top | top balanced to the tiles' own insertion | third pass: tiles' registers 754.1 to 776.8 ps against a register mean of 792.6 ps with estimated wires, aimed 38 ps early for the spine's lag as measured on the first pass; the spine's new repeaters make that lag too large (port stage early) | top third pass, clock-tree stage |
+| Outline | 5:1 | 745.2 x 149.04 um (5.000) | `make check-targets` on the routed passes |
 | Tile utilization | 58% at start | 57.65% placed, 65.4% of the core after routing (5,800.2 um2 of cells) | `make check-targets`; tile whole run |
 | Channels | at most 12 um | 10.044 um | `make check-targets` |
-| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, both passes (routing PASS) | tile whole run; top checks, second pass |
-| SLVT share | at most 28% of cells | tile 23.15%, top 12.88% at placement, block 22.31% | `make check-targets`, second pass |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top 3.50% VDD and 3.72% VSS at the small SRAM `u_index_a` (ir fails, both passes); `make check-ir` not run on the second pass | tile whole run; top checks, second pass |
-| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.3 mW on the top bench's workload, second pass, tiles included | tile whole run; top checks, second pass |
+| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, all three passes (routing PASS) | tile whole run; top passes |
+| SLVT share | at most 28% of cells | tile 23.15%, top 10.99% (3,674 of 33,430 cells), block 21.93% with its eight tiles | `make check-targets` on the routed third pass |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top, third pass: 1.86% VDD (13.1 mV) and 1.85% VSS (13 mV) with the half-pitch M6/M7 grid and the index SRAMs' own straps (3.50% and 3.72% before); tile plus top 1.45% VDD and 1.62% VSS at the tile pins | tile whole run; top third pass; `make check-ir` (`runs/r8/check_ir_pass3.txt`) |
+| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.9 mW on the top bench's workload, third pass, each tile copy with its own run's 18.33 mW | tile whole run; top third pass |
 | Pair delivery | at most 4 cycles | 3 cycles (k + 3), asserted in the RTL | top bench |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
 | `LANES` | 6 to 10 | 6, nearest to 24,000 cells a tile | `runs/r01_lanes_counts.rst` |
 | Pair interval | ceil(240 / LANES) = 40 | 24 cycles (FIGURE pair_interval) | tile bench |
 | Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench on the frozen RTL (`--only` run at commit 5c1d93c) |
-| Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 | tile whole run recorded at 80fb405; `signoff --only mutants` on the frozen top RTL at commit 5c1d93c |
-| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 26,732 top cells at placement, second pass | `make check-targets` |
-| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow, both passes | `runs/r06_top_clock_route.rst` |
+| Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 (mutants PASS at both levels) | tile whole run at 8884783; top second pass's whole run |
+| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,430 top cells after routing without taps and filler (clock and hold buffers included), third pass | `make check-targets` |
+| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst` |
 
 ## Closed and open
 
@@ -68,70 +69,63 @@ Closed:
   stage at its ports (`make check-mt-stage`).
 - Reference model, tile and top RTL, both benches (tile 6 runs, top 12), and
   the mutants of both levels above the bar (29 of 30 each).
-- Tile: signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` recorded),
-  with views at SS, TT and FF from the routed tile, each from a session of
-  its own.
-- Top first pass: routed with no violations, filled, streamed to GDS with the
-  tiles, and its whole sign-off run recorded: DRC, LVS, gate-level
-  simulation, crossings, power and routing pass.
-- Top second pass on the frozen RTL: routed with no violations, filled and
-  streamed to GDS; structure, equiv, rtl and levels, which failed on the
-  first pass, pass.
-- Top global route converges with no overflow in under two minutes
-  (`runs/r06_top_clock_route.rst`).
+- Tile: signed off (SIGNOFF PASS, 28 checks, record compared), with views at
+  SS, TT and FF from the routed tile, each from a session of its own.
+- Top, first and second pass: routed with no violations, filled, streamed to
+  GDS with the tiles, each with a whole sign-off run; the second pass's run
+  is recorded in `runs/signoff.csv` and passes DRC, LVS, gate-level
+  simulation, crossings, bench, mutants, structure, equiv and rtl.
+- Top third pass: routed with no violations and streamed to GDS; IR drop
+  passes (1.86% and 1.85% against 2%), as do LVS, gate-level simulation,
+  crossings, the port stage's output setup and the reset synchronizer's
+  shift-mode hold; its figures are recorded in `runs/signoff.csv`.
 - RTL freeze, with the outline.
-- The project's own checks (`flow/checks.mk`): scan shift through every chain,
-  the four-state run after each reset, the SLVT, utilization, channel and
-  aspect targets, the IR drop of tile plus top (`make check-ir`), the port
-  stage's equivalence proof and flat timing (run on both passes), each seen
-  to fail on a bad input.
+- The project's own checks (`flow/checks.mk`), each seen to fail on a bad
+  input: scan shift through every chain and the four-state run after each
+  reset, both on the routed netlists of both levels; the SLVT, utilization,
+  channel and aspect targets; the IR drop of tile plus top (`make check-ir`,
+  1.45% and 1.62% of 3% on the third pass); the port stage's equivalence
+  proof; flat timing (run on all three passes).
 
 Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
 
-- Top second pass, timing: output setup -17.1 ps at SS on 19 `mt_data`
-  endpoints (the port stage's head pointer through its 127-way select), hold
-  -15.2 ps at FF from `mt_ready` to the head pointer and the slot flags, and
-  in shift mode -33.6 ps from `rst_n` to the core reset synchronizer. The select's
-  fanout tree is partly the flow's own doing: the repair that builds the
-  test-control trees after chain stitching ran with a fanout limit of 24 on
-  every net, not on those two alone (666 buffers in 155 nets in that step),
-  and split the head pointer's loads over BUFx2 cells of 24 loads each. They
-  need that repair limited to the two nets, and a routed ECO with hold cells.
-- Top second pass, clocks: port skew 68.7 ps at SS (4 of 796 port registers,
-  63 at FF) and 109.9 ps of clock slew at TT on the side-A reset copy, which
-  the flow moved to a leaf near the mean but far from it. Electrical: 31 pins
-  over 320 ps at SS (worst 426 ps), one at TT and FF.
-- Top second pass, not yet run: DRC, LVS, gate-level simulation, crossings,
-  the function checks, a whole run with `--record`, `make check-ir`, and the
-  four-state check on its netlist. The scan shift passes through all 17
-  chains of its placement, each entering its tile from the port
-  (`runs/r7/scan_shift_top_pass2.txt`), but has not run on the routed
-  netlist.
-- Top IR drop: 3.50% (VDD) and 3.72% (VSS) against 2% on both passes, worst
-  at the small SRAMs, whose 6 um tall macro grid reaches at most one M6 strap
-  of each net, and 2.07% at the end tiles. The grid is the same in both.
-  A grid with M6 and M7 at half pitch and M6 straps of the index SRAMs' own
-  reads 1.27% and 1.88% by the body of the command's IR script on the first
-  pass (`runs/r7/pdn_ir_candidate.patch`, `runs/r07_second_pass.rst`); it
-  waits for a routed layout and DRC.
-- Top record: `runs/signoff.csv` has no row for the top until a whole run with
-  `--record`; the first pass's run was made without it.
-- Flat timing on the second pass fails by little: func slow setup -73.1 ps
-  on three `scan_in` ports that now feed the east tiles' chains straight from
-  the west edge (between flops +6.3 ps), func fast hold -2.0 ps at a tile's
-  input register and shift fast hold -0.6 ps; shift slow passes
-  (`runs/r7/flat_timing_pass2.txt`). On the first pass it failed by up to
-  -105.1 ps at the port stage.
+- Top third pass, timing: setup -54.6 ps at SS from `scan_in[14]` and
+  `scan_in[15]` on the west edge to `u_tile7`'s scan inputs. The flow now
+  takes out the buffers that the test-control repair puts on other nets
+  (it had split the head pointer's select on the second pass), and so also
+  the long-wire buffers of these two nets; the removal must keep buffers on
+  nets that the fanout limit did not split. Hold -9.5 ps at SS on scan paths
+  and -6.9 ps at FF from `mt_ready` to the head pointer (11 endpoints).
+- Top third pass, clocks: port skew 65.0 ps at SS (166 of 797 port
+  registers, mostly the port stage 41 to 61 ps before the mean; 7 to 28 ps
+  at FF). The spine that feeds the stage now has repeaters on its 190 um
+  first hop, which removed its slew miss but made it faster than the 38 ps
+  lag the flow allows for, and the stage's new 20 ps lead added to it. The
+  lag and lead must be measured again on this layout (the stage wants about
+  one chain buffer more). Clock slew 69.6 ps at TT at one leaf (21 pins).
+- Top third pass, electrical: 62 pins over 320 ps at SS (worst 398 ps,
+  among them the scan-enable tree), 8 at TT, 2 at FF.
+- Top third pass, not run: drc DRC_P3_OPEN, mutants (RTL and bench unchanged
+  since the second pass's whole run, where they pass), and no whole run.
+- Routed ECO of the top (`make top-eco`, trial): its clock and hold steps
+  worked on the second pass, but its detailed route ran at a full route's
+  pace and was stopped; it needs the changed nets routed alone, with the
+  others held (`runs/r08_third_pass.rst`).
+- Flat timing FLAT_P3_OPEN
 - Surviving mutants: the tile's number 23 is unobservable by a
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
   (runs outside the sign-off command, not kept in the repository). The top's
   number 6 (a clock gate's test enable stuck low in `u_tile1`) shows only
   with `scan_en` high, and the command's bench runs never shift. The
   project's scan-shift check catches that fault: with a tile clock gate's
-  test enable tied low (`make check-scan-tile CHECK_CORRUPT=gate-test`, and
-  by hand at `u_rf/g_gate[46]`, the mutant's own gate) both tile chains stop
-  passing the pattern, where the routed tile's netlist passes. The command
-  still counts it as a survivor.
+  test enable tied low (`make check-scan-tile CHECK_CORRUPT=gate-test`) both
+  tile chains stop passing the pattern, where the routed tile's netlist
+  passes. The command still counts it as a survivor.
+- The scan-shift check gives every flop and latch output 50 ps in its copies
+  of the kit's models: without it, two top chains of the routed second pass
+  lost a flop to zero-delay races behind the clock tree
+  (`runs/r8/checks_routed_pass2.txt`). Hold on those paths is sign-off's to
+  judge.
 - The single-module proofs behind commit 7679f88 (yosys sat and
   `equiv_induct` for `tsm_stepmul` and `tsm_pairgen`) ran outside the
   repository; `tsm_distrib` and `tsm_feeder` rest on the bench and the rtl
