@@ -152,4 +152,23 @@ only on the second pass's pending row, now removed. Open:
 - electrical: 62 pins over 320 ps at SS (worst 398 ps), among them the
   scan-enable tree's buffers and pins, 8 at TT and 2 at FF.
 
-PASS3_MORE
+drc ran on its own with 8 threads (``r8/signoff_top_pass3_drc.txt``): PASS
+in 3,849 s, the deck on 225 of the die's 1,125 windows (108,932 markers in
+the 17 rules that the command does not judge). mutants did not run: RTL and
+bench are those of the second pass's whole run, where they pass.
+
+The project's own checks on the routed third pass
+(``r8/checks_routed_pass3.txt``): scan shift through all 17 top chains and
+both tile chains, the four X runs and the targets pass (top SLVT 10.99%).
+``make check-ir``: 1.454% VDD and 1.621% VSS of 3% (``r8/check_ir_pass3.txt``).
+
+Flat timing (``r8/flat_timing_pass3.txt``): func slow setup -137.2 ps on the
+scan inputs into tiles 7 and 5, between flops +15.2 ps; func fast hold
+-15.6 ps at ``mt_ready`` and ``sb_data`` paths, between flops -4.2 ps; shift
+fast hold -4.9 ps; shift slow passes.
+
+For the next pass: keep the long-wire buffers when the test-control repair's
+other buffers come out (take out only buffers on nets that the fanout limit
+split); measure the spine lag and the stage lead again on this layout (about
+one chain buffer more for the stage); and route the ECO's changed nets alone
+so that a routed ECO can take the last hold and slew misses.

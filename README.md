@@ -11,7 +11,7 @@ macros in the middle.
 
 ![Top level, third pass, routed (frozen RTL 7679f88, flow of the merge of branch pass3): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass3_routed.png)
 
-**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC_PASS3_SENTENCE **RTL freeze is declared** (below).
+**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). **RTL freeze is declared** (below).
 
 CI_SENTENCE
 
@@ -40,7 +40,7 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 |---|---|---|---|
 | Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, third pass: setup -54.6 ps at SS on two paths from `scan_in` across the die into `u_tile7` (every other path meets setup; output setup at the port stage, -17.1 ps on the second pass, passes), hold -9.5 ps at SS on scan paths and -6.9 ps at FF (`mt_ready` to the head pointer, -15.2 ps on the second pass); the reset synchronizer's shift-mode hold (-33.6 ps on the second pass) passes | tile whole run at 8884783; top third pass |
 | Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top, second pass's whole run and third pass |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second SCAN_PASS3 |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second and third passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`) |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
 | Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew 65.0 ps against 44.4 ps at SS on the third pass (166 of 797 port registers, most of them the port stage, 41 to 61 ps early), 68.7 ps (4 registers) on the second | top, third and second pass |
 | Clock insertion at the top | top balanced to the tiles' own insertion | third pass: tiles' registers 754.1 to 776.8 ps against a register mean of 792.6 ps with estimated wires, aimed 38 ps early for the spine's lag as measured on the first pass; the spine's new repeaters make that lag too large (port stage early) | top third pass, clock-tree stage |
@@ -58,7 +58,7 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 | Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench on the frozen RTL (`--only` run at commit 5c1d93c) |
 | Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 (mutants PASS at both levels) | tile whole run at 8884783; top second pass's whole run |
 | Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,430 top cells after routing without taps and filler (clock and hold buffers included), third pass | `make check-targets` |
-| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst` |
+| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst`; `runs/r08_third_pass.rst` |
 
 ## Closed and open
 
@@ -73,19 +73,19 @@ Closed:
   SS, TT and FF from the routed tile, each from a session of its own.
 - Top, first and second pass: routed with no violations, filled, streamed to
   GDS with the tiles, each with a whole sign-off run; the second pass's run
-  is recorded in `runs/signoff.csv` and passes DRC, LVS, gate-level
-  simulation, crossings, bench, mutants, structure, equiv and rtl.
+  was made with `--record` and passes DRC, LVS, gate-level simulation,
+  crossings, bench, mutants, structure, equiv and rtl.
 - Top third pass: routed with no violations and streamed to GDS; IR drop
-  passes (1.86% and 1.85% against 2%), as do LVS, gate-level simulation,
+  passes (1.86% and 1.85% against 2%), as do DRC, LVS, gate-level simulation,
   crossings, the port stage's output setup and the reset synchronizer's
-  shift-mode hold; its figures are recorded in `runs/signoff.csv`.
+  shift-mode hold; its checks renewed the top's rows of `runs/signoff.csv`.
 - RTL freeze, with the outline.
 - The project's own checks (`flow/checks.mk`), each seen to fail on a bad
   input: scan shift through every chain and the four-state run after each
   reset, both on the routed netlists of both levels; the SLVT, utilization,
   channel and aspect targets; the IR drop of tile plus top (`make check-ir`,
   1.45% and 1.62% of 3% on the third pass); the port stage's equivalence
-  proof; flat timing (run on all three passes).
+  proof; flat timing (run on all three passes, failing as listed below).
 
 Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
 
@@ -105,13 +105,18 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   one chain buffer more). Clock slew 69.6 ps at TT at one leaf (21 pins).
 - Top third pass, electrical: 62 pins over 320 ps at SS (worst 398 ps,
   among them the scan-enable tree), 8 at TT, 2 at FF.
-- Top third pass, not run: drc DRC_P3_OPEN, mutants (RTL and bench unchanged
-  since the second pass's whole run, where they pass), and no whole run.
+- Top third pass, not run: mutants (RTL and bench unchanged since the
+  second pass's whole run, where they pass); its checks ran as two `--only`
+  runs (all but mutants), not as one whole run.
 - Routed ECO of the top (`make top-eco`, trial): its clock and hold steps
   worked on the second pass, but its detailed route ran at a full route's
   pace and was stopped; it needs the changed nets routed alone, with the
   others held (`runs/r08_third_pass.rst`).
-- Flat timing FLAT_P3_OPEN
+- Flat timing on the third pass (`runs/r8/flat_timing_pass3.txt`): func
+  slow setup -137.2 ps on the scan inputs that cross the die into tiles 7
+  and 5 (between flops +15.2 ps), func fast hold -15.6 ps at the same port
+  paths as the top's own hold misses (between flops -4.2 ps), shift fast
+  hold -4.9 ps; shift slow passes.
 - Surviving mutants: the tile's number 23 is unobservable by a
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
   (runs outside the sign-off command, not kept in the repository). The top's
