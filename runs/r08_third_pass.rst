@@ -101,7 +101,7 @@ hold findings went into the third pass's flow instead.
 Third pass
 ----------
 
-Flow changes (branch of commit ff96914, RTL unchanged at 7679f88):
+Flow changes (branch of commit ff96914, last flow commit 67cbb39, RTL unchanged at 7679f88):
 
 - ``pdn.tcl``: the grid of ``r7/pdn_ir_candidate.patch`` (M6 and M7 at half
   the plan's pitch, the index SRAMs' own M6 straps); ``[power] sources``
