@@ -1,7 +1,5 @@
-# Clock procedures shared by the top's routed ECO (eco.tcl). The clock-tree
-# step (post_cts.tcl) holds its own copy of ungated_from_port and a
-# port-register list by name; it takes them from here at its next change,
-# which reruns the tree.
+# Clock procedures of the top, shared by the clock-tree step (post_cts.tcl)
+# and the routed ECO (eco.tcl)
 
 # Whether a clock net is reached from the port through buffers and
 # inverters only, never through a clock gate, with the clock upright
@@ -44,6 +42,38 @@ proc ungated_from_port {net port} {
   return 0
 }
 
+# A clock buffer of master ::clock_buffer at x y (DBU), driven by the net
+# input, driving the iterms in output from a new clock net NAME_net
+proc add_clock_buffer {name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::clock_buffer $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  if {$output ne ""} {
+    foreach iterm $output {
+      $iterm connect $net
+    }
+  }
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+# The instance that drives a net, or NULL
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 # Registers on the data ports' paths, as timing cells: the fan-out of the
 # data inputs and the fan-in of the outputs, scan, test and reset ports left
 # out; clock gates, SRAMs and tiles are no port registers here
@@ -74,4 +104,13 @@ proc clock_pin_of {cell} {
     }
   }
   return ""
+}
+
+# The port registers' full names, as a dict for lookups
+proc port_registers {} {
+  set names [dict create]
+  foreach cell [port_register_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  return $names
 }

@@ -201,15 +201,7 @@ if {[llength $chain] >= 2} {
     set inst [lindex $chain end]
     set pin [$inst findITerm A]
     set input [$pin getNet]
-    set new [odb::dbInst_create $block $clock_buffer port_stage_clock_[llength $chain]]
-    $new setLocation {*}[$inst getLocation]
-    $new setPlacementStatus PLACED
-    set net [odb::dbNet_create $block port_stage_clock_[llength $chain]_net]
-    $net setSigType CLOCK
-    [$new findITerm A] connect $input
-    [$new findITerm Y] connect $net
-    $pin disconnect
-    $pin connect $net
+    set new [add_clock_buffer port_stage_clock_[llength $chain] $input [list $pin] {*}[$inst getLocation]]
     touch $input
     lappend chain $new
   }
@@ -232,14 +224,6 @@ proc ungated {net} {
     dict set ::checked $name [ungated_from_port $net clk]
   }
   return [dict get $::checked $name]
-}
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
 }
 set stage_nets [dict create]
 foreach pin $stage_pins {

@@ -5,45 +5,9 @@
 
 set block [ord::get_db_block]
 
-# Leaf nets of the ungated tree: follow each driver back to the clock port
-proc ungated_from_port {net port} {
-  set inversions 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port && [$bterm getIoType] eq "INPUT"} {
-        return [expr {$inversions % 2 == 0}]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    set cell [$master getName]
-    if {[string match BUF* $cell] || [string match CKBUF* $cell] || [string match HB* $cell]} {
-    } elseif {[string match INV* $cell] || [string match CKINV* $cell]} {
-      incr inversions
-    } else {
-      return 0
-    }
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq ""} {
-      return 0
-    }
-    set net $input
-  }
-  return 0
-}
+# Shared clock procedures: ungated_from_port, add_clock_buffer, output_net,
+# leaf_driver, port_registers
+source flow/yabby_tsm/clock_lib.tcl
 
 set leaves {}
 set checked [dict create]
@@ -103,26 +67,6 @@ set units [$block getDefUnits]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMin] - 4 * $units}]
-
-proc add_clock_buffer {name input output x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::clock_buffer $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  if {$output ne ""} {
-    foreach iterm $output {
-      $iterm connect $net
-    }
-  }
-  return $inst
-}
-
-proc output_net {inst} {
-  return [[$inst findITerm Y] getNet]
-}
 
 # Remove a net left without loads, with the buffers that fed only it
 proc remove_unloaded {net} {
@@ -294,15 +238,6 @@ foreach cell [get_cells u_mt_stage/*] {
 }
 if {[llength $stage_pins] == 0} {
   utl::error FLW 961 "Port stage: no clocked register found"
-}
-
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
 }
 
 # A leaf that also clocks registers outside the stage gives them up first:
@@ -508,22 +443,6 @@ measure_clocks
 # 150 ps late. A port register of the ungated tree that is more than 20 ps
 # off moves to the nearest ungated leaf, within 50 um, whose registers
 # arrive within 10 ps of the mean. The port stage keeps its own leaves.
-proc port_registers {} {
-  set data_ports {}
-  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    if {![regexp {^(scan_|test_mode|rst_n|ring_rst_n)} [get_full_name $port]]} {
-      lappend data_ports $port
-    }
-  }
-  set cells [concat [get_fanout -from $data_ports -endpoints_only -only_cells] \
-    [get_fanin -to $data_ports -startpoints_only -only_cells]]
-  set names [dict create]
-  foreach cell $cells {
-    dict set names [get_full_name $cell] 1
-  }
-  return $names
-}
-
 set port_names [port_registers]
 set leaf_totals [dict create]
 set movable {}
