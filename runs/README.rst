@@ -387,6 +387,26 @@ DRC from the router. A dash means the run did not reach that stage.
      - -79.9
      - -9.5
      - 0
-     - 0 (router)
+     - 0 (drc PASS, run on its own)
      - 5,146 (cell_area_um2)
-     - r08_third_pass.rst; r8/signoff_top_pass3.txt
+     - r08_third_pass.rst; r8/signoff_top_pass3.txt; r8/signoff_top_pass3_drc.txt
+   * - Own checks on the routed second pass (scan shift failed on 2 of 17 top chains with zero-delay models; passes with 50 ps from clock to output)
+     - both
+     - own checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r08_third_pass.rst; r8/checks_routed_pass2.txt; r8/check_ir_pass2.txt
+   * - Flat timing and own checks on the routed third pass
+     - both
+     - flat timing
+     - -137.2
+     - -277.6
+     - -15.6
+     - \-
+     - \-
+     - \-
+     - r08_third_pass.rst; r8/flat_timing_pass3.txt; r8/checks_routed_pass3.txt; r8/check_ir_pass3.txt

@@ -170,5 +170,20 @@ fast hold -4.9 ps; shift slow passes.
 For the next pass: keep the long-wire buffers when the test-control repair's
 other buffers come out (take out only buffers on nets that the fanout limit
 split); measure the spine lag and the stage lead again on this layout (about
-one chain buffer more for the stage); and route the ECO's changed nets alone
-so that a routed ECO can take the last hold and slew misses.
+one chain buffer more for the stage); take the reset synchronizer's delay
+cells from a shift-mode timing session (as ``eco_shift.tcl`` does) instead
+of a fixed two; and route the ECO's changed nets alone so that a routed ECO
+can take the last hold and slew misses.
+
+Clock procedures in one place
+-----------------------------
+
+After the third pass, ``post_cts.tcl`` and ``eco.tcl`` take
+``ungated_from_port``, ``add_clock_buffer``, ``output_net``, ``leaf_driver``
+and ``port_registers`` from ``flow/yabby_tsm/clock_lib.tcl``, which is now an
+input of the tree stage. The top's tree stage was run again on the third
+pass's placement with 10 threads in a copy of its build folder (commit
+d8af39e): the same log figures (16 alignment buffers, port stage at
+728.0 ps, 26 delay buffers ahead of the taps), and ``4_cts.odb`` and
+``4_cts.sdc`` byte for byte equal to the third pass's, so the stages after
+it stand for the new scripts.
