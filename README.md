@@ -13,7 +13,7 @@ macros in the middle.
 
 **Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). **RTL freeze is declared** (below).
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit a244eb0 with an empty HOME in 43 minutes (2,571 s); the commits after it change only `README.md`, `runs/` and `signoff/pending`.
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit d8af39e with an empty HOME in 38 minutes (2,290 s); the commits after it change only `README.md` and `runs/`.
 
 ## RTL freeze
 
@@ -108,10 +108,12 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
 - Top third pass, not run: mutants (RTL and bench unchanged since the
   second pass's whole run, where they pass); its checks ran as two `--only`
   runs (all but mutants), not as one whole run.
-- Routed ECO of the top (`make top-eco`, trial): its clock and hold steps
-  worked on the second pass, but its detailed route ran at a full route's
-  pace and was stopped; it needs the changed nets routed alone, with the
-  others held (`runs/r08_third_pass.rst`).
+- Routed ECO of the top (`make top-eco`, trial): on the second pass its
+  clock and hold steps ran (one port-stage buffer out, 408 hold and 73 slew
+  buffers in), but its detailed route ran at a full route's pace and was
+  stopped, so no sign-off check has seen its result; it needs the changed
+  nets routed alone, with the others held. The script's later version has
+  not run (`runs/r08_third_pass.rst`).
 - Flat timing on the third pass (`runs/r8/flat_timing_pass3.txt`): func
   slow setup -137.2 ps on the scan inputs that cross the die into tiles 7
   and 5 (between flops +15.2 ps), func fast hold -15.6 ps at the same port
