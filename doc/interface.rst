@@ -54,7 +54,9 @@ Scan chains 0 to 15 each run through one chain of one tile (chain ``2t + c``
 holds chain ``c`` of tile ``t``) and then through top-level flip-flops of the
 ``clk`` domain, so ``scan_in`` enters the tile directly, as in the RTL. Chain 16
 holds the ``ring_clk`` flip-flops. In functional mode
-``scan_en`` and ``test_mode`` are low.
+``scan_en`` and ``test_mode`` are low, and no register samples ``scan_in``,
+so the scan inputs have a setup budget only in shift mode, where both clocks
+run at 10 ns.
 
 Segment record
 --------------

@@ -3,7 +3,9 @@
 # CHECK_CORRUPT spoils the input on purpose, to see a check fail: cut, skip or
 # gate-test (a clock gate's test enable tied low) for the scan runs, no-reset
 # or force-x for the X runs, slvt, utilization, channel or aspect for the
-# targets, and ir-drop or ir-rail for the IR drop of both levels. MT_STAGE_RTL puts another port stage into its equivalence proof.
+# targets, ir-drop or ir-rail for the IR drop of both levels, and d-pin or
+# se-tie (a chain head takes its scan input on D, or its SE is tied high) for
+# the scan-path proof. MT_STAGE_RTL puts another port stage into its equivalence proof.
 
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TILE_ODB ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/base/3_place.odb
@@ -21,9 +23,9 @@ check_corrupt = $(if $(CHECK_CORRUPT),--corrupt $(CHECK_CORRUPT))
 check_netlist = mkdir -p $(@D) && CHECK_ODB=$< CHECK_NETLIST=$@ \
   openroad -exit -no_init -no_splash scripts/write_netlist.tcl > $@.log
 
-.PHONY: checks check-scan-tile check-scan-top check-xprop check-xprop-tile check-xprop-top \
+.PHONY: checks check-scan-tile check-scan-top check-scan-paths check-xprop check-xprop-tile check-xprop-top \
   check-xprop-tile-netlist check-xprop-top-netlist check-targets check-ir check-mt-stage
-checks: check-scan-tile check-scan-top check-xprop check-targets check-ir check-mt-stage
+checks: check-scan-tile check-scan-top check-scan-paths check-xprop check-targets check-ir check-mt-stage
 
 $(CHECK_DIR)/tsm_tile.v: $(CHECK_TILE_ODB)
 	$(check_netlist)
@@ -39,6 +41,11 @@ check-scan-tile: $(CHECK_TILE_NETLIST)
 check-scan-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(CHECK_TOP_NETLIST) --top yabby_tsm \
 	  --block tsm_tile=$(CHECK_TILE_NETLIST) --out $(CHECK_DIR)/scan_top $(check_corrupt)
+
+# Scan inputs reach only scan flops whose SE follows scan_en
+check-scan-paths: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+	python3 scripts/scan_paths.py --netlist $(CHECK_TOP_NETLIST) --top yabby_tsm \
+	  --block tsm_tile=$(CHECK_TILE_NETLIST) $(check_corrupt)
 
 # Control outputs known after reset, on the RTL and the netlists of both levels
 check-xprop: check-xprop-tile check-xprop-top check-xprop-tile-netlist check-xprop-top-netlist

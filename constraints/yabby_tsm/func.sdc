@@ -63,6 +63,13 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring -max 1000 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
+# With scan_en held low no register samples a scan input, since each one
+# reaches only scan flops' SI pins, in the top and through the tiles' scan
+# inputs, and their SE pins follow scan_en; make check-scan-paths proves it
+# on the netlists of both levels, and make signoff on the routed ones. Setup from the scan inputs counts in
+# shift mode alone, where the chains shift at 10 ns. Hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Resets
 # Both resets are asynchronous and enter two-flop synchronizers. The bound
 # is one period of the clock that samples them; hold has no meaning there.

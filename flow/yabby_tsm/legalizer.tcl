@@ -5,6 +5,9 @@
 # cells up to 65 um. Port buffers, tie cells and repair buffers at the mt_
 # ports or inside the port-stage box are made after the box's members were
 # chosen; they join it first, or the legalizer has no room for them there.
+# So do cells that global placement left over the last tile, east of the
+# box and level with it: the nearest rows outside the box lie beyond the
+# legalizer's reach (the mt_valid and mt_last gates on the fourth pass).
 
 proc join_port_stage {} {
   set block [ord::get_db_block]
@@ -21,7 +24,7 @@ proc join_port_stage {} {
     set bbox [$inst getBBox]
     set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
     set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    set joins [expr {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]}]
+    set joins [expr {$x > [$box xMin] && $y > [$box yMin] && $y < [$box yMax]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {

@@ -138,11 +138,13 @@ foreach kind {min max} {
 set ::tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
 
 # Spine-fed clocks aim this much ahead of the registers' estimated mean.
-# On the routed first pass, with sign-off's parasitics at SS, the register
-# tree came out 11 ps earlier than the placement estimate, the tiles' pins
-# 37 to 42 ps later and the port stage 36 ps later: the spine's long hops
-# route slower than the M5 wires of the estimate.
-set ::spine_lag 38.0
+# On the routed first pass, with sign-off's parasitics at SS, the tiles'
+# pins and the port stage came out 36 to 42 ps later against the register
+# tree than the placement estimate had them, since the unrepeated spine
+# routes slower than the estimate's M5 wires. With repeaters on its first
+# hop (third pass) the port stage, aimed 58 ps early, sat 51 ps early at
+# SS: the spine's lag is now 7 ps.
+set ::spine_lag 7.0
 
 set ::register_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -443,6 +445,11 @@ measure_clocks
 # 150 ps late. A port register of the ungated tree that is more than 20 ps
 # off moves to the nearest ungated leaf, within 50 um, whose registers
 # arrive within 10 ps of the mean. The port stage keeps its own leaves.
+# A leaf takes moved registers only up to 20 sinks while one under that
+# lies within reach: on the third pass one that had taken them drove 21
+# pins with 69.6 ps of slew at TT. Where no leaf lies within 50 um the
+# reach is 120 um: on a trial of the fourth pass, u_a_port_rst's copy of
+# the reset sat 220 ps late on a leaf of its own in a channel.
 set port_names [port_registers]
 set leaf_totals [dict create]
 set movable {}
@@ -469,6 +476,7 @@ foreach pin $::register_pins {
 }
 
 set targets {}
+set sinks [dict create]
 dict for {name totals} $leaf_totals {
   lassign $totals total count
   if {abs($total / $count - $::register_mean) <= 10.0} {
@@ -476,6 +484,13 @@ dict for {name totals} $leaf_totals {
     set driver [leaf_driver $net]
     if {$driver ne "NULL"} {
       lappend targets [concat [$driver getLocation] [list $net]]
+      set inputs 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr inputs
+        }
+      }
+      dict set sinks $name $inputs
     }
   }
 }
@@ -484,17 +499,26 @@ set moved 0
 foreach entry $movable {
   lassign $entry inst value
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach target $targets {
-    lassign $target leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  foreach tier {{20 50} {1000000 50} {20 120} {1000000 120}} {
+    lassign $tier limit reach
+    set best ""
+    set best_distance 0
+    foreach target $targets {
+      lassign $target leaf_x leaf_y net
+      if {[dict get $sinks [$net getName]] >= $limit} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne "" && $best_distance <= $reach * $units} {
+      break
     }
   }
-  if {$best eq "" || $best_distance > 50 * $units} {
+  if {$best eq "" || $best_distance > $reach * $units} {
     utl::warn FLW 968 [format "Port register %s stays %.1f ps from the mean: no leaf near it" \
       [$inst getName] [expr {$value - $::register_mean}]]
     continue
@@ -503,11 +527,43 @@ foreach entry $movable {
   set old_net [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $best
+  dict incr sinks [$best getName]
   incr moved
   remove_unloaded $old_net
 }
 utl::info FLW 969 "[llength $movable] port registers over 20 ps from the mean, $moved moved to leaves near it"
 measure_clocks
+
+# Early port registers on gated leaves
+# A gated leaf offers no other leaf to move to: on the third pass
+# u_store_a/read_half[258] sat 65 ps before the mean at SS and 49 ps at FF.
+# Such a register, or one that found no leaf, gets clock buffers of its own
+# ahead of its clock pin until it is within half a buffer's delay of the
+# mean.
+set delayed 0
+foreach pin $::register_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set name [$inst getName]
+  if {![dict exists $port_names $name] || [dict exists $stage_flops $name]
+      || $::register_mean - [arrival $pin] <= 20.0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set step 0.0
+  for {set i 0} {$i < 4 && $::register_mean - [arrival $pin] > $step / 2} {incr i} {
+    set before [arrival $pin]
+    set clock_pin [insert_ahead $clock_pin port_clock_delay_${delayed}_$i]
+    estimate_parasitics -placement
+    set step [expr {[arrival $pin] - $before}]
+  }
+  utl::info FLW 972 [format "Port register %s: %d clock buffers of its own, %.1f ps from the mean" \
+    $name $i [expr {[arrival $pin] - $::register_mean}]]
+  incr delayed
+}
+if {$delayed > 0} {
+  detailed_placement
+  measure_clocks
+}
 
 # Reset synchronizer in shift mode
 # In test mode the tester drives rst_n as data into the core synchronizer's

@@ -49,11 +49,13 @@ scan_report [concat $groups [list $ring]]
 # its pin here, and one repair with both freed builds the trees behind it.
 # The repair only resized that buffer until a fanout limit was set; the limit
 # holds for this step alone, since the next stage reads the SDC again.
-# Buffers that the repair puts on any other net come out again: on the
-# second pass the limit reached all nets, and 666 buffers split 155 of them,
-# among them the port stage's head pointer, whose 127-way select then missed
-# output setup by 17 ps at SS. (Marking the other nets do-not-touch for the
-# repair stopped it with ORD-2018.)
+# Buffers that split another net for the fanout limit come out again: on
+# the second pass the limit reached all nets, and 666 buffers split 155 of
+# them, among them the port stage's head pointer, whose 127-way select then
+# missed output setup by 17 ps at SS. (Marking the other nets do-not-touch
+# for the repair stopped it with ORD-2018.) Buffers on long wires stay: on
+# the third pass they came out as well, and the scan inputs that cross the
+# die to the east tiles missed setup by 55 ps.
 # The placer's parasitics predate the stitching, and insert_buffer stops on
 # them (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
@@ -69,17 +71,10 @@ set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_fanout 24 [current_design]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# The trees: new buffers reached from the two nets through new buffers
-set tree [dict create]
-set nets {}
-# insert_buffer appends a number to the names given, so each tree starts
-# from the buffer that its port now drives.
+# The trees' roots: insert_buffer appends a number to the names given, so
+# each tree starts from the buffer that its port now drives.
+set roots {}
 foreach port {scan_en test_mode} {
   set loads [[[$block findBTerm $port] getNet] getITerms]
   if {[llength $loads] != 1} {
@@ -87,35 +82,79 @@ foreach port {scan_en test_mode} {
   }
   foreach iterm [[[lindex $loads 0] getInst] getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+      lappend roots [$iterm getNet]
     }
   }
 }
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {![$iterm isInputSignal] || [dict exists $existing $name] || [dict exists $tree $name]
-          || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      dict set tree $name 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
+
+# Drivers of the other nets over the fanout limit
+set fanout_limit 24
+set crowded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [lsearch -exact $roots $net] >= 0} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$loads > $fanout_limit && $driver ne ""} {
+    lappend crowded [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout $fanout_limit [current_design]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The trees: new buffers reached from their roots through new buffers
+proc new_buffers {nets existing found} {
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![$iterm isInputSignal] || [dict exists $existing $name] || [dict exists $found $name]
+            || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        dict set found $name 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
+    set nets $next
   }
-  set nets $next
+  return $found
 }
-set others {}
+set tree [new_buffers $roots $existing [dict create]]
+
+# The split nets' buffers, reached from their drivers through new buffers
+set nets {}
+foreach entry $crowded {
+  lassign $entry inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  if {$net ne "NULL"} {
+    lappend nets $net
+  }
+}
+set split [new_buffers $nets [dict merge $existing $tree] [dict create]]
+set others [dict keys $split]
+set long_wire 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $existing $name] && ![dict exists $tree $name]} {
-    lappend others $name
+  if {![dict exists $existing $name] && ![dict exists $tree $name] && ![dict exists $split $name]} {
+    incr long_wire
   }
 }
 # remove_buffers strips every buffer when a name does not match, so the
@@ -130,4 +169,4 @@ if {[llength $others] > 0} {
     utl::warn FLW 988 "Test-control trees: [expr {[llength $others] - $removed}] of [llength $others] buffers on other nets stay"
   }
 }
-utl::info FLW 990 "Test-control trees: [dict size $tree] buffers kept, [llength $others] on other nets to remove"
+utl::info FLW 990 "Test-control trees: [dict size $tree] buffers kept, [llength $others] on [llength $crowded] nets over the fanout limit removed, $long_wire others kept"
