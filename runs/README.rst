@@ -410,3 +410,43 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r08_third_pass.rst; r8/flat_timing_pass3.txt; r8/checks_routed_pass3.txt; r8/check_ir_pass3.txt
+   * - Tile rebuilt from the repository on a new machine (commit 589d775), whole sign-off run
+     - tile
+     - sign-off
+     - +11.1
+     - 0
+     - +0.6
+     - 0
+     - 0 (drc PASS)
+     - 5,800 (cell_area_um2)
+     - r09_fourth_pass.rst; r9/signoff_tile_rebuilt.txt
+   * - Top fourth pass, placement, flow e7bbf33
+     - top
+     - placement
+     - -209.4
+     - -8,324.2
+     - -55.9
+     - \-
+     - \-
+     - \-
+     - r09_fourth_pass.rst
+   * - Top fourth pass, clock tree and repair
+     - top
+     - clock tree
+     - -0.05
+     - -0.05
+     - +10.0
+     - \-
+     - \-
+     - +0.5% area
+     - r09_fourth_pass.rst
+   * - Top fourth pass, global route after repair
+     - top
+     - global route
+     - +5.9
+     - 0
+     - +9.5
+     - 0
+     - \-
+     - \-
+     - r09_fourth_pass.rst

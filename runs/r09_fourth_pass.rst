@@ -1,0 +1,122 @@
+Tile rebuilt on a new machine, and the top's fourth pass
+=======================================================
+
+Tile rebuilt from the repository
+--------------------------------
+
+The build folder of the earlier passes was gone, so the tile was built again
+from the committed files (commit 589d775, RTL b8a353a) with ``make
+tile-abstract THREADS=8``: synthesis, layout, ECO, GDS and the three timing
+views in 1 h 54 min. The whole sign-off run without
+``--record`` then gave SIGNOFF PASS with all 28 checks, and its record check
+found every recorded figure equal (setup +11.1 ps at SS, hold +0.6 ps at FF,
+5,800.2 um2 of cells, 18.33 mW). Excerpt: ``r9/signoff_tile_rebuilt.txt``.
+
+Flow changes for the fourth pass
+--------------------------------
+
+Commit e7bbf33, RTL unchanged at 7679f88. Each change answers one of the
+third pass's misses (``r08_third_pass.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Third pass
+     - Change
+   * - Setup -54.6 ps from ``scan_in[14]`` and ``[15]`` into ``u_tile7``
+     - ``scan_chains.tcl`` removes only the buffers that split a net over the
+       fanout limit of 24 (213 on 118 nets); the other 122 new buffers, most
+       of them on long wires, stay. ``func.sdc`` times no setup from the scan
+       inputs (below).
+   * - Port stage 41 to 61 ps early at SS
+     - ``post_cts.tcl``: spine lag 7 ps in place of 38. Aimed 58 ps early,
+       the stage sat 51 ps early at SS on the third pass, so the repeated
+       spine lags its estimate by about 7 ps.
+   * - ``u_store_a/read_half[258]`` 65 ps early at SS (a gated leaf)
+     - An early port register that cannot move gets clock buffers of its own.
+       None was early with the flow's estimate on this pass, so the step
+       added nothing.
+   * - Clock slew 69.6 ps at TT on 21 pins
+     - A leaf takes moved port registers only up to 20 sinks while another
+       leaf lies within reach.
+   * - 62 pins over the slew limit at SS, among them the scan-enable tree
+     - ``post_grt.tcl`` repairs slew with ``scan_en`` and ``test_mode`` freed,
+       on global-route parasitics.
+   * - Hold -6.9 ps at FF and -9.5 ps at SS
+     - ``post_grt.tcl`` repairs hold once more to a 15 ps margin.
+
+Two faults showed on the way and were mended before the run went on:
+
+- On a trial with the tile's clock-tree views (a copy of the build, 4
+  threads), the reset copy ``u_a_port_rst/rst_n_local`` sat 220 ps late on a
+  leaf of its own in a channel, with no leaf near the mean within 50 um. The
+  move now reaches 120 um where nothing lies within 50.
+- The first placement stopped in legalization (DPL-0036) on two gates of
+  ``mt_valid`` and ``mt_last``, which global placement had left over the last
+  tile, east of the port-stage box. The nearest rows outside the box lay
+  beyond the legalizer's reach, so such cells now join the box. Global
+  placement does not read ``legalizer.tcl``, so only the legalization step
+  was run again, by hand, on the stage's saved global placement; a clean
+  build runs the whole stage and gives the same global placement.
+
+Scan inputs in functional mode
+------------------------------
+
+In functional mode ``scan_en`` is held low, and no register samples a scan
+input. ``func.sdc`` now has ``set_false_path -setup -from [get_ports
+{scan_in[*]}]``; hold stays timed, and shift mode times the scan inputs at
+10 ns as before. The new check ``make check-scan-paths``
+(``scripts/scan_paths.py``) proves the exception on the gate-level netlists
+of both levels: from each scan input it follows buffers and inverters only,
+into the tiles through their scan inputs, and every sink must be a flop pin
+whose Liberty next state, with SE low, does not depend on it; every such
+flop's SE must come from ``scan_en`` through buffers and an even number of
+inverters. It passed on the placed and routed tile with the trial top, and
+failed as it should with a chain head's scan input moved to D
+(``CHECK_CORRUPT=d-pin``) and with its SE tied high (``se-tie``). It trusts
+the Liberty functions and reads the netlists as written from the databases.
+
+Placement, clock tree and global route
+--------------------------------------
+
+``make top-grt THREADS=10`` from the top's synthesis (run again for the new
+SDC, same netlist) on the rebuilt tile's views, with the legalization step
+run again as above. Figures from the flow's own reports, with estimated
+parasitics until global route and global-route parasitics after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - Placement
+     - -209.4 (ideal clocks)
+     - -55.9 at FF
+     - the port stage's ``mt_`` outputs; the test-control repair kept 347
+       tree buffers, removed 213 on 118 nets over the fanout limit and kept
+       122 others
+   * - Clock tree and repair
+     - -0.05 (``mt_data[55]``)
+     - +10.0
+     - 15 alignment buffers; port stage at 718.9 ps on 12 chain buffers,
+       42 ps before the final mean of 761.3 ps (the third pass: 65 ps before
+       its mean); tiles' registers 753.4 to 776.6 ps after 26 delay buffers
+       at their taps; 2 port registers moved; 4,786 hold buffers
+   * - Global route and repair
+     - +5.9
+     - +9.5
+     - no overflow, M6 29.9% and M7 1.2% used; 371 hold buffers to the 10 ps
+       margin; the test-control trees' repair found 98 slew misses and put
+       in 8 buffers
+
+The extra hold round to 15 ps found 826 endpoints under that margin and put
+in only 3 buffers (RSZ-0064, unable to repair within the margin), in 15
+minutes of the stage's 32. It did not do what it was meant to, and the next
+pass should take it out or find why the repair stops there (the worst
+endpoint, ``u_mt_stage/slot0_data[70]``'s SI pin, stayed at +10.6 ps).
+
+With the false path, the two scan inputs that cross the die to ``u_tile7``
+keep two buffers each (``make check-scan-paths`` on the global-route
+netlist lists them), placed for slew alone.

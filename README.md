@@ -11,7 +11,7 @@ macros in the middle.
 
 ![Top level, third pass, routed (frozen RTL 7679f88, flow 67cbb39): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass3_routed.png)
 
-**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). **RTL freeze is declared** (below).
+**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). Built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). **RTL freeze is declared** (below).
 
 `make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit d8af39e with an empty HOME in 38 minutes (2,290 s); the commits after it change only `README.md` and `runs/`.
 
@@ -85,9 +85,20 @@ Closed:
   reset, both on the routed netlists of both levels; the SLVT, utilization,
   channel and aspect targets; the IR drop of tile plus top (`make check-ir`,
   1.45% and 1.62% of 3% on the third pass); the port stage's equivalence
-  proof; flat timing (run on all three passes, failing as listed below).
+  proof; flat timing (run on all three passes, failing as listed below); and
+  the proof behind functional mode's one new exception (`make
+  check-scan-paths`: with `scan_en` low, every scan input reaches only scan
+  flops' SI pins, through the tiles too, so no register samples it), which
+  passes on the routed tile with the fourth pass's global route.
 
 Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
+
+- Top fourth pass (flow e7bbf33, `runs/r09_fourth_pass.rst`): its flow
+  answers the third pass's misses below and reached global route with setup
+  +5.9 ps, hold +9.5 ps and no overflow; it was in detailed routing when
+  this line was written, and no sign-off check has seen it yet. Its hold
+  round to 15 ps after global route put in only 3 buffers for 826
+  endpoints.
 
 - Top third pass, timing: setup -54.6 ps at SS from `scan_in[14]` and
   `scan_in[15]` on the west edge to `u_tile7`'s scan inputs. The flow now
@@ -171,7 +182,7 @@ scripts.
 | `make tile-eco` | Threshold-swap ECO on the routed tile; the top's views and sign-off read its result |
 | `make top-eco` | Routed ECO of the top (trial, not part of `make signoff`): port stage and port-register clocks, shift-only hold cells, hold and slew repair, incremental route; its detailed route ran at a full route's pace and was stopped (`runs/r08_third_pass.rst`) |
 | `make signoff` | Whole sign-off runs of both levels, then flat timing and the own checks on the routed databases |
-| `make checks`, `make flat-timing`, `make check-ir` | The project's own checks; flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
+| `make checks`, `make flat-timing`, `make check-ir` | The project's own checks (among them `check-scan-paths`, the proof behind functional mode's false path from the scan inputs); flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
 Sign-off is `signoff run signoff/NAME.toml`. Only SIGNOFF PASS counts as signed
