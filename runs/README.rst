@@ -450,3 +450,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r09_fourth_pass.rst
+   * - Top fourth pass, routed, sign-off checks (27 of the command's checks, all but drc and mutants; crossings again with its new entry)
+     - top
+     - sign-off
+     - -45.9 (output setup)
+     - -103.5
+     - -4.4
+     - 0
+     - 0
+     - 5,182 (cell_area_um2)
+     - r09_fourth_pass.rst; r9/signoff_top_pass4.txt; r9/signoff_top_pass4_crossings.txt

@@ -120,3 +120,80 @@ endpoint, ``u_mt_stage/slot0_data[70]``'s SI pin, stayed at +10.6 ps).
 With the false path, the two scan inputs that cross the die to ``u_tile7``
 keep two buffers each (``make check-scan-paths`` on the global-route
 netlist lists them), placed for slew alone.
+
+Detailed route, GDS and the command's checks
+--------------------------------------------
+
+``make top-final THREADS=10``: detailed routing took 2 h 06 min (10,370
+violations after the first iteration, none after the last), then fill, the
+final report and GDS. The flow's final report: setup -24.8 ps at
+``mt_data[124]`` (the port stage's outputs), hold -3.9 ps inside
+``u_feeder_a``.
+
+The command's checks, all but drc and mutants, with ``--only`` and
+``--record -j 6`` (``r9/signoff_top_pass4.txt``): 23 pass, among them LVS,
+equivalence, gate-level simulation, bench, power (220.8 mW) and IR drop
+(1.47% VDD at 10.3 mV and 1.85% VSS at 12.9 mV, against 2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third pass
+     - Fourth pass
+   * - setup (SS)
+     - -54.6 ps, 2 endpoints (scan inputs into ``u_tile7``)
+     - passes between registers; output setup -45.9 ps at ``mt_data``,
+       5 endpoints
+   * - hold
+     - -9.5 ps SS, -5.6 ps TT, -6.9 ps FF (11 endpoints)
+     - -2.0 ps SS (1), -4.4 ps FF (2, ``mt_ready`` to the head pointer), TT
+       passes
+   * - port skew
+     - 65.0 ps SS, 166 of 797 registers
+     - 57.2 ps SS (2 of 794), 44.6 ps TT (2), 51.0 ps FF (3); the port
+       stage within the limit
+   * - clock slew (TT)
+     - 69.6 ps, 21 pins
+     - 122.1 ps, 41 pins
+   * - slew (electrical)
+     - 62 pins SS, 8 TT, 2 FF
+     - 31 pins SS, none at TT and FF
+   * - crossings
+     - passes
+     - failed: the scan inputs, with no setup in functional mode, count as
+       asynchronous inputs into the tiles; listed as a crossing of scheme
+       ``other`` with its reason, crossings passes, run again on its own
+       (``r9/signoff_top_pass4_crossings.txt``)
+
+What moved and why:
+
+- The port stage now sits within the limit at every corner, as meant. Its
+  outputs lost the margin that the early stage had given them, and output
+  setup misses by 45.9 ps at SS. The stage's clock and its output paths pull
+  in opposite directions: the next pass must shorten the head pointer's path
+  to the ``mt_data`` muxes (its select net has a fanout of over 100)
+  rather than move the clock.
+- The four port registers over the limit are single registers: one early on
+  a small leaf, one 101 um from its leaf buffer, one synchronizer stage late.
+- The clock slew got worse: a leaf of ``u_distrib``'s gated east clock
+  spans 111 um (``u_distrib/pr_data_east[45]`` lies 96 um from its leaf
+  buffer). The tree's clustering leaves such leaves; the tree step does not
+  yet look at leaf spans.
+- Electrical misses halved, and all are now at SS in ``u_collect``.
+
+Routed ECO routing trial
+------------------------
+
+``flow/scripts/eco_route.tcl`` (with its test driver ``eco_route_test.tcl``)
+routes only an ECO's changed nets, holding every other wire: the other nets
+become special nets built from their own shapes while the router runs, and
+their wires are put back unchanged afterwards. It stops with an error if a
+held wire changed, a changed net stays unrouted or open, or the router
+leaves a violation, and each of these was seen to fail on an injected fault.
+On the ORFS example ``gcd`` it routed 5 hold buffers in 12 s with no
+violation. On the routed tile, 30 hold delay cells took 19 minutes on 4
+threads and left 5 violations, where one new buffer lay under held M2 and M3
+wiring with no way in. It is therefore not used by ``make top-eco`` yet: the
+blocked cells must be legalized away from dense held wiring, or the router
+must be let move their neighbours.

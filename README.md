@@ -9,9 +9,9 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level, third pass, routed (frozen RTL 7679f88, flow 67cbb39): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass3_routed.png)
+![Top level, fourth pass, routed (frozen RTL 7679f88, flow e7bbf33): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass4_routed.png)
 
-**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). Built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). **RTL freeze is declared** (below).
+**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). Built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). The top's fourth pass (same RTL, flow e7bbf33) is routed with no violations and streamed to GDS on the rebuilt tile; 27 checks ran on it with `--only` and `--record` (all but drc and mutants, `runs/r9/signoff_top_pass4.txt`): 23 pass, with IR drop at 1.47% and 1.85%; setup between registers, the port stage's clock skew and the TT and FF slews now pass; output setup at `mt_data`, hold by a few ps, four port registers' skew, clock slew and 31 slews at SS stay open in `signoff/pending`, and crossings failed only for want of an entry for the scan inputs (`runs/r09_fourth_pass.rst`). **RTL freeze is declared** (below).
 
 `make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit d8af39e with an empty HOME in 38 minutes (2,290 s); the commits after it change only `README.md` and `runs/`.
 
@@ -30,27 +30,27 @@ The frozen outline is a die of 745.200 x 149.040 um (5:1). The tile's 5,139.8 um
 ## Targets and measured results
 
 The tile's figures are the command's own, from its whole run with
-extracted parasitics. The top's figures are from the third pass's checks
-(`runs/r8/signoff_top_pass3.txt`, commit 76f4e90) unless a row says
+extracted parasitics. The top's figures are from the fourth pass's checks
+(`runs/r9/signoff_top_pass4.txt`, flow e7bbf33) unless a row says
 otherwise; the SRAM views are typical only and the tile's views are
 abstracts, so every top-level timing figure is an estimate. Records are in
 `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, third pass: setup -54.6 ps at SS on two paths from `scan_in` across the die into `u_tile7` (every other path meets setup; output setup at the port stage, -17.1 ps on the second pass, passes), hold -9.5 ps at SS on scan paths and -6.9 ps at FF (`mt_ready` to the head pointer, -15.2 ps on the second pass); the reset synchronizer's shift-mode hold (-33.6 ps on the second pass) passes | tile whole run at 8884783; top third pass |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, fourth pass: setup between registers passes, output setup -45.9 ps at SS from the head pointer to `mt_data` (5 endpoints), hold -2.0 ps at SS (1 endpoint) and -4.4 ps at FF (`mt_ready` to the head pointer, 2 endpoints); third pass: setup -54.6 ps from `scan_in` into `u_tile7`, where functional mode now times no setup (proved by `make check-scan-paths`) | tile whole run at 8884783 and rebuilt; top fourth and third pass |
 | Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top, second pass's whole run and third pass |
 | Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second and third passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`) |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
-| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew 65.0 ps against 44.4 ps at SS on the third pass (166 of 797 port registers, most of them the port stage, 41 to 61 ps early), 68.7 ps (4 registers) on the second | top, third and second pass |
-| Clock insertion at the top | top balanced to the tiles' own insertion | third pass: tiles' registers 754.1 to 776.8 ps against a register mean of 792.6 ps with estimated wires, aimed 38 ps early for the spine's lag as measured on the first pass; the spine's new repeaters make that lag too large (port stage early) | top third pass, clock-tree stage |
+| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew at the fourth pass 57.2 ps at SS, 44.6 ps at TT and 51.0 ps at FF against 44.4 ps (2, 2 and 3 of 794 port registers; the port stage within the limit), on the third 65.0 ps at SS (166 of 797, most of them the port stage) | top, fourth and third pass |
+| Clock insertion at the top | top balanced to the tiles' own insertion | fourth pass: tiles' registers 753.4 to 776.6 ps against a register mean of 761.3 ps with estimated wires, aimed 7 ps early for the repeated spine's lag as measured on the third pass | top fourth pass, clock-tree stage |
 | Outline | 5:1 | 745.2 x 149.04 um (5.000) | `make check-targets` on the routed passes |
 | Tile utilization | 58% at start | 57.65% placed, 65.4% of the core after routing (5,800.2 um2 of cells) | `make check-targets`; tile whole run |
 | Channels | at most 12 um | 10.044 um | `make check-targets` |
-| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, all three passes (routing PASS) | tile whole run; top passes |
+| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, all four passes (routing PASS) | tile whole run; top passes |
 | SLVT share | at most 28% of cells | tile 23.15%, top 10.99% (3,674 of 33,430 cells), block 21.93% with its eight tiles | `make check-targets` on the routed third pass |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top, third pass: 1.86% VDD (13.1 mV) and 1.85% VSS (13 mV) with the half-pitch M6/M7 grid and the index SRAMs' own straps (3.50% and 3.72% before); tile plus top 1.45% VDD and 1.62% VSS at the tile pins | tile whole run; top third pass; `make check-ir` (`runs/r8/check_ir_pass3.txt`) |
-| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.9 mW on the top bench's workload, third pass, each tile copy with its own run's 18.33 mW | tile whole run; top third pass |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top, fourth pass: 1.47% VDD (10.3 mV) and 1.85% VSS (12.9 mV) with the half-pitch M6/M7 grid and the index SRAMs' own straps (third pass 1.86% and 1.85%, second 3.50% and 3.72%); third pass: tile plus top 1.45% VDD and 1.62% VSS at the tile pins | tile whole run; top fourth and third pass; `make check-ir` (`runs/r8/check_ir_pass3.txt`) |
+| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.8 mW on the top bench's workload, fourth pass, each tile copy with its own run's 18.33 mW | tile whole run; top fourth pass |
 | Pair delivery | at most 4 cycles | 3 cycles (k + 3), asserted in the RTL | top bench |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
 | `LANES` | 6 to 10 | 6, nearest to 24,000 cells a tile | `runs/r01_lanes_counts.rst` |
@@ -58,7 +58,7 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 | Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench on the frozen RTL (`--only` run at commit 5c1d93c) |
 | Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 (mutants PASS at both levels) | tile whole run at 8884783; top second pass's whole run |
 | Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,430 top cells after routing without taps and filler (clock and hold buffers included), third pass | `make check-targets` |
-| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst`; `runs/r08_third_pass.rst` |
+| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third and 29.9% on the fourth with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst`; `runs/r08_third_pass.rst`; `runs/r09_fourth_pass.rst` |
 
 ## Closed and open
 
@@ -75,10 +75,14 @@ Closed:
   GDS with the tiles, each with a whole sign-off run; the second pass's run
   was made with `--record` and passes DRC, LVS, gate-level simulation,
   crossings, bench, mutants, structure, equiv and rtl.
+- Top fourth pass: routed with no violations and streamed to GDS; 23 of
+  the command's checks pass, among them LVS, equivalence, gate-level
+  simulation, bench, IR drop (1.47% and 1.85%) and setup between registers;
+  its `--record` run renewed the top's rows of `runs/signoff.csv`.
 - Top third pass: routed with no violations and streamed to GDS; IR drop
   passes (1.86% and 1.85% against 2%), as do DRC, LVS, gate-level simulation,
   crossings, the port stage's output setup and the reset synchronizer's
-  shift-mode hold; its checks renewed the top's rows of `runs/signoff.csv`.
+  shift-mode hold.
 - RTL freeze, with the outline.
 - The project's own checks (`flow/checks.mk`), each seen to fail on a bad
   input: scan shift through every chain and the four-state run after each
@@ -93,38 +97,40 @@ Closed:
 
 Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
 
-- Top fourth pass (flow e7bbf33, `runs/r09_fourth_pass.rst`): its flow
-  answers the third pass's misses below and reached global route with setup
-  +5.9 ps, hold +9.5 ps and no overflow; it was in detailed routing when
-  this line was written, and no sign-off check has seen it yet. Its hold
-  round to 15 ps after global route put in only 3 buffers for 826
-  endpoints.
-
-- Top third pass, timing: setup -54.6 ps at SS from `scan_in[14]` and
-  `scan_in[15]` on the west edge to `u_tile7`'s scan inputs. The flow now
-  takes out the buffers that the test-control repair puts on other nets
-  (it had split the head pointer's select on the second pass), and so also
-  the long-wire buffers of these two nets; the removal must keep buffers on
-  nets that the fanout limit did not split. Hold -9.5 ps at SS on scan paths
-  and -6.9 ps at FF from `mt_ready` to the head pointer (11 endpoints).
-- Top third pass, clocks: port skew 65.0 ps at SS (166 of 797 port
-  registers, mostly the port stage 41 to 61 ps before the mean; 7 to 28 ps
-  at FF). The spine that feeds the stage now has repeaters on its 190 um
-  first hop, which removed its slew miss but made it faster than the 38 ps
-  lag the flow allows for, and the stage's new 20 ps lead added to it. The
-  lag and lead must be measured again on this layout (the stage wants about
-  one chain buffer more). Clock slew 69.6 ps at TT at one leaf (21 pins).
-- Top third pass, electrical: 62 pins over 320 ps at SS (worst 398 ps,
-  among them the scan-enable tree), 8 at TT, 2 at FF.
-- Top third pass, not run: mutants (RTL and bench unchanged since the
-  second pass's whole run, where they pass); its checks ran as two `--only`
-  runs (all but mutants), not as one whole run.
+- Top fourth pass, timing (`runs/r09_fourth_pass.rst`): output setup
+  -45.9 ps at SS from the head pointer to `mt_data` (5 endpoints). The port
+  stage's clock now sits near the registers' mean, as the skew limit wants,
+  so its outputs lost the margin that the early stage gave them on the
+  third pass; the head pointer's path to the output muxes must get shorter.
+  Hold -2.0 ps at SS (one path inside `u_feeder_a`) and -4.4 ps at FF
+  (`mt_ready` to the head pointer). The flow's extra hold round to 15 ps
+  after global route put in 3 buffers for 826 endpoints and did not work.
+- Top fourth pass, clocks: port skew over 44.4 ps at 2, 2 and 3 single
+  registers at SS, TT and FF (57.2 ps worst); clock slew 122.1 ps at TT
+  (41 pins), from a leaf of `u_distrib`'s gated east clock that spans
+  111 um; the tree step does not yet look at leaf spans.
+- Top fourth pass, electrical: 31 pins over 320 ps at SS (worst 375 ps in
+  `u_collect`), none at TT and FF.
+- Top fourth pass, crossings: the scan inputs, with no setup in functional
+  mode, count as asynchronous inputs into the tiles, and the `--only` run
+  failed crossings for want of an entry. With an entry of scheme `other`
+  that lists them with their reason, crossings passes, run again on its
+  own (`runs/r9/signoff_top_pass4_crossings.txt`); the command notes that it
+  takes such an entry as listed, not verified, and `make check-scan-paths`
+  is the proof.
+- Top fourth pass, not run: drc and mutants (RTL and bench unchanged since
+  the second pass's whole run, where both pass; DRC passed on the third
+  pass); its checks ran with `--only`, not as one whole run.
 - Routed ECO of the top (`make top-eco`, trial): on the second pass its
   clock and hold steps ran (one port-stage buffer out, 408 hold and 73 slew
   buffers in), but its detailed route ran at a full route's pace and was
   stopped, so no sign-off check has seen its result; it needs the changed
   nets routed alone, with the others held. The script's later version has
-  not run (`runs/r08_third_pass.rst`).
+  not run (`runs/r08_third_pass.rst`). A routing script that holds every
+  other wire (`flow/scripts/eco_route.tcl`, trial) routed 5 hold buffers on
+  the flow's example `gcd` in 12 s, but 30 delay cells on the tile in 19
+  minutes with 5 violations, one cell lying under held wiring
+  (`runs/r09_fourth_pass.rst`); it is not part of `make top-eco` yet.
 - Flat timing on the third pass (`runs/r8/flat_timing_pass3.txt`): func
   slow setup -137.2 ps on the scan inputs that cross the die into tiles 7
   and 5 (between flops +15.2 ps), func fast hold -15.6 ps at the same port
