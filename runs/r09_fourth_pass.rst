@@ -197,3 +197,34 @@ threads and left 5 violations, where one new buffer lay under held M2 and M3
 wiring with no way in. It is therefore not used by ``make top-eco`` yet: the
 blocked cells must be legalized away from dense held wiring, or the router
 must be let move their neighbours.
+
+Flat timing and the project's own checks
+----------------------------------------
+
+Flat timing over both levels (``r9/flat_timing_pass4.txt``): func slow setup
+-15.2 ps at the head pointer's ``mt_data`` outputs, between flops +9.1 ps,
+and hold -2.0 ps at the path inside ``u_feeder_a`` that the top's own run
+also lists; func fast (hold +0.2 ps), shift slow and shift fast pass. On
+the third pass func slow had read -137.2 ps on the scan inputs.
+
+``make checks`` on the routed databases (``r9/checks_routed_pass4.txt``):
+scan shift through both tile chains and all 17 top chains, the scan-path
+proof, the four X runs, the targets (top SLVT 10.90% of 33,760 cells, block
+21.91%), the IR drop of tile plus top (1.456% VDD, 1.626% VSS of 3%) and the
+port stage's proof all pass.
+
+``make ci`` passed from a clean clone of commit 34e0d3c with an empty HOME
+in 2,128 s.
+
+For the next pass
+-----------------
+
+- Output setup at ``mt_data``: a shorter path from the head pointer to the
+  output muxes (the select's fanout tree), not an earlier stage clock.
+- Clock slew and port skew: split or bound the tree's leaves by span (one
+  gated leaf of ``u_distrib`` spans 111 um), and leave a port register on
+  its leaf unless the new one lies close.
+- Hold: take out the 15 ps round after global route, which added 3 buffers
+  in 15 minutes, and close the last few picoseconds by a routed ECO once its
+  routing holds the other wires and still reaches every new cell.
+- A whole run with drc and mutants, once slack, clocks and electrical pass.

@@ -13,7 +13,7 @@ macros in the middle.
 
 **Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). Built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). The top's fourth pass (same RTL, flow e7bbf33) is routed with no violations and streamed to GDS on the rebuilt tile; 27 checks ran on it with `--only` and `--record` (all but drc and mutants, `runs/r9/signoff_top_pass4.txt`): 23 pass, with IR drop at 1.47% and 1.85%; setup between registers, the port stage's clock skew and the TT and FF slews now pass; output setup at `mt_data`, hold by a few ps, four port registers' skew, clock slew and 31 slews at SS stay open in `signoff/pending`, and crossings failed only for want of an entry for the scan inputs (`runs/r09_fourth_pass.rst`). **RTL freeze is declared** (below).
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit d8af39e with an empty HOME in 38 minutes (2,290 s); the commits after it change only `README.md` and `runs/`.
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 34e0d3c with an empty HOME in 35 minutes (2,128 s); the commits after it change only `README.md`, `runs/` and `signoff/pending`.
 
 ## RTL freeze
 
@@ -40,7 +40,7 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 |---|---|---|---|
 | Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, fourth pass: setup between registers passes, output setup -45.9 ps at SS from the head pointer to `mt_data` (5 endpoints), hold -2.0 ps at SS (1 endpoint) and -4.4 ps at FF (`mt_ready` to the head pointer, 2 endpoints); third pass: setup -54.6 ps from `scan_in` into `u_tile7`, where functional mode now times no setup (proved by `make check-scan-paths`) | tile whole run at 8884783 and rebuilt; top fourth and third pass |
 | Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top, second pass's whole run and third pass |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second and third passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`) |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second, third and fourth passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`, `runs/r9/checks_routed_pass4.txt`) |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
 | Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew at the fourth pass 57.2 ps at SS, 44.6 ps at TT and 51.0 ps at FF against 44.4 ps (2, 2 and 3 of 794 port registers; the port stage within the limit), on the third 65.0 ps at SS (166 of 797, most of them the port stage) | top, fourth and third pass |
 | Clock insertion at the top | top balanced to the tiles' own insertion | fourth pass: tiles' registers 753.4 to 776.6 ps against a register mean of 761.3 ps with estimated wires, aimed 7 ps early for the repeated spine's lag as measured on the third pass | top fourth pass, clock-tree stage |
@@ -48,8 +48,8 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 | Tile utilization | 58% at start | 57.65% placed, 65.4% of the core after routing (5,800.2 um2 of cells) | `make check-targets`; tile whole run |
 | Channels | at most 12 um | 10.044 um | `make check-targets` |
 | Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, all four passes (routing PASS) | tile whole run; top passes |
-| SLVT share | at most 28% of cells | tile 23.15%, top 10.99% (3,674 of 33,430 cells), block 21.93% with its eight tiles | `make check-targets` on the routed third pass |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top, fourth pass: 1.47% VDD (10.3 mV) and 1.85% VSS (12.9 mV) with the half-pitch M6/M7 grid and the index SRAMs' own straps (third pass 1.86% and 1.85%, second 3.50% and 3.72%); third pass: tile plus top 1.45% VDD and 1.62% VSS at the tile pins | tile whole run; top fourth and third pass; `make check-ir` (`runs/r8/check_ir_pass3.txt`) |
+| SLVT share | at most 28% of cells | tile 23.15%, top 10.90% (3,681 of 33,760 cells), block 21.91% with its eight tiles | `make check-targets` on the routed fourth pass (`runs/r9/checks_routed_pass4.txt`) |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top, fourth pass: 1.47% VDD (10.3 mV) and 1.85% VSS (12.9 mV) with the half-pitch M6/M7 grid and the index SRAMs' own straps (third pass 1.86% and 1.85%, second 3.50% and 3.72%); third pass: tile plus top 1.46% VDD and 1.63% VSS at the tile pins on the fourth pass (1.45% and 1.62% on the third) | tile whole run; top fourth and third pass; `make check-ir` (`runs/r9/checks_routed_pass4.txt`, `runs/r8/check_ir_pass3.txt`) |
 | Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.8 mW on the top bench's workload, fourth pass, each tile copy with its own run's 18.33 mW | tile whole run; top fourth pass |
 | Pair delivery | at most 4 cycles | 3 cycles (k + 3), asserted in the RTL | top bench |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
@@ -57,7 +57,7 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 | Pair interval | ceil(240 / LANES) = 40 | 24 cycles (FIGURE pair_interval) | tile bench |
 | Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench on the frozen RTL (`--only` run at commit 5c1d93c) |
 | Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 (mutants PASS at both levels) | tile whole run at 8884783; top second pass's whole run |
-| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,430 top cells after routing without taps and filler (clock and hold buffers included), third pass | `make check-targets` |
+| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,760 top cells after routing without taps and filler (clock and hold buffers included), fourth pass | `make check-targets` |
 | Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third and 29.9% on the fourth with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst`; `runs/r08_third_pass.rst`; `runs/r09_fourth_pass.rst` |
 
 ## Closed and open
@@ -89,11 +89,12 @@ Closed:
   reset, both on the routed netlists of both levels; the SLVT, utilization,
   channel and aspect targets; the IR drop of tile plus top (`make check-ir`,
   1.45% and 1.62% of 3% on the third pass); the port stage's equivalence
-  proof; flat timing (run on all three passes, failing as listed below); and
+  proof; flat timing (run on all four passes, failing as listed below); and
   the proof behind functional mode's one new exception (`make
   check-scan-paths`: with `scan_en` low, every scan input reaches only scan
-  flops' SI pins, through the tiles too, so no register samples it), which
-  passes on the routed tile with the fourth pass's global route.
+  flops' SI pins, through the tiles too, so no register samples it). All of
+  them pass on the routed fourth pass and the rebuilt tile
+  (`runs/r9/checks_routed_pass4.txt`), flat timing aside.
 
 Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
 
@@ -131,11 +132,11 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   the flow's example `gcd` in 12 s, but 30 delay cells on the tile in 19
   minutes with 5 violations, one cell lying under held wiring
   (`runs/r09_fourth_pass.rst`); it is not part of `make top-eco` yet.
-- Flat timing on the third pass (`runs/r8/flat_timing_pass3.txt`): func
-  slow setup -137.2 ps on the scan inputs that cross the die into tiles 7
-  and 5 (between flops +15.2 ps), func fast hold -15.6 ps at the same port
-  paths as the top's own hold misses (between flops -4.2 ps), shift fast
-  hold -4.9 ps; shift slow passes.
+- Flat timing on the fourth pass (`runs/r9/flat_timing_pass4.txt`): func
+  slow setup -15.2 ps at the head pointer's `mt_data` outputs (between flops
+  +9.1 ps) and hold -2.0 ps at the top's own hold miss in `u_feeder_a`;
+  func fast, shift slow and shift fast pass. On the third pass func slow had
+  read -137.2 ps on the scan inputs, func fast hold -15.6 ps.
 - Surviving mutants: the tile's number 23 is unobservable by a
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
   (runs outside the sign-off command, not kept in the repository). The top's
