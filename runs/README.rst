@@ -460,3 +460,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0
      - 5,182 (cell_area_um2)
      - r09_fourth_pass.rst; r9/signoff_top_pass4.txt; r9/signoff_top_pass4_crossings.txt
+   * - Flat timing and own checks on the routed fourth pass
+     - both
+     - flat timing
+     - -15.2
+     - -20.7
+     - -2.0
+     - \-
+     - \-
+     - \-
+     - r09_fourth_pass.rst; r9/flat_timing_pass4.txt; r9/checks_routed_pass4.txt
