@@ -199,7 +199,7 @@ tile-eco: $(call stamps,tsm_tile)/eco
 # own with the shift constraints), hold and slew repair, incremental route;
 # then the flow's final report and GDS
 top_eco = $(call eco_results,yabby_tsm)
-$(eval $(call inputs,yabby_tsm,eco,flow/yabby_tsm/eco.tcl flow/yabby_tsm/eco_shift.tcl flow/yabby_tsm/clock_lib.tcl \
+$(eval $(call inputs,yabby_tsm,eco,flow/yabby_tsm/eco.tcl flow/yabby_tsm/eco_shift.tcl flow/yabby_tsm/clock_lib.tcl flow/scripts/eco_lib.tcl \
   flow/yabby_tsm/grt.tcl flow/yabby_tsm/legalizer.tcl constraints/yabby_tsm/shift.sdc \
   $(top_results)/6_final.odb $(top_results)/6_final.sdc $(top_results)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/final))
 $(call stamps,yabby_tsm)/eco: $(call stamps,yabby_tsm)/eco.inputs

@@ -420,7 +420,7 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0 (drc PASS)
      - 5,800 (cell_area_um2)
      - r09_fourth_pass.rst; r9/signoff_tile_rebuilt.txt
-   * - Top fourth pass, placement, flow e7bbf33
+   * - Top fourth pass, placement, flow d4d5512
      - top
      - placement
      - -209.4

@@ -15,7 +15,7 @@ found every recorded figure equal (setup +11.1 ps at SS, hold +0.6 ps at FF,
 Flow changes for the fourth pass
 --------------------------------
 
-Commit e7bbf33, RTL unchanged at 7679f88. Each change answers one of the
+Commit d4d5512, RTL unchanged at 7679f88. Each change answers one of the
 third pass's misses (``r08_third_pass.rst``).
 
 .. list-table::
@@ -197,6 +197,11 @@ threads and left 5 violations, where one new buffer lay under held M2 and M3
 wiring with no way in. It is therefore not used by ``make top-eco`` yet: the
 blocked cells must be legalized away from dense held wiring, or the router
 must be let move their neighbours.
+
+The trial driver and ``eco.tcl`` had the same lock, legalize and unlock
+step; both now take it from ``flow/scripts/eco_lib.tcl``. The driver ran
+with it on ``gcd`` again (5 buffers, 0 violations, no held net changed, 14 s
+in the routing script); ``eco.tcl`` has not run since the change.
 
 Flat timing and the project's own checks
 ----------------------------------------

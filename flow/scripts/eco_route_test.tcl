@@ -1,6 +1,7 @@
 # Trial of eco_route.tcl on a copy of a routed block, with a fault chosen by ECO_ROUTE_TEST
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/eco_lib.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -69,10 +70,7 @@ remove_fillers
 global_route -start_incremental
 set delay_cell [get_lib_cells */HB1xp67_ASAP7_75t_R]
 unset_dont_use $delay_cell
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [eco_cell_states]
 set n 0
 foreach name $endpoints {
   insert_buffer -load_pins [get_pins $name] -buffer_cell HB1xp67_ASAP7_75t_R \
@@ -80,20 +78,7 @@ foreach name $endpoints {
   incr n
 }
 set_dont_use $delay_cell
-set added {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set added [eco_legalize $before]
 
 # Changed nets lose their wires
 set ::eco_nets {}

@@ -28,6 +28,7 @@ foreach corner $::env(CORNERS) {
 set_thread_count $::env(NUM_CORES)
 source flow/yabby_tsm/clock_lib.tcl
 source flow/yabby_tsm/grt.tcl
+source flow/scripts/eco_lib.tcl
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]
@@ -36,10 +37,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Cells as they stand, to find what the ECO adds, resizes or moves
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_cell_states]
 set touched [dict create]
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -339,22 +337,7 @@ set_dont_use $delay_cells
 repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # New and resized cells are legalised around the locked others
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set changed [eco_legalize $before]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

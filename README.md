@@ -9,9 +9,9 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level, fourth pass, routed (frozen RTL 7679f88, flow e7bbf33): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass4_routed.png)
+![Top level, fourth pass, routed (frozen RTL 7679f88, flow d4d5512): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass4_routed.png)
 
-**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). Built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). The top's fourth pass (same RTL, flow e7bbf33) is routed with no violations and streamed to GDS on the rebuilt tile; 27 checks ran on it with `--only` and `--record` (all but drc and mutants, `runs/r9/signoff_top_pass4.txt`): 23 pass, with IR drop at 1.47% and 1.85%; setup between registers, the port stage's clock skew and the TT and FF slews now pass; output setup at `mt_data`, hold by a few ps, four port registers' skew, clock slew and 31 slews at SS stay open in `signoff/pending`, and crossings failed only for want of an entry for the scan inputs, with which it passes when run again (`runs/r9/signoff_top_pass4_crossings.txt`, `runs/r09_fourth_pass.rst`). **RTL freeze is declared** (below).
+**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). Built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). The top's fourth pass (same RTL, flow d4d5512) is routed with no violations and streamed to GDS on the rebuilt tile; 27 checks ran on it with `--only` and `--record` at commit b43c3ef (all but drc and mutants, `runs/r9/signoff_top_pass4.txt`): 23 pass, with IR drop at 1.47% and 1.85%; setup between registers, the port stage's clock skew and the TT and FF slews now pass; output setup at `mt_data`, hold by a few ps, a few port registers' skew, clock slew and 31 slews at SS stay open in `signoff/pending`, and crossings failed only for want of an entry for the scan inputs, with which it passes when run again (`runs/r9/signoff_top_pass4_crossings.txt`, `runs/r09_fourth_pass.rst`). **RTL freeze is declared** (below).
 
 `make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 34e0d3c with an empty HOME in 35 minutes (2,128 s); the commits after it change only `README.md`, `runs/` and `signoff/pending`.
 
@@ -31,7 +31,8 @@ The frozen outline is a die of 745.200 x 149.040 um (5:1). The tile's 5,139.8 um
 
 The tile's figures are the command's own, from its whole run with
 extracted parasitics. The top's figures are from the fourth pass's checks
-(`runs/r9/signoff_top_pass4.txt`, flow e7bbf33) unless a row says
+(`runs/r9/signoff_top_pass4.txt`, run at commit b43c3ef on the flow of
+d4d5512) unless a row says
 otherwise; the SRAM views are typical only and the tile's views are
 abstracts, so every top-level timing figure is an estimate. Records are in
 `runs/`.
@@ -132,6 +133,9 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   the flow's example `gcd` in 12 s, but 30 delay cells on the tile in 19
   minutes with 5 violations, one cell lying under held wiring
   (`runs/r09_fourth_pass.rst`); it is not part of `make top-eco` yet.
+  `eco.tcl` and that script's trial driver now share their legalization
+  step (`flow/scripts/eco_lib.tcl`); the driver ran with it on `gcd`, and
+  `eco.tcl` has not run since.
 - Flat timing on the fourth pass (`runs/r9/flat_timing_pass4.txt`): func
   slow setup -15.2 ps at the head pointer's `mt_data` outputs (between flops
   +9.1 ps) and hold -2.0 ps at the top's own hold miss in `u_feeder_a`;
