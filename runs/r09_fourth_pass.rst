@@ -56,8 +56,10 @@ Two faults showed on the way and were mended before the run went on:
   tile, east of the port-stage box. The nearest rows outside the box lay
   beyond the legalizer's reach, so such cells now join the box. Global
   placement does not read ``legalizer.tcl``, so only the legalization step
-  was run again, by hand, on the stage's saved global placement; a clean
-  build runs the whole stage and gives the same global placement.
+  was run again, by hand, on the stage's saved global placement, and the
+  stage's input hashes were then written as make would. A clean build runs
+  the whole stage; that its global placement repeats with the same inputs
+  and thread count is expected, not checked here.
 
 Scan inputs in functional mode
 ------------------------------
@@ -131,7 +133,7 @@ final report and GDS. The flow's final report: setup -24.8 ps at
 ``u_feeder_a``.
 
 The command's checks, all but drc and mutants, with ``--only`` and
-``--record -j 6`` (``r9/signoff_top_pass4.txt``): 23 pass, among them LVS,
+``--record -j 6`` at commit b43c3ef (``r9/signoff_top_pass4.txt``): 23 pass, among them LVS,
 equivalence, gate-level simulation, bench, power (220.8 mW) and IR drop
 (1.47% VDD at 10.3 mV and 1.85% VSS at 12.9 mV, against 2%).
 
@@ -174,8 +176,9 @@ What moved and why:
   in opposite directions: the next pass must shorten the head pointer's path
   to the ``mt_data`` muxes (its select net has a fanout of over 100)
   rather than move the clock.
-- The four port registers over the limit are single registers: one early on
-  a small leaf, one 101 um from its leaf buffer, one synchronizer stage late.
+- The port registers over the limit are single ones at each corner, the
+  worst one early on a small leaf, one 101 um from its leaf buffer and one
+  synchronizer stage late.
 - The clock slew got worse: a leaf of ``u_distrib``'s gated east clock
   spans 111 um (``u_distrib/pr_data_east[45]`` lies 96 um from its leaf
   buffer). The tree's clustering leaves such leaves; the tree step does not
