@@ -222,7 +222,7 @@ proof, the four X runs, the targets (top SLVT 10.90% of 33,760 cells, block
 port stage's proof all pass.
 
 ``make ci`` passed from a clean clone of commit 34e0d3c with an empty HOME
-in 2,128 s.
+in 2,128 s, and of commit 526fe60 (the ECO scripts' shared step) in 2,217 s.
 
 For the next pass
 -----------------

@@ -13,7 +13,7 @@ macros in the middle.
 
 **Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). Built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). The top's fourth pass (same RTL, flow d4d5512) is routed with no violations and streamed to GDS on the rebuilt tile; 27 checks ran on it with `--only` and `--record` at commit b43c3ef (all but drc and mutants, `runs/r9/signoff_top_pass4.txt`): 23 pass, with IR drop at 1.47% and 1.85%; setup between registers, the port stage's clock skew and the TT and FF slews now pass; output setup at `mt_data`, hold by a few ps, a few port registers' skew, clock slew and 31 slews at SS stay open in `signoff/pending`, and crossings failed only for want of an entry for the scan inputs, with which it passes when run again (`runs/r9/signoff_top_pass4_crossings.txt`, `runs/r09_fourth_pass.rst`). **RTL freeze is declared** (below).
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 34e0d3c with an empty HOME in 35 minutes (2,128 s); the commits after it change only `README.md`, `runs/` and `signoff/pending`.
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 526fe60 with an empty HOME in 37 minutes (2,217 s), as it had on 34e0d3c (2,128 s); the commits after it change only `README.md` and `runs/`.
 
 ## RTL freeze
 
