@@ -159,8 +159,8 @@ tsm_tile_layout_args =
 tile_gds = $(BUILD)/tsm_tile/results/asap7/tsm_tile/eco/6_final.gds
 yabby_tsm_layout_args = TILE_ABSTRACT=$(top_abstract) ADDITIONAL_GDS=$(tile_gds)
 level_inputs = flow/$(1)/config.mk flow/$(1)/layout.mk $(wildcard flow/$(1)/place.mk constraints/$(1)/*.sdc)
-cts_level_inputs = $(call level_inputs,$(1)) $(wildcard flow/$(1)/*_cts.tcl flow/$(1)/clock_lib.tcl flow/$(1)/legalizer.tcl)
-grt_level_inputs = $(call level_inputs,$(1)) $(wildcard flow/$(1)/grt.tcl flow/$(1)/post_grt.tcl flow/$(1)/legalizer.tcl)
+cts_level_inputs = $(call level_inputs,$(1)) $(wildcard flow/$(1)/*_cts.tcl flow/$(1)/clock_lib.tcl flow/$(1)/legalizer.tcl flow/$(1)/port_margin.tcl)
+grt_level_inputs = $(call level_inputs,$(1)) $(wildcard flow/$(1)/grt.tcl flow/$(1)/post_grt.tcl flow/$(1)/legalizer.tcl flow/$(1)/port_margin.tcl)
 
 $(foreach level,tsm_tile yabby_tsm,$(eval $(call layout_stage,$(level),cts,$(cts_inputs) $(call cts_level_inputs,$(level)),place,3_place,do-cts)))
 $(foreach level,tsm_tile yabby_tsm,$(eval $(call layout_stage,$(level),grt,$(grt_inputs) $(call grt_level_inputs,$(level)),cts,4_cts,do-grt)))

@@ -114,3 +114,190 @@ proc port_registers {} {
   }
   return $names
 }
+
+# Leaf nets within reach of their buffer
+# The tree builder clusters sinks by count and capacitance, and on the fourth
+# pass a leaf of u_distrib's gated east clock reached 104 um from its buffer
+# after the tree step (111 um routed), where sign-off measured 122 ps of
+# clock slew at TT against 60 ps. A leaf net, one whose loads are all
+# registers, clock gates or SRAMs (the tree's dummy loads aside), with a
+# load farther than max_reach um from its buffer is split in two by position
+# (two-means on the loads' positions): the first half keeps the buffer, which
+# moves to the half's centre, and the second half gets a copy of it, fed
+# from the same net and placed at its own half's centre. Halves still out of
+# reach are split again, up to three levels. With nets given, only those are
+# looked at. Returns the number of buffers added; cells are left for the
+# caller to legalize.
+proc load_position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc centre_of {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]]
+}
+
+proc reach_of {x y points} {
+  set far 0
+  foreach point $points {
+    lassign $point px py
+    set far [expr {max($far, abs($px - $x) + abs($py - $y))}]
+  }
+  return $far
+}
+
+proc farthest_from {x y points} {
+  set far -1
+  set found ""
+  foreach point $points {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance > $far} {
+      set far $distance
+      set found $point
+    }
+  }
+  return $found
+}
+
+# Splits the loads (a list of {iterm x y}) of the net driven by buffer
+proc split_leaf {buffer loads reach depth} {
+  set points {}
+  foreach load $loads {
+    lappend points [lrange $load 1 2]
+  }
+  lassign [centre_of $points] cx cy
+  lassign [$buffer getLocation] bx by
+  if {[reach_of $bx $by $points] <= $reach} {
+    return 0
+  }
+  if {[reach_of $cx $cy $points] <= $reach || $depth >= 3 || [llength $loads] < 2} {
+    $buffer setLocation $cx $cy
+    incr ::leaf_buffers_moved
+    return 0
+  }
+  # Two-means from the load farthest from the centre and the one farthest
+  # from that
+  set first [farthest_from $cx $cy $points]
+  set second [farthest_from {*}$first $points]
+  set centres [list $first $second]
+  for {set round 0} {$round < 8} {incr round} {
+    set halves [list {} {}]
+    foreach load $loads {
+      lassign $load iterm px py
+      set best 0
+      set best_distance -1
+      foreach index {0 1} {
+        lassign [lindex $centres $index] hx hy
+        set distance [expr {abs($px - $hx) + abs($py - $hy)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset halves $best [concat [lindex $halves $best] [list $load]]
+    }
+    if {[llength [lindex $halves 0]] == 0 || [llength [lindex $halves 1]] == 0} {
+      $buffer setLocation $cx $cy
+      incr ::leaf_buffers_moved
+      return 0
+    }
+    set centres {}
+    foreach half $halves {
+      set half_points {}
+      foreach load $half {
+        lappend half_points [lrange $load 1 2]
+      }
+      lappend centres [centre_of $half_points]
+    }
+  }
+  set block [ord::get_db_block]
+  set input [[$buffer findITerm A] getNet]
+  set name [$buffer getName]_split
+  set index 0
+  while {[$block findInst ${name}_$index] ne "NULL"} {
+    incr index
+  }
+  set name ${name}_$index
+  lassign [lindex $centres 1] sx sy
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  $copy setLocation $sx $sy
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  foreach load [lindex $halves 1] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [lindex $centres 0] kx ky
+  $buffer setLocation $kx $ky
+  set added 1
+  incr added [split_leaf $buffer [lindex $halves 0] $reach [expr {$depth + 1}]]
+  incr added [split_leaf $copy [lindex $halves 1] $reach [expr {$depth + 1}]]
+  return $added
+}
+
+proc split_long_leaves {max_reach {nets {}}} {
+  set block [ord::get_db_block]
+  set reach [expr {round($max_reach * [$block getDefUnits])}]
+  if {[llength $nets] == 0} {
+    set nets [$block getNets]
+  }
+  set added 0
+  set split 0
+  set ::leaf_buffers_moved 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffer [leaf_driver $net]
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match clkload* [$inst getName]]} {
+        continue
+      }
+      if {![$master isSequential] && ![$master isBlock]} {
+        set leaf 0
+        break
+      }
+      lappend loads [concat [list $iterm] [load_position $iterm]]
+    }
+    if {!$leaf || [llength $loads] == 0} {
+      continue
+    }
+    set before [reach_of {*}[$buffer getLocation] [lmap load $loads {lrange $load 1 2}]]
+    set count [split_leaf $buffer $loads $reach 0]
+    if {$count > 0} {
+      incr added $count
+      incr split
+      utl::info FLW 987 [format "Leaf %s: %d loads reached %.1f um, %d buffers added" [$net getName] \
+        [llength $loads] [expr {double($before) / [$block getDefUnits]}] $count]
+    }
+  }
+  utl::info FLW 988 "$split leaf nets split, $added buffers added, $::leaf_buffers_moved buffers moved to their loads' centre; reach at most $max_reach um"
+  return $added
+}

@@ -57,6 +57,11 @@ foreach inst_name $::sram_clock_pins {
     [expr {double($best_distance) / [$block getDefUnits]}]]
 }
 
+# Leaf nets within 50 um of their buffer (split_long_leaves in
+# clock_lib.tcl), before the tree is timed against the tiles and the port
+# stage; the trunk's detailed placement below legalizes the new buffers
+split_long_leaves 50
+
 # Tile clock trunk
 # The tiles' clock pins hang on a spine of their own from a buffer at the
 # clk port, one buffer in each channel on the way west and east, since
@@ -496,6 +501,7 @@ dict for {name totals} $leaf_totals {
 }
 
 set moved 0
+set moved_to {}
 foreach entry $movable {
   lassign $entry inst value
   lassign [$inst getLocation] x y
@@ -528,10 +534,18 @@ foreach entry $movable {
   $clock_pin disconnect
   $clock_pin connect $best
   dict incr sinks [$best getName]
+  lappend moved_to $best
   incr moved
   remove_unloaded $old_net
 }
 utl::info FLW 969 "[llength $movable] port registers over 20 ps from the mean, $moved moved to leaves near it"
+# A register moved up to 120 um away leaves its new leaf out of reach: on
+# the fourth pass u_feeder_a/beat_ready sat 101 um from its leaf buffer and
+# 45 ps late at TT. Such leaves are split again, so that the moved register
+# gets a copy of the leaf's buffer beside it, fed from the same net.
+if {[split_long_leaves 50 $moved_to] > 0 || $::leaf_buffers_moved > 0} {
+  detailed_placement
+}
 measure_clocks
 
 # Early port registers on gated leaves
@@ -592,3 +606,10 @@ set_dont_use $delay_cell
 utl::info FLW 986 "Reset synchronizer: two delay cells ahead of [get_full_name [lindex $sync_pins 0]]"
 
 source flow/scripts/post_cts.tcl
+
+# Merged-track ports with margin (port_margin.tcl): the output setup and
+# mt_ready hold lost 52 ps and 14 ps between the flow's global route and
+# sign-off on the fourth pass
+source flow/yabby_tsm/port_margin.tcl
+repair_port_margins 50 15
+detailed_placement

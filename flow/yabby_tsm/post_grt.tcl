@@ -3,22 +3,23 @@
 # repair after global route leaves their trees alone; on the third pass
 # their buffers and pins were among the 62 over the slew limit at SS in
 # sign-off. They are repaired here with both freed, on global-route
-# parasitics.
+# parasitics. The margin is 30% under the Liberty limit, where the flow's
+# other repairs aim 15% under it: on the fourth pass sign-off's slow corner
+# (with its maximum-RC extraction) still found 31 pins over 320 ps, up to
+# 375 ps, in u_collect and u_distrib.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_design -slew_margin 30 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 
-# Hold, with more margin
-# On the third pass sign-off found hold 6.9 ps short at FF and 9.5 ps at SS
-# after the flow's repair here had aimed at 10 ps, since the routed clock
-# and data wires differ from the global route's. This round aims at 15 ps.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -verbose
-set_dont_use $delay_cells
+# Merged-track ports with margin (port_margin.tcl), on global-route
+# parasitics. This takes the place of the fourth pass's hold round to a
+# 15 ps margin everywhere, which found 826 endpoints under it and added 3
+# buffers in 15 minutes (RSZ-0064).
+source flow/yabby_tsm/port_margin.tcl
+repair_port_margins 50 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_test_trees.rpt
 estimate_parasitics -global_routing

@@ -1,0 +1,86 @@
+# Flow margins on the merged-track port budgets
+#
+# The flow repairs against func.sdc's port budgets with the parasitics of its
+# stage, and on the fourth pass the merged-track outputs lost their margin
+# on the way to sign-off: the worst, u_mt_stage/head to mt_data[124], read
+# +5.9 ps after the repair at global route, -24.8 ps in the flow's final
+# report and -45.9 ps at SS in sign-off; hold from mt_ready to the head
+# pointer read +9.5 ps or better at global route and -4.4 ps at FF in
+# sign-off. While the repairs below run, the merged outputs' late budget is
+# tightened by setup_margin and mt_ready's early budget by hold_margin; the
+# budgets are put back exactly as they were afterwards, so the stage's SDC
+# and every later report keep func.sdc's. The reference pin and the values
+# come from the session's own constraints (write_sdc), and a budget that
+# cannot be read there stops the step.
+
+proc port_budgets {} {
+  set file $::env(OBJECTS_DIR)/port_margin.sdc
+  write_sdc -no_timestamp $file
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set budgets [dict create]
+  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
+  foreach line $lines {
+    if {[regexp $pattern $line match kind value clock side reference port]} {
+      dict set budgets [list $kind $side $port] [list $value $clock $reference]
+    }
+  }
+  return $budgets
+}
+
+proc set_port_budget {kind side port value clock reference} {
+  set_${kind}_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $reference] [get_ports $port]
+}
+
+# Tightens the budgets; returns what to restore
+proc tighten_port_budgets {setup_margin hold_margin} {
+  set budgets [port_budgets]
+  set changes {}
+  set outputs {}
+  foreach port [get_ports {mt_data[*] mt_valid mt_last}] {
+    lappend outputs [get_full_name $port]
+  }
+  foreach {kind side ports margin} [list output max $outputs $setup_margin input min {mt_ready} [expr {-$hold_margin}]] {
+    foreach port $ports {
+      set key [list $kind $side $port]
+      if {![dict exists $budgets $key]} {
+        utl::error FLW 989 "Port margin: no $side $kind delay with a reference pin on $port"
+      }
+      lassign [dict get $budgets $key] value clock reference
+      set_port_budget $kind $side $port [expr {$value + $margin}] $clock $reference
+      lappend changes [list $kind $side $port $value $clock $reference]
+    }
+  }
+  utl::info FLW 990 "Port margin: [llength $outputs] merged outputs' late budgets $setup_margin ps tighter, mt_ready's early budget $hold_margin ps tighter"
+  return $changes
+}
+
+proc restore_port_budgets {changes} {
+  foreach change $changes {
+    set_port_budget {*}$change
+  }
+  set budgets [port_budgets]
+  foreach change $changes {
+    lassign $change kind side port value clock reference
+    if {[dict get $budgets [list $kind $side $port]] ne [list $value $clock $reference]} {
+      utl::error FLW 991 "Port margin: $side $kind delay on $port not restored"
+    }
+  }
+  utl::info FLW 992 "Port margin: [llength $changes] port budgets restored"
+}
+
+# Setup and hold repair of the merged-track ports with the margins
+proc repair_port_margins {setup_margin hold_margin} {
+  set changes [tighten_port_budgets $setup_margin $hold_margin]
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_timing -setup -verbose
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use $delay_cells
+  report_worst_slack -max
+  report_worst_slack -min
+  restore_port_budgets $changes
+}
