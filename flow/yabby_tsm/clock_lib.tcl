@@ -122,12 +122,18 @@ proc port_registers {} {
 # clock slew at TT against 60 ps. A leaf net, one whose loads are all
 # registers, clock gates or SRAMs (the tree's dummy loads aside), with a
 # load farther than max_reach um from its buffer is split in two by position
-# (two-means on the loads' positions): the first half keeps the buffer, which
-# moves to the half's centre, and the second half gets a copy of it, fed
-# from the same net and placed at its own half's centre. Halves still out of
+# (two-means on the loads' positions): the half nearer the buffer keeps it
+# where the tree builder put it, and the other half gets a copy of it, fed
+# from the same net and placed at that half's centre. Halves still out of
 # reach are split again, up to three levels. With nets given, only those are
 # looked at. Returns the number of buffers added; cells are left for the
 # caller to legalize.
+# A first version also moved each kept buffer to its half's centre, and was
+# run again after the port registers' moves, where it put a buffer 100 um
+# away beside two moved port registers: on the fifth pass's first tree step
+# they came out about 150 ps late. Fed from the leaf's own net instead of
+# the net ahead of it, the copies left the worst port register 16 ps further
+# from the mean on a trial on the fourth pass's tree.
 proc load_position {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -183,9 +189,7 @@ proc split_leaf {buffer loads reach depth} {
   if {[reach_of $bx $by $points] <= $reach} {
     return 0
   }
-  if {[reach_of $cx $cy $points] <= $reach || $depth >= 3 || [llength $loads] < 2} {
-    $buffer setLocation $cx $cy
-    incr ::leaf_buffers_moved
+  if {$depth >= 3 || [llength $loads] < 2} {
     return 0
   }
   # Two-means from the load farthest from the centre and the one farthest
@@ -210,8 +214,6 @@ proc split_leaf {buffer loads reach depth} {
       lset halves $best [concat [lindex $halves $best] [list $load]]
     }
     if {[llength [lindex $halves 0]] == 0 || [llength [lindex $halves 1]] == 0} {
-      $buffer setLocation $cx $cy
-      incr ::leaf_buffers_moved
       return 0
     }
     set centres {}
@@ -223,6 +225,18 @@ proc split_leaf {buffer loads reach depth} {
       lappend centres [centre_of $half_points]
     }
   }
+  # The half whose centre lies nearer the buffer keeps it
+  set keep 0
+  set nearest -1
+  foreach index {0 1} {
+    lassign [lindex $centres $index] hx hy
+    set distance [expr {abs($hx - $bx) + abs($hy - $by)}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set keep $index
+      set nearest $distance
+    }
+  }
+  set other [expr {1 - $keep}]
   set block [ord::get_db_block]
   set input [[$buffer findITerm A] getNet]
   set name [$buffer getName]_split
@@ -231,7 +245,7 @@ proc split_leaf {buffer loads reach depth} {
     incr index
   }
   set name ${name}_$index
-  lassign [lindex $centres 1] sx sy
+  lassign [lindex $centres $other] sx sy
   set copy [odb::dbInst_create $block [$buffer getMaster] $name]
   $copy setLocation $sx $sy
   $copy setPlacementStatus PLACED
@@ -239,16 +253,14 @@ proc split_leaf {buffer loads reach depth} {
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net
-  foreach load [lindex $halves 1] {
+  foreach load [lindex $halves $other] {
     set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $net
   }
-  lassign [lindex $centres 0] kx ky
-  $buffer setLocation $kx $ky
   set added 1
-  incr added [split_leaf $buffer [lindex $halves 0] $reach [expr {$depth + 1}]]
-  incr added [split_leaf $copy [lindex $halves 1] $reach [expr {$depth + 1}]]
+  incr added [split_leaf $buffer [lindex $halves $keep] $reach [expr {$depth + 1}]]
+  incr added [split_leaf $copy [lindex $halves $other] $reach [expr {$depth + 1}]]
   return $added
 }
 
@@ -260,7 +272,6 @@ proc split_long_leaves {max_reach {nets {}}} {
   }
   set added 0
   set split 0
-  set ::leaf_buffers_moved 0
   foreach net [lsort -unique $nets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -298,6 +309,6 @@ proc split_long_leaves {max_reach {nets {}}} {
         [llength $loads] [expr {double($before) / [$block getDefUnits]}] $count]
     }
   }
-  utl::info FLW 988 "$split leaf nets split, $added buffers added, $::leaf_buffers_moved buffers moved to their loads' centre; reach at most $max_reach um"
+  utl::info FLW 988 "$split leaf nets split, $added buffers added; reach at most $max_reach um"
   return $added
 }

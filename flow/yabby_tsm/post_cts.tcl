@@ -501,7 +501,6 @@ dict for {name totals} $leaf_totals {
 }
 
 set moved 0
-set moved_to {}
 foreach entry $movable {
   lassign $entry inst value
   lassign [$inst getLocation] x y
@@ -534,18 +533,10 @@ foreach entry $movable {
   $clock_pin disconnect
   $clock_pin connect $best
   dict incr sinks [$best getName]
-  lappend moved_to $best
   incr moved
   remove_unloaded $old_net
 }
 utl::info FLW 969 "[llength $movable] port registers over 20 ps from the mean, $moved moved to leaves near it"
-# A register moved up to 120 um away leaves its new leaf out of reach: on
-# the fourth pass u_feeder_a/beat_ready sat 101 um from its leaf buffer and
-# 45 ps late at TT. Such leaves are split again, so that the moved register
-# gets a copy of the leaf's buffer beside it, fed from the same net.
-if {[split_long_leaves 50 $moved_to] > 0 || $::leaf_buffers_moved > 0} {
-  detailed_placement
-}
 measure_clocks
 
 # Early port registers on gated leaves
