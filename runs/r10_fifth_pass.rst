@@ -1,0 +1,102 @@
+The top's fifth pass
+====================
+
+Flow changes
+------------
+
+RTL unchanged at 7679f88 (frozen); flow commits cede5c9 and dffd0de, with
+the tile and its views as in ``r09_fourth_pass.rst``. Each change answers
+one of the fourth pass's misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fourth pass
+     - Change
+   * - Clock slew 122.1 ps at TT against 60 ps, 41 pins, at a leaf of
+       ``u_distrib``'s gated east clock that reached 104 um from its buffer
+       after the tree step (111 um routed)
+     - ``split_long_leaves`` (``clock_lib.tcl``), run once in
+       ``post_cts.tcl`` right after the tree is built: a leaf net with a load
+       over 50 um from its buffer is split in two by position; the half
+       nearer the buffer keeps it, the other half gets a copy of it at its
+       centre, fed from the same net; halves still out of reach are split
+       again, to three levels.
+   * - Output setup -45.9 ps at SS from ``u_mt_stage/head`` to ``mt_data``
+       (the flow's repair at global route had left +5.9 ps; its final report
+       read -24.8 ps); hold -4.4 ps at FF from ``mt_ready`` to the head
+       pointer (+9.5 ps or better at global route)
+     - ``port_margin.tcl``: after the flow's repair at the tree step and
+       again after global route, the 130 merged outputs' late budgets are
+       made 50 ps tighter and ``mt_ready``'s early budget 15 ps tighter, the
+       setup and hold repair runs, and the budgets are put back exactly as
+       they were (the step reads them back with ``write_sdc`` and stops if
+       one differs), so the stages' SDCs and later reports keep
+       ``func.sdc``'s.
+   * - 31 pins over 320 ps at SS in ``u_collect`` and ``u_distrib``
+     - The slew repair after global route (``post_grt.tcl``), which already
+       frees the test controls, aims 30% under the Liberty limit in place of
+       15%.
+   * - The hold round to 15 ps after global route added 3 buffers in
+       15 minutes (RSZ-0064)
+     - Removed.
+
+Two trials on the way, each judged at the tree step:
+
+- The first version of the leaf split also moved each kept buffer to its
+  half's centre, and ran a second time after the port registers' moves. In
+  the flow's first tree step with it, the first split raised the latest
+  register before the alignment from 486.4 ps (as on the fourth pass) to
+  514.9 ps, and the second put a buffer 100 um away beside the two port
+  registers moved there (``u_feeder_a/beat_ready`` and ``u_a_port_rst``'s
+  reset copy), fed from the net ahead of their leaf: the latest register
+  came out at 912.3 ps, 150 ps after the mean of 762.4 ps. That run was
+  stopped during global route. The split now leaves every buffer where the
+  tree builder put it and runs once, before the tree is timed. Tried on the
+  fourth pass's tree (``flow/yabby_tsm/leaf_split_trial.tcl`` on a copy of
+  its ``4_cts.odb``: placement parasitics, the tree's wire setting), it split 23 leaves with 29 buffers and cut the
+  sinks with a slew over 50 ps from 92 to 24, the worst from 109.7 to
+  83.0 ps; the latest register rose there from 836.1 to 872.8 ps, among
+  them the registers on the net ahead of the leaf that already held the
+  two moved port registers (+36 ps). In the flow the split runs before
+  those moves, and the latest register stayed at 486.4 ps before the
+  alignment.
+- A copy fed from the leaf's own net, behind the kept buffer (a variant of
+  the procedure, not kept), was tried on the same tree with the same
+  figures: the worst port register then sat 72.7 ps from the mean
+  (against 56.7 ps when fed from the net ahead, and 55.6 ps before any
+  split) and 34 sinks kept a slew over 50 ps, so the copies are fed from
+  the net ahead. The port registers counted here include the port stage's
+  258, which the flow aims 20 ps early on purpose.
+
+Clock tree and global route
+---------------------------
+
+``make top-grt THREADS=10`` from the fourth pass's placement (same
+database), then ``make top-final THREADS=10``. Figures from the flow's own
+logs, with estimated parasitics at the tree step and global-route
+parasitics after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - Clock tree and repair
+     - -2.3 with the 50 ps output margin in force
+     - -1.3 with the 15 ps margin on ``mt_ready``
+     - 22 leaves split, 28 buffers; the latest register 486.4 ps before the
+       alignment, as on the fourth pass; 15 alignment buffers, the port
+       stage at 718.9 ps on 12 chain buffers; tiles' registers 753.4 to
+       776.6 ps against a mean of 762.0 ps; 2 port registers moved; 4,785
+       hold buffers; the margin repair resized 66 cells and added 13
+       buffers
+   * - Global route and repair
+     - +1.8 with the output margin in force
+     - +5.5 with the ``mt_ready`` margin in force (the head pointer's D pin);
+       the flow's own round to 10 ps found 424 endpoints under the margin
+       and added 2 buffers (RSZ-0064)
+     - no overflow, M6 29.8% and M7 1.3% used; the slew repair at 30% found
+       557 slews and added 259 buffers on 307 nets, and resized 281 cells
