@@ -100,3 +100,18 @@ parasitics after it:
        and added 2 buffers (RSZ-0064)
      - no overflow, M6 29.8% and M7 1.3% used; the slew repair at 30% found
        557 slews and added 259 buffers on 307 nets, and resized 281 cells
+
+DRC and mutants on the fourth pass
+----------------------------------
+
+While the fifth pass ran, the two checks that the fourth pass's ``--only``
+run had left out ran on the fourth pass's layout (its build folder kept
+apart), with ``--only drc,antenna,mutants -j 4`` at commit 02a8ca7
+(``r10/signoff_top_pass4_drc_mutants.txt``): drc passes (the command's deck
+on 225 of the die's 1,125 windows, 5,075 s), antenna is not applicable (the
+kit has no antenna rules), and mutants passes with 49 of 50 drawn mutants
+caught, one proved equivalent and one set aside by the command's rule. The
+survivor is number 6, a clock gate's test enable stuck low in ``u_tile1``,
+which shows only with ``scan_en`` high; the command's bench never shifts,
+and the project's scan-shift check is the test that catches it (README,
+"Closed and open").
