@@ -194,16 +194,15 @@ $(call stamps,tsm_tile)/eco: $(call stamps,tsm_tile)/eco.inputs
 .PHONY: tile-eco
 tile-eco: $(call stamps,tsm_tile)/eco
 
-# Threshold-swap ECO on the routed top, in the flow variant vt, with the
-# tile's script: no cell moves and no wire changes; then the flow's final
-# report and GDS. Sign-off reads this variant's database and GDS.
+# Threshold-swap ECO on the routed top, in the flow variant vt: no cell
+# moves and no wire changes; then the flow's final report and GDS.
 top_vt = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/vt
-$(eval $(call inputs,yabby_tsm,vt,flow/scripts/eco_vt.tcl \
+$(eval $(call inputs,yabby_tsm,vt,flow/yabby_tsm/eco_vt.tcl \
   $(top_results)/6_final.odb $(top_results)/6_final.sdc $(top_results)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/final))
 $(call stamps,yabby_tsm)/vt: $(call stamps,yabby_tsm)/vt.inputs
 	mkdir -p $(top_vt)
 	for ext in odb sdc spef; do cp $(top_results)/6_final.$$ext $(top_vt)/6_0_eco.$$ext; done
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=vt run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=vt run RUN_SCRIPT=flow/yabby_tsm/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) $(yabby_tsm_route) FLOW_VARIANT=vt do-6_report do-gds
 	cp $(top_vt)/6_1_fill.sdc $(top_vt)/6_final.sdc
 	touch $@
