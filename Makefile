@@ -195,7 +195,8 @@ $(call stamps,tsm_tile)/eco: $(call stamps,tsm_tile)/eco.inputs
 tile-eco: $(call stamps,tsm_tile)/eco
 
 # Threshold-swap ECO on the routed top, in the flow variant vt: no cell
-# moves and no wire changes; then the flow's final report and GDS.
+# moves and no wire changes; then the flow's final report and GDS. Sign-off
+# reads this variant's database and GDS.
 top_vt = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/vt
 $(eval $(call inputs,yabby_tsm,vt,flow/yabby_tsm/eco_vt.tcl \
   $(top_results)/6_final.odb $(top_results)/6_final.sdc $(top_results)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/final))
@@ -243,7 +244,7 @@ FLAT_OUT = $(BUILD)/flat
 signoff-tile: tile-eco
 	timeout 4h signoff run signoff/tsm_tile.toml
 
-signoff-top: top-final
+signoff-top: top-vt
 	timeout 6h signoff run signoff/yabby_tsm.toml
 
 flat-timing: TILE_OUT ?= $(SIGNOFF_OUT)/tsm_tile
@@ -263,7 +264,7 @@ flat-timing:
 
 signoff:
 	$(MAKE) -k signoff-tile signoff-top
-	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_results)/6_final.odb \
+	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_vt)/6_final.odb \
 	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb
 
 # CI: the tile through placement with its checks, and the top's constraints
