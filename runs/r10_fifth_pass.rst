@@ -115,3 +115,76 @@ survivor is number 6, a clock gate's test enable stuck low in ``u_tile1``,
 which shows only with ``scan_en`` high; the command's bench never shifts,
 and the project's scan-shift check is the test that catches it (README,
 "Closed and open").
+
+Detailed route and the checks before the ECO
+--------------------------------------------
+
+``make top-final THREADS=10``: detailed routing took 1 h 30 min (11,485
+violations after the first iteration, none after the last; the fourth pass
+took 2 h 12 min), then fill, the final report and GDS. The flow's final
+report: setup -13.6 ps at ``mt_data[126]`` (TNS -22.2 ps), hold -23.0 ps at
+FF from ``mt_ready`` to the head pointer, against the reference register
+that the tree step chose.
+
+The command's timing checks on it (``--only slack,clocks,electrical`` at
+commit dc74976, ``r10/signoff_top_pass5_timing.txt``; a whole run with
+``--record`` at the same commit, stopped in its DRC windows once the ECO's
+database was ready, gave the same figures and passed its other checks,
+``r10/signoff_top_pass5_base_stopped.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fourth pass
+     - Fifth pass, before the ECO
+   * - output setup (SS)
+     - -45.9 ps, 5 endpoints
+     - -5.6 ps, 2 endpoints (``mt_data[126]``)
+   * - hold
+     - -2.0 ps SS (1), -4.4 ps FF (2), TT passes
+     - -9.2 ps SS (3), -9.4 ps TT (6), -15.0 ps FF (17); the worst from
+       ``u_feeder_a/window_number[7]`` to ``u_ctrl/drain_window[7]``, whose
+       clock comes from a copy that the leaf split put on the net ahead of
+       a leaf of ``u_ctrl``'s gated drain clock, 81 ps after the launch
+       register's at FF; ``mt_ready`` to the head pointer -10.6 ps at FF
+   * - slew (electrical, SS)
+     - 31 pins, worst 375 ps
+     - 10 pins, worst 357.7 ps (``u_collect/_1913_/B1``)
+   * - clock slew (TT)
+     - 122.1 ps, 41 pins
+     - 81.9 ps, 11 pins, worst at ``u_feeder_a/beat_ready``, the port
+       register moved 100 um to a leaf
+   * - port skew
+     - 57.2 ps SS (2), 44.6 ps TT (2), 51.0 ps FF (3)
+     - 63.1 ps SS (5; ``u_feeder_a/fifo_count[1]`` 63 ps early), 44.57 ps
+       TT (2), FF passes
+
+The port margin did what it was for at the outputs. The leaf split cut the
+clock slew, but the copies hang on the nets ahead of their leaves with
+wires that the estimate at the tree step made shorter than routing did, and
+hold at their registers fell behind; the flow's hold repair after global
+route had also left 424 endpoints under its 10 ps margin (RSZ-0064), with
+the worst at +5.5 ps.
+
+Threshold-swap ECO
+------------------
+
+``make top-vt`` runs ``flow/yabby_tsm/eco_vt.tcl`` on the routed database
+in a flow variant of its own, then the flow's final report and GDS
+(commit a80e9b7, about 10 minutes). Like the tile's ECO it swaps cells for
+their threshold twins, which share footprint and pins, so no cell moves and
+no wire changes; unlike it, any cell on a failing path may swap, flops
+included, while no data pin of the cell falls below 0 of setup or 5 ps of
+hold (or gets worse if already below), and endpoints may be ports. The
+tile's script could not serve: it stopped on the port endpoint
+``mt_data[126]`` (STA-0511), and it swaps only buffers that drive the path
+alone, where the top's short paths run through a flop and one gate, or an
+input buffer and two gates. The tile's script is left unchanged, since the
+tile's ECO and views are signed off.
+
+With the flow's own parasitics (the port budgets set again on the routed
+clock): 201 drivers to SLVT for slew, 94 swaps for hold on 88 endpoints
+within 5 ps, 2 for setup (the head pointer and its buffer to SLVT); setup
+-19.9 to +3.4 ps, hold -24.5 to -16.9 ps (``mt_ready`` to the head pointer,
+whose three cells were then all RVT), 297 swaps in all.
