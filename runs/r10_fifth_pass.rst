@@ -161,11 +161,11 @@ database was ready, gave the same figures and passed its other checks,
        TT (2), FF passes
 
 The port margin did what it was for at the outputs. The leaf split cut the
-clock slew, but the copies hang on the nets ahead of their leaves with
-wires that the estimate at the tree step made shorter than routing did, and
-hold at their registers fell behind; the flow's hold repair after global
-route had also left 424 endpoints under its 10 ps margin (RSZ-0064), with
-the worst at +5.5 ps.
+clock slew, but registers on at least one of its copies (on ``u_ctrl``'s
+gated drain clock) now miss hold by up to 15 ps at FF, where every endpoint
+had at least +5.5 ps with the flow's global-route parasitics. The flow's
+own hold repair after global route had found 424 endpoints under its 10 ps
+margin and ended at +9.7 ps (RSZ-0064).
 
 Threshold-swap ECO
 ------------------
