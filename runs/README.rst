@@ -470,3 +470,53 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r09_fourth_pass.rst; r9/flat_timing_pass4.txt; r9/checks_routed_pass4.txt
+   * - Top fifth pass, clock tree after repair (port margins in force)
+     - top
+     - clock tree
+     - -2.3 (with the 50 ps output margin)
+     - \-
+     - -1.3 (with the 15 ps ``mt_ready`` margin)
+     - \-
+     - \-
+     - \-
+     - r10_fifth_pass.rst
+   * - Top fifth pass, global route after repair (port margins in force)
+     - top
+     - global route
+     - +1.8
+     - 0
+     - +5.5
+     - 0
+     - \-
+     - \-
+     - r10_fifth_pass.rst
+   * - Top fifth pass, routed, the command's timing checks before the ECO
+     - top
+     - sign-off
+     - -5.6 (output setup)
+     - \-
+     - -15.0
+     - 0
+     - 0
+     - \-
+     - r10_fifth_pass.rst; r10/signoff_top_pass5_timing.txt; r10/signoff_top_pass5_base_stopped.txt
+   * - Top fifth pass after its threshold-swap ECO, whole sign-off run with --record
+     - top
+     - sign-off
+     - +3.9
+     - 0
+     - -4.5
+     - 0
+     - 0
+     - 5,175 (cell_area_um2)
+     - r10_fifth_pass.rst; r10/signoff_top_pass5_whole.txt
+   * - Flat timing and own checks on the fifth pass after its ECO
+     - both
+     - flat timing
+     - -24.3
+     - -71.9
+     - -4.5
+     - \-
+     - \-
+     - \-
+     - r10_fifth_pass.rst; r10/flat_timing_pass5.txt; r10/checks_routed_pass5.txt

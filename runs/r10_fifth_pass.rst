@@ -188,3 +188,72 @@ clock): 201 drivers to SLVT for slew, 94 swaps for hold on 88 endpoints
 within 5 ps, 2 for setup (the head pointer and its buffer to SLVT); setup
 -19.9 to +3.4 ps, hold -24.5 to -16.9 ps (``mt_ready`` to the head pointer,
 whose three cells were then all RVT), 297 swaps in all.
+
+Whole sign-off run after the ECO
+--------------------------------
+
+``signoff run signoff/yabby_tsm.toml --record -j 14`` at commit e97add6,
+where ``[files]`` names the ECO variant's database and GDS
+(``r10/signoff_top_pass5_whole.txt``, 54 minutes, DRC 3,081 s of it):
+SIGNOFF OPEN, 26 checks pass and none fails. It renewed the top's rows of
+``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO
+     - After the ECO
+   * - setup
+     - output setup -5.6 ps (2 endpoints)
+     - passes at every corner, worst +3.9 ps
+   * - hold
+     - -9.2 ps SS, -9.4 ps TT, -15.0 ps FF (17 endpoints)
+     - -4.5 ps at FF (2 endpoints: ``u_ctrl/drain_window[7]`` and
+       ``mt_ready`` to the head pointer at -3.0 ps); SS and TT pass
+   * - slew (SS)
+     - 10 pins, worst 357.7 ps
+     - 1 pin, ``u_collect/_1913_/B1`` at 324.6 ps
+   * - clocks
+     - port skew 63.1 ps SS, 44.57 ps TT; clock slew 81.9 ps at TT
+     - unchanged (81.7 ps); no clock cell was swapped
+   * - others
+     - passed in the stopped run, DRC and mutants not reached
+     - DRC (225 of 1,125 windows), LVS, equivalence, gate-level
+       simulation, crossings, bench, coverage, mutants (49 of 50 caught),
+       power 220.9 mW, IR drop 1.47% VDD and 1.85% VSS, levels and goals
+       pass
+
+Flat timing and the project's own checks
+----------------------------------------
+
+Flat timing over both levels (``r10/flat_timing_pass5.txt``): func slow
+setup -24.3 ps from ``mt_ready`` into the port stage against flat timing's
+one reference register for all port budgets (``u_tile4/u_in.beat[215]``),
+and -1.6 ps between flops at ``u_collect/result[103]``, where the top's own
+run passes setup; func fast hold -4.5 ps, the top's own miss; shift slow
+and shift fast pass (hold +29.6 and +6.0 ps).
+
+The own checks on the ECO's database and the rebuilt tile
+(``r10/checks_routed_pass5.txt``) all pass: scan shift through both tile
+chains and all 17 top chains, the scan-path proof, the four X runs, the
+targets (top SLVT 11.70% of 33,367 cells after the ECO's SLVT swaps, block
+22.01%), the IR drop of tile plus top (1.456% VDD, 1.626% VSS of 3%) and
+the port stage's proof.
+
+For the next pass
+-----------------
+
+- Hold at the leaf split's copies: judge each copy's latency against its
+  loads' launch clocks, or keep a copy at the same level as the kept buffer
+  by feeding it from the buffer's own input at the buffer's place; the
+  flow's estimate missed the routed latency there by over 20 ps.
+- Hold at ``mt_ready`` to the head pointer and at the last FF endpoints:
+  delay cells by a routed ECO, once its routing holds the other wires and
+  reaches every new cell (``flow/scripts/eco_route.tcl``).
+- Port skew: registers that the flow's estimate puts within 20 ps and
+  sign-off 63 ps early (``u_feeder_a/fifo_count``); compare the flow's
+  routed arrivals with sign-off's after route and move such registers in
+  the ECO.
+- Clock slew at port registers moved 100 um: a leaf buffer of their own
+  beside them, at the level of the leaf they leave.

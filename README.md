@@ -9,9 +9,9 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level, fourth pass, routed (frozen RTL 7679f88, flow d4d5512): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass4_routed.png)
+![Top level, fifth pass, routed and after its threshold-swap ECO (frozen RTL 7679f88, flow dffd0de, ECO a80e9b7): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass5_routed.png)
 
-**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860). Built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's second pass (frozen RTL, flow a06c5ff) had its whole sign-off run with `--record`: 24 checks pass, among them DRC, LVS, gate-level simulation, crossings, bench and mutants; its levels check failed only because the tile's GDS had been written again after the tile's own run, and passes since the tile's run above (`runs/r8/signoff_top_whole_pass2.txt`, `runs/r8/signoff_top_levels_power_pass2.txt`). The top's third pass (same RTL, flow changes for IR drop, the port stage, the clock spine and shift-mode hold) is routed with no violations and streamed to GDS; 27 of the command's checks ran on it with `--only` at commit 76f4e90, all but drc and mutants (`runs/r8/signoff_top_pass3.txt`): 23 pass; ir failed only on the second pass's pending row, which its two drop items no longer need (1.86% and 1.85% against 2%), and the row is removed; slack, clocks and electrical stay open with the figures in `signoff/pending`. DRC passes on it too, run on its own (`runs/r8/signoff_top_pass3_drc.txt`: the command's deck on 225 of the die's 1,125 windows, as in the second pass's whole run). The top's fourth pass (same RTL, flow d4d5512) is routed with no violations and streamed to GDS on the rebuilt tile; 27 checks ran on it with `--only` and `--record` at commit b43c3ef (all but drc and mutants, `runs/r9/signoff_top_pass4.txt`): 23 pass, with IR drop at 1.47% and 1.85%; setup between registers, the port stage's clock skew and the TT and FF slews now pass; output setup at `mt_data`, hold by a few ps, a few port registers' skew, clock slew and 31 slews at SS stay open in `signoff/pending`, and crossings failed only for want of an entry for the scan inputs, with which it passes when run again (`runs/r9/signoff_top_pass4_crossings.txt`, `runs/r09_fourth_pass.rst`). **RTL freeze is declared** (below).
+**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860); built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's fifth pass (frozen RTL 7679f88, flow dffd0de, then the threshold-swap ECO of commit a80e9b7) is routed with no violations and streamed to GDS. Its whole sign-off run with `--record` at commit e97add6 (`runs/r10/signoff_top_pass5_whole.txt`) gives SIGNOFF OPEN: 26 checks pass, among them DRC, LVS, equivalence, gate-level simulation, crossings, bench, mutants, power (220.9 mW), IR drop (1.47% VDD, 1.85% VSS) and levels, and nothing fails; three stay open with their figures in `signoff/pending`: slack (hold -4.5 ps at FF on 2 endpoints; setup passes everywhere), clocks (port skew 63.1 ps at SS against 44.4 ps on 5 of 794 port registers, clock slew 81.7 ps at TT against 60 ps on 11 pins) and electrical (one pin at 324.6 ps against 320 ps at SS). The passes before it and what each changed are in `runs/` (`r07_second_pass.rst` to `r10_fifth_pass.rst`). **RTL freeze is declared** (below).
 
 `make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 526fe60 with an empty HOME in 37 minutes (2,217 s), as it had on 34e0d3c (2,128 s); the commits after it change only `README.md` and `runs/`.
 
@@ -30,36 +30,37 @@ The frozen outline is a die of 745.200 x 149.040 um (5:1). The tile's 5,139.8 um
 ## Targets and measured results
 
 The tile's figures are the command's own, from its whole run with
-extracted parasitics. The top's figures are from the fourth pass's checks
-(`runs/r9/signoff_top_pass4.txt`, run at commit b43c3ef on the flow of
-d4d5512) unless a row says
+extracted parasitics. The top's figures are from the fifth pass's whole run
+after its ECO (`runs/r10/signoff_top_pass5_whole.txt`, run at commit
+e97add6 on flow dffd0de and ECO a80e9b7) and the own checks on that
+database (`runs/r10/checks_routed_pass5.txt`) unless a row says
 otherwise; the SRAM views are typical only and the tile's views are
 abstracts, so every top-level timing figure is an estimate. Records are in
 `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, fourth pass: setup between registers passes, output setup -45.9 ps at SS from the head pointer to `mt_data` (5 endpoints), hold -2.0 ps at SS (1 endpoint) and -4.4 ps at FF (`mt_ready` to the head pointer, 2 endpoints); third pass: setup -54.6 ps from `scan_in` into `u_tile7`, where functional mode now times no setup (proved by `make check-scan-paths`) | tile whole run at 8884783 and rebuilt; top fourth and third pass |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, fifth pass after its ECO: setup passes at every corner (worst +3.9 ps), output setup included; hold passes at SS and TT and misses by 4.5 ps at FF on 2 endpoints (`u_feeder_a/window_number[7]` to `u_ctrl/drain_window[7]`, `mt_ready` to the head pointer); fourth pass: output setup -45.9 ps, hold -4.4 ps at FF | tile whole run at 8884783 and rebuilt; top fifth pass whole run (`runs/r10_fifth_pass.rst`) |
 | Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top, second pass's whole run and third pass |
 | Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second, third and fourth passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`, `runs/r9/checks_routed_pass4.txt`) |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
-| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew at the fourth pass 57.2 ps at SS, 44.6 ps at TT and 51.0 ps at FF against 44.4 ps (2, 2 and 3 of 794 port registers; the port stage within the limit), on the third 65.0 ps at SS (166 of 797, most of them the port stage) | top, fourth and third pass |
-| Clock insertion at the top | top balanced to the tiles' own insertion | fourth pass: tiles' registers 753.4 to 776.6 ps against a register mean of 761.3 ps with estimated wires, aimed 7 ps early for the repeated spine's lag as measured on the third pass | top fourth pass, clock-tree stage |
+| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew at the fifth pass 63.1 ps at SS and 44.57 ps at TT against 44.4 ps (5 and 2 of 794 port registers, `u_feeder_a/fifo_count[1]` 63 ps early at SS), FF within the limit; fourth pass 57.2, 44.6 and 51.0 ps | top fifth and fourth pass |
+| Clock insertion at the top | top balanced to the tiles' own insertion | fifth pass: tiles' registers 753.4 to 776.6 ps against a register mean of 762.0 ps with estimated wires, aimed 7 ps early for the repeated spine's lag as measured on the third pass | top fifth pass, clock-tree stage |
 | Outline | 5:1 | 745.2 x 149.04 um (5.000) | `make check-targets` on the routed passes |
 | Tile utilization | 58% at start | 57.65% placed, 65.4% of the core after routing (5,800.2 um2 of cells) | `make check-targets`; tile whole run |
 | Channels | at most 12 um | 10.044 um | `make check-targets` |
-| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, all four passes (routing PASS) | tile whole run; top passes |
-| SLVT share | at most 28% of cells | tile 23.15%, top 10.90% (3,681 of 33,760 cells), block 21.91% with its eight tiles | `make check-targets` on the routed fourth pass (`runs/r9/checks_routed_pass4.txt`) |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top, fourth pass: 1.47% VDD (10.3 mV) and 1.85% VSS (12.9 mV) with the half-pitch M6/M7 grid and the index SRAMs' own straps (third pass 1.86% and 1.85%, second 3.50% and 3.72%); third pass: tile plus top 1.46% VDD and 1.63% VSS at the tile pins on the fourth pass (1.45% and 1.62% on the third) | tile whole run; top fourth and third pass; `make check-ir` (`runs/r9/checks_routed_pass4.txt`, `runs/r8/check_ir_pass3.txt`) |
-| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.8 mW on the top bench's workload, fourth pass, each tile copy with its own run's 18.33 mW | tile whole run; top fourth pass |
+| Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, all five passes (routing PASS) | tile whole run; top passes |
+| SLVT share | at most 28% of cells | tile 23.15%, top 11.70% (3,904 of 33,367 cells) after the ECO's 201 SLVT swaps for slew, block 22.01% with its eight tiles | `make check-targets` on the fifth pass after its ECO (`runs/r10/checks_routed_pass5.txt`) |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top, fifth pass: 1.47% VDD (10.3 mV) and 1.85% VSS (12.9 mV); tile plus top 1.456% VDD and 1.626% VSS at the tile pins | tile whole run; top fifth pass whole run; `make check-ir` (`runs/r10/checks_routed_pass5.txt`) |
+| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.9 mW on the top bench's workload, fifth pass, each tile copy with its own run's 18.33 mW | tile whole run; top fifth pass whole run |
 | Pair delivery | at most 4 cycles | 3 cycles (k + 3), asserted in the RTL | top bench |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
 | `LANES` | 6 to 10 | 6, nearest to 24,000 cells a tile | `runs/r01_lanes_counts.rst` |
 | Pair interval | ceil(240 / LANES) = 40 | 24 cycles (FIGURE pair_interval) | tile bench |
 | Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench on the frozen RTL (`--only` run at commit 5c1d93c) |
-| Mutants | the command's bar (85%) | tile 29 of 30, top 29 of 30 (mutants PASS at both levels) | tile whole run at 8884783; top second pass's whole run |
-| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,760 top cells after routing without taps and filler (clock and hold buffers included), fourth pass | `make check-targets` |
-| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third and 29.9% on the fourth with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst`; `runs/r08_third_pass.rst`; `runs/r09_fourth_pass.rst` |
+| Mutants | the command's bar (85%) | tile 29 of 30; top 49 of 50 drawn mutants caught, one proved equivalent, one set aside by the command's rule (mutants PASS at both levels) | tile whole run at 8884783; top fifth pass whole run |
+| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,367 top cells after routing without taps and filler (clock and hold buffers included), fifth pass | `make check-targets` |
+| Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third, 29.9% on the fourth and 29.8% on the fifth with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst`; `runs/r08_third_pass.rst`; `runs/r09_fourth_pass.rst`; `runs/r10_fifth_pass.rst` |
 
 ## Closed and open
 
@@ -69,61 +70,66 @@ Closed:
   merged-track port stage (P1 to P4); P4's fix is proved equal to the old
   stage at its ports (`make check-mt-stage`).
 - Reference model, tile and top RTL, both benches (tile 6 runs, top 12), and
-  the mutants of both levels above the bar (29 of 30 each).
+  the mutants of both levels above the bar (tile 29 of 30, top 49 of 50).
 - Tile: signed off (SIGNOFF PASS, 28 checks, record compared), with views at
   SS, TT and FF from the routed tile, each from a session of its own.
 - Top, first and second pass: routed with no violations, filled, streamed to
   GDS with the tiles, each with a whole sign-off run; the second pass's run
   was made with `--record` and passes DRC, LVS, gate-level simulation,
   crossings, bench, mutants, structure, equiv and rtl.
-- Top fourth pass: routed with no violations and streamed to GDS; 23 of
-  the command's checks pass, among them LVS, equivalence, gate-level
-  simulation, bench, IR drop (1.47% and 1.85%) and setup between registers;
-  its `--record` run renewed the top's rows of `runs/signoff.csv`.
-- Top third pass: routed with no violations and streamed to GDS; IR drop
-  passes (1.86% and 1.85% against 2%), as do DRC, LVS, gate-level simulation,
-  crossings, the port stage's output setup and the reset synchronizer's
-  shift-mode hold.
+- Top fifth pass after its threshold-swap ECO: routed with no violations
+  and streamed to GDS; its whole sign-off run with `--record` passes 26
+  checks and fails none (`runs/r10/signoff_top_pass5_whole.txt`), among
+  them DRC, LVS, equivalence, gate-level simulation, crossings, bench,
+  mutants, power, IR drop and levels; setup passes at every corner, output
+  setup at `mt_data` included.
+- Earlier top passes, each routed with no violations and streamed to GDS:
+  the first two with whole sign-off runs, the third and fourth with the
+  command's checks run with `--only` and DRC on its own (`runs/r07` to
+  `runs/r09`; the fourth pass's DRC and mutants in
+  `runs/r10/signoff_top_pass4_drc_mutants.txt`).
 - RTL freeze, with the outline.
 - The project's own checks (`flow/checks.mk`), each seen to fail on a bad
   input: scan shift through every chain and the four-state run after each
   reset, both on the routed netlists of both levels; the SLVT, utilization,
   channel and aspect targets; the IR drop of tile plus top (`make check-ir`,
   1.45% and 1.62% of 3% on the third pass); the port stage's equivalence
-  proof; flat timing (run on all four passes, failing as listed below); and
+  proof; flat timing (run on all five passes, failing as listed below); and
   the proof behind functional mode's one new exception (`make
   check-scan-paths`: with `scan_en` low, every scan input reaches only scan
   flops' SI pins, through the tiles too, so no register samples it). All of
-  them pass on the routed fourth pass and the rebuilt tile
-  (`runs/r9/checks_routed_pass4.txt`), flat timing aside.
+  them pass on the fifth pass after its ECO and the rebuilt tile
+  (`runs/r10/checks_routed_pass5.txt`), flat timing aside.
 
 Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
 
-- Top fourth pass, timing (`runs/r09_fourth_pass.rst`): output setup
-  -45.9 ps at SS from the head pointer to `mt_data` (5 endpoints). The port
-  stage's clock now sits near the registers' mean, as the skew limit wants,
-  so its outputs lost the margin that the early stage gave them on the
-  third pass; the head pointer's path to the output muxes must get shorter.
-  Hold -2.0 ps at SS (one path inside `u_feeder_a`) and -4.4 ps at FF
-  (`mt_ready` to the head pointer). The flow's extra hold round to 15 ps
-  after global route put in 3 buffers for 826 endpoints and did not work.
-- Top fourth pass, clocks: port skew over 44.4 ps at 2, 2 and 3 single
-  registers at SS, TT and FF (57.2 ps worst); clock slew 122.1 ps at TT
-  (41 pins), from a leaf of `u_distrib`'s gated east clock that spans
-  111 um; the tree step does not yet look at leaf spans.
-- Top fourth pass, electrical: 31 pins over 320 ps at SS (worst 375 ps in
-  `u_collect`), none at TT and FF.
-- Top fourth pass, crossings: the scan inputs, with no setup in functional
-  mode, count as asynchronous inputs into the tiles, and the `--only` run
-  failed crossings for want of an entry. With an entry of scheme `other`
-  that lists them with their reason, crossings passes, run again on its
-  own (`runs/r9/signoff_top_pass4_crossings.txt`); the command notes that it
-  takes such an entry as listed, not verified, and `make check-scan-paths`
-  is the proof.
-- Top fourth pass, not run: drc and mutants (RTL and bench unchanged since
-  the second pass's whole run, where both pass; DRC passed on the third
-  pass); its checks ran with `--only`, not as one whole run.
-- Routed ECO of the top (`make top-eco`, trial): on the second pass its
+- Top fifth pass, slack (`runs/r10_fifth_pass.rst`): hold -4.5 ps at FF on
+  2 endpoints, in both modes. `u_ctrl/drain_window[7]` is clocked by a copy
+  that the new leaf split hung on the net ahead of a leaf of `u_ctrl`'s
+  gated drain clock, 81 ps after its launch register at FF, through a flop
+  and an inverter that the ECO has already made RVT; `mt_ready` to the head
+  pointer (-3.0 ps) runs through an input buffer and two gates, all RVT now.
+  Threshold swaps cannot give more: the next step is delay cells placed and
+  routed by a routed ECO, or a split copy that takes its loads' hold into
+  account. Before the ECO, hold missed by up to 15.0 ps at FF on 17
+  endpoints and output setup by 5.6 ps.
+- Top fifth pass, clocks: port skew 63.1 ps at SS (5 of 794 port registers,
+  `u_feeder_a/fifo_count[1]` 63 ps early) and 44.57 ps at TT (2), against
+  44.4 ps; the flow's estimate at the tree step did not show them 20 ps off
+  the mean. Clock slew 81.7 ps at TT against 60 ps on 11 pins, the worst at
+  `u_feeder_a/beat_ready`, the port register that the tree step moves
+  100 um to a leaf near the mean; the leaf split took the fourth pass's
+  worst leaf (122.1 ps) off the list, but such moved registers need a leaf
+  buffer of their own placed beside them.
+- Top fifth pass, electrical: one pin at 324.6 ps against 320 ps at SS
+  (`u_collect/_1913_/B1`; before the ECO 10 pins, on the fourth pass 31).
+- Crossings: the scan inputs, with no setup in functional mode, are listed
+  as a crossing of scheme `other` with their reason; the command takes such
+  an entry as listed, not verified, and `make check-scan-paths` is the
+  proof.
+- Placement ECO of the top (`make top-eco`, trial, not part of `make
+  signoff`, where the top takes the threshold-swap ECO `make top-vt`, which
+  adds no cell): on the second pass its
   clock and hold steps ran (one port-stage buffer out, 408 hold and 73 slew
   buffers in), but its detailed route ran at a full route's pace and was
   stopped, so no sign-off check has seen its result; it needs the changed
@@ -136,11 +142,13 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   `eco.tcl` and that script's trial driver now share their legalization
   step (`flow/scripts/eco_lib.tcl`); the driver ran with it on `gcd`, and
   `eco.tcl` has not run since.
-- Flat timing on the fourth pass (`runs/r9/flat_timing_pass4.txt`): func
-  slow setup -15.2 ps at the head pointer's `mt_data` outputs (between flops
-  +9.1 ps) and hold -2.0 ps at the top's own hold miss in `u_feeder_a`;
-  func fast, shift slow and shift fast pass. On the third pass func slow had
-  read -137.2 ps on the scan inputs, func fast hold -15.6 ps.
+- Flat timing on the fifth pass after its ECO
+  (`runs/r10/flat_timing_pass5.txt`): func slow setup -24.3 ps from
+  `mt_ready` into the port stage, against flat timing's single reference
+  register for the port budgets (a tile register), where the top's own run
+  passes setup; -1.6 ps between flops at `u_collect/result[103]`; func fast
+  hold -4.5 ps, the top's own miss; shift slow and shift fast pass. On the
+  fourth pass func slow read -15.2 ps at the `mt_data` outputs.
 - Surviving mutants: the tile's number 23 is unobservable by a
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
   (runs outside the sign-off command, not kept in the repository). The top's
@@ -191,7 +199,8 @@ scripts.
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` (and `top-` alike) | One level through each stage; a stage reruns only when the content of its inputs changes |
 | `make tile-abstract` | Tile LEF and Liberty at SS, TT and FF from the routed tile, each from its own session |
 | `make tile-eco` | Threshold-swap ECO on the routed tile; the top's views and sign-off read its result |
-| `make top-eco` | Routed ECO of the top (trial, not part of `make signoff`): port stage and port-register clocks, shift-only hold cells, hold and slew repair, incremental route; its detailed route ran at a full route's pace and was stopped (`runs/r08_third_pass.rst`) |
+| `make top-vt` | Threshold-swap ECO on the routed top (`flow/yabby_tsm/eco_vt.tcl`): no cell moves and no wire changes; sign-off and the own checks read its result |
+| `make top-eco` | Placement ECO of the top (trial, not part of `make signoff`): port stage and port-register clocks, shift-only hold cells, hold and slew repair, incremental route; its detailed route ran at a full route's pace and was stopped (`runs/r08_third_pass.rst`) |
 | `make signoff` | Whole sign-off runs of both levels, then flat timing and the own checks on the routed databases |
 | `make checks`, `make flat-timing`, `make check-ir` | The project's own checks (among them `check-scan-paths`, the proof behind functional mode's false path from the scan inputs); flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
