@@ -194,7 +194,7 @@ Whole sign-off run after the ECO
 
 ``signoff run signoff/yabby_tsm.toml --record -j 14`` at commit e97add6,
 where ``[files]`` names the ECO variant's database and GDS
-(``r10/signoff_top_pass5_whole.txt``, 54 minutes, DRC 3,081 s of it):
+(``r10/signoff_top_pass5_whole.txt``, about 55 minutes, the DRC check 3,081 s of it):
 SIGNOFF OPEN, 26 checks pass and none fails. It renewed the top's rows of
 ``signoff.csv``.
 
@@ -244,10 +244,11 @@ the port stage's proof.
 For the next pass
 -----------------
 
-- Hold at the leaf split's copies: judge each copy's latency against its
-  loads' launch clocks, or keep a copy at the same level as the kept buffer
-  by feeding it from the buffer's own input at the buffer's place; the
-  flow's estimate missed the routed latency there by over 20 ps.
+- Hold at the leaf split's copies: on ``u_ctrl``'s drain clock the hold
+  slack fell by over 20 ps from global route (+5.5 ps or better everywhere)
+  to sign-off (-15.0 ps before the ECO). Give the registers behind copies
+  more hold margin in the repair after global route, or place each copy
+  nearer the kept buffer.
 - Hold at ``mt_ready`` to the head pointer and at the last FF endpoints:
   delay cells by a routed ECO, once its routing holds the other wires and
   reaches every new cell (``flow/scripts/eco_route.tcl``).
