@@ -32,7 +32,10 @@ one of the fourth pass's misses.
        setup and hold repair runs, and the budgets are put back exactly as
        they were (the step reads them back with ``write_sdc`` and stops if
        one differs), so the stages' SDCs and later reports keep
-       ``func.sdc``'s.
+       ``func.sdc``'s. That check was seen to fail on a bad input
+       (``port_margin_test.tcl`` on a copy of the fourth pass's
+       ``4_cts.odb``: one budget put back 1 ps off, FLW-0991 on
+       ``mt_data[127]``).
    * - 31 pins over 320 ps at SS in ``u_collect`` and ``u_distrib``
      - The slew repair after global route (``post_grt.tcl``), which already
        frees the test controls, aims 30% under the Liberty limit in place of

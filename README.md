@@ -73,10 +73,6 @@ Closed:
   the mutants of both levels above the bar (tile 29 of 30, top 49 of 50).
 - Tile: signed off (SIGNOFF PASS, 28 checks, record compared), with views at
   SS, TT and FF from the routed tile, each from a session of its own.
-- Top, first and second pass: routed with no violations, filled, streamed to
-  GDS with the tiles, each with a whole sign-off run; the second pass's run
-  was made with `--record` and passes DRC, LVS, gate-level simulation,
-  crossings, bench, mutants, structure, equiv and rtl.
 - Top fifth pass after its threshold-swap ECO: routed with no violations
   and streamed to GDS; its whole sign-off run with `--record` passes 26
   checks and fails none (`runs/r10/signoff_top_pass5_whole.txt`), among
@@ -84,16 +80,18 @@ Closed:
   mutants, power, IR drop and levels; setup passes at every corner, output
   setup at `mt_data` included.
 - Earlier top passes, each routed with no violations and streamed to GDS:
-  the first two with whole sign-off runs, the third and fourth with the
-  command's checks run with `--only` and DRC on its own (`runs/r07` to
-  `runs/r09`; the fourth pass's DRC and mutants in
+  the first two with whole sign-off runs (the second's with `--record`,
+  passing DRC, LVS, gate-level simulation, crossings, bench and mutants),
+  the third and fourth with the command's checks run with `--only` and DRC
+  on its own (`runs/r07_second_pass.rst` to `runs/r09_fourth_pass.rst`;
+  the fourth pass's DRC and mutants in
   `runs/r10/signoff_top_pass4_drc_mutants.txt`).
 - RTL freeze, with the outline.
 - The project's own checks (`flow/checks.mk`), each seen to fail on a bad
   input: scan shift through every chain and the four-state run after each
   reset, both on the routed netlists of both levels; the SLVT, utilization,
   channel and aspect targets; the IR drop of tile plus top (`make check-ir`,
-  1.45% and 1.62% of 3% on the third pass); the port stage's equivalence
+  1.456% and 1.626% of 3% on the fifth pass); the port stage's equivalence
   proof; flat timing (run on all five passes, failing as listed below); and
   the proof behind functional mode's one new exception (`make
   check-scan-paths`: with `scan_en` low, every scan input reaches only scan
