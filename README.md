@@ -41,8 +41,8 @@ abstracts, so every top-level timing figure is an estimate. Records are in
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, fifth pass after its ECO: setup passes at every corner (worst +3.9 ps), output setup included; hold passes at SS and TT and misses by 4.5 ps at FF on 2 endpoints (`u_feeder_a/window_number[7]` to `u_ctrl/drain_window[7]`, `mt_ready` to the head pointer); fourth pass: output setup -45.9 ps, hold -4.4 ps at FF | tile whole run at 8884783 and rebuilt; top fifth pass whole run (`runs/r10_fifth_pass.rst`) |
-| Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top, second pass's whole run and third pass |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second, third and fourth passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`, `runs/r9/checks_routed_pass4.txt`) |
+| Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top, fifth pass's whole run |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second to fifth passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`, `runs/r9/checks_routed_pass4.txt`, `runs/r10/checks_routed_pass5.txt`) |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
 | Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew at the fifth pass 63.1 ps at SS and 44.57 ps at TT against 44.4 ps (5 and 2 of 794 port registers, `u_feeder_a/fifo_count[1]` 63 ps early at SS), FF within the limit; fourth pass 57.2, 44.6 and 51.0 ps | top fifth and fourth pass |
 | Clock insertion at the top | top balanced to the tiles' own insertion | fifth pass: tiles' registers 753.4 to 776.6 ps against a register mean of 762.0 ps with estimated wires, aimed 7 ps early for the repeated spine's lag as measured on the third pass | top fifth pass, clock-tree stage |
