@@ -198,7 +198,7 @@ tile-eco: $(call stamps,tsm_tile)/eco
 # moves and no wire changes; then the flow's final report and GDS. Sign-off
 # reads this variant's database and GDS.
 top_vt = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/vt
-$(eval $(call inputs,yabby_tsm,vt,flow/yabby_tsm/eco_vt.tcl \
+$(eval $(call inputs,yabby_tsm,vt,flow/yabby_tsm/eco_vt.tcl flow/scripts/eco_lib.tcl \
   $(top_results)/6_final.odb $(top_results)/6_final.sdc $(top_results)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/final))
 $(call stamps,yabby_tsm)/vt: $(call stamps,yabby_tsm)/vt.inputs
 	mkdir -p $(top_vt)

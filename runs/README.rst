@@ -470,6 +470,16 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r09_fourth_pass.rst; r9/flat_timing_pass4.txt; r9/checks_routed_pass4.txt
+   * - Top fifth pass, first tree step (leaf split that also moved buffers), stopped in global route
+     - top
+     - clock tree
+     - +2.5 (with the 50 ps output margin)
+     - \-
+     - +2.2 (with the 15 ps ``mt_ready`` margin)
+     - \-
+     - \-
+     - \-
+     - r10_fifth_pass.rst (latest register 912.3 ps, 150 ps after the mean)
    * - Top fifth pass, clock tree after repair (port margins in force)
      - top
      - clock tree
@@ -500,6 +510,16 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0
      - \-
      - r10_fifth_pass.rst; r10/signoff_top_pass5_timing.txt; r10/signoff_top_pass5_base_stopped.txt
+   * - Top fifth pass, threshold-swap ECO (flow's own parasitics, before and after)
+     - top
+     - ECO
+     - -19.9 to +3.4
+     - \-
+     - -24.5 to -16.9
+     - \-
+     - \-
+     - \-
+     - r10_fifth_pass.rst (297 swaps)
    * - Top fifth pass after its threshold-swap ECO, whole sign-off run with --record
      - top
      - sign-off

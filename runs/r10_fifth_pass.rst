@@ -192,6 +192,14 @@ within 5 ps, 2 for setup (the head pointer and its buffer to SLVT); setup
 -19.9 to +3.4 ps, hold -24.5 to -16.9 ps (``mt_ready`` to the head pointer,
 whose three cells were then all RVT), 297 swaps in all.
 
+After the whole run, the script's hold and setup loops were folded into one
+procedure and its load step moved into ``flow/scripts/eco_lib.tcl``
+(shared with ``eco.tcl``, which has not run since). Run again by hand on a
+copy of the same routed database, outside the build folder, it made the
+same 297 swaps in the same order and wrote a byte-identical ``6_1_fill.odb``
+and ``6_1_fill.sdc``; ``make top-vt`` will run the stage again on its next
+build, since its inputs' content changed.
+
 Whole sign-off run after the ECO
 --------------------------------
 

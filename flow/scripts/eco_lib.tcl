@@ -1,4 +1,17 @@
-# Placement steps shared by the routed ECOs
+# Steps shared by the routed ECOs
+
+# The routed database NAME.odb with its SDC, then the flow's constraints
+# read again on the built clock tree, so that the port budgets follow the
+# routed clock, and NAME.spef at each corner
+proc eco_load_routed {name} {
+  load_design $name.odb $name.sdc
+  set ::clock_tree_built 1
+  uplevel #0 [list read_sdc $::env(FLOW_SDC)]
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
 
 # Each cell's master and location, by name
 proc eco_cell_states {} {

@@ -18,17 +18,11 @@
 # flow's final report and GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-}
+source flow/scripts/eco_lib.tcl
+eco_load_routed 6_0_eco
 set_thread_count $::env(NUM_CORES)
 source flow/yabby_tsm/clock_lib.tcl
 source flow/yabby_tsm/grt.tcl
-source flow/scripts/eco_lib.tcl
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]

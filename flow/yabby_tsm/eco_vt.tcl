@@ -19,14 +19,8 @@
 # and writes 6_1_fill.odb there, for the flow's final report and GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-}
+source flow/scripts/eco_lib.tcl
+eco_load_routed 6_0_eco
 
 # The libraries' max_transition is 320 ps; swaps aim 5% inside it, 5 ps
 # inside hold and 2 ps inside setup.
@@ -150,87 +144,59 @@ foreach net [get_nets *] {
   }
 }
 
-# Hold: slower cells on each short path, one step at a time
-set slower {SL L L R}
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
-}
-utl::info FLW 932 "[llength $endpoints] endpoints within $hold_margin ps of hold"
-foreach name $endpoints {
-  set tried {}
-  for {set round 0} {$round < 8} {incr round} {
-    set path [worst_path $name min]
-    set worst [get_property $path slack]
-    if {$worst >= $hold_margin} {
-      break
-    }
-    set swapped 0
-    foreach cell [path_cells $path] {
-      set cell_name [get_full_name $cell]
-      set from [flavour $cell]
-      if {$from eq "" || $from eq "R" || $cell_name in $tried} {
-        continue
-      }
-      set to [dict get $slower $from]
-      set lib_cell [twin $cell $to]
-      if {$lib_cell eq ""} {
-        continue
-      }
-      if {[try_swap $cell $lib_cell]} {
-        incr swaps
-        incr swapped
-        utl::info FLW 933 [format "hold %.1f ps at $name: $cell_name to $to" $worst]
+# Swaps along the worst path to each endpoint within margin of side (min
+# for hold, max for setup), one cell and one flavour step at a time, up to
+# rounds swaps an endpoint; steps maps each flavour to the next one that
+# way, and the last flavour in it has none. Returns the number of swaps.
+proc swap_paths {side margin steps rounds kind found_id swap_id} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  utl::info FLW $found_id "[llength $endpoints] endpoints within $margin ps of $kind"
+  set last [lindex $steps end]
+  set swaps 0
+  foreach name $endpoints {
+    set tried {}
+    for {set round 0} {$round < $rounds} {incr round} {
+      set path [worst_path $name $side]
+      set worst [get_property $path slack]
+      if {$worst >= $margin} {
         break
       }
-      lappend tried $cell_name
-    }
-    if {!$swapped} {
-      break
+      set swapped 0
+      foreach cell [path_cells $path] {
+        set cell_name [get_full_name $cell]
+        set from [flavour $cell]
+        if {$from eq "" || $from eq $last || $cell_name in $tried} {
+          continue
+        }
+        set to [dict get $steps $from]
+        set lib_cell [twin $cell $to]
+        if {$lib_cell eq ""} {
+          continue
+        }
+        if {[try_swap $cell $lib_cell]} {
+          incr swaps
+          incr swapped
+          utl::info FLW $swap_id [format "$kind %.1f ps at $name: $cell_name to $to" $worst]
+          break
+        }
+        lappend tried $cell_name
+      }
+      if {!$swapped} {
+        break
+      }
     }
   }
+  return $swaps
 }
 
+# Hold: slower cells on each short path
+incr swaps [swap_paths min $hold_margin {SL L L R} 8 hold 932 933]
+
 # Setup: faster cells on each long path, while each keeps its hold margin
-set faster {R L L SL}
-set endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
-}
-utl::info FLW 934 "[llength $endpoints] endpoints within $setup_margin ps of setup"
-foreach name $endpoints {
-  set tried {}
-  for {set round 0} {$round < 12} {incr round} {
-    set path [worst_path $name max]
-    set worst [get_property $path slack]
-    if {$worst >= $setup_margin} {
-      break
-    }
-    set swapped 0
-    foreach cell [path_cells $path] {
-      set cell_name [get_full_name $cell]
-      set from [flavour $cell]
-      if {$from eq "" || $from eq "SL" || $cell_name in $tried} {
-        continue
-      }
-      set to [dict get $faster $from]
-      set lib_cell [twin $cell $to]
-      if {$lib_cell eq ""} {
-        continue
-      }
-      if {[try_swap $cell $lib_cell]} {
-        incr swaps
-        incr swapped
-        utl::info FLW 935 [format "setup %.1f ps at $name: $cell_name to $to" $worst]
-        break
-      }
-      lappend tried $cell_name
-    }
-    if {!$swapped} {
-      break
-    }
-  }
-}
+incr swaps [swap_paths max $setup_margin {R L L SL} 12 setup 934 935]
 utl::info FLW 936 "$swaps threshold swaps"
 
 report_worst_slack -max
