@@ -116,9 +116,9 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   44.4 ps; the flow's estimate at the tree step did not show them 20 ps off
   the mean. Clock slew 81.7 ps at TT against 60 ps on 11 pins, the worst at
   `u_feeder_a/beat_ready`, the port register that the tree step moves
-  100 um to a leaf near the mean; the leaf split took the fourth pass's
-  worst leaf (122.1 ps) off the list, but such moved registers need a leaf
-  buffer of their own placed beside them.
+  100 um to a leaf near the mean. With the leaf split the worst clock slew
+  fell from 122.1 ps (41 pins) on the fourth pass to 81.7 ps (11 pins);
+  such moved registers need a leaf buffer of their own placed beside them.
 - Top fifth pass, electrical: one pin at 324.6 ps against 320 ps at SS
   (`u_collect/_1913_/B1`; before the ECO 10 pins, on the fourth pass 31).
 - Crossings: the scan inputs, with no setup in functional mode, are listed
