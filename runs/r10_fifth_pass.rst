@@ -70,7 +70,7 @@ Two trials on the way, each judged at the tree step:
   (against 56.7 ps when fed from the net ahead, and 55.6 ps before any
   split) and 34 sinks kept a slew over 50 ps, so the copies are fed from
   the net ahead. The port registers counted here include the port stage's
-  258, which the flow aims 20 ps early on purpose.
+  258, which the flow aims early on purpose.
 
 Clock tree and global route
 ---------------------------
