@@ -13,7 +13,7 @@ macros in the middle.
 
 **Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860); built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's fifth pass (frozen RTL 7679f88, flow dffd0de, then the threshold-swap ECO of commit a80e9b7) is routed with no violations and streamed to GDS. Its whole sign-off run with `--record` at commit e97add6 (`runs/r10/signoff_top_pass5_whole.txt`) gives SIGNOFF OPEN: 26 checks pass, among them DRC, LVS, equivalence, gate-level simulation, crossings, bench, mutants, power (220.9 mW), IR drop (1.47% VDD, 1.85% VSS) and levels, and nothing fails; three stay open with their figures in `signoff/pending`: slack (hold -4.5 ps at FF on 2 endpoints; setup passes everywhere), clocks (port skew 63.1 ps at SS against 44.4 ps on 5 of 794 port registers, clock slew 81.7 ps at TT against 60 ps on 11 pins) and electrical (one pin at 324.6 ps against 320 ps at SS). The passes before it and what each changed are in `runs/` (`r07_second_pass.rst` to `r10_fifth_pass.rst`). **RTL freeze is declared** (below).
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 9853c0b with an empty HOME in 34 minutes (about 2,040 s), as it had on 526fe60 (2,217 s); the commits after it change only `README.md`, `runs/`, `signoff/pending` and a trial driver that CI does not run (`flow/yabby_tsm/port_margin_test.tcl`).
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 151b66d with an empty HOME in 34 minutes (about 2,064 s), as it had on 9853c0b (about 2,040 s) and 526fe60 (2,217 s); the commits after it change only `README.md` and `runs/`.
 
 ## RTL freeze
 
