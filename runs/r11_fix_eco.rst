@@ -1,0 +1,133 @@
+The top's routed clock and hold ECO
+===================================
+
+Starting point
+--------------
+
+The fifth pass after its threshold-swap ECO (variant ``vt``; whole run at
+commit e97add6, ``r10/signoff_top_pass5_whole.txt``) left four checks open
+on the top: hold -4.5 ps at FF on 2 endpoints, port skew 63.1 ps at SS (5 of
+794 port registers), clock slew 81.7 ps at TT (11 pins) and one pin at
+324.6 ps of slew at SS. ``make top-fix`` (``flow/yabby_tsm/eco_fix.tcl``)
+is a routed ECO on that database in the flow variant ``fix``, followed by
+the flow's final report and GDS; sign-off reads its result from here on.
+
+Tracing the misses
+------------------
+
+Each miss was traced in OpenROAD sessions of one corner each, like the
+command's own, that read the command's layout, its extracted SPEF of that
+corner and ``func.sdc`` (analysis only, nothing written). They gave the
+command's figures to the 0.1 ps: hold -4.5 ps at ``u_ctrl/drain_window[7]``
+and -3.0 ps at ``u_mt_stage/head`` at FF, 324.6 ps at
+``u_collect/_1913_/B1`` at SS, 81.7 ps of clock slew at
+``u_feeder_a/beat_ready`` at TT. The flow's own extraction of the ``vt``
+database has the same net capacitances as the command's (same rule set).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause found
+   * - Port skew at SS: ``u_feeder_a/fifo_count[0]`` and ``[1]`` 63 ps early
+       (44.6 ps at TT)
+     - They hang on ``clknet_leaf_36``, a leaf of three registers and a
+       dummy load whose buffer sits at the level above's driver.
+   * - Port skew at SS: three more registers, found by counting every port
+       as the command does (scan and reset ports too; 795 registers):
+       ``u_egress/spare_valid`` 47 ps early, ``u_egress/spare_data[17]``
+       53 ps and ``u_feeder_b/cov_low[96]`` 45 ps late
+     - The two late ones sit on the gated trees of ``u_egress``'s spare
+       buffer and ``u_feeder_b``'s coverage word, whose leaves all arrive
+       30 to 63 ps after the mean at SS; no leaf of their own gate within
+       60 um is earlier than +36 ps.
+   * - Clock slew at TT: ``u_feeder_a/beat_ready`` and ``u_a_port_rst``'s
+       reset copy, 82 ps
+     - Both hang on ``clknet_leaf_51``, whose buffer is 100 um south of
+       them (the tree step moved them there); they are not port skew
+       misses (+11 ps at SS).
+   * - Clock slew at TT: nine registers of ``clknet_leaf_37`` (``u_feeder_a``'s
+       window number and ``u_ctrl/b_discard``), 63 to 75 ps
+     - The leaf also clocks ``u_store_b``'s three SRAMs, 80 um south (95 fF
+       in all), and its input comes down a long wire (53 ps of slew at its
+       buffer's input at FF).
+   * - Hold at FF, ``u_feeder_a/window_number[7]`` to
+       ``u_ctrl/drain_window[7]``, -4.5 ps
+     - A flop and an inverter launched from ``clknet_leaf_37`` and captured
+       on a leaf-split copy of ``u_ctrl``'s drain clock 81 ps later.
+   * - Hold at FF, ``mt_ready`` to ``u_mt_stage/head``, -3.0 ps
+     - Input buffer and two gates, all RVT; the pin has 15.9 ps of setup at
+       SS, and ``mt_ready``'s buffer also feeds the slot flags (8.3 and
+       11.8 ps of setup at SS). The head pointer's leaf is already the
+       earliest of the port stage's seven leaves.
+   * - Slew at SS, ``u_collect/_1913_/B1``, 324.6 ps
+     - ``u_collect/place9426``, a BUFx2 (SLVT), drives 148 um of wire
+       (43 fF).
+
+One trap was found on the way: the flow's sessions load both corners, and
+``at_mean_arrival`` then picks one reference register for both, where the
+command picks one at each corner. At the head pointer the flow's session
+read 30.2 ps of setup and -16.9 ps of hold, the command 15.9 and -3.0 ps: port paths
+read 14 ps more setup and 14 ps less hold in the flow than at sign-off.
+
+First run of the ECO
+--------------------
+
+``make top-fix THREADS=14``, with the script as first committed:
+
+1. The five port registers of ``clknet_leaf_36`` and ``clknet_leaf_51``
+   (``u_feeder_a/fifo_count[0]``, ``[1]``, ``syncing``, ``beat_ready`` and
+   ``u_a_port_rst``'s reset copy) move to two new clock buffers in series fed from
+   leaf_36 and placed between them (``eco_clock_0``, ``eco_clock_1``).
+2. The nine registers of leaf_37 move to a new buffer beside them, fed
+   from leaf_37 (``eco_clock_2``).
+3. Port registers counted as the command counts them (every port; 795)
+   more than 42 ps off the mean move to a nearby leaf of the
+   same clock gate near the mean: ``u_egress/spare_valid`` (-53 ps slow as
+   the flow reads it) to ``clknet_leaf_27``, 19.8 um away; the two late
+   ones found no such leaf.
+4. ``u_collect/place9426`` becomes a BUFx4 (SLVT).
+5. Hold repair at both corners (margin 6 ps, keeping 20 ps of setup as
+   the flow reads it, delay cells allowed); the head pointer's flop to LVT
+   and its gate to AOI21xp5 were each tried and put back (hold -16.9 to
+   -17.0 ps and -15.1 ps as the flow reads it, for 7.7 and 12.4 ps of
+   setup).
+
+Two starts were stopped before routing: one on a name lookup (the
+database keeps brackets escaped), and one in which step 3, at 36 ps, moved
+25 registers of the port stage (``u_mt_stage``), whose clock the tree step
+sets 33 ps early at SS on purpose for the output budgets: the flow then
+read -36.8 ps of hold at the head pointer and -17.8 ps of setup. The
+port stage is now left out of that step.
+
+The run that routed (``r11/eco_fix1_log.txt``): 69 hold buffers, 73 cells
+added or changed, 76 nets rerouted; the detailed route swept the whole
+die in each iteration (462, 325, 326 and then 0 violations, 60 minutes on
+14 threads); the flow's final report read +2.6 ps of setup.
+
+The command's timing checks on it
+(``r11/signoff_top_fix1_timing.txt``, ``--only slack,clocks,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - vt variant (before)
+     - First run of the ECO
+   * - electrical
+     - 1 pin at 324.6 ps at SS
+     - passes (the pending row then failed the check until removed)
+   * - clock slew at TT
+     - 81.7 ps, 11 pins
+     - passes
+   * - port skew
+     - 63.1 ps at SS (5 of 794), 44.57 ps at TT (2)
+     - 53.2 ps at SS, 2 of 794 (``u_egress/spare_data[17]`` and
+       ``u_feeder_b/cov_low[96]``); TT and FF pass
+   * - hold
+     - -4.5 ps at FF, 2 endpoints
+     - -4.3 ps at FF, 1 endpoint (``mt_ready`` to the head pointer); SS and
+       TT pass
+   * - setup
+     - +3.9 ps
+     - +1.4 ps
