@@ -212,9 +212,10 @@ $(call stamps,yabby_tsm)/vt: $(call stamps,yabby_tsm)/vt.inputs
 top-vt: $(call stamps,yabby_tsm)/vt
 
 # Routed clock and hold ECO on the threshold-swap variant, in the flow
-# variant fix: three clock buffers for port skew and clock slew, one buffer
-# resized for slew, hold repair, then incremental global and detailed
-# routing of the changed nets; then the flow's final report and GDS.
+# variant fix: three clock buffers and moved clock pins for port skew and
+# clock slew, one buffer resized for slew, a buffer and hold repair for
+# hold, then incremental global and detailed routing of the changed nets;
+# then the flow's final report and GDS.
 top_fix = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/fix
 $(eval $(call inputs,yabby_tsm,fix,flow/yabby_tsm/eco_fix.tcl flow/scripts/eco_lib.tcl flow/yabby_tsm/clock_lib.tcl \
   flow/yabby_tsm/grt.tcl $(top_vt)/6_final.odb $(top_vt)/6_final.sdc $(top_vt)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/vt))
@@ -229,6 +230,24 @@ $(call stamps,yabby_tsm)/fix: $(call stamps,yabby_tsm)/fix.inputs
 
 .PHONY: top-fix
 top-fix: $(call stamps,yabby_tsm)/fix
+
+# Threshold swaps on the head pointer's input path after the routed ECO, in
+# the flow variant headvt: no cell moves and no wire changes; then the
+# flow's final report and GDS. Sign-off reads this variant's database and GDS.
+top_headvt = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/headvt
+$(eval $(call inputs,yabby_tsm,headvt,flow/yabby_tsm/eco_head_vt.tcl \
+  $(top_fix)/6_final.odb $(top_fix)/6_final.sdc $(top_fix)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/fix))
+$(call stamps,yabby_tsm)/headvt: $(call stamps,yabby_tsm)/headvt.inputs
+	mkdir -p $(top_headvt)
+	for ext in odb sdc spef; do cp $(top_fix)/6_final.$$ext $(top_headvt)/6_0_eco.$$ext; done
+	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=headvt run RUN_SCRIPT=flow/yabby_tsm/eco_head_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) $(yabby_tsm_route) FLOW_VARIANT=headvt do-6_report do-gds
+	cp $(top_headvt)/6_1_fill.sdc $(top_headvt)/6_final.sdc
+	touch $@
+
+.PHONY: top-headvt
+top-headvt: $(call stamps,yabby_tsm)/headvt
 
 # Routed ECO of the top, in the flow variant eco: the port stage's clock,
 # port registers off the mean, shift-mode hold (found in a session of its
@@ -263,7 +282,7 @@ FLAT_OUT = $(BUILD)/flat
 signoff-tile: tile-eco
 	timeout 4h signoff run signoff/tsm_tile.toml
 
-signoff-top: top-fix
+signoff-top: top-headvt
 	timeout 6h signoff run signoff/yabby_tsm.toml
 
 flat-timing: TILE_OUT ?= $(SIGNOFF_OUT)/tsm_tile
@@ -283,7 +302,7 @@ flat-timing:
 
 signoff:
 	$(MAKE) -k signoff-tile signoff-top
-	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_fix)/6_final.odb \
+	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_headvt)/6_final.odb \
 	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb
 
 # CI: the tile through placement with its checks, and the top's constraints

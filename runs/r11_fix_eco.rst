@@ -131,3 +131,115 @@ The command's timing checks on it
    * - setup
      - +3.9 ps
      - +1.4 ps
+
+Second version of the ECO
+-------------------------
+
+Three additions, each from the first run's sign-off figures, and one
+trial each for the head pointer measured on the first run's routed
+database in sessions of one corner, like the command's (its layout, SPEF
+and ``func.sdc``; the new cell's nets by pin capacitance alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell added or changed ahead of the head pointer
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - none (first run)
+     - +21.6
+     - -4.3
+   * - BUFx2, SLVT, ahead of the D pin
+     - +9.3
+     - +3.7
+   * - BUFx2, LVT
+     - +3.8
+     - +5.1
+   * - BUFx2, RVT
+     - -5.2
+     - +7.3
+   * - AOI21xp5 for the gate ahead
+     - +9.7
+     - -2.5
+   * - RVT head flop
+     - +6.1 (its output setup -31.4)
+     - -2.3
+
+- The SLVT buffer goes ahead of the head pointer, and the four nets from
+  ``mt_ready``'s input buffer to the pin are marked do-not-touch during the
+  flow's hold repair and released after it. A start without that mark was
+  stopped in detailed routing: the repair had put one buffer on the path,
+  and the pin then read -5.0 ps of setup and +31.6 ps of hold against the
+  buffer alone, a change that no delay on the path gives, so the trial's
+  figures would no longer have held.
+- ``u_egress/u_spare_gate``'s clock gate moves one delay buffer earlier
+  (from ``delaybuf_12_clk``'s output to its input, which the tree builder
+  had put ahead of three clock gates): every leaf of that gate's tree
+  arrived 30 to 63 ps after the mean at SS. The trial session read at
+  least 193 ps of setup into the spare registers at SS and 9.1 ps of hold
+  on the paths they launch at FF (inside the tree, which moves as a whole).
+- The leaf search for other port registers accepts leaves within 38 ps of
+  the mean in place of 30: ``u_feeder_b/cov_low[96]`` moves to
+  ``clknet_4_13__leaf_u_feeder_b/cov_low_clk`` (+36.5 ps at SS in sign-off's
+  run on the vt variant), 27 um away.
+
+The ECO's log of this version: ``r11/eco_fix2_log.txt``.
+
+That version (``make top-fix THREADS=14``; 89 hold buffers, 94 cells added
+or changed, 101 nets rerouted; detailed route 434, 323, 319 and then 0
+violations in 64 minutes) gave, in the command's timing checks
+(``r11/signoff_top_fix2_timing.txt``): electrical and clocks pass (port
+skew and clock slew within their limits at every corner), hold passes at
+every corner (worst +2.8 ps at FF), and one setup miss, -37.1 ps at SS from
+``mt_ready`` to the head pointer. The flow's final report had read
+-25.1 ps there.
+
+The cause: at SS the register nearest the mean clock arrival, from which
+the port budgets count, is now ``u_ring/cfg_phi_lo[16]`` (mean 713.2 ps,
+against 714.1 ps on the first run, whose nearest was a port-stage
+register). Behind ``u_ring``'s gated copy clock it shares little of the
+head pointer's clock path, so less of the derates' pessimism is taken back
+on the path. The registers' arrivals themselves moved by less than 2.1 ps
+except on the spare buffer's tree, which moved 23 to 35 ps earlier as
+intended.
+
+Threshold swaps on the head pointer's path
+------------------------------------------
+
+``make top-headvt`` (``flow/yabby_tsm/eco_head_vt.tcl``) swaps the three
+RVT gates of the setup path to their SLVT twins, which move no cell and
+change no wire, on the ``fix`` variant's database. Trials on that
+database in sessions of one corner, like the command's (its layout, SPEF
+and ``func.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swapped to SLVT
+     - Head pointer setup at SS (ps)
+     - Head pointer hold at FF (ps)
+     - Slot flags setup at SS / hold at FF (ps)
+   * - none
+     - -37.1
+     - +20.0
+     - 9.6, 13.6 / 42.0, 41.3
+   * - ``_2440_``, ``_2441_``
+     - +14.5
+     - +20.1
+     - 62.2, 37.0 / 27.4, 36.0
+   * - ``_2440_``, ``_2441_``, ``_2449_`` (chosen)
+     - +33.3
+     - +16.3
+     - 61.7, 37.0 / 27.6, 36.0
+   * - ``_2440_``, ``_2441_`` to LVT
+     - -2.9
+     - +20.0
+     - 44.5, 27.7 / 33.0, 38.1
+   * - ``_2440_``, ``_2441_``, ``input87``
+     - not read
+     - not read
+     - 87.1, 58.6 / 20.6, 28.7
+
+With the chosen swaps the trial read a worst setup slack of +1.4 ps at SS
+and a worst hold slack of +2.8 ps at FF over the whole block. Sign-off
+reads this variant from here on.

@@ -1,19 +1,23 @@
 # Routed clock and hold ECO of the top, after the threshold-swap ECO
 #
 # The fifth pass's whole sign-off run on the threshold-swap variant (vt)
-# left four small misses, each traced there to a few named objects:
+# left four checks open with small misses, each traced there to a few
+# named objects:
 #   1. port skew at SS: u_feeder_a/fifo_count[0], fifo_count[1] and
 #      syncing sit 63 ps before the mean on leaf_36, a leaf of three
-#      registers and a dummy load;
+#      registers and a dummy load (and see item 5);
 #   2. clock slew at TT: u_feeder_a/beat_ready and u_a_port_rst/rst_n_local
-#      hang on leaf_51 at the end of a 100 um wire (82 ps of slew, 60 ps
-#      after the mean), and nine registers of leaf_37 (u_feeder_a's window
+#      hang on leaf_51 at the end of a 100 um wire (82 ps of slew), and
+#      nine registers of leaf_37 (u_feeder_a's window
 #      number and u_ctrl/b_discard), a leaf that also clocks three SRAMs,
 #      see up to 75 ps;
 #   3. slew at SS: u_collect/place9426 (BUFx2) drives a 148 um wire, 325 ps
 #      at its load against 320;
 #   4. hold at FF: u_ctrl/drain_window[7] (-4.5 ps) and u_mt_stage/head
-#      from mt_ready (-3.0 ps).
+#      from mt_ready (-3.0 ps);
+#   5. port skew at SS, found by counting every port as sign-off does:
+#      u_egress/spare_valid 47 ps early, u_egress/spare_data[17] and
+#      u_feeder_b/cov_low[96] 53 and 45 ps late.
 # The edits:
 #   1 and 2. The five port registers move to a new two-buffer branch fed
 #      from leaf_36 and placed between them: two clock-buffer delays after
@@ -21,9 +25,12 @@
 #      two off the long wire. The nine registers of leaf_37 move to a new
 #      buffer fed from leaf_37 beside them, which also delays their launch
 #      into u_ctrl's drain window (the hold miss of item 4).
+#   5. Port registers more than 42 ps off the mean move to a nearby leaf
+#      of the same clock gate near the mean, and the spare buffer's clock
+#      gate moves one delay buffer earlier.
 #   3. place9426 becomes BUFx4 (same threshold flavour).
-#   4. Hold: the head pointer's flop and the gate ahead of it made slower,
-#      then the flow's repair at both corners, delay cells allowed.
+#   4. Hold: a buffer ahead of the head pointer, then the flow's repair at
+#      both corners, delay cells allowed.
 # Then unchanged cells are locked while the new and resized ones are
 # legalised, the changed nets lose their wires, and global and detailed
 # routing run incrementally before the filler goes back.
@@ -175,7 +182,7 @@ foreach name {eco_clock_0 eco_clock_1 eco_clock_2} {
 # and u_feeder_b/cov_low[96] 53 and 45 ps late at SS. Any such register,
 # clocked by clk, more than 42 ps off at either corner as read here, moves
 # to the nearest leaf within 30 um that comes from the same clock gate (or
-# the port) with the same sense, and whose registers sit within 30 ps of
+# the port) with the same sense, and whose registers sit within 38 ps of
 # the mean at both corners. The port stage (u_mt_stage, u_mt_port_rst)
 # stays on its own clock, which the tree step set apart from the mean on
 # purpose for the output budgets (33 ps early at SS in sign-off's run, 40 ps
@@ -292,7 +299,7 @@ dict for {name pin} $port_pins {
     }
     set leaf_slow [expr {[tcl::mathop::+ {*}[lmap o $offsets {lindex $o 0}]] / [llength $offsets]}]
     set leaf_fast [expr {[tcl::mathop::+ {*}[lmap o $offsets {lindex $o 1}]] / [llength $offsets]}]
-    if {abs($leaf_slow) > 30.0 || abs($leaf_fast) > 30.0 || [root_of $leaf] ne $root} {
+    if {abs($leaf_slow) > 38.0 || abs($leaf_fast) > 38.0 || [root_of $leaf] ne $root} {
       continue
     }
     set best $leaf
@@ -313,6 +320,27 @@ dict for {name pin} $port_pins {
 }
 utl::info FLW 976 "Other port registers off the mean: $moved moved"
 
+# 2c. The spare buffer's clock gate
+# u_egress/spare_data[17] stays 53 ps late at SS: every leaf of the spare
+# buffer's gated tree arrives 30 to 63 ps after the mean there. The tree's
+# clock gate hangs on the second of two delay buffers that the tree builder
+# put ahead of three clock gates (delaybuf_11_clk, delaybuf_12_clk); it moves
+# to the net ahead of the second, one buffer earlier, which takes the whole
+# gated tree one buffer delay earlier.
+set gate [inst_of u_egress/u_spare_gate/u_icg]
+set gate_clock [$gate findITerm CLK]
+set delay_buffer [inst_of delaybuf_12_clk]
+if {[$gate_clock getNet] ne [output_net $delay_buffer]} {
+  utl::error FLW 977 "ECO: the spare buffer's clock gate is clocked by [[$gate_clock getNet] getName], not by delaybuf_12_clk"
+}
+set earlier [[$delay_buffer findITerm A] getNet]
+touch [$gate_clock getNet]
+$gate_clock disconnect
+$gate_clock connect $earlier
+touch $earlier
+utl::info FLW 977 "u_egress/u_spare_gate/u_icg now clocked from [$earlier getName], ahead of delaybuf_12_clk"
+port_offsets [list {u_egress/spare_data[17]$_DFF_P_} {u_feeder_b/cov_low[96]$_DFF_P_}]
+
 # 3. The long-wire buffer
 set buffer [get_cells u_collect/place9426]
 regexp {_ASAP7_75t_(SL|L|R)$} [get_property $buffer ref_name] -> flavour
@@ -331,37 +359,39 @@ port_offsets [concat $group_ports $group_window]
 # corner: at the head pointer, from mt_ready, this session read 14 ps more
 # setup slack and 14 ps less hold slack than sign-off's run at SS and FF.
 # Hold repair therefore keeps 20 ps of setup slack as it reads it.
-# The head pointer's input path first: its flop goes from SLVT to LVT
-# (1.7 ps less hold time at FF in the library) and the gate ahead of it from
-# AOI21x1 to AOI21xp5, a few ps slower. Each stands only if the head
-# pointer's hold slack gets better, its data setup slack stays above the
-# margin, and its output's setup slack (17.7 ps at SS in sign-off's run,
-# 14 ps less here) loses at most 8 ps.
+# The head pointer's input path first. A first run of this ECO left it at
+# -4.3 ps of hold at FF with 21.6 ps of setup at SS in sign-off's run, and
+# its trials on that routed database, in sessions of one corner like the
+# command's, read for one cell more ahead of the pin (setup at SS, hold at
+# FF): BUFx2 SLVT +9.3 and +3.7 ps, LVT +3.8 and +5.1 ps, RVT -5.2 and
+# +7.3 ps; AOI21xp5 for the gate ahead, +9.7 and -2.5 ps; an RVT flop,
+# output setup -31.4 ps. The SLVT buffer goes in, and the nets from
+# mt_ready's input buffer to the pin are kept from the flow's repair below:
+# in a first run with this buffer the repair, reading the new net by wire
+# load model (EST-0027), changed the pin's setup by -5.0 ps and its hold by
+# +31.6 ps as it reads them, which no delay on the path gives, so the
+# measured figures above would no longer hold.
 set hold_margin 6.0
 set setup_margin 20.0
 set head_d [get_pins {u_mt_stage/head$_SDFFE_PN0P_/D}]
-set head_q [get_pins {u_mt_stage/head$_SDFFE_PN0P_/QN}]
-proc head_slacks {} {
-  return [list [get_property $::head_d slack_min] [get_property $::head_d slack_max] \
-    [get_property $::head_q slack_max]]
-}
-foreach {name from to} {u_mt_stage/head$_SDFFE_PN0P_ SDFHx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_L
-                        u_mt_stage/_2449_ AOI21x1_ASAP7_75t_R AOI21xp5_ASAP7_75t_R} {
-  set cell [get_cells $name]
-  if {[get_property $cell ref_name] ne $from} {
-    utl::error FLW 972 "ECO: $name is [get_property $cell ref_name], not $from"
+utl::info FLW 967 [format "Head pointer before its buffer: setup %.1f ps, hold %.1f ps" \
+  [get_property $head_d slack_max] [get_property $head_d slack_min]]
+insert_buffer -load_pins $head_d -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name eco_head_hold -net_name eco_head_hold_net
+set head_d [get_pins {u_mt_stage/head$_SDFFE_PN0P_/D}]
+utl::info FLW 967 [format "Head pointer after its buffer: setup %.1f ps, hold %.1f ps" \
+  [get_property $head_d slack_max] [get_property $head_d slack_min]]
+set head_nets {}
+# insert_buffer may number the names it is given, so the new buffer's net
+# is taken from the head pointer's D pin
+set head_net [[[inst_of {u_mt_stage/head$_SDFFE_PN0P_}] findITerm D] getNet]
+utl::info FLW 967 "Head pointer's buffer: [[leaf_driver $head_net] getName] ([[[leaf_driver $head_net] getMaster] getName])"
+foreach net [list [[[inst_of input87] findITerm Y] getNet] [[[inst_of u_mt_stage/_2447_] findITerm Y] getNet] \
+    [[[inst_of u_mt_stage/_2449_] findITerm Y] getNet] $head_net] {
+  if {$net eq "NULL"} {
+    utl::error FLW 978 "ECO: a net on the head pointer's input path is missing"
   }
-  lassign [head_slacks] old_hold old_setup old_output
-  replace_cell $cell [lindex [get_lib_cells */$to] 0]
-  lassign [head_slacks] new_hold new_setup new_output
-  set text [format "head hold %.1f to %.1f ps, setup %.1f to %.1f ps, output setup %.1f to %.1f ps" \
-    $old_hold $new_hold $old_setup $new_setup $old_output $new_output]
-  if {$new_hold > $old_hold && $new_setup >= $setup_margin && $new_output >= $old_output - 8.0} {
-    utl::info FLW 967 "$name to $to: $text"
-  } else {
-    replace_cell $cell [lindex [get_lib_cells */$from] 0]
-    utl::info FLW 967 "$name stays $from, since $to gave $text"
-  }
+  $net setDoNotTouch 1
+  lappend head_nets $net
 }
 
 # Then the flow's repair at both corners, with the delay cells that the
@@ -370,6 +400,9 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 set_dont_use $delay_cells
+foreach net $head_nets {
+  $net setDoNotTouch 0
+}
 
 report_worst_slack -max
 report_worst_slack -min
