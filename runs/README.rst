@@ -540,3 +540,43 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r10_fifth_pass.rst; r10/flat_timing_pass5.txt; r10/checks_routed_pass5.txt
+   * - Top routed clock and hold ECO, first run (make top-fix), the command's timing checks
+     - top
+     - sign-off
+     - +1.4
+     - 0
+     - -4.3
+     - 0
+     - 0
+     - \-
+     - r11_fix_eco.rst; r11/eco_fix1_log.txt; r11/signoff_top_fix1_timing.txt
+   * - Top routed clock and hold ECO, second version, the command's timing checks
+     - top
+     - sign-off
+     - -37.1
+     - -37.1
+     - +2.8
+     - 0
+     - 0
+     - \-
+     - r11_fix_eco.rst; r11/eco_fix2_log.txt; r11/signoff_top_fix2_timing.txt
+   * - Top after the routed ECO and the head pointer's swaps (make top-headvt), whole sign-off run with --record
+     - top
+     - sign-off
+     - +1.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 5,186 (cell_area_um2)
+     - r11_fix_eco.rst; r11/signoff_top_whole.txt (SIGNOFF PASS)
+   * - Flat timing and own checks on that database
+     - both
+     - flat timing
+     - -39.3
+     - -361.2
+     - +0.6
+     - \-
+     - \-
+     - \-
+     - r11_fix_eco.rst; r11/flat_timing.txt; r11/checks_routed.txt

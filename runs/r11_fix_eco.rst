@@ -168,10 +168,11 @@ and ``func.sdc``; the new cell's nets by pin capacitance alone):
 - The SLVT buffer goes ahead of the head pointer, and the four nets from
   ``mt_ready``'s input buffer to the pin are marked do-not-touch during the
   flow's hold repair and released after it. A start without that mark was
-  stopped in detailed routing: the repair had put one buffer on the path,
-  and the pin then read -5.0 ps of setup and +31.6 ps of hold against the
-  buffer alone, a change that no delay on the path gives, so the trial's
-  figures would no longer have held.
+  stopped at the start of detailed routing: there the repair inserted 90
+  hold buffers (89 with the mark), and the pin then read -5.0 ps of setup
+  and +31.6 ps of hold against the buffer alone, as the flow reads them, a
+  change that no delay on the path gives, so the trial's figures would no
+  longer have held.
 - ``u_egress/u_spare_gate``'s clock gate moves one delay buffer earlier
   (from ``delaybuf_12_clk``'s output to its input, which the tree builder
   had put ahead of three clock gates): every leaf of that gate's tree
@@ -243,3 +244,58 @@ and ``func.sdc``):
 With the chosen swaps the trial read a worst setup slack of +1.4 ps at SS
 and a worst hold slack of +2.8 ps at FF over the whole block. Sign-off
 reads this variant from here on.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/yabby_tsm.toml --record -j 14`` at commit 630f8f5 on
+``make top-headvt``'s result (``r11/signoff_top_whole.txt``, about 42
+minutes, DRC 2,472 s of it): **SIGNOFF PASS**, 29 checks pass, none open
+and none fails (frozen, antenna, rebuilt, faults and record not
+applicable; the record wrote 19 figures to ``signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - vt variant (r10)
+     - After the ECOs
+   * - setup
+     - +3.9 ps
+     - +1.4 ps at SS (``sb_data[57]`` to ``u_feeder_b/fifo_tail[57]``);
+       output setup +15.8 ps; the head pointer +153.4 ps at TT
+   * - hold
+     - -4.5 ps at FF, 2 endpoints
+     - +2.8 ps at FF, +5.8 ps at SS, +8.3 ps at TT
+   * - port skew
+     - 63.1 ps at SS (5 of 794), 44.57 ps at TT (2)
+     - 41.8 ps at SS (``u_feeder_b/cov_low[96]``), 32.6 ps at TT, 40.4 ps
+       at FF, against 44.4 ps
+   * - clock slew at TT
+     - 81.7 ps, 11 pins
+     - 55.5 ps, against 60 ps
+   * - slew at SS
+     - 324.6 ps, 1 pin
+     - within 320 ps
+   * - others
+     - pass
+     - DRC, LVS, equivalence, gate-level simulation, crossings, bench,
+       coverage, mutants (29 of 30 and 20 of 20 control), power 220.95 mW,
+       IR drop 1.47% VDD and 1.85% VSS, levels and goals pass
+
+The own checks on the same database and the rebuilt tile
+(``r11/checks_routed.txt``) all pass: scan shift through both tile chains
+and all 17 top chains, the scan-path proof, the four X runs, the targets
+(top SLVT 11.68% of 33,460 cells, block 22.00%), the IR drop of tile plus
+top (1.456% VDD, 1.626% VSS of 3%) and the port stage's proof.
+
+Flat timing (``r11/flat_timing.txt``) fails func slow setup by 39.3 ps
+(TNS -361.2 ps) on input ports: ``sb_data[57]`` and ``[59]`` and
+``sa_data[77]`` into the feeders' FIFO tails, counted from flat timing's one
+reference register for both levels, a register deep in ``u_tile6``'s gated
+register-file clock; the top's own run reads +1.4 ps on the same path. The
+path runs through a buffer and three HB4 delay cells named by the hold
+repairs (``hold11527``, ``hold11528``, ``hold15449``, ``hold16149``); those
+repairs work in the flow's two-corner view, which at the head pointer read
+14 ps less hold than the command. Func fast, shift slow and shift fast
+pass.

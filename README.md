@@ -9,9 +9,9 @@ block is hardened in ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the
 match tile `tsm_tile` in one row, and the top `yabby_tsm` with nine SRAM
 macros in the middle.
 
-![Top level, fifth pass, routed and after its threshold-swap ECO (frozen RTL 7679f88, flow dffd0de, ECO a80e9b7): tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass5_routed.png)
+![Top level, fifth pass, routed, after its threshold-swap ECO, its routed clock and hold ECO and the head pointer's threshold swaps (frozen RTL 7679f88, flow dffd0de, ECOs of commit 630f8f5), the database signed off: tiles and SRAMs dark, top-level cells shaded by unit; the port stage fills the north half of the last channel](runs/pictures/yabby_tsm_pass5_eco_routed.png)
 
-**Status: the tile is signed off; the top is not.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860); built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's fifth pass (frozen RTL 7679f88, flow dffd0de, then the threshold-swap ECO of commit a80e9b7) is routed with no violations and streamed to GDS. Its whole sign-off run with `--record` at commit e97add6 (`runs/r10/signoff_top_pass5_whole.txt`) gives SIGNOFF OPEN: 26 checks pass, among them DRC, LVS, equivalence, gate-level simulation, crossings, bench, mutants, power (220.9 mW), IR drop (1.47% VDD, 1.85% VSS) and levels, and nothing fails; three stay open with their figures in `signoff/pending`: slack (hold -4.5 ps at FF on 2 endpoints; setup passes everywhere), clocks (port skew 63.1 ps at SS against 44.4 ps on 5 of 794 port registers, clock slew 81.7 ps at TT against 60 ps on 11 pins) and electrical (one pin at 324.6 ps against 320 ps at SS). The passes before it and what each changed are in `runs/` (`r07_second_pass.rst` to `r10_fifth_pass.rst`). **RTL freeze is declared** (below).
+**Status: both levels are signed off.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860); built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's fifth pass (frozen RTL 7679f88, flow dffd0de), after the threshold-swap ECO (`make top-vt`), a routed clock and hold ECO (`make top-fix`) and threshold swaps on the head pointer's input path (`make top-headvt`), gives SIGNOFF PASS in its whole run with `--record` at commit 630f8f5 (`runs/r11/signoff_top_whole.txt`): all 29 checks pass, among them slack (setup +1.4 ps at SS, hold +2.8 ps at FF), clocks (port skew 41.8 ps against 44.4 ps, clock slew 55.5 ps against 60 ps), electrical, DRC, LVS, equivalence, gate-level simulation, crossings, bench, mutants, power (220.95 mW) and IR drop (1.47% VDD, 1.85% VSS). What stays open is the project's own flat timing (func slow setup -39.3 ps on input ports against its single reference register) and the items listed below. The passes and ECOs, and what each changed, are in `runs/` (`r07_second_pass.rst` to `r11_fix_eco.rst`). **RTL freeze is declared** (below).
 
 `make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 151b66d with an empty HOME in 34 minutes (about 2,064 s), as it had on 9853c0b (about 2,040 s) and 526fe60 (2,217 s); the commits after it change only `README.md` and `runs/`.
 
@@ -31,35 +31,35 @@ The frozen outline is a die of 745.200 x 149.040 um (5:1). The tile's 5,139.8 um
 
 The tile's figures are the command's own, from its whole run with
 extracted parasitics. The top's figures are from the fifth pass's whole run
-after its ECO (`runs/r10/signoff_top_pass5_whole.txt`, run at commit
-e97add6 on flow dffd0de and ECO a80e9b7) and the own checks on that
-database (`runs/r10/checks_routed_pass5.txt`) unless a row says
-otherwise; the SRAM views are typical only and the tile's views are
+after its ECOs (`runs/r11/signoff_top_whole.txt`, run at commit
+630f8f5 on flow dffd0de and the ECOs `top-vt`, `top-fix` and
+`top-headvt`) and the own checks on that database
+(`runs/r11/checks_routed.txt`) unless a row says otherwise; the SRAM views are typical only and the tile's views are
 abstracts, so every top-level timing figure is an estimate. Records are in
 `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, fifth pass after its ECO: setup passes at every corner (worst +3.9 ps), output setup included; hold passes at SS and TT and misses by 4.5 ps at FF on 2 endpoints (`u_feeder_a/window_number[7]` to `u_ctrl/drain_window[7]`, `mt_ready` to the head pointer); fourth pass: output setup -45.9 ps, hold -4.4 ps at FF | tile whole run at 8884783 and rebuilt; top fifth pass whole run (`runs/r10_fifth_pass.rst`) |
-| Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top, fifth pass's whole run |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second to fifth passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`, `runs/r9/checks_routed_pass4.txt`, `runs/r10/checks_routed_pass5.txt`) |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C | tile: setup +11.1 ps at SS, hold +0.6 ps at FF; top, fifth pass after its ECOs: setup +1.4 ps at SS (output setup +15.8 ps), hold +2.8 ps at FF, +5.8 ps at SS, +8.3 ps at TT; after the threshold-swap ECO alone, hold -4.5 ps at FF on 2 endpoints | tile whole run at 8884783 and rebuilt; top whole run at 630f8f5 (`runs/r11_fix_eco.rst`) |
+| Ring clock | 250 MHz, asynchronous | constrained in the top's SDC; the crossings into `clk` bounded by `set_max_delay`; crossings PASS | top whole run at 630f8f5 |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 6,087 scan flops in 2 chains a tile, 17 top chains of 3,442 to 3,444 flops, each entering its tile from its port; every chain shifted through in simulation on the routed netlists | tile whole run; `make check-scan-tile`, `check-scan-top` on the routed second to fifth passes (`runs/r8/checks_routed_pass2.txt`, `runs/r8/checks_routed_pass3.txt`, `runs/r9/checks_routed_pass4.txt`, `runs/r10/checks_routed_pass5.txt`, and after the ECOs `runs/r11/checks_routed.txt`) |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | sdc PASS at both levels |
-| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew at the fifth pass 63.1 ps at SS and 44.57 ps at TT against 44.4 ps (5 and 2 of 794 port registers, `u_feeder_a/fifo_count[1]` 63 ps early at SS), FF within the limit; fourth pass 57.2, 44.6 and 51.0 ps | top fifth and fourth pass |
+| Port delays | sector inputs 35%, `mt_` 50%, ring 45% | in the SDC, against the mean register arrival; port skew after the ECOs 41.8 ps at SS, 32.6 ps at TT and 40.4 ps at FF against 44.4 ps (794 port registers); after the threshold-swap ECO alone 63.1 ps at SS (5 registers) | top whole run at 630f8f5 |
 | Clock insertion at the top | top balanced to the tiles' own insertion | fifth pass: tiles' registers 753.4 to 776.6 ps against a register mean of 762.0 ps with estimated wires, aimed 7 ps early for the repeated spine's lag as measured on the third pass | top fifth pass, clock-tree stage |
 | Outline | 5:1 | 745.2 x 149.04 um (5.000) | `make check-targets` on the routed passes |
 | Tile utilization | 58% at start | 57.65% placed, 65.4% of the core after routing (5,800.2 um2 of cells) | `make check-targets`; tile whole run |
 | Channels | at most 12 um | 10.044 um | `make check-targets` |
 | Routing layers | tiles M1 to M5, top to M7 | tile routed on M2 to M5; top routed on M2 to M7 with no violations, all five passes (routing PASS) | tile whole run; top passes |
-| SLVT share | at most 28% of cells | tile 23.15%, top 11.70% (3,904 of 33,367 cells) after the ECO's 201 SLVT swaps for slew, block 22.01% with its eight tiles | `make check-targets` on the fifth pass after its ECO (`runs/r10/checks_routed_pass5.txt`) |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top, fifth pass: 1.47% VDD (10.3 mV) and 1.85% VSS (12.9 mV); tile plus top 1.456% VDD and 1.626% VSS at the tile pins | tile whole run; top fifth pass whole run; `make check-ir` (`runs/r10/checks_routed_pass5.txt`) |
-| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.9 mW on the top bench's workload, fifth pass, each tile copy with its own run's 18.33 mW | tile whole run; top fifth pass whole run |
+| SLVT share | at most 28% of cells | tile 23.15%, top 11.68% (3,908 of 33,460 cells) after the ECOs, block 22.00% with its eight tiles | `make check-targets` on the fifth pass after its ECOs (`runs/r11/checks_routed.txt`) |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.60% (4.2 mV); top after the ECOs: 1.47% VDD (10.3 mV) and 1.85% VSS (12.9 mV); tile plus top 1.456% VDD and 1.626% VSS at the tile pins | tile whole run; top whole run at 630f8f5; `make check-ir` (`runs/r11/checks_routed.txt`) |
+| Power | estimate | tile 18.3 mW at TT on the tile bench's workload; top 220.95 mW on the top bench's workload, each tile copy with its own run's 18.33 mW | tile whole run; top whole run at 630f8f5 |
 | Pair delivery | at most 4 cycles | 3 cycles (k + 3), asserted in the RTL | top bench |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL | top bench |
 | `LANES` | 6 to 10 | 6, nearest to 24,000 cells a tile | `runs/r01_lanes_counts.rst` |
 | Pair interval | ceil(240 / LANES) = 40 | 24 cycles (FIGURE pair_interval) | tile bench |
 | Throughput | at least 190 and 95% of 1000 x LANES / 30 | 310.9 pairs per 1000 cycles (FIGURE pairs_per_kcycle) | top bench on the frozen RTL (`--only` run at commit 5c1d93c) |
-| Mutants | the command's bar (85%) | tile 29 of 30; top 49 of 50 drawn mutants caught, one proved equivalent, one set aside by the command's rule (mutants PASS at both levels) | tile whole run at 8884783; top fifth pass whole run |
-| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,367 top cells after routing without taps and filler (clock and hold buffers included), fifth pass | `make check-targets` |
+| Mutants | the command's bar (85%) | tile 29 of 30; top 49 of 50 drawn mutants caught, one proved equivalent, one set aside by the command's rule (mutants PASS at both levels) | tile whole run at 8884783; top whole run at 630f8f5 |
+| Cells | about 24,000 a tile, 18,000 top | 37,574 a tile after routing; 33,460 top cells after routing and the ECOs, without taps and filler (clock and hold buffers included) | `make check-targets` |
 | Horizontal tracks (R3) | at most 60% of free tracks at each cut | 730 nets cross the middle of tile 4 (33% of its M6 tracks); global route uses 28% of M6 with no overflow on the first two passes, 29.7% on the third, 29.9% on the fourth and 29.8% on the fifth with M6 and M7 power straps at half pitch | `runs/r06_top_clock_route.rst`; `runs/r08_third_pass.rst`; `runs/r09_fourth_pass.rst`; `runs/r10_fifth_pass.rst` |
 
 ## Closed and open
@@ -73,12 +73,16 @@ Closed:
   the mutants of both levels above the bar (tile 29 of 30, top 49 of 50).
 - Tile: signed off (SIGNOFF PASS, 28 checks, record compared), with views at
   SS, TT and FF from the routed tile, each from a session of its own.
-- Top fifth pass after its threshold-swap ECO: routed with no violations
-  and streamed to GDS; its whole sign-off run with `--record` passes 26
-  checks and fails none (`runs/r10/signoff_top_pass5_whole.txt`), among
-  them DRC, LVS, equivalence, gate-level simulation, crossings, bench,
-  mutants, power, IR drop and levels; setup passes at every corner, output
-  setup at `mt_data` included.
+- Top: signed off (SIGNOFF PASS, 29 checks, `--record` at commit 630f8f5,
+  `runs/r11/signoff_top_whole.txt`) on the fifth pass after three ECOs:
+  threshold swaps (`make top-vt`); a routed clock and hold ECO (`make
+  top-fix`: two clock buffers in series for five port registers, one for
+  nine registers of an SRAM-loaded leaf, two port registers and a clock
+  gate moved to other clock nets, a long-wire buffer upsized, a buffer
+  ahead of the head pointer and 89 hold buffers, then incremental global
+  and detailed route with no violations); and threshold swaps on the head
+  pointer's input path (`make top-headvt`), chosen by trials in sessions of
+  one corner like the command's (`runs/r11_fix_eco.rst`).
 - Earlier top passes, each routed with no violations and streamed to GDS:
   the first two with whole sign-off runs (the second's with `--record`,
   passing DRC, LVS, gate-level simulation, crossings, bench and mutants),
@@ -96,38 +100,29 @@ Closed:
   the proof behind functional mode's one new exception (`make
   check-scan-paths`: with `scan_en` low, every scan input reaches only scan
   flops' SI pins, through the tiles too, so no register samples it). All of
-  them pass on the fifth pass after its ECO and the rebuilt tile
-  (`runs/r10/checks_routed_pass5.txt`), flat timing aside.
+  them pass on the fifth pass after its ECOs and the rebuilt tile
+  (`runs/r11/checks_routed.txt`), flat timing aside.
 
-Open (the sign-off misses of the top stand in `signoff/pending` with their figures):
+Open (`signoff/pending` lists the one miss left, the project's flat timing, with its figures):
 
-- Top fifth pass, slack (`runs/r10_fifth_pass.rst`): hold -4.5 ps at FF on
-  2 endpoints, in both modes. `u_ctrl/drain_window[7]` is clocked by a copy
-  that the new leaf split hung on the net ahead of a leaf of `u_ctrl`'s
-  gated drain clock, 81 ps after its launch register at FF, through a flop
-  and an inverter that the ECO has already made RVT; `mt_ready` to the head
-  pointer (-3.0 ps) runs through an input buffer and two gates, all RVT now.
-  Threshold swaps cannot give more: the next step is delay cells placed and
-  routed by a routed ECO, or a split copy that takes its loads' hold into
-  account. Before the ECO, hold missed by up to 15.0 ps at FF on 17
-  endpoints and output setup by 5.6 ps.
-- Top fifth pass, clocks: port skew 63.1 ps at SS (5 of 794 port registers,
-  `u_feeder_a/fifo_count[1]` 63 ps early) and 44.57 ps at TT (2), against
-  44.4 ps; the flow's estimate at the tree step did not show them 20 ps off
-  the mean. Clock slew 81.7 ps at TT against 60 ps on 11 pins, the worst at
-  `u_feeder_a/beat_ready`, the port register that the tree step moves
-  100 um to a leaf near the mean. With the leaf split the worst clock slew
-  fell from 122.1 ps (41 pins) on the fourth pass to 81.7 ps (11 pins);
-  such moved registers need a leaf buffer of their own placed beside them.
-- Top fifth pass, electrical: one pin at 324.6 ps against 320 ps at SS
-  (`u_collect/_1913_/B1`; before the ECO 10 pins, on the fourth pass 31).
+- The top's margins are thin: setup +1.4 ps at SS and hold +2.8 ps at FF
+  in the command's run, port skew 41.8 ps against 44.4 ps at SS. The port
+  budgets count from the register nearest the mean clock arrival, which the
+  command picks at each corner: on the ECO's second version that register
+  moved to a gated `u_ring` clock and the head pointer's setup fell from
+  +21.6 ps to -37.1 ps with no change to its own path (`runs/r11_fix_eco.rst`);
+  any later edit to the clock tree can move it again.
+- The flow's sessions load both corners, and then read 14 ps more setup and
+  14 ps less hold on the port paths than the command does (one reference
+  register for both corners). The ECO keeps 20 ps of setup in its hold
+  repair for that reason; a stage of the flow that repairs port paths reads
+  them off by as much.
 - Crossings: the scan inputs, with no setup in functional mode, are listed
   as a crossing of scheme `other` with their reason; the command takes such
   an entry as listed, not verified, and `make check-scan-paths` is the
   proof.
 - Placement ECO of the top (`make top-eco`, trial, not part of `make
-  signoff`, where the top takes the threshold-swap ECO `make top-vt`, which
-  adds no cell): on the second pass its
+  signoff`, superseded by `make top-fix`): on the second pass its
   clock and hold steps ran (one port-stage buffer out, 408 hold and 73 slew
   buffers in), but its detailed route ran at a full route's pace and was
   stopped, so no sign-off check has seen its result; it needs the changed
@@ -140,13 +135,18 @@ Open (the sign-off misses of the top stand in `signoff/pending` with their figur
   `eco.tcl` and that script's trial driver now share their legalization
   step (`flow/scripts/eco_lib.tcl`); the driver ran with it on `gcd`, and
   `eco.tcl` has not run since.
-- Flat timing on the fifth pass after its ECO
-  (`runs/r10/flat_timing_pass5.txt`): func slow setup -24.3 ps from
-  `mt_ready` into the port stage, against flat timing's single reference
-  register for the port budgets (a tile register), where the top's own run
-  passes setup; -1.6 ps between flops at `u_collect/result[103]`; func fast
-  hold -4.5 ps, the top's own miss; shift slow and shift fast pass. On the
-  fourth pass func slow read -15.2 ps at the `mt_data` outputs.
+- Flat timing on the fifth pass after its ECOs (`runs/r11/flat_timing.txt`,
+  listed in `signoff/pending`): func slow setup -39.3 ps (TNS -361.2 ps) on
+  input ports (`sb_data[57]` and `[59]`, `sa_data[77]` into the feeders'
+  FIFO tails), counted from flat timing's one reference register for the
+  port budgets over both levels, a register deep in a tile's gated
+  register-file clock; the top's own run reads +1.4 ps on the same path.
+  Func fast, shift slow and shift fast pass. After the threshold-swap ECO
+  alone it read -24.3 ps.
+- `make top-fix` routes its handful of changed nets with a detailed route
+  that sweeps the whole die in every iteration (64 minutes on 14 threads);
+  `flow/scripts/eco_route.tcl`, which holds every other wire, is still a
+  trial.
 - Surviving mutants: the tile's number 23 is unobservable by a
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
   (runs outside the sign-off command, not kept in the repository). The top's
@@ -197,8 +197,10 @@ scripts.
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` (and `top-` alike) | One level through each stage; a stage reruns only when the content of its inputs changes |
 | `make tile-abstract` | Tile LEF and Liberty at SS, TT and FF from the routed tile, each from its own session |
 | `make tile-eco` | Threshold-swap ECO on the routed tile; the top's views and sign-off read its result |
-| `make top-vt` | Threshold-swap ECO on the routed top (`flow/yabby_tsm/eco_vt.tcl`): no cell moves and no wire changes; sign-off and the own checks read its result |
-| `make top-eco` | Placement ECO of the top (trial, not part of `make signoff`): port stage and port-register clocks, shift-only hold cells, hold and slew repair, incremental route; its detailed route ran at a full route's pace and was stopped (`runs/r08_third_pass.rst`) |
+| `make top-vt` | Threshold-swap ECO on the routed top (`flow/yabby_tsm/eco_vt.tcl`): no cell moves and no wire changes |
+| `make top-fix` | Routed clock and hold ECO on `top-vt`'s result (`flow/yabby_tsm/eco_fix.tcl`): clock buffers and moved clock pins for port skew and clock slew, a resized buffer for slew, a buffer and hold repair for hold, incremental global and detailed route (about 75 minutes on 14 threads) |
+| `make top-headvt` | Threshold swaps on the head pointer's input path on `top-fix`'s result (`flow/yabby_tsm/eco_head_vt.tcl`): no cell moves and no wire changes; sign-off and the own checks read its result |
+| `make top-eco` | Placement ECO of the top (trial, not part of `make signoff`, superseded by `top-fix`): port stage and port-register clocks, shift-only hold cells, hold and slew repair, incremental route; its detailed route ran at a full route's pace and was stopped (`runs/r08_third_pass.rst`) |
 | `make signoff` | Whole sign-off runs of both levels, then flat timing and the own checks on the routed databases |
 | `make checks`, `make flat-timing`, `make check-ir` | The project's own checks (among them `check-scan-paths`, the proof behind functional mode's false path from the scan inputs); flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
