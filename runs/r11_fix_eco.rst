@@ -122,8 +122,9 @@ The command's timing checks on it
      - passes
    * - port skew
      - 63.1 ps at SS (5 of 794), 44.57 ps at TT (2)
-     - 53.2 ps at SS, 2 of 794 (``u_egress/spare_data[17]`` and
-       ``u_feeder_b/cov_low[96]``); TT and FF pass
+     - 53.2 ps at SS, 2 of 794 (worst ``u_egress/spare_data[17]``; the
+       other is taken to be ``u_feeder_b/cov_low[96]``, which that run left
+       where it was at 45 ps); TT and FF pass
    * - hold
      - -4.5 ps at FF, 2 endpoints
      - -4.3 ps at FF, 1 endpoint (``mt_ready`` to the head pointer); SS and
