@@ -194,60 +194,44 @@ $(call stamps,tsm_tile)/eco: $(call stamps,tsm_tile)/eco.inputs
 .PHONY: tile-eco
 tile-eco: $(call stamps,tsm_tile)/eco
 
-# Threshold-swap ECO on the routed top, in the flow variant vt: no cell
-# moves and no wire changes; then the flow's final report and GDS. Sign-off
-# reads this variant's database and GDS.
-top_vt = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/vt
-$(eval $(call inputs,yabby_tsm,vt,flow/yabby_tsm/eco_vt.tcl flow/scripts/eco_lib.tcl \
-  $(top_results)/6_final.odb $(top_results)/6_final.sdc $(top_results)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/final))
-$(call stamps,yabby_tsm)/vt: $(call stamps,yabby_tsm)/vt.inputs
-	mkdir -p $(top_vt)
-	for ext in odb sdc spef; do cp $(top_results)/6_final.$$ext $(top_vt)/6_0_eco.$$ext; done
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=vt run RUN_SCRIPT=flow/yabby_tsm/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) $(yabby_tsm_route) FLOW_VARIANT=vt do-6_report do-gds
-	cp $(top_vt)/6_1_fill.sdc $(top_vt)/6_final.sdc
-	touch $@
+# ECO stages of the routed top. Each runs its script in a flow variant of
+# its own on the final database of the stage before it, then the flow's
+# final report and GDS. $(1) variant, $(2) script, $(3) results folder read,
+# $(4) stage before, $(5) further inputs, $(6) flow settings for the script's
+# run.
+top_variant = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/$(1)
+define top_eco_stage
+$(eval $(call inputs,yabby_tsm,$(1),$(2) $(5) $(3)/6_final.odb $(3)/6_final.sdc $(3)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/$(4)))
+$(call stamps,yabby_tsm)/$(1): $(call stamps,yabby_tsm)/$(1).inputs
+	mkdir -p $(call top_variant,$(1))
+	for ext in odb sdc spef; do cp $(3)/6_final.$$$$ext $(call top_variant,$(1))/6_0_eco.$$$$ext; done
+	$$(call orfs,yabby_tsm) $$(yabby_tsm_layout_args) $(6) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=6_0_eco
+	$$(call orfs,yabby_tsm) $$(yabby_tsm_layout_args) $$(yabby_tsm_route) FLOW_VARIANT=$(1) do-6_report do-gds
+	cp $(call top_variant,$(1))/6_1_fill.sdc $(call top_variant,$(1))/6_final.sdc
+	touch $$@
 
-.PHONY: top-vt
-top-vt: $(call stamps,yabby_tsm)/vt
+.PHONY: top-$(1)
+top-$(1): $(call stamps,yabby_tsm)/$(1)
+endef
+
+# Threshold-swap ECO on the routed top, in the flow variant vt: no cell
+# moves and no wire changes.
+top_vt = $(call top_variant,vt)
+$(eval $(call top_eco_stage,vt,flow/yabby_tsm/eco_vt.tcl,$(top_results),final,flow/scripts/eco_lib.tcl,))
 
 # Routed clock and hold ECO on the threshold-swap variant, in the flow
 # variant fix: three clock buffers and moved clock pins for port skew and
 # clock slew, one buffer resized for slew, a buffer and hold repair for
-# hold, then incremental global and detailed routing of the changed nets;
-# then the flow's final report and GDS.
-top_fix = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/fix
-$(eval $(call inputs,yabby_tsm,fix,flow/yabby_tsm/eco_fix.tcl flow/scripts/eco_lib.tcl flow/yabby_tsm/clock_lib.tcl \
-  flow/yabby_tsm/grt.tcl $(top_vt)/6_final.odb $(top_vt)/6_final.sdc $(top_vt)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/vt))
-$(call stamps,yabby_tsm)/fix: $(call stamps,yabby_tsm)/fix.inputs
-	mkdir -p $(top_fix)
-	for ext in odb sdc spef; do cp $(top_vt)/6_final.$$ext $(top_fix)/6_0_eco.$$ext; done
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) $(yabby_tsm_route) FLOW_VARIANT=fix run RUN_SCRIPT=flow/yabby_tsm/eco_fix.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) $(yabby_tsm_route) FLOW_VARIANT=fix do-6_report do-gds
-	cp $(top_fix)/6_1_fill.sdc $(top_fix)/6_final.sdc
-	touch $@
-
-.PHONY: top-fix
-top-fix: $(call stamps,yabby_tsm)/fix
+# hold, then incremental global and detailed routing of the changed nets.
+top_fix = $(call top_variant,fix)
+$(eval $(call top_eco_stage,fix,flow/yabby_tsm/eco_fix.tcl,$(top_vt),vt,\
+  flow/scripts/eco_lib.tcl flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
 
 # Threshold swaps on the head pointer's input path after the routed ECO, in
-# the flow variant headvt: no cell moves and no wire changes; then the
-# flow's final report and GDS. Sign-off reads this variant's database and GDS.
-top_headvt = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/headvt
-$(eval $(call inputs,yabby_tsm,headvt,flow/yabby_tsm/eco_head_vt.tcl \
-  $(top_fix)/6_final.odb $(top_fix)/6_final.sdc $(top_fix)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/fix))
-$(call stamps,yabby_tsm)/headvt: $(call stamps,yabby_tsm)/headvt.inputs
-	mkdir -p $(top_headvt)
-	for ext in odb sdc spef; do cp $(top_fix)/6_final.$$ext $(top_headvt)/6_0_eco.$$ext; done
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=headvt run RUN_SCRIPT=flow/yabby_tsm/eco_head_vt.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) $(yabby_tsm_route) FLOW_VARIANT=headvt do-6_report do-gds
-	cp $(top_headvt)/6_1_fill.sdc $(top_headvt)/6_final.sdc
-	touch $@
-
-.PHONY: top-headvt
-top-headvt: $(call stamps,yabby_tsm)/headvt
+# the flow variant headvt: no cell moves and no wire changes. Sign-off reads
+# this variant's database and GDS.
+top_headvt = $(call top_variant,headvt)
+$(eval $(call top_eco_stage,headvt,flow/yabby_tsm/eco_head_vt.tcl,$(top_fix),fix,,))
 
 # Routed ECO of the top, in the flow variant eco: the port stage's clock,
 # port registers off the mean, shift-mode hold (found in a session of its

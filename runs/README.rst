@@ -550,6 +550,16 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0
      - \-
      - r11_fix_eco.rst; r11/eco_fix1_log.txt; r11/signoff_top_fix1_timing.txt
+   * - Top routed clock and hold ECO, five starts stopped (first version: a name lookup, then the port stage moved; second version: a hold repair on the head pointer's path, then two Tcl errors)
+     - top
+     - ECO
+     - \-
+     - \-
+     - -36.8 (the port stage moved, as the flow read it)
+     - \-
+     - \-
+     - \-
+     - r11_fix_eco.rst
    * - Top routed clock and hold ECO, second version, the command's timing checks
      - top
      - sign-off

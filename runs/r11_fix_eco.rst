@@ -185,6 +185,12 @@ and ``func.sdc``; the new cell's nets by pin capacitance alone):
   ``clknet_4_13__leaf_u_feeder_b/cov_low_clk`` (+36.5 ps at SS in sign-off's
   run on the vt variant), 27 um away.
 
+Two more starts of this version stopped on errors in the new lines
+before any edit was written: a pin lookup that OpenSTA's database call
+refused (a type error), and the buffer's name, which ``insert_buffer``
+numbers (``eco_head_hold16077``); the script now takes the buffer's net
+from the head pointer's D pin.
+
 The ECO's log of this version: ``r11/eco_fix2_log.txt``.
 
 That version (``make top-fix THREADS=14``; 89 hold buffers, 94 cells added

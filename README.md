@@ -146,7 +146,11 @@ Open (`signoff/pending` lists the one miss left, the project's flat timing, with
 - `make top-fix` routes its handful of changed nets with a detailed route
   that sweeps the whole die in every iteration (64 minutes on 14 threads);
   `flow/scripts/eco_route.tcl`, which holds every other wire, is still a
-  trial.
+  trial. `eco_fix.tcl` also repeats `eco.tcl`'s closing steps (legalise the
+  changed cells, remove the wires of the nets they touch, incremental
+  global route); folding them into `flow/scripts/eco_lib.tcl` changes an
+  input of the signed-off `top-vt` and `top-fix` stages, so it waits for a
+  build that can show the same database comes out.
 - Surviving mutants: the tile's number 23 is unobservable by a
   9-cycle sat miter from any start state and a sweep of all 2^20 pivots
   (runs outside the sign-off command, not kept in the repository). The top's
