@@ -269,6 +269,9 @@ signoff-tile: tile-eco
 signoff-top: top-headvt
 	timeout 6h signoff run signoff/yabby_tsm.toml
 
+# FLAT_CORRUPT=tile-reference takes the port budgets' reference register
+# over both levels, a bad input on which the script must fail.
+FLAT_CORRUPT ?=
 flat-timing: TILE_OUT ?= $(SIGNOFF_OUT)/tsm_tile
 flat-timing: TOP_OUT ?= $(SIGNOFF_OUT)/yabby_tsm
 flat-timing:
@@ -276,7 +279,7 @@ flat-timing:
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    FLOW_HOME=$(FLOW_HOME) TILE_OUT=$(TILE_OUT) TOP_OUT=$(TOP_OUT) MODE=$$mode CORNER=$$corner \
+	    FLAT_CORRUPT=$(FLAT_CORRUPT) FLOW_HOME=$(FLOW_HOME) TILE_OUT=$(TILE_OUT) TOP_OUT=$(TOP_OUT) MODE=$$mode CORNER=$$corner \
 	      REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt timeout 30m sta -threads 2 -no_init -no_splash -exit \
 	      scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || failed=1; \
 	    tail -2 $(FLAT_OUT)/$${mode}_$$corner.log; \

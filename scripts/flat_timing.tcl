@@ -192,10 +192,81 @@ if {[llength $wired] > 0} {
   fail "drivers with loads but no parasitics among $unannotated unannotated"
 }
 
+# Port budget reference
+# The top's own sign-off picks the reference register for its port budgets
+# without its macros. Flat, the tile copies' registers would pull it into a
+# tile, so we wrap the SDC helper's register list after every source to drop
+# them. FLAT_CORRUPT=tile-reference leaves the wrap out and must fail.
+namespace eval ::flat {}
+set ::flat::tiles $tiles
+set ::flat::macros {tsm_tile fakeram_256x128 fakeram7_64x28}
+
+proc ::flat::in_tile {name} {
+  foreach tile $::flat::tiles {
+    if {[string match $tile/* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# {clock {pin corners}} without the pins inside a tile copy
+proc ::flat::top_registers {found} {
+  set kept {}
+  dict for {clock pins} $found {
+    dict for {pin corners} $pins {
+      if {![::flat::in_tile [sta::get_full_name $pin]]} {
+        dict set kept $clock $pin $corners
+      }
+    }
+  }
+  return $kept
+}
+
+proc ::flat::wrap {args} {
+  if {[info procs ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[string match *::flat::top_registers* [info body ::clock_arrival::latencies]]} {
+    return
+  }
+  if {[info commands ::clock_arrival::latencies_all] ne ""} {
+    rename ::clock_arrival::latencies_all ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+  proc ::clock_arrival::latencies {{skip {}}} {
+    return [::flat::top_registers [::clock_arrival::latencies_all [concat $skip $::flat::macros]]]
+  }
+}
+
+set corrupt [expr {[info exists ::env(FLAT_CORRUPT)] ? $::env(FLAT_CORRUPT) : ""}]
+if {$corrupt ni {"" tile-reference}} {
+  fail "unknown FLAT_CORRUPT $corrupt"
+}
+if {$corrupt eq ""} {
+  trace add execution source leave ::flat::wrap
+} else {
+  puts "FLAT_CORRUPT=$corrupt: port budget references taken over both levels"
+}
+
 # The top's constraints for the mode, with clocks propagated through both levels
 set ::clock_tree_built 1
 read_sdc [need constraints/yabby_tsm/$mode.sdc]
 set_propagated_clock [all_clocks]
+
+set references {}
+if {[array exists ::clock_arrival::chosen]} {
+  set references [lsort [array names ::clock_arrival::chosen]]
+}
+if {[llength $references] == 0} {
+  fail "no port budget reference was chosen"
+}
+foreach reference $references {
+  set label [join [lrange [split $reference ,] 1 end] ,]
+  if {[::flat::in_tile $label]} {
+    fail "port budget reference inside a tile copy: $label"
+  }
+}
 
 # Figures
 # The timer's own units are seconds; the libraries' user unit is ps.
@@ -204,10 +275,8 @@ set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 
-# Port budgets are measured from the register nearest the mean clock
-# arrival. Flat, that mean takes in every tile register, so port paths read
-# differently from the top's own sign-off. Paths between flops are free of
-# it and are given apart.
+# Paths between flops are free of the port budgets' reference and are given
+# apart.
 proc worst_between_flops {side} {
   set ends [find_timing_paths -path_delay $side -from [all_registers -clock_pins] \
     -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack]
@@ -218,11 +287,6 @@ proc worst_between_flops {side} {
 }
 set flop_setup [worst_between_flops max]
 set flop_hold [worst_between_flops min]
-set references {}
-if {[array exists ::clock_arrival::chosen]} {
-  set references [lsort [array names ::clock_arrival::chosen]]
-}
-
 set report [open $::env(REPORT) w]
 puts $report "Flat timing, $mode mode, $corner corner"
 puts $report "Tile copies: [join $tiles { }]"
