@@ -6,6 +6,9 @@
 # targets, ir-drop or ir-rail for the IR drop of both levels, and d-pin or
 # se-tie (a chain head takes its scan input on D, or its SE is tied high) for
 # the scan-path proof. MT_STAGE_RTL puts another port stage into its equivalence proof.
+# FREEZE_CORRUPT edits the new copy in the proof against the RTL before 7679f88:
+# stepmul-sign zero-extends the narrowed upper words, pairgen-last never sets
+# issued_last.
 
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TILE_ODB ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/base/3_place.odb
@@ -18,14 +21,17 @@ CHECK_IR_TOP ?= $(BUILD)/signoff/yabby_tsm
 CHECK_CORRUPT ?=
 MT_STAGE_RTL ?= rtl/top/tsm_mt_stage.sv
 MT_STAGE_DIR = $(BUILD)/formal/mt_stage
+FREEZE_CORRUPT ?=
+FREEZE_DIR = $(BUILD)/formal/freeze
 
 check_corrupt = $(if $(CHECK_CORRUPT),--corrupt $(CHECK_CORRUPT))
 check_netlist = mkdir -p $(@D) && CHECK_ODB=$< CHECK_NETLIST=$@ \
   openroad -exit -no_init -no_splash scripts/write_netlist.tcl > $@.log
 
 .PHONY: checks check-scan-tile check-scan-top check-scan-paths check-xprop check-xprop-tile check-xprop-top \
-  check-xprop-tile-netlist check-xprop-top-netlist check-targets check-ir check-mt-stage
-checks: check-scan-tile check-scan-top check-scan-paths check-xprop check-targets check-ir check-mt-stage
+  check-xprop-tile-netlist check-xprop-top-netlist check-targets check-ir check-mt-stage check-freeze
+checks: check-scan-tile check-scan-top check-scan-paths check-xprop check-targets check-ir check-mt-stage \
+  check-freeze
 
 $(CHECK_DIR)/tsm_tile.v: $(CHECK_TILE_ODB)
 	$(check_netlist)
@@ -81,3 +87,29 @@ check-mt-stage:
 	  { tail -4 $(MT_STAGE_DIR).log; exit 1; }
 	grep -q '^PASS' $(MT_STAGE_DIR)/status
 	tail -1 $(MT_STAGE_DIR).log
+
+# tsm_stepmul and tsm_pairgen equal at their ports to their RTL before 7679f88
+check-freeze:
+	rm -rf $(FREEZE_DIR)
+	mkdir -p $(FREEZE_DIR)
+	git show 7679f88^:rtl/top/tsm_stepmul.sv > $(FREEZE_DIR)/tsm_stepmul_old.sv
+	git show 7679f88^:rtl/top/tsm_pairgen.sv > $(FREEZE_DIR)/tsm_pairgen_old.sv
+	sed -i 's/^module tsm_stepmul /module tsm_stepmul_old /; s/^module tsm_pairgen /module tsm_pairgen_old /' \
+	  $(FREEZE_DIR)/tsm_stepmul_old.sv $(FREEZE_DIR)/tsm_pairgen_old.sv
+	cp rtl/top/tsm_stepmul.sv rtl/top/tsm_pairgen.sv $(FREEZE_DIR)
+	case '$(FREEZE_CORRUPT)' in \
+	  '') ;; \
+	  stepmul-sign) sed -i "s/{2{upper_\([a-z]*\)\[19\]}}/2'b00/g" $(FREEZE_DIR)/tsm_stepmul.sv && \
+	    ! cmp -s rtl/top/tsm_stepmul.sv $(FREEZE_DIR)/tsm_stepmul.sv ;; \
+	  pairgen-last) sed -i "s/issued_last <= pair_issue;/issued_last <= 1'b0;/" $(FREEZE_DIR)/tsm_pairgen.sv && \
+	    ! cmp -s rtl/top/tsm_pairgen.sv $(FREEZE_DIR)/tsm_pairgen.sv ;; \
+	  *) echo 'FREEZE_CORRUPT must be stepmul-sign or pairgen-last'; exit 1 ;; \
+	esac
+	FREEZE_DIR=$(FREEZE_DIR) timeout 5m sby -f --sequential --prefix $(FREEZE_DIR)/stepmul \
+	  tb/formal/freeze_stepmul.sby > $(FREEZE_DIR)/stepmul.log 2>&1 || { tail -4 $(FREEZE_DIR)/stepmul.log; exit 1; }
+	FREEZE_DIR=$(FREEZE_DIR) timeout 5m sby -f -d $(FREEZE_DIR)/pairgen \
+	  tb/formal/freeze_pairgen.sby > $(FREEZE_DIR)/pairgen.log 2>&1 || { tail -4 $(FREEZE_DIR)/pairgen.log; exit 1; }
+	grep -q '^PASS' $(FREEZE_DIR)/stepmul_side0/status
+	grep -q '^PASS' $(FREEZE_DIR)/stepmul_side1/status
+	grep -q '^PASS' $(FREEZE_DIR)/pairgen/status
+	grep -h 'DONE' $(FREEZE_DIR)/stepmul.log $(FREEZE_DIR)/pairgen.log

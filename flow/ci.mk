@@ -1,6 +1,7 @@
 # The README's test command: function checks of both levels, the schedule
-# check, the tile through global placement with its checks, and the early
-# constraint runs of both levels. Each signoff run gets its own folder.
+# check, the freeze proofs, the tile through global placement with its
+# checks, and the early constraint runs of both levels. Each signoff run gets
+# its own folder.
 
 CI_OUT = $(BUILD)/ci
 SIGNOFF = timeout 90m signoff run
@@ -9,7 +10,7 @@ SIGNOFF = timeout 90m signoff run
 ci: ci-function ci-schedule ci-place
 	@echo "ci: 4 passed, 0 failed"
 
-ci-function: check-mt-stage
+ci-function: check-mt-stage check-freeze
 	$(SIGNOFF) signoff/tsm_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 	$(SIGNOFF) signoff/yabby_tsm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
