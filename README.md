@@ -69,6 +69,10 @@ Closed:
 - Specification, interface and design review table (`doc/`), with the
   merged-track port stage (P1 to P4); P4's fix is proved equal to the old
   stage at its ports (`make check-mt-stage`).
+- The freeze commit's changes to `tsm_stepmul` (both `SIDE` values) and
+  `tsm_pairgen` are proved equal at their ports to the RTL before it (`make
+  check-freeze`, in CI, 27 s; abc pdr from an all-zero start), and the
+  proof fails on both of its bad inputs (`runs/r12/freeze_proofs.txt`).
 - Reference model, tile and top RTL, both benches (tile 6 runs, top 12), and
   the mutants of both levels above the bar (tile 29 of 30, top 49 of 50).
 - Tile: signed off (SIGNOFF PASS, 28 checks, record compared), with views at
@@ -165,10 +169,11 @@ Open (`signoff/pending` lists the one miss left, the project's flat timing, with
   lost a flop to zero-delay races behind the clock tree
   (`runs/r8/checks_routed_pass2.txt`). Hold on those paths is sign-off's to
   judge.
-- The single-module proofs behind commit 7679f88 (yosys sat and
-  `equiv_induct` for `tsm_stepmul` and `tsm_pairgen`) ran outside the
-  repository; `tsm_distrib` and `tsm_feeder` rest on the bench and the rtl
-  check on the synthesized top.
+- Of the freeze commit 7679f88's changes, those to `tsm_distrib` and
+  `tsm_feeder` rest on the bench and the rtl check on the synthesized top;
+  only `tsm_stepmul` and `tsm_pairgen` have a proof of their own (`make
+  check-freeze`). That proof starts both copies with every register at
+  zero, since `tsm_stepmul` has no reset.
 - Sizes exceed the plan: 37,574 cells a tile (plan 24,000) and a pair
   latency of 121 cycles (plan 40 to 70).
 
@@ -197,7 +202,7 @@ scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` installs what it uses and calls it): sign-off function checks of both levels (lock, design, bench, coverage, mutants), the schedule check, the tile through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | The test command (`.ci/run` installs what it uses and calls it): sign-off function checks of both levels (lock, design, bench, coverage, mutants), the port stage's and the freeze commit's equivalence proofs, the schedule check, the tile through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` (and `top-` alike) | One level through each stage; a stage reruns only when the content of its inputs changes |
 | `make tile-abstract` | Tile LEF and Liberty at SS, TT and FF from the routed tile, each from its own session |
 | `make tile-eco` | Threshold-swap ECO on the routed tile; the top's views and sign-off read its result |
@@ -206,7 +211,7 @@ scripts.
 | `make top-headvt` | Threshold swaps on the head pointer's input path on `top-fix`'s result (`flow/yabby_tsm/eco_head_vt.tcl`): no cell moves and no wire changes; sign-off and the own checks read its result |
 | `make top-eco` | Placement ECO of the top (trial, not part of `make signoff`, superseded by `top-fix`): port stage and port-register clocks, shift-only hold cells, hold and slew repair, incremental route; its detailed route ran at a full route's pace and was stopped (`runs/r08_third_pass.rst`) |
 | `make signoff` | Whole sign-off runs of both levels, then flat timing and the own checks on the routed databases |
-| `make checks`, `make flat-timing`, `make check-ir` | The project's own checks (among them `check-scan-paths`, the proof behind functional mode's false path from the scan inputs); flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
+| `make checks`, `make flat-timing`, `make check-ir` | The project's own checks (among them `check-scan-paths`, the proof behind functional mode's false path from the scan inputs, and `check-freeze`, the proof of the freeze commit's module changes); flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
 Sign-off is `signoff run signoff/NAME.toml`. Only SIGNOFF PASS counts as signed
