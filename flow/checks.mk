@@ -8,7 +8,8 @@
 # the scan-path proof. MT_STAGE_RTL puts another port stage into its equivalence proof.
 # FREEZE_CORRUPT edits the new copy in the proof against the RTL before 7679f88:
 # stepmul-sign zero-extends the narrowed upper words, pairgen-last never sets
-# issued_last.
+# issued_last. MUTANT_CORRUPT=bit4 sticks bit 4 of mutant 23's $xor at 0 instead
+# of bit 2, which does change the reciprocal.
 
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TILE_ODB ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/base/3_place.odb
@@ -29,9 +30,10 @@ check_netlist = mkdir -p $(@D) && CHECK_ODB=$< CHECK_NETLIST=$@ \
   openroad -exit -no_init -no_splash scripts/write_netlist.tcl > $@.log
 
 .PHONY: checks check-scan-tile check-scan-top check-scan-paths check-xprop check-xprop-tile check-xprop-top \
-  check-xprop-tile-netlist check-xprop-top-netlist check-targets check-ir check-mt-stage check-freeze
+  check-xprop-tile-netlist check-xprop-top-netlist check-targets check-ir check-mt-stage check-freeze \
+  check-mutant23
 checks: check-scan-tile check-scan-top check-scan-paths check-xprop check-targets check-ir check-mt-stage \
-  check-freeze
+  check-freeze check-mutant23
 
 $(CHECK_DIR)/tsm_tile.v: $(CHECK_TILE_ODB)
 	$(check_netlist)
@@ -122,3 +124,21 @@ check-freeze:
 	grep -q '^PASS' $(FREEZE_DIR)/stepmul_side1/status
 	grep -q '^PASS' $(FREEZE_DIR)/pairgen/status
 	grep -h 'DONE' $(FREEZE_DIR)/stepmul.log $(FREEZE_DIR)/pairgen.log
+
+# Mutant 23 of the tile's draw, bit 2 of an $xor in the reciprocal's error
+# tree stuck at 0, changes no output of tile_recip
+MUTANT_CORRUPT ?=
+MUTANT23_DIR = $(BUILD)/formal/mutant23
+mutant23_tasks = $(if $(MUTANT_CORRUPT),any_$(MUTANT_CORRUPT),any zero)
+
+check-mutant23:
+	case '$(MUTANT_CORRUPT)' in \
+	  '' | bit4) ;; \
+	  *) echo 'MUTANT_CORRUPT must be bit4'; exit 1 ;; \
+	esac
+	rm -rf $(MUTANT23_DIR)
+	mkdir -p $(MUTANT23_DIR)
+	timeout 10m sby -f --sequential --prefix $(MUTANT23_DIR)/mutant23 tb/formal/mutant23.sby $(mutant23_tasks) \
+	  > $(MUTANT23_DIR)/mutant23.log 2>&1 || { tail -4 $(MUTANT23_DIR)/mutant23.log; exit 1; }
+	for task in $(mutant23_tasks); do grep -q '^PASS' $(MUTANT23_DIR)/mutant23_$$task/status || exit 1; done
+	grep -h 'DONE' $(MUTANT23_DIR)/mutant23.log

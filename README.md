@@ -155,9 +155,15 @@ Open (`signoff/pending` lists the one miss left, the project's flat timing, with
   global route); folding them into `flow/scripts/eco_lib.tcl` changes an
   input of the signed-off `top-vt` and `top-fix` stages, so it waits for a
   build that can show the same database comes out.
-- Surviving mutants: the tile's number 23 is unobservable by a
-  9-cycle sat miter from any start state and a sweep of all 2^20 pivots
-  (runs outside the sign-off command, not kept in the repository). The top's
+- Surviving mutants: the tile's number 23 (bit 2 of an `$xor` in the
+  reciprocal's error tree stuck at 0) changes no output of `tile_recip`.
+  `make check-mutant23` proves it by a 9-step bounded check in which each
+  copy starts in a state of its own, so the outputs are equal from the
+  eighth cycle on after any start, and equal in every cycle from an
+  all-zero start (105 s; the bad input, bit 4 instead, fails;
+  `runs/r12/mutant23_proof.txt`). From one shared start that the pipeline
+  cannot produce, the outputs can differ before the eighth cycle. The
+  command still counts it as a survivor. The top's
   number 6 (a clock gate's test enable stuck low in `u_tile1`) shows only
   with `scan_en` high, and the command's bench runs never shift. The
   project's scan-shift check catches that fault: with a tile clock gate's
@@ -211,7 +217,7 @@ scripts.
 | `make top-headvt` | Threshold swaps on the head pointer's input path on `top-fix`'s result (`flow/yabby_tsm/eco_head_vt.tcl`): no cell moves and no wire changes; sign-off and the own checks read its result |
 | `make top-eco` | Placement ECO of the top (trial, not part of `make signoff`, superseded by `top-fix`): port stage and port-register clocks, shift-only hold cells, hold and slew repair, incremental route; its detailed route ran at a full route's pace and was stopped (`runs/r08_third_pass.rst`) |
 | `make signoff` | Whole sign-off runs of both levels, then flat timing and the own checks on the routed databases |
-| `make checks`, `make flat-timing`, `make check-ir` | The project's own checks (among them `check-scan-paths`, the proof behind functional mode's false path from the scan inputs, and `check-freeze`, the proof of the freeze commit's module changes); flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
+| `make checks`, `make flat-timing`, `make check-ir` | The project's own checks (among them `check-scan-paths`, the proof behind functional mode's false path from the scan inputs, `check-freeze`, the proof of the freeze commit's module changes, and `check-mutant23`, the proof that the tile's surviving mutant changes no output of the reciprocal); flat timing over both levels' sign-off netlists and parasitics; IR drop of tile plus top from both whole sign-off runs |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
 Sign-off is `signoff run signoff/NAME.toml`. Only SIGNOFF PASS counts as signed
