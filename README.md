@@ -13,7 +13,7 @@ macros in the middle.
 
 **Status: both levels are signed off.** The tile gives SIGNOFF PASS in a whole run with all 28 checks at commit 8884783 (`runs/r8/signoff_tile_whole.txt`), on its second build (RTL b8a353a, ECO of 9845860); built again from the repository on a new machine (commit 589d775), it gives SIGNOFF PASS once more, with every recorded figure equal (`runs/r9/signoff_tile_rebuilt.txt`). The top's fifth pass (frozen RTL 7679f88, flow dffd0de), after the threshold-swap ECO (`make top-vt`), a routed clock and hold ECO (`make top-fix`) and threshold swaps on the head pointer's input path (`make top-headvt`), gives SIGNOFF PASS in its whole run with `--record` at commit 630f8f5 (`runs/r11/signoff_top_whole.txt`): all 29 checks pass, among them slack (setup +1.4 ps at SS, hold +2.8 ps at FF), clocks (port skew 41.8 ps against 44.4 ps, clock slew 55.5 ps against 60 ps), electrical, DRC, LVS, equivalence, gate-level simulation, crossings, bench, mutants, power (220.95 mW) and IR drop (1.47% VDD, 1.85% VSS). What stays open is the project's own flat timing (func slow setup -39.3 ps on input ports against its single reference register) and the items listed below. The passes and ECOs, and what each changed, are in `runs/` (`r07_second_pass.rst` to `r11_fix_eco.rst`). **RTL freeze is declared** (below).
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 8caecc9 with an empty HOME in 21 min 25 s, as it had on ef91a61 (about 34 minutes) and 1c6fce9 (about 29 minutes).
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 43aa8ec with an empty HOME in 23 min 26 s, as it had on 8caecc9 (21 min 25 s) and ef91a61 (about 34 minutes).
 
 ## RTL freeze
 
