@@ -227,9 +227,9 @@ top_fix = $(call top_variant,fix)
 $(eval $(call top_eco_stage,fix,flow/yabby_tsm/eco_fix.tcl,$(top_vt),vt,\
   flow/scripts/eco_lib.tcl flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
 
-# Threshold swaps on the head pointer's input path after the routed ECO, in
-# the flow variant headvt: no cell moves and no wire changes. Sign-off reads
-# this variant's database and GDS.
+# Threshold swaps on the head pointer's input path and on one result path
+# after the routed ECO, in the flow variant headvt: no cell moves and no
+# wire changes. Sign-off reads this variant's database and GDS.
 top_headvt = $(call top_variant,headvt)
 $(eval $(call top_eco_stage,headvt,flow/yabby_tsm/eco_head_vt.tcl,$(top_fix),fix,,))
 
