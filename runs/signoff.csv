@@ -29,7 +29,7 @@ yabby_tsm,max_delays_ns,4.8888
 yabby_tsm,pair_rate_efficiency,1.5545
 yabby_tsm,period_ns,0.8888
 yabby_tsm,power_mw,220.949
-yabby_tsm,setup_slack_ns,0.002937
+yabby_tsm,setup_slack_ns,0.003635
 yabby_tsm,synth_cells,23918
 yabby_tsm,timed_endpoints,34278
 yabby_tsm,wire_length_um,699927
