@@ -590,3 +590,53 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r11_fix_eco.rst; r11/flat_timing.txt; r11/checks_routed.txt
+   * - Rebuild on a new machine: tile through views, whole run
+     - tile
+     - sign-off
+     - +11.1
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 5,800.2 (cell_area_um2)
+     - r12_rebuild.rst; r12/signoff_tile_rebuilt.txt (SIGNOFF PASS, figures equal)
+   * - Rebuild: top through its three ECOs, whole run with --record
+     - top
+     - sign-off
+     - +2.9
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 5,187.8 (cell_area_um2)
+     - r12_rebuild.rst; r12/signoff_top_rebuilt.txt (SIGNOFF PASS)
+   * - Flat timing from the top's own registers, before the result-path swaps
+     - both
+     - flat timing
+     - -2.5
+     - -2.5
+     - +0.6
+     - \-
+     - \-
+     - \-
+     - r12_rebuild.rst; r12/flat_timing_rebuilt.txt
+   * - Result-path swaps in top-headvt, whole run with --record
+     - top
+     - sign-off
+     - +3.6
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 5,187.8 (cell_area_um2)
+     - r12_rebuild.rst; r12/signoff_top_whole.txt (SIGNOFF PASS)
+   * - Flat timing and own checks on that database
+     - both
+     - flat timing
+     - +3.6
+     - 0
+     - +0.6
+     - \-
+     - \-
+     - \-
+     - r12_rebuild.rst; r12/flat_timing.txt; r12/checks_routed.txt
