@@ -150,5 +150,5 @@ What this run did not settle
 The top's detailed route is not reproduced from one machine to the next,
 so a rebuild gives a database of its own, and the ECO scripts, which name
 their cells, act on it. Here every named cell existed and sign-off passed,
-but the margins moved by up to 1.5 ps, and another rebuild may need the
+but the margins moved by up to 2.2 ps, and another rebuild may need the
 ECOs looked at again.
