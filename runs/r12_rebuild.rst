@@ -45,7 +45,8 @@ their cells, and every name was found.
    * - ``top-fix``
      - 94 cells added or changed, 194 nets touched, 101 wires removed;
        64 minutes
-     - 115, 236 and 122; ECO detailed route 0 violations; 25 minutes
+     - 115, 236 and 122 (110 hold buffers, 89 on the fifth pass); ECO detailed
+       route 0 violations; 25 minutes
    * - ``top-headvt``
      - 3 swaps
      - 3 swaps

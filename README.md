@@ -86,7 +86,8 @@ Closed:
   top-fix`: two clock buffers in series for five port registers, one for
   nine registers of an SRAM-loaded leaf, two port registers and a clock
   gate moved to other clock nets, a long-wire buffer upsized, a buffer
-  ahead of the head pointer and 89 hold buffers, then incremental global
+  ahead of the head pointer and hold buffers, 89 on the fifth pass and 110
+  on the rebuild, then incremental global
   and detailed route with no violations); and threshold swaps on the head
   pointer's input path (`make top-headvt`), chosen by trials in sessions of
   one corner like the command's (`runs/r11_fix_eco.rst`), to which the
@@ -162,7 +163,8 @@ Open (`signoff/pending` is empty: no check of the command or of the project fail
   step (`flow/scripts/eco_lib.tcl`); the driver ran with it on `gcd`, and
   `eco.tcl` has not run since.
 - `make top-fix` routes its handful of changed nets with a detailed route
-  that sweeps the whole die in every iteration (64 minutes on 14 threads);
+  that sweeps the whole die in every iteration (64 minutes on 14 threads on
+  the fifth pass, 25 on the rebuild's faster machine);
   `flow/scripts/eco_route.tcl`, which holds every other wire, is still a
   trial. `eco_fix.tcl` also repeats `eco.tcl`'s closing steps (legalise the
   changed cells, remove the wires of the nets they touch, incremental
