@@ -153,3 +153,11 @@ so a rebuild gives a database of its own, and the ECO scripts, which name
 their cells, act on it. Here every named cell existed and sign-off passed,
 but the margins moved by up to 2.2 ps, and another rebuild may need the
 ECOs looked at again.
+
+Before the swaps, the top's own timing report (``--only
+slack,clocks,electrical``) read that path at +2.9 ps: arrival at
+``u_tile7/rs_data[31]`` 1,000.8 ps against flat timing's 1,003.2 ps at the
+tile's output buffer, data arrival 1,484.8 ps against 1,490.2 ps, and the
+same required time, 1,487.7 ps. So the tile's view reads this output
+5.4 ps faster than the flat netlist with both SPEFs. Other tile outputs
+were not compared one by one.

@@ -42,8 +42,10 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [lindex $files 0]
   }
 }
-read_liberty [need $lib_dir/fakeram_256x128.lib]
-read_liberty [need $lib_dir/fakeram7_64x28.lib]
+set macros {fakeram_256x128 fakeram7_64x28}
+foreach macro $macros {
+  read_liberty [need $lib_dir/$macro.lib]
+}
 
 # Both netlists, linked flat
 set tile_netlist [need $::env(TILE_OUT)/layout/final.v]
@@ -194,12 +196,12 @@ if {[llength $wired] > 0} {
 
 # Port budget reference
 # The top's own sign-off picks the reference register for its port budgets
-# without its macros. Flat, the tile copies' registers would pull it into a
-# tile, so we wrap the SDC helper's register list after every source to drop
-# them. FLAT_CORRUPT=tile-reference leaves the wrap out and must fail.
+# without its macros, the tile and the SRAMs. Flat, the tile copies'
+# registers would pull it into a tile, so we wrap the SDC helper's register
+# list after every source to drop them and the SRAMs. FLAT_CORRUPT=tile-reference leaves the wrap out and must fail.
 namespace eval ::flat {}
 set ::flat::tiles $tiles
-set ::flat::macros {tsm_tile fakeram_256x128 fakeram7_64x28}
+set ::flat::macros $macros
 
 proc ::flat::in_tile {name} {
   foreach tile $::flat::tiles {

@@ -139,6 +139,13 @@ Open (`signoff/pending` is empty: no check of the command or of the project fail
   moved to a gated `u_ring` clock and the head pointer's setup fell from
   +21.6 ps to -37.1 ps with no change to its own path (`runs/r11_fix_eco.rst`);
   any later edit to the clock tree can move it again.
+- The tile's views read tile outputs a little faster than flat timing
+  does. On the path that flat timing found at -2.5 ps (`u_tile7`'s
+  `rs_data[31]` to `u_collect/result[103]`, before the swaps), the top's
+  own run read +2.9 ps: 2.4 ps earlier at the tile's pin and 3.0 ps less
+  in the top's cells after it, with the same required time
+  (`runs/r12_rebuild.rst`). Other tile outputs were not compared one by
+  one, and flat timing is the check that covers them.
 - The flow's sessions load both corners, and then read 14 ps more setup and
   14 ps less hold on the port paths than the command does (one reference
   register for both corners). The ECO keeps 20 ps of setup in its hold
