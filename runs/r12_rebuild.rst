@@ -122,8 +122,9 @@ ea52a77 (about 20 minutes on 12 cores) gives SIGNOFF PASS with 29 checks
      - \-
      - 11.68% (3,909 of 33,481 cells)
 
-``make flat-timing`` on both whole runs passes in all four sessions
-(``r12/flat_timing.txt``), so the flat timing row is gone from
+``make flat-timing`` on both whole runs passes in all four sessions, at
+ea52a77 and again at f95a13b, where the script takes its SRAM list from
+the libraries it reads; the bad input still fails (``r12/flat_timing.txt``), so the flat timing row is gone from
 ``signoff/pending``, which is now empty. The project's own checks, among
 them the two new proofs, pass on the rebuilt databases
 (``r12/checks_routed.txt``, 27 minutes, then ``make check-ir``: 1.456% VDD
