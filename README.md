@@ -13,7 +13,7 @@ macros in the middle.
 
 **Status: both levels are signed off, and flat timing over both levels passes.** The build folder was lost with the machine, so both levels were built again from the committed files (`runs/r12_rebuild.rst`). The tile gives SIGNOFF PASS in a whole run with all 28 checks, and every recorded figure is equal to its first build's (`runs/r12/signoff_tile_rebuilt.txt`; first signed off at commit 8884783, RTL b8a353a). The top, from the frozen RTL 7679f88 through `make top-final`, the threshold-swap ECO (`make top-vt`), the routed clock and hold ECO (`make top-fix`) and the threshold swaps of `make top-headvt`, gives SIGNOFF PASS in its whole run with `--record` at commit ea52a77 (`runs/r12/signoff_top_whole.txt`): all 29 checks pass, among them slack (setup +3.6 ps at SS, hold +2.7 ps at FF), clocks (port skew 43.3 ps against 44.4 ps, clock slew 55.5 ps against 60 ps), electrical, DRC, LVS, equivalence, gate-level simulation, crossings, bench, mutants, power (220.95 mW) and IR drop (1.47% VDD, 1.85% VSS). Its detailed route did not repeat the fifth pass's, so its ECOs ran on another database than the one signed off at 630f8f5 (`runs/r11/signoff_top_whole.txt`). The project's flat timing, whose port budgets now count from the top's own registers, passes in both modes at SS and FF (func slow +3.6 ps) after two buffers on one tile-to-top result path were swapped to SLVT in `top-headvt` (`runs/r12/flat_timing.txt`), and `signoff/pending` is empty. What stays open is listed below. **RTL freeze is declared** (below).
 
-`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit 6c86c31 with an empty HOME in 18 min 40 s, as it had on 43aa8ec (23 min 26 s) and 8caecc9 (21 min 25 s); the commits after it change only `README.md` and the run record `runs/r12_rebuild.rst`.
+`make ci` (`.ci/run`) passed ("ci: 4 passed, 0 failed") from a clean clone of commit f95a13b with an empty HOME in 20 min 36 s, as it had on 6c86c31 (18 min 40 s) and 43aa8ec (23 min 26 s); the commits after it change only `README.md` and run records in `runs/`.
 
 ## RTL freeze
 
