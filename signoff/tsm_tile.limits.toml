@@ -49,3 +49,9 @@ max = 10
 figure = "pair_interval_excess"
 value = "bench_pair_interval - 240 / bench_lanes"
 max = 0.99
+
+# Frozen outline: 62.100 x 149.040 um, from the tile's cells at 58%
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9255.4

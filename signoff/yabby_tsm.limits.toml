@@ -90,6 +90,12 @@ value = "die_width_um / die_height_um"
 min = 4.98
 max = 5.02
 
+# Frozen outline: 745.200 x 149.040 um, five tile heights wide, from the
+# tile's cells at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 111065
+
 # Sizing parameter
 [[goal]]
 figure = "bench_lanes"
