@@ -2,8 +2,15 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
-THREADS ?= 8
 STAGE_TIMEOUT ?= 3h
+
+# Threads of every flow stage at both levels. Placement, repair and detailed
+# routing give another database at another count, so the count belongs to
+# the design and is not taken from make's command line or the environment.
+FLOW_THREADS := 8
+ifneq ($(origin THREADS)$(origin NUM_CORES),undefinedundefined)
+$(error THREADS and NUM_CORES are fixed at $(FLOW_THREADS) in the Makefile, so that a rebuild repeats the signed-off databases)
+endif
 
 # The platform's list plus DFFHQx4, which has no scan twin. ORFS lets the
 # platform overwrite this list, so it goes on make's command line.
@@ -12,7 +19,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # One flow run at a time in a level's build folder
 orfs = mkdir -p $(BUILD)/$(1) && flock $(BUILD)/$(1)/.lock timeout $(STAGE_TIMEOUT) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' $(if $($(1)_rtl),VERILOG_FILES='$($(1)_rtl)')
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamps = $(BUILD)/$(1)/stamps
@@ -28,7 +35,7 @@ define inputs
 $(call stamps,$(1))/$(2).inputs: FORCE | $(4)
 	@mkdir -p $$(@D)
 	@sha256sum $(3) > $$@.new
-	@echo "settings $(DONT_USE) $($(1)_rtl)" >> $$@.new
+	@echo "settings $(DONT_USE) $($(1)_rtl) threads $(FLOW_THREADS)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -304,3 +311,5 @@ clean-top:
 
 include flow/checks.mk
 include flow/ci.mk
+include flow/views.mk
+include flow/view_accuracy.mk

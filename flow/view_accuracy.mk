@@ -1,0 +1,1 @@
+# Tile timing views against flat timing
