@@ -16,11 +16,12 @@ endif
 # platform overwrite this list, so it goes on make's command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# One flow run at a time in a level's build folder
-orfs = mkdir -p $(BUILD)/$(1) && flock $(BUILD)/$(1)/.lock timeout $(STAGE_TIMEOUT) \
+# One flow run at a time in a work folder; orfs runs in the level's build folder
+orfs_at = mkdir -p $(2) && flock $(2)/.lock timeout $(STAGE_TIMEOUT) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' $(if $($(1)_rtl),VERILOG_FILES='$($(1)_rtl)')
+orfs = $(call orfs_at,$(1),$(BUILD)/$(1))
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamps = $(BUILD)/$(1)/stamps
 
@@ -240,29 +241,6 @@ $(eval $(call top_eco_stage,fix,flow/yabby_tsm/eco_fix.tcl,$(top_vt),vt,\
 top_headvt = $(call top_variant,headvt)
 $(eval $(call top_eco_stage,headvt,flow/yabby_tsm/eco_head_vt.tcl,$(top_fix),fix,,))
 
-# Routed ECO of the top, in the flow variant eco: the port stage's clock,
-# port registers off the mean, shift-mode hold (found in a session of its
-# own with the shift constraints), hold and slew repair, incremental route;
-# then the flow's final report and GDS
-top_eco = $(call eco_results,yabby_tsm)
-$(eval $(call inputs,yabby_tsm,eco,flow/yabby_tsm/eco.tcl flow/yabby_tsm/eco_shift.tcl flow/yabby_tsm/clock_lib.tcl flow/scripts/eco_lib.tcl \
-  flow/yabby_tsm/grt.tcl flow/yabby_tsm/legalizer.tcl constraints/yabby_tsm/shift.sdc \
-  $(top_results)/6_final.odb $(top_results)/6_final.sdc $(top_results)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/final))
-$(call stamps,yabby_tsm)/eco: $(call stamps,yabby_tsm)/eco.inputs
-	mkdir -p $(top_eco)
-	for ext in odb sdc spef; do cp $(top_results)/6_final.$$ext $(top_eco)/6_0_eco.$$ext; done
-	cp constraints/yabby_tsm/shift.sdc $(top_eco)/6_0_shift.sdc
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=eco run RUN_SCRIPT=flow/yabby_tsm/eco_shift.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_shift
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) FLOW_VARIANT=eco run RUN_SCRIPT=flow/yabby_tsm/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
-	$(call orfs,yabby_tsm) $(yabby_tsm_layout_args) $(yabby_tsm_route) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(top_eco)/6_1_fill.sdc $(top_eco)/6_final.sdc
-	touch $@
-
-.PHONY: top-eco
-top-eco: $(call stamps,yabby_tsm)/eco
-
 # Sign-off: whole runs of both levels in their default folders, where the
 # top's levels check finds the tile's, then flat timing and the own checks
 # on the routed databases
@@ -312,4 +290,5 @@ clean-top:
 include flow/checks.mk
 include flow/ci.mk
 include flow/views.mk
+include flow/repeat.mk
 include flow/view_accuracy.mk
