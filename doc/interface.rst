@@ -58,6 +58,14 @@ holds the ``ring_clk`` flip-flops. In functional mode
 so the scan inputs have a setup budget only in shift mode, where both clocks
 run at 10 ns.
 
+With ``test_mode`` high the synchronized resets follow ``rst_n`` and
+``ring_rst_n`` directly, and every clock gate in the tiles passes the clock, so
+each tile register loads at every ``clk`` edge. The top-level clock gates follow
+``scan_en`` alone. A pair that is in a tile at an edge with ``test_mode`` high
+gets an undefined result, and the merged records of its window are undefined
+as well, the trailer's matched count included. Windows with no pair in a tile
+at such an edge are not affected.
+
 Segment record
 --------------
 
