@@ -1,66 +1,440 @@
 Yabby-TSM integration notes
 ===========================
 
-Yabby-TSM sits between the two sector trackers it joins, and both abut it:
-side A along the north long edge and side B along the south one. The merged
-tracks leave at the east short edge, and the register ring, scan and resets
-enter at the west short edge. This page is what the chip needs to know to
-place, power, clock and test the block. Ports and formats are in the interface
-document, and behaviour in the specification.
+Yabby-TSM is a strip of 745.2 by 149.04 um that sits between the two sector
+trackers it joins, and both abut it: side A along the north long edge and side
+B along the south one. Merged tracks leave at the east short edge, and the
+register ring, scan and resets enter at the west short edge. Inside, eight
+copies of the match tile ``tsm_tile`` stand in one row, four on each side of a
+centre that holds the top logic and nine SRAM macros. These notes give what
+the chip needs to place, power, clock and test the block. Ports and record
+formats are in the interface document (Yabby-TSM interface), and behaviour in
+the specification (Yabby-TSM specification).
+
+Every figure below comes from the signed-off databases: the top after ``make
+top-headvt`` with its whole sign-off run at commit ea52a77
+(``runs/r12/signoff_top_whole.txt``), and the tile rebuilt at commit
+f5eaaa1's tile sources with its whole run (``runs/r12/signoff_tile_rebuilt.txt``).
+The project's own checks on the same databases are in
+``runs/r12/checks_routed.txt``.
+
+Outline and pins
+----------------
+
+The block routes on M1 to M7 over its whole outline, so the chip routes over
+it on M8 and above. The sector-stream pins sit over the centre of the long
+edges on M5, with ``clk`` in the middle of the north edge. The ``mt_`` pins are on M6 at the north end of the east edge, and
+the ring, scan and reset pins on M6 along the west edge.
+
+The table below is generated from the routed top database that sign-off
+read, because the block's LEF from ``make views`` does not exist yet. When it
+does, the table is generated again from it (``--lef build/views/yabby_tsm.lef``).
+
+.. include:: pins_top.rst
 
 Views
 -----
 
-The block is handed over as GDS, LEF, a netlist, SPEF and the SDC of both
-modes, with Liberty timing models at SS, TT and FF. The match tile is handed
-over the same way, since the block holds eight copies of it. Each Liberty view
-is written in a session of its own, from the functional constraints without
-input drivers, so the fast view carries the fast clock-to-output and no
-driver delay hides hold at the top. ``make tile-abstract`` builds the tile's
-LEF and Liberty from the routed tile after its ECO, and the tile's GDS comes
-from ``make tile-eco``. The block's own GDS, SPEF and views follow once the
-top is routed.
+The block is handed over with the views below, and the match tile with its own
+abstract and timing models, because the block holds eight copies of it.
+``make views`` collects the block's views in ``build/views/``, and ``make
+tile-abstract`` writes the tile's in ``build/tsm_tile/abstract/``. Each Liberty
+view is written in an OpenROAD session with only its own corner loaded. With
+several corners loaded, every view gets the slow clock-to-output. The views
+are written from the functional constraints without input drivers, because
+``write_timing_model`` would otherwise count the clock port's driving cell
+(about 25 ps) into every arc and hide hold misses at the chip.
 
-Placement and routing
----------------------
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The outline is 745.2 by 149.04 um. The block uses metal up to M7 and expects
-the chip to run its own M8 and M9 above it. Every signal pin is on the edge
-named above. The sector-stream pins sit over the centre of the long edges,
-``clk`` enters mid-strip on the north edge, and the ``mt_`` pins sit on the
-north part of the east edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 35 35
+
+   * - View
+     - Corner
+     - How it is made
+     - Checked against
+   * - ``yabby_tsm.gds``
+     - \-
+     - Streamed from the signed-off top database with the tiles' layout
+       (``tsm_tile`` after ``make tile-eco``) merged in. The nine SRAMs are
+       the kit's black boxes, with no layout of their own.
+     - DRC and LVS of the top's whole run on the same layout. The copy in
+       ``build/views`` waits for the first ``make views`` run.
+   * - ``yabby_tsm.lef``
+     - \-
+     - Abstract of the block with pins and obstructions up to M7
+       (``write_abstract_lef``).
+     - The pin table above, generated from the routed database. Waits for
+       the first ``make views`` run.
+   * - ``yabby_tsm_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS, TT, FF
+     - ``write_timing_model`` on the signed-off top with its extracted
+       parasitics, one session for each corner.
+     - The top's own timing in its whole run. Waits for the first ``make
+       views`` run.
+   * - ``yabby_tsm.v``
+     - \-
+     - Netlist of the signed-off top with its 17 scan chains, the tiles as
+       instances of ``tsm_tile``.
+     - Equivalence to the RTL and gate-level bench runs in the whole run,
+       scan shift through every chain (``make check-scan-top``). The
+       written file waits for the first ``make views`` run.
+   * - ``yabby_tsm_SS.spef`` and one for each other extraction corner
+     - SS, TT, FF
+     - Extraction of the signed-off top. The kit has one set of RC rules
+       for all corners, so the files are alike.
+     - The parasitics check of the whole run. Waits for the first ``make
+       views`` run.
+   * - ``yabby_tsm_func.sdc``, ``yabby_tsm_shift.sdc``
+     - \-
+     - Both modes as the timer writes them (``write_sdc``), standalone, with
+       numeric port delays in place of the reference register that the
+       project's constraints name.
+     - Slack of the same session against the project's constraints. Waits
+       for the first ``make views`` run.
+   * - ``tsm_tile.lef``
+     - \-
+     - Abstract of the tile with pins and obstructions up to M5.
+     - The top was placed and routed against it. The top's sign-off finds no
+       difference between it and the tile's layout, and its LVS traces the
+       tile's layout to these pins.
+   * - ``tsm_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS, TT, FF
+     - ``write_timing_model`` on the routed tile after its ECO, one session
+       for each corner.
+     - The top's sign-off times the tiles by them. Flat timing over both
+       levels checks them in aggregate (see Accuracy of the timing models).
+
+The DRC deck ran on 225 of the die's 1,125 windows in the top's whole run,
+and 111,391 markers in 17 rules that stock ASAP7 blocks also break were not
+judged. The chip's own DRC will see them. ASAP7 has no LVS deck, so LVS traced
+metal and vias to the cells' pins. The SRAMs were taken as their LEF pins, and
+the tiles were traced to their pins and checked inside by their own run.
 
 Power
 -----
 
-The block's supply pins are its M7 straps. The chip is expected to cross them
-with M8 straps 20 um apart for each net, and the block's IR-drop budget (2% at
-the top level, 1% in each tile, 3% in all) assumes feed points only at those
-crossings. A denser M8 grid only helps.
+The supply pins are the block's M7 straps, 137 of each net (see the pin table).
+We feed the block where the chip's M8 straps cross them. The IR-drop budget
+assumes M8 straps of each net 20 um apart, VDD at y = 5, 25, ..., 145 um and
+VSS at y = 15, 35, ..., 135 um, with VDD and VSS alternating. The top's
+sign-off run takes the crossings as ideal sources, 1,096 for VDD and 959 for
+VSS (the ``[power]`` table of the top's sign-off configuration, written by
+``flow/scripts/supply_sources.tcl``). A denser M8 grid only helps, while a
+sparser one or another offset changes the figures below.
 
-Clocks and resets
------------------
+Power at TT on the top bench's workload (``test=workload``, 26.2 us) is
+220.95 mW. It is an estimate: the activity comes from a run without cell
+delays, so glitch power is left out, and the SRAMs count only with their
+Liberty power and the 4 mW and 1 mW per macro that the specification assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Source
+   * - Eight tiles
+     - 146.7 (18.33 each)
+     - Tile whole run on the tile bench's workload
+   * - Nine SRAMs
+     - 58.5 (28.5 from Liberty, 30.0 assumed)
+     - Top whole run, power by instance
+   * - Top-level cells
+     - 15.7
+     - Top whole run, power by instance
+   * - Block
+     - 220.95
+     - Top whole run
+
+Static IR drop is limited to 3% of 700 mV per rail, shared out as 1% for the
+tile and 2% for the top because the drops add. The tile's own run feeds it
+where the top's M6 straps cross its M5 straps. ``make check-ir`` adds the
+tile's worst drop to the top's drop at the tile pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - VDD
+     - VSS
+   * - Tile alone
+     - 1%
+     - 0.565% (3.95 mV)
+     - 0.598% (4.19 mV)
+   * - Top at the tile pins (``u_tile7``)
+     - \-
+     - 0.891% (6.24 mV)
+     - 1.028% (7.20 mV)
+   * - Tile plus top
+     - 3%
+     - 1.456%
+     - 1.626%
+   * - Top, worst anywhere
+     - 2%
+     - 1.466% (10.3 mV at a buffer of the tile clock trunk)
+     - 1.850% (12.9 mV at ``u_index_a``)
+
+Clocks
+------
 
 ``clk`` (1.125 GHz) and ``ring_clk`` (250 MHz) are asynchronous to each other.
 The block balances its own ``clk`` tree, the tiles' insertion delay included,
-so the chip needs to deliver ``clk`` at the pin with the skew it budgets for
-the sector streams, whose ports are timed against the mean clock arrival. Both
-resets are active low and may be asserted asynchronously. The clock must run
-while ``rst_n`` is low, because the reset is applied synchronously three edges
-after it falls. Each reset acts on its own domain only, as the specification
-describes.
+so the chip delivers one ``clk`` pin and treats the block as a clock sink with
+the insertion delay below. The port delays of every stream are budgeted
+against the mean clock arrival at the top's own registers, and that mean is
+the insertion delay. The neighbours' registers should therefore see their
+clock at the same time as the block's registers, which is the pin arrival
+plus the insertion delay.
 
-After any core reset, the power-on reset included, the feeders discard beats
-up to the end of the next trailer. A tracker that starts after a reset should
-therefore send a lone trailer first. The merged-track receiver must drop an
-unfinished window when it sees a beat with the ``first`` bit set.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay (ps)
+     - Port registers around it (ps)
+   * - ``clk``
+     - SS
+     - 713.5
+     - 43.3
+   * - ``clk``
+     - TT
+     - 548.6
+     - 32.6
+   * - ``clk``
+     - FF
+     - 456.0
+     - 40.4
+   * - ``ring_clk``
+     - SS
+     - 238.6
+     - 2.8
+   * - ``ring_clk``
+     - TT
+     - 182.9
+     - 4.8
+   * - ``ring_clk``
+     - FF
+     - 152.6
+     - 5.9
+
+The second column is the spread of the 794 ``clk`` port registers (42 for
+``ring_clk``) around the mean, which sign-off holds to 44.4 ps for ``clk`` and
+200 ps for ``ring_clk``.
+The worst clock slew is 55.5 ps at TT, against 60 ps. The tiles' registers
+are not in the mean.
+
+Skew that the chip may add
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints already hold 26.7 ps of setup uncertainty and 8 ps of hold
+uncertainty on ``clk``. Beyond that, the chip may shift a neighbour's clock
+against the block's mean arrival by as much as the worst port path of that
+interface leaves. A neighbour clocked later by ``d`` costs ``d`` of setup on
+the block's inputs and ``d`` of hold on its outputs, and one clocked earlier
+the reverse. The slack of each port group, setup at SS and hold at FF, is
+from the top's whole run at ea52a77, read again group by group in OpenSTA
+with that run's database, parasitics and ``func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``sa_`` inputs
+     - +9.4
+     - +16.1
+   * - ``sb_`` inputs
+     - +3.6
+     - +20.0
+   * - ``sa_ready``, ``sb_ready``
+     - +119.6, +123.1
+     - +62.7, +73.0
+   * - ``mt_`` outputs
+     - +24.8
+     - +81.9
+   * - ``mt_ready``
+     - +23.9
+     - +19.5
+   * - ``ring_si``, ``ring_shift``, ``ring_update``
+     - +1,572.8
+     - +95.0
+   * - ``ring_so``
+     - +1,790.0
+     - +150.2
+   * - ``scan_in``
+     - not timed in this mode
+     - +20.0
+   * - ``scan_out``
+     - +205.5
+     - +135.3
+
+So the side-A tracker may see its clock up to 9.4 ps later or 16.1 ps earlier
+than the block's mean arrival, the side-B tracker 3.6 ps later or 20.0 ps
+earlier, and the merged-track receiver 23.9 ps later or 19.5 ps earlier.
+``ring_clk`` tolerates 150 ps later and 95 ps earlier. The sector inputs leave
+the least, and the chip's clock plan has to keep both trackers' clocks within
+these few picoseconds of the block's.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low, may be asserted and released asynchronously, and
+enter a reset synchronizer of their own. The synchronized reset takes effect
+three edges after the pin falls and ends three edges after it rises, so the
+clock must run while the reset is low. The path from each pin is bounded to
+one period of its clock (888.8 ps and 4 ns). Each reset acts on its own domain
+only, as the specification describes (Yabby-TSM specification, section
+Resets).
+
+After a core reset, the power-on reset included, both ``sa_ready`` and
+``sb_ready`` stay low until the core has fetched the configuration from the
+ring. A ring held in reset, or a stopped ``ring_clk``, therefore holds off both
+streams. The feeders then discard beats up to the end of the next trailer, so
+a tracker that starts after a reset should send a lone trailer first. The
+merged-track receiver must drop an unfinished window when it sees a beat with
+the ``first`` bit set. A ring reset alone leaves the window in progress alone,
+and the next window starts with the reset values of the ring registers.
 
 Test
 ----
 
-In both ``func`` and ``shift`` the tester holds ``test_mode`` and
-``scan_en`` steady. In ``shift`` both clocks run at 10 ns. There are 17 scan
-chains: chains 0 to 15 each pass through top ``clk`` flops, one tile chain and
-more top flops, and chain 16 holds the ``ring_clk`` flops. ASAP7's scan flop has
-only an inverted output, so a chain may invert its data, and a pattern must
-be compared with the polarity that the netlist gives.
+Every flop of the block is on a scan chain except the first stages of the five
+synchronizers. There are 17 chains. Chain ``2t + c`` for ``t`` from 0 to 7
+enters tile ``t`` straight from its ``scan_in`` pin, runs through that tile's
+chain ``c`` and then through top ``clk`` flops on that tile's side, and leaves
+at ``scan_out[2t + c]``. Chain 16 holds the ``ring_clk`` flops. ASAP7's scan
+flop has only an inverted output, so a chain may invert its data, and a
+pattern must be compared with the polarity in the table. The lengths and
+polarities are from ``make check-scan-top`` on the routed netlists at
+ea52a77, which shifted a pattern through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Tile chain (flops)
+     - Top flops
+     - Length
+     - Inverts
+   * - 0, 2, 4, 6, 8, 12, 14
+     - 0 (3,043)
+     - 399
+     - 3,442
+     - no
+   * - 1, 3, 7, 9, 11, 13
+     - 1 (3,044)
+     - 399
+     - 3,443
+     - yes
+   * - 5, 15
+     - 1 (3,044)
+     - 400
+     - 3,444
+     - no
+   * - 10
+     - 0 (3,043)
+     - 400
+     - 3,443
+     - yes
+   * - 16
+     - \-
+     - 126 (``ring_clk``)
+     - 126
+     - no
+
+The tester holds ``test_mode`` high for the whole test and raises ``scan_en``
+to shift. ``test_mode`` bypasses both reset synchronizers, so the tester drives
+``rst_n`` and ``ring_rst_n`` as synchronous inputs, and it also opens every
+clock gate inside the tiles. The top's clock gates open on ``scan_en`` alone.
+In ``shift`` mode both clocks run at 10 ns, and every port is timed at 25% of
+that period against its own clock (chain 16 and the ring ports against
+``ring_clk``). ``scan_en`` and ``test_mode`` are constants in both timed
+modes, so the tester must change them only while both clocks are stopped.
+
+In functional mode both are held low. No register samples a scan input then,
+so the scan inputs have no setup budget in this mode and keep their hold
+checks. A capture cycle with ``test_mode`` high and ``scan_en`` low is not a
+timed mode, and at-speed capture has not been analysed.
+
+Latencies
+---------
+
+Two latencies are part of the function (Yabby-TSM specification, sections
+Pair delivery and Best-match table). A pair reaches the input register of its
+tile three cycles after the edge that starts its side-B store read, against
+the four that the tile sequencer allows. The best-match table compares a
+result with the stored best, or with the previous write forwarded, in one
+cycle.
+
+We establish both on the signed-off netlist in two steps. First, assertions in
+the RTL hold in every run of the top bench (12 runs, all passing in the whole
+run at ea52a77, where a failed assertion fails the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Assertion
+     - What it holds
+   * - ``tsm_distrib``
+     - ``delivery_latency``
+     - The side-B half is on the pair bus two edges after its store read
+       starts, with its segment index, so it is in the tile's input register
+       at ``k + 3``
+   * - ``tsm_distrib``
+     - ``single_tile_load``
+     - At most one tile loads a beat
+   * - ``tsm_bmt``
+     - ``compare_latency``
+     - A table read for a result is followed two edges later by its write to
+       the same entry or by an idle port, never by another access
+   * - ``tsm_bmt``
+     - ``forwarded_compare``
+     - Two writes to one entry in consecutive cycles come from a compare
+       with the first one forwarded, so the second is strictly better
+
+Second, the command proves the netlists equal to the RTL with ``scan_en`` and
+``test_mode`` low. Its rtl check proves the synthesized top equal to the RTL
+(6,500 of 6,500 registers, 133 outputs, 4,047 macro inputs), and its equiv
+check proves the routed netlist equal to the synthesized one (6,518 of 6,518
+registers). The tile's own run does the same, except that 3 of its 18,363
+compare points rest on 20,000 random cycles instead of a proof. The bench also
+passes on both netlists in gate-level simulation, where no assertion runs.
+No multicycle path is declared, so the pair bus to the tile pins and the
+table's read data to its write inputs are timed as single-cycle paths, and
+both the whole run and flat timing pass them.
+
+Accuracy of the timing models
+-----------------------------
+
+The top is signed off with the tiles timed by their Liberty views, not flat,
+and the SRAM timing views are typical only. The constraints derate the SRAM
+cell delays by 10% both ways to cover that. Every top-level timing figure is
+therefore an estimate, and the command marks the SRAM paths as such.
+
+``make flat-timing`` times the top with every tile copy in place of its view,
+from both whole runs' netlists and parasitics. It passes in both modes at SS
+and FF (func: setup +3.6 ps at SS, hold +0.6 ps at FF), at ea52a77 and again
+at f95a13b (``runs/r12/flat_timing.txt``). On the one path compared in detail
+(``u_tile7`` ``rs_data[31]`` to ``u_collect/result[103]``, before the last
+swaps) the view reads the tile's output 5.4 ps faster than the flat netlist:
+2.4 ps earlier at the tile's pin and 3.0 ps less in the top's cells after it,
+with the same required time (run record "Rebuild on a new machine, flat timing
+from the top's own registers"). The table for every port group of the tile is
+in ``runs/r13_tile_views.rst``.
+
+Match tile abstract
+-------------------
+
+The tile is placed R0 in the west half and MY in the east half, so its pins on
+the long edge always face the centre. Its supply pins are its M5 straps, which
+the top's M6 straps join. The tile's pin table is generated from its abstract.
+
+.. include:: pins_tile.rst
