@@ -4,10 +4,17 @@ Design review findings
 The plan was reviewed before design work, and a second review of the plan
 followed. Each finding below has the case that fails, its severity, the fix
 that is now in the specification, and the test or run that covers it. The
-bench cases of R1, R2, R4 to R8 and S1, S3 to S5 run in the testbenches today,
-and the schedule check of R1 runs in CI.
-The runs for S2 and S6 need a routed layout and have not run yet, and R3's
-overflow is still open (see the run records).
+bench cases of R1, R2, R4 to R8 and S1, S3 to S5 run in the testbenches, and
+the schedule check of R1 runs in CI.
+
+The runs for S2 and S6 are the IR checks of the two whole sign-off runs. The
+top's run counts each tile copy with the 18.33 mW of the tile's own run, and
+the tile's run is fed only where the top's M6 straps cross its M5 straps. Both
+pass on the signed-off databases (top at commit ea52a77). R3's budget holds,
+since global route has used at most 29.9% of M6 with no overflow on all five
+routed passes of the top and on its rebuild (run records "Top level:
+global-route capacity, clock trees and routing" and "Rebuild on a new machine,
+flat timing from the top's own registers").
 
 First review
 ------------
@@ -135,7 +142,7 @@ Second review
      - The top takes each tile's power from the tile's own sign-off run, the
        default of the sign-off command for a hardened block, whose check of
        the levels fails when that run is missing.
-     - Top IR run with the tiles' power, once both levels are routed.
+     - Top IR run with the tiles' power.
    * - S3
      - The bin is computed after the step, so two segments sent in angle
        order can arrive in reverse bin order, and the second is lost.
@@ -196,10 +203,10 @@ with records in either queue or on the port gave no fault.
        the interface's rule that ``mt_last`` is low whenever ``mt_valid`` is.
      - minor
      - ``mt_last`` is the stage's last bit gated by ``mt_valid``.
-     - Top bench, ``core_reset`` (both seeds): a trailer is held on the port
+     - Top bench, ``core_reset`` (both seeds). A trailer is held on the port
        until the reset takes effect, one is taken at the last edge before
-       it, and one waits in the stage; ``mt_last`` is checked in every cycle.
-       With the gate by ``mt_valid`` removed, both runs fail.
+       it, and one waits in the stage, with ``mt_last`` checked in every
+       cycle. With the gate by ``mt_valid`` removed, both runs fail.
    * - P2
      - The specification placed the stage at both ends of the channel, while
        the floorplan fences it into the north end only.
@@ -213,7 +220,7 @@ with records in either queue or on the port gave no fault.
      - minor
      - The specification says when DRAIN ends and what the stage may still
        hold.
-     - Documents; the top bench's core-reset runs.
+     - The documents, and the top bench's core-reset runs.
    * - P4
      - ``mt_ready`` arrives half a cycle into the period and reaches the
        stage's 256 load enables through logic, so the same paths need delay
@@ -226,9 +233,11 @@ with records in either queue or on the port gave no fault.
        head pointer selects the one on the port. ``mt_ready`` reaches three
        flops (the head pointer and the two slot flags) and no data enable,
        and the full rate of one record a cycle is kept. The top's layout
-       must be rerun for it.
+       had to be rerun for it.
      - Port-equivalence proof against the stage before the change (``make
        check-mt-stage``), and the top bench (16 of 16, 310.9 pairs per 1000
        cycles, workload end unchanged at 26146 ns). The first pass is in the
        run record "Top level: global-route capacity, clock trees and
-       routing", and the timing outcome is to be confirmed on the second pass.
+       routing". On the signed-off top the paths from ``mt_ready`` pass
+       with +23.9 ps of setup at SS and +19.5 ps of hold at FF (whole run
+       at commit ea52a77).

@@ -17,8 +17,8 @@ holds the top logic and nine SRAM macros. The core clock ``clk`` runs at
 on ``ring_clk`` at 250 MHz, asynchronous to ``clk``.
 
 Ports, registers and the bit layout of every stream are listed in the interface
-document (Yabby-TSM interface). This document describes what the block computes
-and when.
+document (Yabby-TSM interface). Here we describe what the block computes and
+when.
 
 Units and arithmetic
 --------------------
@@ -157,12 +157,12 @@ A discarded window gives no merged records and no trailer.
 Configuration taken at window start
 -----------------------------------
 
-During LOAD, until a beat of the window waits in either feeder,
-the control unit copies the held configuration (``phi_lo``, ``bin_shift`` and
-``gate``) into the window's copy at every edge. From the edge at which the
-window's first beat waits in a feeder on, the copy is frozen, and the feeders use it for the whole window.
-A ring update made while the block waits for a window therefore applies to
-that window. The gate is held in a second register and
+During LOAD, until a beat of the window waits in either feeder, the control
+unit copies the held configuration (``phi_lo``, ``bin_shift`` and ``gate``)
+into the window's copy at every edge. From the edge at which the window's
+first beat waits in a feeder on, the copy is frozen, and the feeders use it
+for the whole window. A ring update made while the block waits for a window
+therefore applies to that window. The gate is held in a second register and
 reaches the tiles' ``cfg_gate`` only when the window's PAIR starts. At that
 point the previous window's DRAIN has ended, so every tile is empty, and no
 pair of the previous window is ever compared with the new gate. A ring update
@@ -173,10 +173,10 @@ Pair generation
 
 The pair generator sweeps side-A bins 0 to 63. It starts side-A bin ``b`` when
 side-A bin ``b`` and side-B bin ``min(b + 1, 63)`` are closed. For every
-segment in the side-A list of bin ``b`` it issues one pair with every segment in
-the side-B lists of bins ``b - 1``, ``b`` and ``b + 1`` that lie in 0 to 63.
-The order of pairs inside a window is free, because the table's result does not
-depend on it.
+segment in the side-A list of bin ``b`` it issues one pair with every segment
+in the side-B lists of bins ``b - 1``, ``b`` and ``b + 1`` that lie in 0 to
+63. The order of pairs inside a window is free, because the table's result
+does not depend on it.
 
 Store writes take priority over the pair generator's reads. The store has one
 port, so a pair read waits a cycle when a feeder writes.
@@ -324,14 +324,14 @@ the first stage, the prefix addition and rounding in the second, and the
 clamp, the addition of ``c`` and ``sat20`` in the third, so its result can be
 read four cycles after issue. ``c`` is read two cycles after issue, or is the
 lane's own previous result, so a chain of sums runs at one operation a cycle.
-The reciprocal gives its result eight cycles after issue. The 141 operations of a
-pair are placed by a modulo schedule whose interval is ``II = ceil(141 /
-LANES)``, so a tile accepts a new pair every ``II`` cycles at most (24 at
-``LANES`` = 6, 18 at 8, 15 at 10). The plan's estimate of about 240 operations
-gave ``ceil(240 / LANES)``. The exact operation count is lower, because the
-transport matrix is sparse and the combined parameters are formed from
-``S^-1 r`` rather than from an explicit gain matrix, so the tile meets that
-interval with margin. Several pairs are in flight, each with its own
+The reciprocal gives its result eight cycles after issue. The 141 operations
+of a pair are placed by a modulo schedule whose interval is
+``II = ceil(141 / LANES)``, so a tile accepts a new pair every ``II`` cycles
+at most (24 at ``LANES`` = 6, 18 at 8, 15 at 10). The plan's estimate of about
+240 operations gave ``ceil(240 / LANES)``. The exact operation count is lower,
+because the transport matrix is sparse and the combined parameters are formed
+from ``S^-1 r`` rather than from an explicit gain matrix, so the tile meets
+that interval with margin. Several pairs are in flight, each with its own
 working set. A pair's latency from the input register to the result register
 is fixed by the schedule and is the same for every pair: 121 cycles at
 ``LANES`` = 6, with six pairs in flight. The plan's estimate was 40 to 70
@@ -359,12 +359,12 @@ The input register holds one pair. The first operations of the schedule read
 the pair in place, and a few later ones read copies that the operand store
 takes in the release cycle. The register is empty from the cycle after its
 last read, which the schedule puts no later than 10 cycles before the next
-slot boundary (phase 14 of 24 at ``LANES`` = 6). The top
-needs 8 cycles from a release to a full register again (the tile's
-``pr_ready`` register, the distributor's sampling register, the side-B read and
-delivery at ``k + 3``, and the tile's pin register), so a tile that is kept
-supplied starts a pair at every slot. ``pr_ready`` is high while the input register is
-empty and the result buffer can take the result of every pair in flight.
+slot boundary (phase 14 of 24 at ``LANES`` = 6). The top needs 8 cycles from a
+release to a full register again (the tile's ``pr_ready`` register, the
+distributor's sampling register, the side-B read and delivery at ``k + 3``,
+and the tile's pin register), so a tile that is kept supplied starts a pair at
+every slot. ``pr_ready`` is high while the input register is empty and the
+result buffer can take the result of every pair in flight.
 
 Best-match table
 ----------------
@@ -442,50 +442,50 @@ request and acknowledge through two-flop synchronizers.
 The held register does not change while ``req`` is high, so the core always
 copies settled data. A handshake takes at most three ``ring_clk`` edges and
 three ``clk`` edges after ``ring_update``, and twice that when it has to wait
-for an earlier handshake to finish. A toggle is not used, because after a reset of one domain
-alone its parity would decide whether the configuration is reloaded.
+for an earlier handshake to finish. A toggle is not used, because after a
+reset of one domain alone its parity would decide whether the configuration is
+reloaded.
 
 Resets
 ------
 
-Each domain has its own active-low reset (``rst_n`` for ``clk``, ``ring_rst_n``
-for ``ring_clk``) and its own reset synchronizer of plain flip-flops,
-because ASAP7 has no scan flip-flop with an asynchronous clear. Two flops
-synchronize, and a third drives the domain's reset, so the synchronized reset
-takes effect three clock edges after the reset input falls and ends three
-edges after it rises, and the clock must run during reset. The second flop
-also feeds local copies of the reset at the gated outputs and in each half of
-the tile row, which switch in the same cycles as the domain's reset but
-without its long wires. In
-``test_mode`` the synchronizers are bypassed. All other flip-flops reset
-synchronously from the synchronized reset, or not at all. ``sa_ready``,
-``sb_ready`` and ``mt_valid`` are register outputs gated by the synchronized
-core reset, so no beat is transferred at an edge where the logic behind the
-port is being reset.
+Each domain has its own active-low reset (``rst_n`` for ``clk``,
+``ring_rst_n`` for ``ring_clk``) and its own reset synchronizer of plain
+flip-flops, because ASAP7 has no scan flip-flop with an asynchronous clear.
+Two flops synchronize, and a third drives the domain's reset, so the
+synchronized reset takes effect three clock edges after the reset input falls
+and ends three edges after it rises, and the clock must run during reset. The
+second flop also feeds local copies of the reset at the gated outputs and in
+each half of the tile row, which switch in the same cycles as the domain's
+reset but without its long wires. In ``test_mode`` the synchronizers are
+bypassed. All other flip-flops reset synchronously from the synchronized
+reset, or not at all. ``sa_ready``, ``sb_ready`` and ``mt_valid`` are register
+outputs gated by the synchronized core reset, so no beat is transferred at an
+edge where the logic behind the port is being reset.
 
 Core reset alone
-   Every window in progress is abandoned: the stores, bin indices, table mask,
-   tiles and egress are cleared, and a partly sent merged window is cut off
-   without a trailer. While the synchronized core reset is active,
-   ``sa_ready``, ``sb_ready`` and ``mt_valid`` are low. After the reset, the core asks the ring for the
-   held configuration, and both ready outputs stay low until that handshake has
-   completed, so the first window never runs on reset values. If the ring is
-   itself in reset, both streams are held off until it leaves reset and
-   answers. Then each feeder discards beats up to and including the next beat
-   with ``sa_last`` (or ``sb_last``), which is the end of a trailer, and the
-   sides are matched by window number as usual. This holds after power-on too,
-   so a sender that starts after a reset should send a lone trailer first,
-   or its first window is discarded. Only a window's first record, or its lone
-   trailer, sets the window number; the numbers of later records are not
-   checked. The receiver of ``mt_`` sees
+   Every window in progress is abandoned. The stores, bin indices, table
+   mask, tiles and egress are cleared, and a partly sent merged window is cut
+   off without a trailer. While the synchronized core reset is active,
+   ``sa_ready``, ``sb_ready`` and ``mt_valid`` are low. After the reset, the
+   core asks the ring for the held configuration, and both ready outputs stay
+   low until that handshake has completed, so the first window never runs on
+   reset values. If the ring is itself in reset, both streams are held off
+   until it leaves reset and answers. Then each feeder discards beats up to
+   and including the next beat with ``sa_last`` (or ``sb_last``), which is
+   the end of a trailer, and the sides are matched by window number as usual.
+   This holds after power-on too, so a sender that starts after a reset
+   should send a lone trailer first, or its first window is discarded. Only a
+   window's first record, or its lone trailer, sets the window number, and
+   the numbers of later records are not checked. The receiver of ``mt_`` sees
    the next window's first beat with ``first`` set, and drops any unfinished
    window.
 Ring reset alone
-   The shift, update and held registers return to their reset values, ``ring_so``
-   is low and ``ring_shift`` and ``ring_update`` are ignored. After the reset
-   the ring raises a fresh request, so the core's configuration returns to the
-   reset values and the next window start takes them. Windows in progress are
-   not affected.
+   The shift, update and held registers return to their reset values,
+   ``ring_so`` is low, and ``ring_shift`` and ``ring_update`` are ignored.
+   After the reset the ring raises a fresh request, so the core's
+   configuration returns to the reset values and the next window start takes
+   them. Windows in progress are not affected.
 Both
    The core waits for the ring as above.
 
@@ -502,17 +502,17 @@ Floorplan and clocking
     +----+----+----+----+-----------------------------------------+----+----+----+----+
 
 The tiles stand in one row, four on each side of the centre, west tiles R0 and
-east tiles MY, so the ``pr_`` and ``rs_`` pins on each tile's long edge face the
-centre. Channels between tiles are plain and at most 12 um wide. The SRAMs
+east tiles MY, so the ``pr_`` and ``rs_`` pins on each tile's long edge face
+the centre. Channels between tiles are plain and at most 12 um wide. The SRAMs
 stand upright in one row, mirrored in pairs across shared pin channels that
 hold their address and data registers. The side-A store lies west of the mid
 logic and the side-B store east of it, the table beside the mid logic with its
 pins towards the collector, and each bin index by its feeder.
 
 Tiles route on M1 to M5 with their supply pins on M5 straps. The top routes on
-M1 to M7. Over the tiles and the SRAM row only M6 (horizontal) and M7 (vertical)
-are free, so the pair bus, result buses and ``mt_`` cross there and in the
-feeder bands.
+M1 to M7. Over the tiles and the SRAM row only M6 (horizontal) and M7
+(vertical) are free, so the pair bus, result buses and ``mt_`` cross there and
+in the feeder bands.
 
 The merged-track port stage is fenced into the north end of the channel
 between the two easternmost tiles, 38.5 um of it, and the ``mt_`` pins sit on
@@ -563,10 +563,10 @@ as wide as it is tall, so the height ``h`` follows from
 where the tile's core keeps margins of 1.08 um at its sides and 0.54 um at top
 and bottom, the channel ``c`` between tiles is 10.044 um, and the centre ``m``
 of about 188.6 um holds the SRAM row (7 x 16.72 um of macros, three pin
-channels and the mid logic). This gives ``h`` = 149.04 um on the row grid, a tile 62.046 um
-wide and a die of 745.2 by 149.04 um. The SRAM row is 84 um tall, and the
-feeder bands above and below it take the remaining 65 um. The plan's first
-estimate, 700 by 140 um, assumed 24,000 cells a tile.
+channels and the mid logic). This gives ``h`` = 149.04 um on the row grid, a
+tile 62.046 um wide and a die of 745.2 by 149.04 um. The SRAM row is 84 um
+tall, and the feeder bands above and below it take the remaining 65 um. The
+plan's first estimate, 700 by 140 um, assumed 24,000 cells a tile.
 
 Throughput
 ~~~~~~~~~~
