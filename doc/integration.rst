@@ -2,8 +2,8 @@ Yabby-TSM integration notes
 ===========================
 
 Yabby-TSM is a strip of 745.2 by 149.04 um that sits between the two sector
-trackers it joins, and both abut it: side A along the north long edge and side
-B along the south one. Merged tracks leave at the east short edge, and the
+trackers it joins. Both trackers abut it, side A on the north long edge and
+side B on the south one. Merged tracks leave at the east short edge, and the
 register ring, scan and resets enter at the west short edge. Inside, eight
 copies of the match tile ``tsm_tile`` stand in one row, four on each side of a
 centre that holds the top logic and nine SRAM macros. These notes give what
@@ -11,24 +11,25 @@ the chip needs to place, power, clock and test the block. Ports and record
 formats are in the interface document (Yabby-TSM interface), and behaviour in
 the specification (Yabby-TSM specification).
 
-Every figure below comes from the signed-off databases: the top after ``make
-top-headvt`` with its whole sign-off run at commit ea52a77
-(``runs/r12/signoff_top_whole.txt``), and the tile rebuilt at commit
-f5eaaa1's tile sources with its whole run (``runs/r12/signoff_tile_rebuilt.txt``).
-The project's own checks on the same databases are in
-``runs/r12/checks_routed.txt``.
+Every figure below comes from the signed-off databases. For the top that is
+the database after ``make top-headvt`` with its whole sign-off run at commit
+ea52a77 (``runs/r12/signoff_top_whole.txt``). For the tile it is the rebuild
+from the tile sources of commit f5eaaa1 with its whole run
+(``runs/r12/signoff_tile_rebuilt.txt``). The project's own checks on the same
+databases are in ``runs/r12/checks_routed.txt``.
 
 Outline and pins
 ----------------
 
 The block routes on M1 to M7 over its whole outline, so the chip routes over
 it on M8 and above. The sector-stream pins sit over the centre of the long
-edges on M5, with ``clk`` in the middle of the north edge. The ``mt_`` pins are on M6 at the north end of the east edge, and
-the ring, scan and reset pins on M6 along the west edge.
+edges on M5, with ``clk`` in the middle of the north edge. The ``mt_`` pins
+are on M6 at the north end of the east edge, and the ring, scan and reset pins
+on M6 along the west edge.
 
-The table below is generated from the routed top database that sign-off
-read, because the block's LEF from ``make views`` does not exist yet. When it
-does, the table is generated again from it (``--lef build/views/yabby_tsm.lef``).
+The table below is generated from the routed top database that sign-off read,
+because the block's LEF from ``make views`` does not exist yet. When it does,
+the table is generated again from it (``--lef build/views/yabby_tsm.lef``).
 
 .. include:: pins_top.rst
 
@@ -126,8 +127,8 @@ VSS (the ``[power]`` table of the top's sign-off configuration, written by
 sparser one or another offset changes the figures below.
 
 Power at TT on the top bench's workload (``test=workload``, 26.2 us) is
-220.95 mW. It is an estimate: the activity comes from a run without cell
-delays, so glitch power is left out, and the SRAMs count only with their
+220.95 mW. It is an estimate. The activity comes from a run without cell
+delays, which leaves out glitch power, and the SRAMs count only with their
 Liberty power and the 4 mW and 1 mW per macro that the specification assumes.
 
 .. list-table::
@@ -224,9 +225,8 @@ plus the insertion delay.
 
 The second column is the spread of the 794 ``clk`` port registers (42 for
 ``ring_clk``) around the mean, which sign-off holds to 44.4 ps for ``clk`` and
-200 ps for ``ring_clk``.
-The worst clock slew is 55.5 ps at TT, against 60 ps. The tiles' registers
-are not in the mean.
+200 ps for ``ring_clk``. The worst clock slew is 55.5 ps at TT, against 60 ps.
+The tiles' registers are not in the mean.
 
 Skew that the chip may add
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
