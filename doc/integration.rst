@@ -36,21 +36,24 @@ the table is generated again from it (``--lef build/views/yabby_tsm.lef``).
 Views
 -----
 
-The block is handed over with the views below, and the match tile with its own
-abstract and timing models, because the block holds eight copies of it.
-``make views`` collects the block's views in ``build/views/``, and ``make
-tile-abstract`` writes the tile's in ``build/tsm_tile/abstract/``. Each Liberty
-view is written in an OpenROAD session with only its own corner loaded. With
-several corners loaded, every view gets the slow clock-to-output. The views
-are written from the functional constraints without input drivers, because
-``write_timing_model`` would otherwise count the clock port's driving cell
-(about 25 ps) into every arc and hide hold misses at the chip.
+The block is handed over with the views below, and the match tile with the
+same set, because the block holds eight copies of it. ``make views`` writes
+both levels' views into ``build/views/`` from the signed-off databases, the
+top after ``make top-headvt`` and the tile after ``make tile-eco``. The top was
+built and signed off against the tile's abstract and Liberty from ``make
+tile-abstract``, which come from the same tile database.
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Each Liberty view is written in an OpenROAD session with only its own corner
+loaded. With several corners loaded, every view gets the slow
+clock-to-output. The views are written from the functional constraints
+without input drivers, because ``write_timing_model`` would otherwise count
+the clock port's driving cell (about 25 ps) into every arc and hide hold
+misses at the chip. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+FF (0.77 V, 0 C).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 35 35
+   :widths: 24 10 33 33
 
    * - View
      - Corner
@@ -58,55 +61,60 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
      - Checked against
    * - ``yabby_tsm.gds``
      - \-
-     - Streamed from the signed-off top database with the tiles' layout
-       (``tsm_tile`` after ``make tile-eco``) merged in. The nine SRAMs are
-       the kit's black boxes, with no layout of their own.
-     - DRC and LVS of the top's whole run on the same layout. The copy in
-       ``build/views`` waits for the first ``make views`` run.
+     - The signed-off top's GDS, with the tiles' layout merged in. The nine
+       SRAMs are the kit's black boxes, with no layout of their own.
+     - DRC and LVS of the top's whole run on the same file, and ``make
+       check-views`` (the tile inside it)
    * - ``yabby_tsm.lef``
      - \-
-     - Abstract of the block with pins and obstructions up to M7
-       (``write_abstract_lef``).
-     - The pin table above, generated from the routed database. Waits for
-       the first ``make views`` run.
-   * - ``yabby_tsm_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - SS, TT, FF
-     - ``write_timing_model`` on the signed-off top with its extracted
-       parasitics, one session for each corner.
-     - The top's own timing in its whole run. Waits for the first ``make
-       views`` run.
+     - ``write_abstract_lef`` on the signed-off top, with obstructions on
+       every layer it uses, M1 to M7
+     - ``make check-views`` (the same ports as the other views)
    * - ``yabby_tsm.v``
      - \-
-     - Netlist of the signed-off top with its 17 scan chains, the tiles as
-       instances of ``tsm_tile``.
-     - Equivalence to the RTL and gate-level bench runs in the whole run,
-       scan shift through every chain (``make check-scan-top``). The
-       written file waits for the first ``make views`` run.
-   * - ``yabby_tsm_SS.spef`` and one for each other extraction corner
+     - ``write_verilog`` of the signed-off top with its 17 scan chains and
+       without fill, decap and tap cells, the tiles as instances of
+       ``tsm_tile``
+     - Equivalence to the RTL, gate-level bench runs and scan shift through
+       every chain on the same database, and ``make check-views``
+   * - ``yabby_tsm.spef``
+     - all
+     - Extraction of the signed-off top. The kit's rules hold one extraction
+       corner, which serves SS, TT and FF alike.
+     - The whole run's parasitics check on its own extraction with the same
+       rules
+   * - ``yabby_tsm_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - SS, TT, FF
-     - Extraction of the signed-off top. The kit has one set of RC rules
-       for all corners, so the files are alike.
-     - The parasitics check of the whole run. Waits for the first ``make
-       views`` run.
-   * - ``yabby_tsm_func.sdc``, ``yabby_tsm_shift.sdc``
-     - \-
-     - Both modes as the timer writes them (``write_sdc``), standalone, with
-       numeric port delays in place of the reference register that the
-       project's constraints name.
-     - Slack of the same session against the project's constraints. Waits
-       for the first ``make views`` run.
-   * - ``tsm_tile.lef``
-     - \-
-     - Abstract of the tile with pins and obstructions up to M5.
-     - The top was placed and routed against it. The top's sign-off finds no
-       difference between it and the tile's layout, and its LVS traces the
-       tile's layout to these pins.
-   * - ``tsm_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model`` on the signed-off top with that extraction and
+       the tiles' Liberty of the same corner, one session each
+     - Port slacks of the model in a harness against the whole run's
+       (``make views-compare``)
+   * - ``yabby_tsm_func_slow.sdc`` and the other mode and corner pairs
      - SS, TT, FF
-     - ``write_timing_model`` on the routed tile after its ECO, one session
-       for each corner.
-     - The top's sign-off times the tiles by them. Flat timing over both
-       levels checks them in aggregate (see Accuracy of the timing models).
+     - ``write_sdc`` of each mode and corner, standalone, with the port
+       delays as numbers in place of the reference register that the
+       project's constraints name. The numbers hold that corner's clock
+       arrival, so there is one file for each corner.
+     - Port slacks on the layout against the whole run's (``make
+       views-compare``)
+   * - ``tsm_tile.gds``, ``.lef``, ``.v``, ``.spef``
+     - \-
+     - As for the top, from the tile after ``make tile-eco``, with
+       obstructions up to M5
+     - The tile's whole run, the top's sign-off (no difference between the
+       abstract and the tile's layout, LVS traced to these pins), and ``make
+       check-views``
+   * - ``tsm_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``, and the
+       tile's SDC
+     - SS, TT, FF
+     - As for the top, from the tile after ``make tile-eco``
+     - The top's sign-off times the tiles by the Liberty of ``make
+       tile-abstract``, written the same way from the same database. Flat
+       timing checks that in aggregate (see Accuracy of the timing models),
+       and ``make views-compare`` checks these views port by port.
+
+No run of ``make views``, ``make views-compare`` or ``make check-views`` is
+recorded yet, so the figures of these comparisons still wait for one.
 
 The DRC deck ran on 225 of the die's 1,125 windows in the top's whole run,
 and 111,391 markers in 17 rules that stock ASAP7 blocks also break were not
@@ -357,6 +365,9 @@ In ``shift`` mode both clocks run at 10 ns, and every port is timed at 25% of
 that period against its own clock (chain 16 and the ring ports against
 ``ring_clk``). ``scan_en`` and ``test_mode`` are constants in both timed
 modes, so the tester must change them only while both clocks are stopped.
+Functional state does not survive a test. A pair that is in a tile at an edge
+with ``test_mode`` high gets an undefined result, and so do the merged records
+of its window (Yabby-TSM interface, section Top-level ports).
 
 In functional mode both are held low. No register samples a scan input then,
 so the scan inputs have no setup budget in this mode and keep their hold

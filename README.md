@@ -12,9 +12,8 @@ in one row, and the top `yabby_tsm` with nine SRAM macros in the middle.
 
 **Both levels are signed off.** The tile gives SIGNOFF PASS with 28 checks and
 the top with 29, each in a whole run on databases rebuilt from the committed
-files, and flat timing over both levels passes. `signoff/pending` is empty.
-The RTL is frozen at commit 7679f88. How we got here is in `runs/history.rst`
-and the run records in `runs/`.
+files, flat timing over both levels passes, and `signoff/pending` is empty.
+The RTL is frozen at 7679f88. The story is in `runs/history.rst` and `runs/`.
 
 ## Targets and measured results
 
@@ -67,7 +66,8 @@ Open, with nothing failing:
   corner, so any clock-tree edit can move them (`runs/r11_fix_eco.rst`).
 - The top's detailed route does not repeat between machines (11,566 violations
   after the first iteration against 11,485), so a rebuild gives a database of
-  its own (`runs/r12_rebuild.rst`). The tile repeats exactly.
+  its own (`runs/r12_rebuild.rst`). The tile repeats exactly. `make
+  top-route-repeat` routes the top twice and compares, with no result yet.
 - The ECO scripts name the cells they change. On the rebuild every name was
   found, but another rebuild may need its ECOs looked at again.
 - The signed-off top was built with 10, 4, 14 and 8 threads in its stages, and
@@ -79,9 +79,9 @@ Open, with nothing failing:
   the command's figures, so the ECO keeps 20 ps of setup in its hold repair.
 - The scan inputs' crossing is listed with a reason, not verified by the
   command, and `make check-scan-paths` is the proof.
-- `make top-eco` and `flow/scripts/eco_route.tcl` are trials outside `make
-  signoff`. `make top-fix` routes its few nets with a route over the whole die,
-  and `eco_fix.tcl` repeats `eco.tcl`'s closing steps.
+- `make top-fix` routes its few changed nets with a detailed route over the
+  whole die. The trials of a placement ECO and of a route that holds every
+  other wire left the flow at 7cc3828.
 - Surviving mutants: the tile's number 23 is proved harmless from the eighth
   cycle on (`check-mutant23`), and the top's number 6 shows only in scan shift,
   where the scan-shift check catches it. The command still counts both.
