@@ -1,11 +1,12 @@
 Yabby-TSM interface
 ===================
 
-This document gives what is seen at the ports of ``yabby_tsm`` and of the match
-tile ``tsm_tile``, the record formats on every stream, and the ring registers.
-It is complete enough to verify the block from. Bit 0 is the least significant
-bit of every field, and a field ``[h:l]`` is a two's-complement value unless it
-is called unsigned.
+``yabby_tsm`` meets the chip through three valid/ready streams, a serial
+register ring and its scan ports, and holds eight match tiles (``tsm_tile``)
+with ports of their own. Here we give what is seen at the ports of both, the
+record formats on every stream and the ring registers, fully enough to verify
+the block from. Bit 0 is the least significant bit of every field, and a field
+``[h:l]`` is a two's-complement value unless it is called unsigned.
 
 Top-level ports
 ---------------
@@ -52,19 +53,18 @@ are high. The sender must hold a beat and its valid until it is taken, and
 
 Scan chains 0 to 15 each run through one chain of one tile (chain ``2t + c``
 holds chain ``c`` of tile ``t``) and then through top-level flip-flops of the
-``clk`` domain, so ``scan_in`` enters the tile directly, as in the RTL. Chain 16
-holds the ``ring_clk`` flip-flops. In functional mode
-``scan_en`` and ``test_mode`` are low, and no register samples ``scan_in``,
-so the scan inputs have a setup budget only in shift mode, where both clocks
-run at 10 ns.
+``clk`` domain, so ``scan_in`` enters the tile directly, as in the RTL. Chain
+16 holds the ``ring_clk`` flip-flops. In functional mode ``scan_en`` and
+``test_mode`` are low, and no register samples ``scan_in``, so the scan inputs
+have a setup budget only in shift mode, where both clocks run at 10 ns.
 
 With ``test_mode`` high the synchronized resets follow ``rst_n`` and
-``ring_rst_n`` directly, and every clock gate in the tiles passes the clock, so
-each tile register loads at every ``clk`` edge. The top-level clock gates follow
-``scan_en`` alone. A pair that is in a tile at an edge with ``test_mode`` high
-gets an undefined result, and the merged records of its window are undefined
-as well, the trailer's matched count included. Windows with no pair in a tile
-at such an edge are not affected.
+``ring_rst_n`` directly, and every clock gate in the tiles passes the clock,
+so each tile register loads at every ``clk`` edge. The top-level clock gates
+follow ``scan_en`` alone. A pair that is in a tile at an edge with
+``test_mode`` high gets an undefined result, and the merged records of its
+window are undefined as well, the trailer's matched count included. Windows
+with no pair in a tile at such an edge are not affected.
 
 Segment record
 --------------
@@ -135,9 +135,9 @@ Bits       Field of the trailer
 =========  ==========================================
 
 ``mt_last`` is high on the trailer only, and low in every cycle where
-``mt_valid`` is low, a core reset's first cycle included. A receiver that sees ``first`` before
-a trailer has ended the previous window must drop the unfinished window. This
-happens only after a core reset.
+``mt_valid`` is low, a core reset's first cycle included. A receiver that sees
+``first`` before a trailer has ended the previous window must drop the
+unfinished window. This happens only after a core reset.
 
 Ring registers
 --------------
@@ -149,8 +149,8 @@ shifts bit ``i`` of the frame shifted in is in bit ``i`` of the shift register.
 Bits        Field                Reset value     Meaning
 ==========  ===================  ==============  ===========================
 [15:0]      ``gate``             1600 (100.0)    Chi-square gate, unsigned Q4
-[19:16]     ``bin_shift``        13              Bin width 2^bin_shift urad;
-                                                 values under 11 act as 11
+[19:16]     ``bin_shift``        13              Bin width 2^bin_shift urad.
+                                                 Values under 11 act as 11
 [39:20]     ``phi_lo``           -262144         Lower edge of bin 0, urad
 ==========  ===================  ==============  ===========================
 
@@ -256,8 +256,8 @@ Bin index update and pair generator read          The update goes first
 Results of several tiles ready together           Round robin, starting after the last tile
                                                   served
 Ring update during a window                       Taken at the next window start
-Ring update during a handshake                    Kept in the update register, sent after the
-                                                  handshake ends; a later update replaces it
+Ring update during a handshake                    Kept in the update register and sent after
+                                                  the handshake ends. A later update replaces it
 ``ring_shift`` and ``ring_update`` together       The shift is done, the update ignored
 Core reset during any phase                       Window abandoned, ``mt_`` cut off, see the
                                                   specification
