@@ -27,9 +27,10 @@ edges on M5, with ``clk`` in the middle of the north edge. The ``mt_`` pins
 are on M6 at the north end of the east edge, and the ring, scan and reset pins
 on M6 along the west edge.
 
-The table below is generated from the routed top database that sign-off read,
-because the block's LEF from ``make views`` does not exist yet. When it does,
-the table is generated again from it (``--lef build/views/yabby_tsm.lef``).
+The table below is generated from the block's LEF, which ``make views`` writes
+from the signed-off top database. Its obstructions cover the whole outline on
+M1 to M7. The same script run on that database (``--odb``) gives the same
+table.
 
 .. include:: pins_top.rst
 
@@ -69,7 +70,8 @@ FF (0.77 V, 0 C).
      - \-
      - ``write_abstract_lef`` on the signed-off top, with obstructions on
        every layer it uses, M1 to M7
-     - ``make check-views`` (the same ports as the other views)
+     - The pin table above, equal from this LEF and from the database, and
+       ``make check-views`` (the same ports as the other views)
    * - ``yabby_tsm.v``
      - \-
      - ``write_verilog`` of the signed-off top with its 17 scan chains and
