@@ -158,8 +158,8 @@ $(call stamps,$(1))/$(2): $(call stamps,$(1))/$(2).inputs
 	touch $$@
 endef
 
-cts_inputs = flow/common.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl constraints/ocv.sdc
-grt_inputs = flow/common.mk
+cts_inputs = flow/common.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/port_budgets.tcl constraints/ocv.sdc
+grt_inputs = flow/common.mk flow/scripts/port_budgets.tcl
 route_inputs = flow/common.mk
 final_inputs = flow/common.mk
 
@@ -189,13 +189,15 @@ top-final: $(call stamps,yabby_tsm)/final
 # Timing ECO on the routed tile, in the flow variant eco: threshold swaps on
 # the routed parasitics, then the flow's final report and GDS
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
-$(eval $(call inputs,tsm_tile,eco,flow/scripts/eco_vt.tcl \
+$(eval $(call inputs,tsm_tile,eco,flow/scripts/eco_vt.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_lib.tcl flow/scripts/port_budgets.tcl \
+  flow/tsm_tile/grt.tcl \
   $(tile_results)/6_final.odb $(tile_results)/6_final.sdc $(tile_results)/6_final.spef,$(call stamps,tsm_tile)/final))
 $(call stamps,tsm_tile)/eco: $(call stamps,tsm_tile)/eco.inputs
 	mkdir -p $(call eco_results,tsm_tile)
 	for ext in odb sdc spef; do cp $(tile_results)/6_final.$$ext $(call eco_results,tsm_tile)/6_0_eco.$$ext; done
 	$(call orfs,tsm_tile) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(call orfs,tsm_tile) FLOW_VARIANT=eco do-6_report do-gds
+	$(call orfs,tsm_tile) $(tsm_tile_route) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
+	$(call orfs,tsm_tile) $(tsm_tile_route) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(call eco_results,tsm_tile)/6_1_fill.sdc $(call eco_results,tsm_tile)/6_final.sdc
 	touch $@
 
@@ -222,24 +224,53 @@ $(call stamps,yabby_tsm)/$(1): $(call stamps,yabby_tsm)/$(1).inputs
 top-$(1): $(call stamps,yabby_tsm)/$(1)
 endef
 
-# Threshold-swap ECO on the routed top, in the flow variant vt: no cell
-# moves and no wire changes.
-top_vt = $(call top_variant,vt)
-$(eval $(call top_eco_stage,vt,flow/yabby_tsm/eco_vt.tcl,$(top_results),final,flow/scripts/eco_lib.tcl,))
+# ECO stages of the top choose their cells from the database they load,
+# by timing queries with the port budgets moved to the command's references
+# (flow/scripts/port_budgets.tcl).
+top_eco_inputs = flow/scripts/eco_lib.tcl flow/scripts/port_budgets.tcl constraints/yabby_tsm/func.sdc
 
-# Routed clock and hold ECO on the threshold-swap variant, in the flow
-# variant fix: three clock buffers and moved clock pins for port skew and
-# clock slew, one buffer resized for slew, a buffer and hold repair for
-# hold, then incremental global and detailed routing of the changed nets.
+# Threshold swaps on the routed top, in the flow variant vt: no cell moves
+# and no wire changes.
+top_vt = $(call top_variant,vt)
+$(eval $(call top_eco_stage,vt,flow/yabby_tsm/eco_vt.tcl,$(top_results),final,$(top_eco_inputs),))
+
+# Routed clock, slew and timing ECO on the threshold-swap variant, in the
+# flow variant fix: port registers onto leaves near the mean, long leaves
+# split, the flow's repairs, then incremental global and detailed routing
+# of the changed nets.
 top_fix = $(call top_variant,fix)
 $(eval $(call top_eco_stage,fix,flow/yabby_tsm/eco_fix.tcl,$(top_vt),vt,\
-  flow/scripts/eco_lib.tcl flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
+  $(top_eco_inputs) flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
 
-# Threshold swaps on the head pointer's input path and on one result path
-# after the routed ECO, in the flow variant headvt: no cell moves and no
-# wire changes. Sign-off reads this variant's database and GDS.
-top_headvt = $(call top_variant,headvt)
-$(eval $(call top_eco_stage,headvt,flow/yabby_tsm/eco_head_vt.tcl,$(top_fix),fix,,))
+# Threshold swaps again on the routed ECO's database, in the flow variant
+# swap, for what its routing moved. Sign-off reads this variant's database
+# and GDS.
+top_swap = $(call top_variant,swap)
+$(eval $(call top_eco_stage,swap,flow/yabby_tsm/eco_vt.tcl,$(top_fix),fix,$(top_eco_inputs),))
+
+# Closure goals of a level's signed-off database in sessions of one corner
+# and one mode, as the command times them: setup +10 ps, hold +5 ps and
+# port registers within 40 ps of the mean clock arrival
+# (flow/scripts/eco_goals.tcl). ECO_GOALS_CORRUPT=setup asks for 1 ns of
+# setup slack, a bad input on which they must fail. $(1) level, $(2) variant
+ECO_GOALS_CORRUPT ?=
+goals_run = failed=0; \
+  for mode in func shift; do \
+    for corner in slow fast; do \
+      $(call orfs,$(1)) $($(1)_layout_args) FLOW_VARIANT=$(2) CORNERS=$$corner ECO_MODE=$$mode \
+        ECO_GOALS_CORRUPT=$(ECO_GOALS_CORRUPT) run RUN_SCRIPT=flow/scripts/eco_goals.tcl \
+        RUN_LOG_NAME_STEM=goals_$${mode}_$$corner > /dev/null 2>&1 || failed=1; \
+    done; \
+  done; \
+  grep -h 'FLW-09[4][0-8]' $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/goals_*.log; \
+  exit $$failed
+
+.PHONY: tile-goals top-goals
+tile-goals: $(call stamps,tsm_tile)/eco
+	$(call goals_run,tsm_tile,eco)
+
+top-goals: $(call stamps,yabby_tsm)/swap
+	$(call goals_run,yabby_tsm,swap)
 
 # Sign-off: whole runs of both levels in their default folders, where the
 # top's levels check finds the tile's, then flat timing and the own checks
@@ -249,10 +280,10 @@ FLAT_OUT = $(BUILD)/flat
 
 .PHONY: signoff signoff-tile signoff-top flat-timing
 signoff-tile: tile-eco
-	timeout 4h signoff run signoff/tsm_tile.toml
+	timeout 4h signoff run signoff/tsm_tile.toml -j 4
 
-signoff-top: top-headvt
-	timeout 6h signoff run signoff/yabby_tsm.toml
+signoff-top: top-swap
+	timeout 6h signoff run signoff/yabby_tsm.toml -j 8
 
 # FLAT_CORRUPT=tile-reference takes the port budgets' reference register
 # over both levels, a bad input on which the script must fail.
@@ -273,9 +304,11 @@ flat-timing:
 	exit $$failed
 
 signoff:
-	$(MAKE) -k signoff-tile signoff-top
-	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_headvt)/6_final.odb \
-	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb
+	status=0; \
+	$(MAKE) -k signoff-tile tile-goals signoff-top top-goals || status=1; \
+	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_swap)/6_final.odb \
+	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb || status=1; \
+	exit $$status
 
 # CI: the tile through placement with its checks, and the top's constraints
 # on its netlist

@@ -1,15 +1,23 @@
 # Steps shared by the routed ECOs
 
-# The routed database NAME.odb with its SDC, then the flow's constraints
-# read again on the built clock tree, so that the port budgets follow the
-# routed clock, and NAME.spef at each corner
-proc eco_load_routed {name} {
-  load_design $name.odb $name.sdc
+# The routed database NAME.odb with the mode's constraints, read afresh on
+# the built clock tree, and NAME.spef (or the SPEF named) at each corner of
+# the session. The stage's own SDC is not read: OpenSTA keeps the first
+# reference pin that a port budget gets, so its budgets would count from
+# the register picked when the tree was built.
+proc eco_load_routed {name {sdc ""} {spef ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
+  if {$spef eq ""} {
+    set spef $name
+  }
+  file copy -force $sdc $::env(RESULTS_DIR)/$name.constraints.sdc
   set ::clock_tree_built 1
-  uplevel #0 [list read_sdc $::env(FLOW_SDC)]
+  load_design $name.odb $name.constraints.sdc
   set_propagated_clock [all_clocks]
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$spef.spef
   }
 }
 
@@ -42,4 +50,61 @@ proc eco_legalize {before} {
     $inst setPlacementStatus PLACED
   }
   return $changed
+}
+
+# Closing steps of a routed ECO: cells added or changed since the states
+# given are legalised around the locked others, every net that they or
+# the edits touched loses its wires, and global and detailed routing run
+# incrementally before the filler goes back. touched is a dict of net
+# names; global_route -start_incremental must have run before the edits.
+proc eco_route_changes {before touched report} {
+  set block [ord::get_db_block]
+  set changed [eco_legalize $before]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set wires 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+  utl::info FLW 968 "[llength $changed] cells added or changed, [dict size $touched] nets touched, $wires wires removed"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$report.rpt
+
+  # The flow's own router settings
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${report}_drc.rpt -verbose 1 {*}$route_args
+  set violations [detailed_route_num_drvs]
+  utl::info FLW 969 "ECO detailed route: $violations violations"
+  if {$violations > 0} {
+    utl::error FLW 970 "ECO detailed route left $violations violations (6_0_${report}_drc.rpt)"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 971 "ECO: the design has unrouted nets"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# The database and its constraints for the flow's final report and GDS
+proc eco_write {} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 }

@@ -10,19 +10,15 @@
 # writes 6_1_fill.odb there, for the flow's final report and GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-}
+source flow/scripts/eco_lib.tcl
+eco_load_routed 6_0_eco
+source flow/scripts/port_budgets.tcl
+set budget_changes [shift_to_command_budgets slow fast]
 
 # The libraries' max_transition is 320 ps; swaps aim 5% inside it, and
-# 5 ps inside hold.
+# 7 ps inside hold, 2 ps over the closure goal.
 set slew_limit 304.0
-set hold_margin 5.0
+set hold_margin 7.0
 
 proc twin {cell flavour} {
   set master [get_property [get_cells $cell] ref_name]
@@ -175,5 +171,5 @@ utl::info FLW 982 "$swaps threshold swaps"
 
 report_worst_slack -max
 report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+restore_port_budgets $budget_changes
+eco_write

@@ -1,9 +1,12 @@
 # Port budgets count from the built tree: read the constraints again, now
-# that at_mean_arrival finds a reference register, then repair.
+# that at_mean_arrival finds a reference register, then repair with the
+# budgets as the command reads them at each corner (port_budgets.tcl).
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+source flow/scripts/port_budgets.tcl
+set budget_changes [shift_to_command_budgets slow fast]
 
 # Hold repair with delay cells
 # The gated branches of the tree end up to 110 ps apart, so thousands of
@@ -14,3 +17,4 @@ unset_dont_use $delay_cells
 repair_timing_helper
 set_dont_use $delay_cells
 detailed_placement
+restore_port_budgets $budget_changes

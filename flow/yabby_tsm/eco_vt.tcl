@@ -21,12 +21,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/eco_lib.tcl
 eco_load_routed 6_0_eco
+source flow/scripts/port_budgets.tcl
+set budget_changes [shift_to_command_budgets slow fast]
 
-# The libraries' max_transition is 320 ps; swaps aim 5% inside it, 5 ps
-# inside hold and 2 ps inside setup.
+# The libraries' max_transition is 320 ps, and swaps aim 5% inside it.
+# Hold and setup aim 2 ps over the closure goals (5 and 10 ps).
 set slew_limit 304.0
-set hold_margin 5.0
-set setup_margin 2.0
+set hold_margin 7.0
+set setup_margin 12.0
 
 proc twin {cell flavour} {
   set master [get_property $cell ref_name]
@@ -202,5 +204,5 @@ utl::info FLW 936 "$swaps threshold swaps"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+restore_port_budgets $budget_changes
+eco_write

@@ -13,25 +13,7 @@
 # come from the session's own constraints (write_sdc), and a budget that
 # cannot be read there stops the step.
 
-proc port_budgets {} {
-  set file $::env(OBJECTS_DIR)/port_margin.sdc
-  write_sdc -no_timestamp $file
-  set stream [open $file]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set budgets [dict create]
-  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
-  foreach line $lines {
-    if {[regexp $pattern $line match kind value clock side reference port]} {
-      dict set budgets [list $kind $side $port] [list $value $clock $reference]
-    }
-  }
-  return $budgets
-}
-
-proc set_port_budget {kind side port value clock reference} {
-  set_${kind}_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $reference] [get_ports $port]
-}
+source flow/scripts/port_budgets.tcl
 
 # Tightens the budgets; returns what to restore
 proc tighten_port_budgets {setup_margin hold_margin} {
@@ -56,22 +38,9 @@ proc tighten_port_budgets {setup_margin hold_margin} {
   return $changes
 }
 
-proc restore_port_budgets {changes} {
-  foreach change $changes {
-    set_port_budget {*}$change
-  }
-  set budgets [port_budgets]
-  foreach change $changes {
-    lassign $change kind side port value clock reference
-    if {[dict get $budgets [list $kind $side $port]] ne [list $value $clock $reference]} {
-      utl::error FLW 991 "Port margin: $side $kind delay on $port not restored"
-    }
-  }
-  utl::info FLW 992 "Port margin: [llength $changes] port budgets restored"
-}
-
 # Setup and hold repair of the merged-track ports with the margins
 proc repair_port_margins {setup_margin hold_margin} {
+  set shifted [shift_to_command_budgets slow fast]
   set changes [tighten_port_budgets $setup_margin $hold_margin]
   report_worst_slack -max
   report_worst_slack -min
@@ -83,4 +52,6 @@ proc repair_port_margins {setup_margin hold_margin} {
   report_worst_slack -max
   report_worst_slack -min
   restore_port_budgets $changes
+  restore_port_budgets $shifted
 }
+

@@ -1,0 +1,45 @@
+# Routed hold repair after the threshold swaps
+#
+# The swaps change only buffers that drive a short path's next pin alone,
+# and the tile's shortest paths run from a flop's QN straight into the
+# next scan flop's SI, with no buffer to swap. Where hold is still under
+# the margin, the flow's repair adds delay cells with the port budgets at
+# the command's references, and the changed nets are routed again. Reads
+# 6_1_fill.odb with the swaps' SPEF (6_0_eco.spef, since the swaps change no
+# wire) and writes 6_1_fill.odb and .sdc again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/eco_lib.tcl
+eco_load_routed 6_1_fill "" 6_0_eco
+set_thread_count $::env(NUM_CORES)
+source flow/scripts/port_budgets.tcl
+set budget_changes [shift_to_command_budgets slow fast]
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# Two picoseconds over the closure goals of hold 5 ps and setup 10 ps
+set hold_margin 7.0
+set setup_margin 12.0
+
+report_worst_slack -max
+report_worst_slack -min
+set path [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+set worst [get_property $path slack]
+if {$worst >= $hold_margin} {
+  utl::info FLW 984 [format "Hold ECO: worst hold %.1f ps, at least %.1f, nothing to repair" $worst $hold_margin]
+  restore_port_budgets $budget_changes
+} else {
+  set before [eco_cell_states]
+  remove_fillers
+  global_route -start_incremental
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  set_dont_use $delay_cells
+  report_worst_slack -max
+  report_worst_slack -min
+  restore_port_budgets $budget_changes
+  eco_route_changes $before [dict create] hold
+}
+eco_write
