@@ -2,8 +2,8 @@
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views_work
-VIEWS_TILE ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/eco/6_final
-VIEWS_TOP ?= $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/headvt/6_final
+VIEWS_TILE ?= $(call eco_results,tsm_tile)/6_final
+VIEWS_TOP ?= $(top_swap)/6_final
 # Whole sign-off runs whose port timing make views-compare reads
 VIEWS_SIGNOFF ?= $(BUILD)/signoff
 VIEWS_TIMEOUT ?= 1h

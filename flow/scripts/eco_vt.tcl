@@ -16,9 +16,10 @@ source flow/scripts/port_budgets.tcl
 set budget_changes [shift_to_command_budgets slow fast]
 
 # The libraries' max_transition is 320 ps; swaps aim 5% inside it, and
-# 7 ps inside hold, 2 ps over the closure goal.
+# 7 ps inside hold and 12 ps inside setup, 2 ps over the closure goals.
 set slew_limit 304.0
 set hold_margin 7.0
+set setup_margin 12.0
 
 proc twin {cell flavour} {
   set master [get_property [get_cells $cell] ref_name]
@@ -122,7 +123,7 @@ foreach name $endpoints {
 # held pr_data[88] at -35.8 ps setup and +47.8 ps hold.
 set faster {R L L SL}
 set endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
 foreach name $endpoints {
@@ -131,7 +132,7 @@ foreach name $endpoints {
   for {set round 0} {$round < 12} {incr round} {
     set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
     set worst [get_property $path slack]
-    if {$worst >= 0} {
+    if {$worst >= $setup_margin} {
       break
     }
     set swapped 0

@@ -123,21 +123,15 @@ proc root_of {net} {
   return [dict get $::roots $name]
 }
 
-set moved 0
-set stayed 0
-foreach register $registers {
-  lassign $register inst net offsets
-  set name [$inst getName]
-  lassign $offsets off_slow off_fast
-  if {max(abs($off_slow), abs($off_fast)) <= $skew_target || [regexp {^u_mt_(stage|port_rst)/} $name]} {
-    continue
-  }
+# The leaf of the register's root, other than its own, nearest the mean
+# within the reach given; "" if none is within leaf_target
+proc leaf_near_mean {inst net limit} {
   lassign [$inst getLocation] x y
   set root [root_of $net]
   set best ""
   set best_off 0
-  dict for {leaf list} $leaf_offsets {
-    set leaf_net [$block findNet $leaf]
+  dict for {leaf list} $::leaf_offsets {
+    set leaf_net [$::block findNet $leaf]
     if {$leaf eq [$net getName] || $leaf_net eq "NULL"} {
       continue
     }
@@ -146,20 +140,39 @@ foreach register $registers {
       continue
     }
     lassign [$driver getLocation] leaf_x leaf_y
-    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach || [root_of $leaf_net] ne $root} {
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $limit || [root_of $leaf_net] ne $root} {
       continue
     }
     lassign [mean_offsets $list] leaf_slow leaf_fast
     set leaf_off [expr {max(abs($leaf_slow), abs($leaf_fast))}]
-    if {$leaf_off <= $leaf_target && ($best eq "" || $leaf_off < $best_off)} {
+    if {$leaf_off <= $::leaf_target && ($best eq "" || $leaf_off < $best_off)} {
       set best $leaf_net
       set best_off $leaf_off
     }
   }
+  return [list $best $best_off]
+}
+
+# A leaf within 30 um first, then within 60 um: a longer leaf wire costs
+# clock slew, which the split below bounds again.
+set moved 0
+set stayed {}
+foreach register $registers {
+  lassign $register inst net offsets
+  set name [$inst getName]
+  lassign $offsets off_slow off_fast
+  if {max(abs($off_slow), abs($off_fast)) <= $skew_target || [regexp {^u_mt_(stage|port_rst)/} $name]} {
+    continue
+  }
+  lassign [leaf_near_mean $inst $net $reach] best best_off
   if {$best eq ""} {
-    utl::warn FLW 974 [format "Port register %s stays at %+.1f ps slow, %+.1f ps fast: no leaf of %s near the mean within reach" \
+    lassign [leaf_near_mean $inst $net [expr {2 * $reach}]] best best_off
+  }
+  set root [root_of $net]
+  if {$best eq ""} {
+    utl::info FLW 974 [format "Port register %s at %+.1f ps slow, %+.1f ps fast: no leaf of %s near the mean within reach" \
       $name $off_slow $off_fast $root]
-    incr stayed
+    lappend stayed $inst
     continue
   }
   set iterm [$inst findITerm CLK]
@@ -171,7 +184,133 @@ foreach register $registers {
   utl::info FLW 975 [format "Port register %s at %+.1f ps slow, %+.1f ps fast moves from %s to %s (%s), %.1f ps off" \
     $name $off_slow $off_fast [$net getName] [$best getName] $root $best_off]
 }
-utl::info FLW 976 "Port registers off the mean: $moved moved, $stayed stayed"
+utl::info FLW 976 "Port registers off the mean: $moved moved, [llength $stayed] without a leaf near the mean"
+
+# Offsets of the named registers' clock pins, read again
+proc register_offsets {insts} {
+  lassign [::clock_arrival::measure clk] name arrivals means
+  set ::means $means
+  set found [dict create]
+  dict for {pin corners} $arrivals {
+    dict set found [[sta::sta_to_db_inst [$pin instance]] getName] [offsets $corners]
+  }
+  set offsets [dict create]
+  foreach inst $insts {
+    dict set offsets [$inst getName] [dict get $found [$inst getName]]
+  }
+  return $offsets
+}
+
+# Late registers behind a clock gate
+# A gated leaf offers no other leaf to move to. Where every port register
+# behind the gate would still sit within skew_target, the gate's clock
+# input moves to the net ahead of the buffer that drives it, which takes
+# its whole tree one buffer delay earlier, up to two buffers.
+proc gate_of {net} {
+  set root [root_of $net]
+  set name [string range $root 0 [expr {[string last / $root] - 1}]]
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+    return "NULL"
+  }
+  return $inst
+}
+set offsets [register_offsets $stayed]
+set gates [dict create]
+foreach inst $stayed {
+  lassign [dict get $offsets [$inst getName]] off_slow off_fast
+  set gate [gate_of [[$inst findITerm CLK] getNet]]
+  if {max($off_slow, $off_fast) > $skew_target && $gate ne "NULL"} {
+    dict set gates [$gate getName] $gate
+  }
+}
+dict for {gate_name gate} $gates {
+  set behind {}
+  foreach register $registers {
+    set inst [lindex $register 0]
+    if {[gate_of [[$inst findITerm CLK] getNet]] eq $gate} {
+      lappend behind $inst
+    }
+  }
+  for {set level 0} {$level < 2} {incr level} {
+    set offsets [register_offsets $behind]
+    set late [tcl::mathfunc::max {*}[lmap {name o} $offsets {tcl::mathfunc::max {*}$o}]]
+    if {$late <= $skew_target} {
+      break
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [leaf_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF|HB)} [[$driver getMaster] getName]]} {
+      utl::info FLW 978 "Clock gate $gate_name: no buffer ahead of it to skip"
+      break
+    }
+    set earlier [[$driver findITerm A] getNet]
+    set input [get_pins [$driver getName]/A]
+    set output [get_pins [$driver getName]/Y]
+    set delay_slow [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    set delay_fast [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set early [tcl::mathfunc::min {*}[lmap {name o} $offsets {expr {min([lindex $o 0] - $delay_slow, [lindex $o 1] - $delay_fast)}}]]
+    if {$early < -$skew_target} {
+      utl::info FLW 978 [format "Clock gate %s stays: skipping %s would put a port register %.1f ps early" $gate_name [$driver getName] $early]
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $earlier
+    touch $net
+    touch $earlier
+    utl::info FLW 978 [format "Clock gate %s moves ahead of %s (%.1f ps slow, %.1f ps fast); its latest port register was %+.1f ps" \
+      $gate_name [$driver getName] $delay_slow $delay_fast $late]
+  }
+}
+
+# Early registers without a leaf near the mean
+# They get clock buffers of their own, fed from their leaf and placed
+# among them, one after another until they sit within half of skew_target
+# of the mean, up to three.
+set offsets [register_offsets $stayed]
+set early_groups [dict create]
+foreach inst $stayed {
+  lassign [dict get $offsets [$inst getName]] off_slow off_fast
+  if {min($off_slow, $off_fast) < -$skew_target && max($off_slow, $off_fast) < $skew_target / 2} {
+    dict lappend early_groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set delayed 0
+dict for {leaf insts} $early_groups {
+  set leaf_net [$block findNet $leaf]
+  set iterms {}
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lappend iterms [$inst findITerm CLK]
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set x [expr {$x / [llength $insts]}]
+  set y [expr {$y / [llength $insts]}]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  touch $leaf_net
+  set first [add_clock_buffer eco_clock_delay_${delayed}_0 $leaf_net $iterms $x $y]
+  touch [output_net $first]
+  for {set count 1} {$count <= 3} {incr count} {
+    set offsets [register_offsets $insts]
+    set early [tcl::mathfunc::min {*}[lmap {name o} $offsets {tcl::mathfunc::min {*}$o}]]
+    if {$early >= -$skew_target / 2 || $count == 3} {
+      break
+    }
+    set input [$first findITerm A]
+    $input disconnect
+    set first [add_clock_buffer eco_clock_delay_${delayed}_$count $leaf_net [list $input] $x $y]
+    touch [output_net $first]
+  }
+  utl::info FLW 979 [format "%d early port registers of %s on %d clock buffers of their own, earliest now %+.1f ps" \
+    [llength $insts] $leaf $count $early]
+  incr delayed
+}
 
 # Leaves that now reach too far
 set clock_nets {}
