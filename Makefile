@@ -262,7 +262,7 @@ goals_run = failed=0; \
         RUN_LOG_NAME_STEM=goals_$${mode}_$$corner > /dev/null 2>&1 || failed=1; \
     done; \
   done; \
-  grep -h 'FLW-09[4][0-8]' $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/goals_*.log; \
+  grep -h 'FLW-100[0-8]' $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/goals_*.log; \
   exit $$failed
 
 .PHONY: tile-goals top-goals

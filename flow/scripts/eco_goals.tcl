@@ -16,18 +16,18 @@ source flow/scripts/port_budgets.tcl
 
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
-  utl::error FLW 940 "ECO goals: CORNERS must name one corner, not '$corner'"
+  utl::error FLW 1000 "ECO goals: CORNERS must name one corner, not '$corner'"
 }
 set mode $::env(ECO_MODE)
 if {$mode ni {func shift}} {
-  utl::error FLW 941 "ECO goals: ECO_MODE must be func or shift, not '$mode'"
+  utl::error FLW 1001 "ECO goals: ECO_MODE must be func or shift, not '$mode'"
 }
 set setup_goal 10.0
 set hold_goal 5.0
 set skew_goal 40.0
 if {[info exists ::env(ECO_GOALS_CORRUPT)] && $::env(ECO_GOALS_CORRUPT) ne ""} {
   if {$::env(ECO_GOALS_CORRUPT) ne "setup"} {
-    utl::error FLW 942 "ECO goals: ECO_GOALS_CORRUPT must be setup"
+    utl::error FLW 1002 "ECO goals: ECO_GOALS_CORRUPT must be setup"
   }
   set setup_goal 1000.0
 }
@@ -38,9 +38,9 @@ shift_to_command_budgets $corner $corner
 set failures 0
 proc goal {met message} {
   if {$met} {
-    utl::info FLW 943 "ECO goal met: $message"
+    utl::info FLW 1003 "ECO goal met: $message"
   } else {
-    utl::warn FLW 944 "ECO goal missed: $message"
+    utl::warn FLW 1004 "ECO goal missed: $message"
     incr ::failures
   }
 }
@@ -53,7 +53,7 @@ foreach {side goal_ps kind} [list max $setup_goal setup min $hold_goal hold] {
   }
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
   if {$path eq ""} {
-    utl::error FLW 945 "ECO goals: no $kind path at $corner in $mode"
+    utl::error FLW 1005 "ECO goals: no $kind path at $corner in $mode"
   }
   set slack [get_property $path slack]
   goal [expr {$slack >= $goal_ps}] [format "%s %.1f ps at %s in %s, at least %.1f, at %s from %s" $kind $slack \
@@ -73,7 +73,7 @@ foreach cell [concat [get_fanout -from $ports -endpoints_only -only_cells] [get_
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means $corner]} {
-    utl::error FLW 946 "ECO goals: no mean arrival of $clock at $corner"
+    utl::error FLW 1006 "ECO goals: no mean arrival of $clock at $corner"
   }
   set mean [dict get $means $corner]
   set worst 0.0
@@ -92,12 +92,12 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     }
   }
   if {$count == 0} {
-    utl::error FLW 947 "ECO goals: no port register of $clock"
+    utl::error FLW 1007 "ECO goals: no port register of $clock"
   }
   goal [expr {$worst <= $skew_goal}] [format "%s port skew %.1f ps at %s in %s over %d port registers, at most %.1f, at %s" \
     $clock $worst $corner $mode $count $skew_goal $worst_name]
 }
 
 if {$failures > 0} {
-  utl::error FLW 948 "ECO goals: $failures missed at $corner in $mode"
+  utl::error FLW 1008 "ECO goals: $failures missed at $corner in $mode"
 }
