@@ -241,3 +241,75 @@ with records in either queue or on the port gave no fault.
        routing". On the signed-off top the paths from ``mt_ready`` pass
        with +23.9 ps of setup at SS and +19.5 ps of hold at FF (whole run
        at commit ea52a77).
+
+Review of the build's repeatability
+-----------------------------------
+
+A rebuild of the released files on another machine gave a top that signed
+off with different margins, and its ECO scripts only worked because every
+cell they named still existed. The build was reviewed for what makes a
+database depend on more than the committed files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The signed-off top was built with 10, 4, 14 and 8 threads given on
+       make's command line, while ``make signoff`` builds every stage at 8.
+       A rebuild by the documented command is therefore not the signed-off
+       build.
+     - major
+     - The Makefile fixes every stage at 8 threads, stops when ``THREADS``
+       or ``NUM_CORES`` comes from outside, and counts the thread count
+       among each stage's inputs.
+     - ``make signoff`` from a clean clone with nothing on the command line.
+       The top's detailed route gave the same database at 8 and at 10
+       threads (run record "Closure that repeats").
+   * - B2
+     - The top's detailed route gave 11,566 violations after its first
+       iteration on one machine and 11,485 on another, from stages whose
+       counts were equal, so every later figure moved by up to 2.2 ps.
+     - major
+     - None in the router's settings. Two routes from one global-route
+       database at 8 threads, and the earlier one at 10, are identical to
+       the last bit, so the router repeats on one machine. The flow's logs
+       give each stage database's hash, and ``scripts/stage_hashes.sh``
+       records them, so that the first stage that differs on the next
+       machine can be found.
+     - ``make top-route-repeat`` (violations after each iteration, wire
+       length and a hash of the routed DEF; its bad input fails), and the
+       recorded stage hashes.
+   * - B3
+     - The ECO scripts changed cells named from one database
+       (``u_mt_stage/_2440_``, ``u_collect/place9035``, the clock leaves
+       ``clknet_leaf_36_clk_regs`` and others). On a rebuild the names
+       could point at other cells or at none.
+     - major
+     - Every ECO stage chooses its cells by timing queries on the database
+       that it loads, with the port budgets at the command's references,
+       and the named edits are gone. The trials that ``make signoff`` does
+       not use left the flow.
+     - ``make tile-goals`` and ``make top-goals`` after the ECOs, which
+       fail when a goal is missed, and ``make signoff``.
+   * - B4
+     - The top signed off with setup +3.6 ps at SS, hold +2.7 ps at FF and
+       port skew 43.3 ps against 44.4 ps, while a rebuild moved figures by
+       up to 2.2 ps. The flow's sessions picked the port budgets' reference
+       register before the parasitics were read and carried it forward, so
+       they read input hold about 14 ps low and added delay cells that then
+       cost input setup at SS.
+     - major
+     - The flow's repairs and the ECOs move each port budget to the
+       register that the command picks at each corner
+       (``flow/scripts/port_budgets.tcl``). The ECOs aim 2 ps over the
+       goals of setup +10 ps, hold +5 ps and port skew 40 ps, and the
+       routed ECO moves port registers that are off the mean.
+     - The two-corner session against the command's run on every port
+       group (``runs/r13/port_budgets.txt``), ``make tile-goals`` and
+       ``make top-goals``, and the whole runs of ``make signoff``.
