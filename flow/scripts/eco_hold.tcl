@@ -1,12 +1,15 @@
-# Routed hold repair after the threshold swaps
+# Routed slew and hold repair after the threshold swaps
 #
 # The swaps change only buffers that drive a short path's next pin alone,
 # and the tile's shortest paths run from a flop's QN straight into the
-# next scan flop's SI, with no buffer to swap. Where hold is still under
-# the margin, the flow's repair adds delay cells with the port budgets at
-# the command's references, and the changed nets are routed again. Reads
-# 6_1_fill.odb with the swaps' SPEF (6_0_eco.spef, since the swaps change no
-# wire) and writes 6_1_fill.odb and .sdc again.
+# next scan flop's SI, with no buffer to swap. A threshold swap is also too
+# weak for a long net such as the scan enable's, whose SE pins sign-off
+# read at 332 ps against 320 on one build. The flow's slew repair runs on
+# every violator, then, where hold is still under the margin, the flow's
+# hold repair adds delay cells with the port budgets at the command's
+# references, and the changed nets are routed again. Reads 6_1_fill.odb
+# with the swaps' SPEF (6_0_eco.spef, since the swaps change no wire) and
+# writes 6_1_fill.odb and .sdc again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/eco_lib.tcl
@@ -26,20 +29,22 @@ report_worst_slack -max
 report_worst_slack -min
 set path [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
 set worst [get_property $path slack]
+
+set before [eco_cell_states]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 15 -verbose
 if {$worst >= $hold_margin} {
-  utl::info FLW 984 [format "Hold ECO: worst hold %.1f ps, at least %.1f, nothing to repair" $worst $hold_margin]
-  restore_port_budgets $budget_changes
+  utl::info FLW 984 [format "Hold ECO: worst hold %.1f ps, at least %.1f, no hold repair" $worst $hold_margin]
 } else {
-  set before [eco_cell_states]
-  remove_fillers
-  global_route -start_incremental
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   set_dont_use $delay_cells
-  report_worst_slack -max
-  report_worst_slack -min
-  restore_port_budgets $budget_changes
-  eco_route_changes $before [dict create] hold
 }
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+restore_port_budgets $budget_changes
+eco_route_changes $before [dict create] hold
 eco_write
