@@ -1,15 +1,16 @@
-# Routed slew and hold repair after the threshold swaps
+# Routed slew, setup and hold repair after the threshold swaps
 #
 # The swaps change only buffers that drive a short path's next pin alone,
 # and the tile's shortest paths run from a flop's QN straight into the
 # next scan flop's SI, with no buffer to swap. A threshold swap is also too
 # weak for a long net such as the scan enable's, whose SE pins sign-off
-# read at 332 ps against 320 on one build. The flow's slew repair runs on
-# every violator, then, where hold is still under the margin, the flow's
-# hold repair adds delay cells with the port budgets at the command's
-# references, and the changed nets are routed again. Reads 6_1_fill.odb
-# with the swaps' SPEF (6_0_eco.spef, since the swaps change no wire) and
-# writes 6_1_fill.odb and .sdc again.
+# read at 332 ps against 320 on one build, or for rs_ready's fan-out to the
+# result register (+6.6 ps of setup at SS on the same build). The flow's
+# slew and setup repairs run on every violator; then, where hold is still
+# under the margin, the flow's hold repair adds delay cells. The port
+# budgets sit at the command's references throughout, and the changed nets
+# are routed again. Reads 6_1_fill.odb with the swaps' SPEF (6_0_eco.spef,
+# since the swaps change no wire) and writes 6_1_fill.odb and .sdc again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/eco_lib.tcl
@@ -34,6 +35,7 @@ set before [eco_cell_states]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 if {$worst >= $hold_margin} {
   utl::info FLW 984 [format "Hold ECO: worst hold %.1f ps, at least %.1f, no hold repair" $worst $hold_margin]
 } else {
