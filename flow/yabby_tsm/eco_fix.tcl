@@ -156,12 +156,14 @@ proc leaf_near_mean {inst net limit} {
 # A leaf within 30 um first, then within 60 um: a longer leaf wire costs
 # clock slew, which the split below bounds again.
 set moved 0
+set moved_insts [dict create]
 set stayed {}
 foreach register $registers {
   lassign $register inst net offsets
   set name [$inst getName]
   lassign $offsets off_slow off_fast
-  if {max(abs($off_slow), abs($off_fast)) <= $skew_target || [regexp {^u_mt_(stage|port_rst)/} $name]} {
+  if {max(abs($off_slow), abs($off_fast)) <= $skew_target || [regexp {^u_mt_(stage|port_rst)/} $name]
+      || [dict exists $moved_insts $name]} {
     continue
   }
   lassign [leaf_near_mean $inst $net $reach] best best_off
@@ -175,14 +177,32 @@ foreach register $registers {
     lappend stayed $inst
     continue
   }
-  set iterm [$inst findITerm CLK]
-  $iterm disconnect
-  $iterm connect $best
+  # Registers of the same module on the leaf move with it, up to eight,
+  # so that paths among them keep their skew: moving two stages of the
+  # reset synchronizer without the middle one cost 80 ps of hold.
+  set module [string range $name 0 [expr {[string last / $name] - 1}]]
+  set group {}
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    set other_name [$other getName]
+    if {[$iterm isInputSignal] && [[$other getMaster] isSequential] && ![dict exists $moved_insts $other_name]
+        && [string range $other_name 0 [expr {[string last / $other_name] - 1}]] eq $module} {
+      lappend group $iterm
+    }
+  }
+  if {[llength $group] > 8} {
+    set group [list [$inst findITerm CLK]]
+  }
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $best
+    dict set moved_insts [[$iterm getInst] getName] 1
+  }
   touch $net
   touch $best
   incr moved
-  utl::info FLW 975 [format "Port register %s at %+.1f ps slow, %+.1f ps fast moves from %s to %s (%s), %.1f ps off" \
-    $name $off_slow $off_fast [$net getName] [$best getName] $root $best_off]
+  utl::info FLW 975 [format "Port register %s at %+.1f ps slow, %+.1f ps fast moves from %s to %s (%s), %.1f ps off, with %d of its module" \
+    $name $off_slow $off_fast [$net getName] [$best getName] $root $best_off [expr {[llength $group] - 1}]]
 }
 utl::info FLW 976 "Port registers off the mean: $moved moved, [llength $stayed] without a leaf near the mean"
 
