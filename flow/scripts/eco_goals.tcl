@@ -51,7 +51,8 @@ foreach {side goal_ps kind} [list max $setup_goal setup min $hold_goal hold] {
   if {$mode eq "shift" && $side eq "max"} {
     continue
   }
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+  # One path of each group, sorted, so that the first is the worst of all
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
   if {$path eq ""} {
     utl::error FLW 1005 "ECO goals: no $kind path at $corner in $mode"
   }

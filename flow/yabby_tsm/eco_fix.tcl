@@ -153,8 +153,10 @@ proc leaf_near_mean {inst net limit} {
   return [list $best $best_off]
 }
 
-# A leaf within 30 um first, then within 60 um: a longer leaf wire costs
-# clock slew, which the split below bounds again.
+# Only leaves within 30 um: in a trial with a second reach of 60 um the
+# reset synchronizer moved to a leaf whose registers sat 21 ps off the
+# mean and came out 47 ps late at FF, since its new clock wire is not in
+# the leaf's own arrivals.
 set moved 0
 set moved_insts [dict create]
 set stayed {}
@@ -167,9 +169,6 @@ foreach register $registers {
     continue
   }
   lassign [leaf_near_mean $inst $net $reach] best best_off
-  if {$best eq ""} {
-    lassign [leaf_near_mean $inst $net [expr {2 * $reach}]] best best_off
-  }
   set root [root_of $net]
   if {$best eq ""} {
     utl::info FLW 974 [format "Port register %s at %+.1f ps slow, %+.1f ps fast: no leaf of %s near the mean within reach" \
@@ -342,10 +341,63 @@ if {[llength $clock_nets] > 0} {
   utl::info FLW 977 "$split clock buffers added on leaves that reach over 50 um"
 }
 
+# Drivers of nets whose loads see more slew than the limit (ps), as the
+# loaded parasitics give it, each become the next stronger buffer or
+# inverter of their threshold flavour; other cells are reported. Returns
+# the number resized.
+proc eco_upsize_slew_drivers {limit} {
+  set resized 0
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set worst 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(SL|L|R)$} $master -> kind strength flavour]} {
+      utl::warn FLW 1010 [format "Slew %.1f ps on %s: its driver %s (%s) is no buffer or inverter" $worst \
+        [get_full_name $net] [get_full_name $cell] $master]
+      continue
+    }
+    set stronger ""
+    set stronger_strength 0
+    foreach lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavour] {
+      set name [get_name $lib_cell]
+      if {[regexp {^(BUF|INV)x(\d+)f?_} $name -> - other] && $other > $strength
+          && ($stronger eq "" || $other < $stronger_strength)} {
+        set stronger $lib_cell
+        set stronger_strength $other
+      }
+    }
+    if {$stronger eq ""} {
+      utl::warn FLW 1011 [format "Slew %.1f ps on %s: no stronger cell than %s" $worst [get_full_name $net] $master]
+      continue
+    }
+    replace_cell $cell $stronger
+    incr resized
+    utl::info FLW 1012 [format "Slew %.1f ps on %s: %s from %s to %s" $worst [get_full_name $net] \
+      [get_full_name $cell] $master [get_name $stronger]]
+  }
+  return $resized
+}
+
 # Slew, hold and setup
-# The new nets have no parasitics until they are routed, so these repairs
-# read them by placement estimate (EST-0027).
-repair_design -slew_margin 15 -verbose
+# The flow's slew repair reads wire load models on a routed database
+# (EST-0027), not the SPEF, and in a trial it put 45 buffers on long result
+# wires that then read up to 700 ps of slew once routed. The drivers that
+# the SPEF shows over the limit are upsized instead. The timing repairs
+# read the new nets without wires too.
+eco_upsize_slew_drivers 304.0
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
