@@ -5,8 +5,11 @@
 # next scan flop's SI, with no buffer to swap. A threshold swap is also too
 # weak for a long net such as the scan enable's, whose SE pins sign-off
 # read at 332 ps against 320 on one build, or for rs_ready's fan-out to the
-# result register (+6.6 ps of setup at SS on the same build). The flow's
-# slew and setup repairs run on every violator; then, where hold is still
+# result register (+6.6 ps of setup at SS on the same build). The drivers
+# that the SPEF shows over the slew limit are upsized, since the flow's
+# slew repair reads wire load models on a routed database (a first version
+# with it left the test enable's SE pins at 407 ps), and the flow's setup
+# repair runs on every violator; then, where hold is still
 # under the margin, the flow's hold repair adds delay cells. The port
 # budgets sit at the command's references throughout, and the changed nets
 # are routed again. Reads 6_1_fill.odb with the swaps' SPEF (6_0_eco.spef,
@@ -34,7 +37,7 @@ set worst [get_property $path slack]
 set before [eco_cell_states]
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 15 -verbose
+eco_upsize_slew_drivers 304.0
 repair_timing -setup -setup_margin $setup_margin -verbose
 if {$worst >= $hold_margin} {
   utl::info FLW 984 [format "Hold ECO: worst hold %.1f ps, at least %.1f, no hold repair" $worst $hold_margin]

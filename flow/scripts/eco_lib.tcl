@@ -108,3 +108,67 @@ proc eco_write {} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 }
+
+# Drivers of nets whose loads see more slew than the limit (ps), as the
+# loaded parasitics give it, become stronger buffers or inverters of their
+# threshold flavour, one step a round for up to three rounds; other cells
+# are reported. Returns the number of steps. The caller legalises and
+# routes the changes.
+proc eco_upsize_slew_drivers {limit} {
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set step [eco_upsize_slew_step $limit]
+    incr resized $step
+    if {$step == 0} {
+      break
+    }
+  }
+  return $resized
+}
+
+# One step up for each driver over the limit
+proc eco_upsize_slew_step {limit} {
+  set resized 0
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set worst 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(SL|L|R)$} $master -> kind strength flavour]} {
+      utl::warn FLW 1010 [format "Slew %.1f ps on %s: its driver %s (%s) is no buffer or inverter" $worst \
+        [get_full_name $net] [get_full_name $cell] $master]
+      continue
+    }
+    set stronger ""
+    set stronger_strength 0
+    foreach lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavour] {
+      set name [get_name $lib_cell]
+      if {[regexp {^(BUF|INV)x(\d+)f?_} $name -> - other] && $other > $strength
+          && ($stronger eq "" || $other < $stronger_strength)} {
+        set stronger $lib_cell
+        set stronger_strength $other
+      }
+    }
+    if {$stronger eq ""} {
+      utl::warn FLW 1011 [format "Slew %.1f ps on %s: no stronger cell than %s" $worst [get_full_name $net] $master]
+      continue
+    }
+    replace_cell $cell $stronger
+    incr resized
+    utl::info FLW 1012 [format "Slew %.1f ps on %s: %s from %s to %s" $worst [get_full_name $net] \
+      [get_full_name $cell] $master [get_name $stronger]]
+  }
+  return $resized
+}

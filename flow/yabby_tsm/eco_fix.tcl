@@ -341,56 +341,6 @@ if {[llength $clock_nets] > 0} {
   utl::info FLW 977 "$split clock buffers added on leaves that reach over 50 um"
 }
 
-# Drivers of nets whose loads see more slew than the limit (ps), as the
-# loaded parasitics give it, each become the next stronger buffer or
-# inverter of their threshold flavour; other cells are reported. Returns
-# the number resized.
-proc eco_upsize_slew_drivers {limit} {
-  set resized 0
-  foreach net [get_nets *] {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set worst 0
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set slew [get_property $load slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
-      }
-    }
-    if {$worst <= $limit} {
-      continue
-    }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(SL|L|R)$} $master -> kind strength flavour]} {
-      utl::warn FLW 1010 [format "Slew %.1f ps on %s: its driver %s (%s) is no buffer or inverter" $worst \
-        [get_full_name $net] [get_full_name $cell] $master]
-      continue
-    }
-    set stronger ""
-    set stronger_strength 0
-    foreach lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavour] {
-      set name [get_name $lib_cell]
-      if {[regexp {^(BUF|INV)x(\d+)f?_} $name -> - other] && $other > $strength
-          && ($stronger eq "" || $other < $stronger_strength)} {
-        set stronger $lib_cell
-        set stronger_strength $other
-      }
-    }
-    if {$stronger eq ""} {
-      utl::warn FLW 1011 [format "Slew %.1f ps on %s: no stronger cell than %s" $worst [get_full_name $net] $master]
-      continue
-    }
-    replace_cell $cell $stronger
-    incr resized
-    utl::info FLW 1012 [format "Slew %.1f ps on %s: %s from %s to %s" $worst [get_full_name $net] \
-      [get_full_name $cell] $master [get_name $stronger]]
-  }
-  return $resized
-}
-
 # Slew, hold and setup
 # The flow's slew repair reads wire load models on a routed database
 # (EST-0027), not the SPEF, and in a trial it put 45 buffers on long result
