@@ -1,7 +1,5 @@
 # Tile timing views against flat timing
 
-# Every pin of every tile copy is timed flat at SS and FF, then on the same
-# path through the views, and the errors are tabled by port group.
 # VIEW_CORRUPT=slow-at-fast reads the slow view at the fast corner, a bad
 # input on which the script must fail.
 VIEW_ACCURACY_OUT ?= $(BUILD)/view_accuracy

@@ -647,14 +647,15 @@ foreach line [lrange $lines 1 end] {
       if {$status ne "compared" || $end_edge ni {^ v}} {
         fail "$path: unparsed line: $line"
       }
-      # A search with -from is slow at this size, so it is made only when
-      # the worst path to the end starts elsewhere than the flat one.
       if {[in_tile $end] eq ""} {
         set options [list -through $pin [dict get {^ -rise_to v -fall_to} $end_edge] [object_by_name $end]]
       } else {
         set options [list -through $pin -to $pin]
       }
       set ends [find_timing_paths -path_delay $side {*}$options -group_path_count 1]
+
+      # A search with -from is slow at this size, so it is made only when
+      # the worst path to the end starts elsewhere than the flat one.
       if {[llength $ends] == 1 && [in_tile $start] eq ""} {
         set found [get_property [lindex $ends 0] startpoint]
         set found_name [get_full_name $found]
