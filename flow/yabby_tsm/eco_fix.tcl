@@ -354,6 +354,35 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbo
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin -verbose
 
+# Hold left under the margin
+# The repair gives up on an endpoint whose setup slack, as it estimates
+# it, would fall under the setup margin: in a trial the head pointer's
+# input path from mt_ready stayed at -5.0 ps of hold at FF. Such an
+# endpoint gets one buffer ahead of its pin where the SPEF-based setup
+# slack leaves room for it (a BUFx2 costs about 15 ps at SS there), and
+# the threshold swaps of the next stage trim it.
+set inserted 0
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set hold [get_property $path slack]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < $setup_margin + 15.0} {
+    utl::info FLW 1013 [format "Hold %.1f ps at %s stays: setup %s ps leaves no room" $hold [get_full_name $pin] $setup]
+    continue
+  }
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_hold_$inserted \
+    -net_name eco_hold_${inserted}_net
+  incr inserted
+  set pin [get_pins [get_full_name $pin]]
+  utl::info FLW 1014 [format "Hold %.1f ps at %s: a buffer ahead of it, now hold %.1f ps, setup %.1f ps" $hold \
+    [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+utl::info FLW 1015 "$inserted hold buffers ahead of endpoints"
+
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
