@@ -358,9 +358,11 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # The repair gives up on an endpoint whose setup slack, as it estimates
 # it, would fall under the setup margin: in a trial the head pointer's
 # input path from mt_ready stayed at -5.0 ps of hold at FF. Such an
-# endpoint gets one buffer ahead of its pin where the SPEF-based setup
-# slack leaves room for it (a BUFx2 costs about 15 ps at SS there), and
-# the threshold swaps of the next stage trim it.
+# endpoint gets one SLVT buffer ahead of its pin where the SPEF-based
+# setup slack keeps 12 ps over the setup goal for it: on the top signed
+# off at ea52a77, a BUFx2 there cost 12.3 ps of setup at SS and gave 8.0 ps
+# of hold at FF in SLVT, 17.8 and 9.4 ps in LVT. The threshold swaps of
+# the next stage trim it.
 set inserted 0
 foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max $hold_margin -sort_by_slack] {
@@ -370,11 +372,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_p
   }
   set hold [get_property $path slack]
   set setup [get_property $pin slack_max]
-  if {$setup eq "" || $setup < $setup_margin + 15.0} {
+  if {$setup eq "" || $setup < 22.0} {
     utl::info FLW 1013 [format "Hold %.1f ps at %s stays: setup %s ps leaves no room" $hold [get_full_name $pin] $setup]
     continue
   }
-  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_hold_$inserted \
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name eco_hold_$inserted \
     -net_name eco_hold_${inserted}_net
   incr inserted
   set pin [get_pins [get_full_name $pin]]
