@@ -10,10 +10,16 @@ in one row, and the top `yabby_tsm` with nine SRAM macros in the middle.
 
 ![Routed top level as signed off, tiles and SRAMs dark, top-level cells shaded by unit](runs/pictures/yabby_tsm_rebuilt_routed.png)
 
-**Both levels are signed off.** The tile gives SIGNOFF PASS with 28 checks and
-the top with 29, each in a whole run on databases rebuilt from the committed
-files, flat timing over both levels passes, and `signoff/pending` is empty.
-The RTL is frozen at 7679f88. The story is in `runs/history.rst` and `runs/`.
+**Status.** Both levels signed off on the databases of commit ea52a77: the
+tile with 28 checks and the top with 29, each in a whole run, with flat
+timing over both levels passing and `signoff/pending` empty. The figures
+below come from those runs. The flow has changed since, so that `make
+signoff` rebuilds the signed-off result from a clean clone (thread counts
+fixed, ECOs that choose their cells by timing queries, port budgets read as
+the command reads them, closure goals with a guard band). No build of the
+changed flow has been signed off yet: its first `make signoff` stopped at the
+tile, whose whole run fails electrical alone (`runs/r13_closure.rst`). The
+RTL is frozen at 7679f88. The story is in `runs/history.rst` and `runs/`.
 
 ## Targets and measured results
 
@@ -50,47 +56,63 @@ timing figure is an estimate.
 ## Closed and open
 
 Closed: the specification, interface, design review and integration notes in
-`doc/`; the reference model, RTL and both benches; sign-off of both levels
-after the top's three ECOs (`make top-vt`, `top-fix`, `top-headvt`); flat
-timing; and the project's own checks, each seen to fail on a bad input. The
-proofs behind the port stage (`make check-mt-stage`), the freeze commit
-(`check-freeze`), the tile's surviving mutant (`check-mutant23`) and the scan
-inputs' false path (`check-scan-paths`) pass.
+`doc/`; the reference model, RTL and both benches; sign-off of both levels on
+the databases of ea52a77, with flat timing and the project's own checks, each
+seen to fail on a bad input. The proofs behind the port stage (`make
+check-mt-stage`), the freeze commit (`check-freeze`), the tile's surviving
+mutant (`check-mutant23`) and the scan inputs' false path
+(`check-scan-paths`) pass. Since then (`runs/r13_closure.rst`):
 
-Open, with nothing failing:
+- Every flow stage runs at 8 threads, fixed in the Makefile (a4e9e27).
+- The top's detailed route repeats to the last bit on one machine, at 8
+  threads as at 10 (`make top-route-repeat`, `runs/r13/route_repeat.txt`).
+- The ECOs choose their cells by timing queries and name none, and the
+  trials that `make signoff` does not use left the flow (7cc3828).
+- The flow's repairs and ECOs read the port budgets as the command does, to
+  0.01 ps on every port group (`runs/r13/port_budgets.txt`).
+- `make views` builds the hand-off set of both levels and `make check-views`
+  holds their port lists together (`runs/r13_views.rst`).
+- The tile's views now model input slew, derates and the tile's output wire,
+  within 10 ps of flat timing on inputs and 15 ps on outputs
+  (`make view-accuracy`, `runs/r13_tile_views.rst`). No build uses them yet.
 
-- Margins are under the goals we keep for them: setup +3.6 ps at SS against
-  +10 ps, hold +2.7 ps at FF against +5 ps, port skew 43.3 ps against 40 ps,
-  and flat timing +3.6 ps of setup and +0.6 ps of hold against +5 ps and +3 ps.
-  The port budgets count from a register that the command picks at each
-  corner, so any clock-tree edit can move them (`runs/r11_fix_eco.rst`).
-- The top's detailed route does not repeat between machines (11,566 violations
-  after the first iteration against 11,485), so a rebuild gives a database of
-  its own (`runs/r12_rebuild.rst`). The tile repeats exactly. `make
-  top-route-repeat` routes the top twice and compares, with no result yet.
-- The ECO scripts name the cells they change. On the rebuild every name was
-  found, but another rebuild may need its ECOs looked at again.
-- The signed-off top was built with 10, 4, 14 and 8 threads in its stages, and
-  the Makefile now runs every stage at 8 (a4e9e27). No build at the fixed count
-  has been signed off.
-- The tile's views read tile outputs a little faster than flat timing (5.4 ps
-  on the one path compared). Flat timing covers the rest.
-- The flow's sessions load both corners and read port paths about 14 ps off
-  the command's figures, so the ECO keeps 20 ps of setup in its hold repair.
+Open:
+
+- The changed flow has no signed-off build. Its `make signoff` from a clean
+  clone gives the tile SIGNOFF FAIL on electrical alone: the test enable's SE
+  pins see 407 ps of slew at SS against 320 (`signoff/pending`,
+  `runs/r13/prove_second_tile.txt`).
+- Margin goals of setup +10 ps, hold +5 ps and port skew 40 ps. On that
+  build the tile has setup +11.1 ps and hold +1.1 ps at FF, on `rs_ready`,
+  whose paths leave 12.2 ps between setup and hold where the goals need 15.
+  On a trial of the top's ECOs the top reached setup +20.4 ps, hold -5.0 ps
+  at the head pointer from `mt_ready` and port skew 40.9 ps at FF on the
+  reset synchronizer (`runs/r13/eco_top_trial.txt`). Flat timing has not run
+  on the changed flow.
+- The top's detailed route did not repeat between the last two machines.
+  The cause is not known, because that build's stage databases were never
+  hashed; `scripts/stage_hashes.sh` now records them.
+- Tile input pins see more than 320 ps of slew at SS in the top (92 pins),
+  which the top's check cannot see, since the views have no limit on their
+  inputs.
+- The block's Liberty is optimistic against the command by up to 57.7 ps of
+  setup and 203.6 ps of hold on port paths, so a chip should time the block
+  by its netlist, SPEF and SDC (`runs/r13_views.rst`).
+- Surviving mutants: the tile's number 23 is proved harmless from the eighth
+  cycle on (`check-mutant23`). The top's number 6 changes results only while
+  `test_mode` is high in capture, where the specification leaves them
+  undefined, so no bench can tell it from the design; the scan-shift check
+  catches it.
 - The scan inputs' crossing is listed with a reason, not verified by the
   command, and `make check-scan-paths` is the proof.
-- `make top-fix` routes its few changed nets with a detailed route over the
-  whole die. The trials of a placement ECO and of a route that holds every
-  other wire left the flow at 7cc3828.
-- Surviving mutants: the tile's number 23 is proved harmless from the eighth
-  cycle on (`check-mutant23`), and the top's number 6 shows only in scan shift,
-  where the scan-shift check catches it. The command still counts both.
 - The scan-shift check gives every flop and latch output 50 ps, because
   zero-delay races behind the clock tree lost flops without it.
 - Of the freeze commit's changes, those to `tsm_distrib` and `tsm_feeder` rest
   on the bench and the rtl check alone.
 - The tile is larger than planned (37,574 cells) and its pair latency is 121
   cycles against the planned 40 to 70.
+- No release has been made. The flow scripts and the RTL have not yet been
+  read against the house style.
 
 ## Repository
 
@@ -111,7 +133,8 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `make ci` | The test command that `.ci/run` calls: function checks of both levels, the port-stage and freeze proofs, the schedule check, the tile through global placement with its checks, and the early runs of both levels |
 | `make signoff` | Rebuilds both levels to GDS with their ECOs, runs the whole sign-off of each, then flat timing and the project's own checks |
 | `make checks`, `make flat-timing`, `make check-ir` | The project's own checks on the routed databases |
-| `make tile-abstract`, `make views` | The tile's views, and the block's hand-off views in `build/views/` |
+| `make tile-abstract`, `make views`, `make check-views`, `make view-accuracy` | The tile's views, the hand-off views of both levels in `build/views/`, their port check, and the tile views against flat timing |
+| `make top-route-repeat`, `make tile-goals`, `make top-goals` | Two detailed routes of the top compared, and the closure goals of each level in one-corner sessions |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
 `make ci` passed from a clean clone of commit f95a13b in 20 min 36 s. The
