@@ -44,6 +44,14 @@ proc restore_port_budgets {changes} {
 # command's, at the corner that binds it: late budgets at the slow corner,
 # early ones at the fast corner.
 
+# A stage that reads its SDC as the flow wrote it out has no helper
+# procedures, since write_sdc drops the source line: the global-route
+# stage stopped on ::clock_arrival::measure. The sign-off command's helper
+# is read here then, as the mode SDCs read it.
+if {[info commands ::clock_arrival::measure] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
 # Clock arrival at a register's clock pin, by corner, for the side given
 proc clock_arrivals {pin clock side} {
   set times [dict create]
