@@ -640,3 +640,63 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r12_rebuild.rst; r12/flat_timing.txt; r12/checks_routed.txt
+   * - Top's detailed route twice from one global-route database, 8 threads
+     - top
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - r13_closure.rst; r13/route_repeat.txt (equal, DEF and database hashes too)
+   * - Tile ECO trial: swaps and routed hold repair, goal sessions
+     - tile
+     - ECO
+     - +12.1
+     - \-
+     - +6.3
+     - \-
+     - 0
+     - \-
+     - r13_closure.rst; r13/eco_tile_trial.txt
+   * - Top ECO chain trial (vt, fix, swap), goal sessions
+     - top
+     - ECO
+     - +20.4
+     - \-
+     - -5.0
+     - \-
+     - 0
+     - \-
+     - r13_closure.rst; r13/eco_top_trial.txt
+   * - make signoff from a clean clone at 8511a3a, tile
+     - tile
+     - sign-off
+     - +6.6 (goal session)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - r13_closure.rst; r13/prove_first_tile.txt (electrical failed)
+   * - make signoff again at 776a38d, tile whole run
+     - tile
+     - sign-off
+     - +11.1
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,808.1 (cell_area_um2)
+     - r13_closure.rst; r13/prove_second_tile.txt (SIGNOFF FAIL, electrical alone)
+   * - make signoff again, top
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r13_closure.rst; r13/prove_second_top.txt (stopped in the hook)

@@ -149,3 +149,74 @@ The tile (``r13/eco_tile_trial.txt``): 53 swaps, then 24 hold buffers,
 routed with no violations. The goals read setup +12.1 ps at SS, hold
 +6.3 ps at FF and port skew 14.3 ps, where the tile had signed off with
 +11.1 ps, +0.6 ps and 8.7 ps.
+
+The top (``r13/eco_top_trial.txt``, ECO scripts at 6041d7f): the swaps of
+``top-vt`` took setup from -11.6 ps to +20.6 ps in the flow's view. In
+``top-fix`` one port register moved to a leaf near the mean, the two late
+gated trees (the spare buffer's and ``cov_low``) moved one buffer earlier,
+the two early ``fifo_count`` registers got two clock buffers of their own,
+93 drivers were upsized for slew, and 155 hold buffers went in, routed with
+no violations. The goal sessions then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Trial
+     - Signed off at ea52a77
+   * - Setup at SS, at least +10 ps
+     - +20.4 ps
+     - +3.6 ps
+   * - Hold at FF, at least +5 ps
+     - -5.0 ps (head pointer from ``mt_ready``)
+     - +2.7 ps
+   * - Port skew, at most 40 ps
+     - 32.0 ps at SS, 40.9 ps at FF (``u_core_rst_sync/stage3``)
+     - 43.3 ps at SS, 40.4 ps at FF
+
+Three faults of the first versions were found on the way and fixed: a
+second reach of 60 um moved the reset synchronizer onto a far leaf and left
+it 47 ps late at FF; the flow's slew repair on a routed database reads wire
+load models, and it put 45 buffers on long result wires that then read up
+to 700 ps of slew (now the SPEF's violators are upsized instead); and a
+move of two synchronizer stages without the middle one cost 80 ps of hold
+(a moved register now takes the registers of its module on the same leaf
+with it). The hold repair gives up on the head pointer, whose setup it
+reads too low for a buffer; the fix stage now puts one SLVT buffer ahead of
+such an endpoint where 22 ps of setup remain. In a second trial at f76f32a
+that took the head pointer from -2.1 ps to +6.0 ps of hold before routing,
+with 14.4 ps of setup.
+
+The runs of make signoff
+------------------------
+
+A clean clone at 8511a3a in an empty build folder ran ``make signoff`` from
+23:56 UTC. The tile's whole run failed electrical, with the scan enable's SE
+pins at 332 ps of slew at SS against 320, and ``make tile-goals`` read
+setup +6.6 ps on ``rs_ready`` (``r13/prove_first_tile.txt``). We stopped it
+there, added slew and setup repair to the tile's ECO, pulled to 776a38d and
+ran ``make signoff`` again in the same folder. Every tile stage before the
+ECO kept its inputs and was not rerun; the stage hashes show that the
+tile's databases up to placement equal those of the last rebuild.
+
+The tile's second whole run again failed electrical alone, now at 407 ps on
+the test enable's SE pins: the slew repair of the ECO had read wire load
+models (``r13/prove_second_tile.txt``). Setup was +11.1 ps and hold +1.1 ps.
+The top's global-route stage then stopped in its hook, because a stage that
+reads its SDC as the flow wrote it out has none of the helper's procedures
+(``r13/prove_second_top.txt``). That is fixed, and a global route of the
+same clock-tree database ran through the hook, but no build of the changed
+flow reached the top's detailed route in this session.
+
+What is left
+------------
+
+- The tile's test-control trees need the slew repair after global route
+  that the top's have; upsizing their drivers on the routed tile reached only
+  334 ps in a trial.
+- ``rs_ready`` leaves 12.2 ps between the tile's setup and hold, where the
+  goals need 15 ps; its budget or its capture clock must give.
+- The head pointer's hold and the reset synchronizer's skew at FF on the
+  top are to be read on the next full build.
+- The new tile views (``r13_tile_views.rst``) and the ECO changes after
+  776a38d go into the next build, which must start from a clean clone.
