@@ -12,7 +12,8 @@ formats are in the interface document (Yabby-TSM interface), and behaviour in
 the specification (Yabby-TSM specification).
 
 Every figure below comes from the signed-off databases. For the top that is
-the database after ``make top-headvt`` with its whole sign-off run at commit
+the database after ``make top-headvt``, the last ECO stage of the flow as it
+stood then (it is now ``make top-swap``), with its whole sign-off run at commit
 ea52a77 (``runs/r12/signoff_top_whole.txt``). For the tile it is the rebuild
 from the tile sources of commit f5eaaa1 with its whole run
 (``runs/r12/signoff_tile_rebuilt.txt``). The project's own checks on the same
@@ -115,8 +116,13 @@ FF (0.77 V, 0 C).
        timing checks that in aggregate (see Accuracy of the timing models),
        and ``make views-compare`` checks these views port by port.
 
-No run of ``make views``, ``make views-compare`` or ``make check-views`` is
-recorded yet, so the figures of these comparisons still wait for one.
+``make views``, ``make views-compare`` and ``make check-views`` ran at commit
+4edf6a8 on those databases (run record "Hand-off views of both levels"). The
+stand-alone SDC gives sign-off's port slacks to 0.05 ps at every port, in both
+modes at SS and FF. The block's Liberty is optimistic by up to 57.7 ps of
+setup (``sb_data``) and 203.6 ps of hold (``mt_data``, whose one
+clock-to-output arc comes from its longest path), so the block's ports should
+be timed with its netlist, SPEF and SDC rather than its Liberty alone.
 
 The DRC deck ran on 225 of the die's 1,125 windows in the top's whole run,
 and 111,391 markers in 17 rules that stock ASAP7 blocks also break were not
@@ -440,8 +446,12 @@ at f95a13b (``runs/r12/flat_timing.txt``). On the one path compared in detail
 swaps) the view reads the tile's output 5.4 ps faster than the flat netlist:
 2.4 ps earlier at the tile's pin and 3.0 ps less in the top's cells after it,
 with the same required time (run record "Rebuild on a new machine, flat timing
-from the top's own registers"). The table for every port group of the tile is
-in ``runs/r13_tile_views.rst``.
+from the top's own registers"). Every port group of all eight tile copies was then compared (run record
+"Tile timing views against flat timing"). The views used for sign-off read
+input setup up to 125 ps optimistic, because the model's checks assumed an
+ideal input slew and left out the derates. Views written with slew tables,
+the derates and the tile's output wire are within 10 ps of flat timing on
+every input group and 15 ps on outputs, but no build has used them yet.
 
 Match tile abstract
 -------------------

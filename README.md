@@ -38,7 +38,7 @@ timing figure is an estimate.
 | Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 16 chains of 3,442 to 3,444 flops and one of 126, all shifted through | tile run f5eaaa1; top run and checks ea52a77 |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes | tile run f5eaaa1; top run ea52a77 |
 | Port delays | inputs 35%, `mt_` 50%, ring 45% | port skew 43.3 ps at SS against 44.4 ps | top run ea52a77 |
-| Outline | 5:1 | 745.2 x 149.04 um (5.000) | checks ea52a77 |
+| Outline | 5:1, frozen: die at most 111,065 um2, tile 9,255.4 um2 | 745.2 x 149.04 um (5.000), 111,064.6 um2; tile 9,255.4 um2 | checks ea52a77; goals at 1822284 (`runs/r13/goals_lock.txt`) |
 | Tile utilization | 58% at start | 57.65% | checks ea52a77 |
 | Channels | at most 12 um | 10.044 um | checks ea52a77 |
 | Routing layers | tiles M1 to M5, top to M7 | no net above either, no violations | tile run f5eaaa1; top run ea52a77 |
@@ -78,49 +78,36 @@ mutant (`check-mutant23`) and the scan inputs' false path
 
 Open:
 
-- The changed flow has no signed-off build. Its `make signoff` from a clean
-  clone gives the tile SIGNOFF FAIL on electrical alone: the test enable's SE
-  pins see 407 ps of slew at SS against 320 (`signoff/pending`,
-  `runs/r13/prove_second_tile.txt`).
-- Margin goals of setup +10 ps, hold +5 ps and port skew 40 ps. On that
-  build the tile has setup +11.1 ps and hold +1.1 ps at FF, on `rs_ready`,
-  whose paths leave 12.2 ps between setup and hold where the goals need 15.
-  On a trial of the top's ECOs the top reached setup +20.4 ps, hold -5.0 ps
-  at the head pointer from `mt_ready` and port skew 40.9 ps at FF on the
-  reset synchronizer (`runs/r13/eco_top_trial.txt`). Flat timing has not run
+- The changed flow has no signed-off build. In its `make signoff` from a
+  clean clone the tile fails electrical alone (test enable's SE pins at
+  407 ps against 320, `signoff/pending`), and the top stopped at global route
+  on a fault since fixed (`runs/r13_closure.rst`).
+- Margin goals (setup +10 ps, hold +5 ps, port skew 40 ps): that tile has
+  +11.1 ps and +1.1 ps, where `rs_ready` leaves 12.2 ps between setup and
+  hold. A trial of the top's ECOs read +20.4 ps, -5.0 ps at the head pointer
+  and 40.9 ps at FF (`runs/r13/eco_top_trial.txt`). Flat timing has not run
   on the changed flow.
-- The top's detailed route did not repeat between the last two machines.
-  The cause is not known, because that build's stage databases were never
-  hashed; `scripts/stage_hashes.sh` now records them.
-- Tile input pins see more than 320 ps of slew at SS in the top (92 pins),
-  which the top's check cannot see, since the views have no limit on their
-  inputs.
-- The block's Liberty is optimistic against the command by up to 57.7 ps of
-  setup and 203.6 ps of hold on port paths, so a chip should time the block
-  by its netlist, SPEF and SDC (`runs/r13_views.rst`).
-- Surviving mutants: the tile's number 23 is proved harmless from the eighth
-  cycle on (`check-mutant23`). The top's number 6 changes results only while
-  `test_mode` is high in capture, where the specification leaves them
-  undefined, so no bench can tell it from the design; the scan-shift check
-  catches it.
-- The scan inputs' crossing is listed with a reason, not verified by the
-  command, and `make check-scan-paths` is the proof.
-- The scan-shift check gives every flop and latch output 50 ps, because
-  zero-delay races behind the clock tree lost flops without it.
-- Of the freeze commit's changes, those to `tsm_distrib` and `tsm_feeder` rest
-  on the bench and the rtl check alone.
+- The top's route did not repeat between the last two machines, and the
+  cause is unknown; stage hashes are now recorded (`scripts/stage_hashes.sh`).
+- In the top, 92 tile input pins see over 320 ps of slew at SS, which the
+  top's check cannot see through the views. The block's Liberty is up to
+  203.6 ps optimistic on port paths, so a chip should time the block by its
+  netlist, SPEF and SDC (`runs/r13_views.rst`).
+- Surviving mutants: the tile's 23 is proved harmless (`check-mutant23`).
+  The top's 6 changes only results that the specification leaves undefined
+  in test mode, so no bench can catch it; the scan-shift check does.
+- The scan inputs' crossing rests on `make check-scan-paths`, the scan-shift
+  check gives every flop output 50 ps, and the freeze commit's changes to
+  `tsm_distrib` and `tsm_feeder` rest on the bench and the rtl check.
 - The tile is larger than planned (37,574 cells) and its pair latency is 121
-  cycles against the planned 40 to 70.
-- No release has been made. The flow scripts and the RTL have not yet been
-  read against the house style.
+  cycles against 40 to 70.
+- No release has been made, and the flow scripts and RTL have not been read
+  against the house style.
 
 ## Repository
 
-The RTL is in `rtl/` (`lib/` for the package and the wrappers, `tile/`, `top/`,
-and `models/` for the SRAM models that overwrite), the reference model in
-`model/`, benches and proofs in `tb/`, constraints by level and mode in
-`constraints/`, the flow in `flow/`, sign-off configuration in `signoff/`, our
-scripts and checks in `scripts/`, run records in `runs/` and documents in `doc/`.
+`rtl/` (with the SRAM wrappers and models), `model/`, `tb/`, `constraints/` by
+level and mode, `flow/`, `signoff/`, `scripts/`, `runs/` and `doc/`.
 
 ## Building and testing
 
@@ -131,7 +118,7 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that `.ci/run` calls: function checks of both levels, the port-stage and freeze proofs, the schedule check, the tile through global placement with its checks, and the early runs of both levels |
-| `make signoff` | Rebuilds both levels to GDS with their ECOs, runs the whole sign-off of each, then flat timing and the project's own checks |
+| `make signoff` | Rebuilds both levels to GDS with their ECOs at 8 threads a stage, runs the whole sign-off and the closure goals of each, then flat timing and the project's own checks |
 | `make checks`, `make flat-timing`, `make check-ir` | The project's own checks on the routed databases |
 | `make tile-abstract`, `make views`, `make check-views`, `make view-accuracy` | The tile's views, the hand-off views of both levels in `build/views/`, their port check, and the tile views against flat timing |
 | `make top-route-repeat`, `make tile-goals`, `make top-goals` | Two detailed routes of the top compared, and the closure goals of each level in one-corner sessions |
