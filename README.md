@@ -124,7 +124,7 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `make top-route-repeat`, `make tile-goals`, `make top-goals` | Two detailed routes of the top compared, and the closure goals of each level in one-corner sessions |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
-`make ci` passed from a clean clone of commit f95a13b in 20 min 36 s. The
-commits since then change the locked goals and the Makefile, and have not been
-through CI yet. A level is signed off only when its run of `signoff run
+`make ci` passed from a clean clone of commit f76f32a with an empty HOME in
+22 min 19 s; the commits after it change the clock-tree stage's script, which
+CI does not reach, and documents. A level is signed off only when its run of `signoff run
 signoff/NAME.toml` ends in SIGNOFF PASS.
