@@ -183,9 +183,14 @@ move of two synchronizer stages without the middle one cost 80 ps of hold
 (a moved register now takes the registers of its module on the same leaf
 with it). The hold repair gives up on the head pointer, whose setup it
 reads too low for a buffer; the fix stage now puts one SLVT buffer ahead of
-such an endpoint where 22 ps of setup remain. In a second trial at f76f32a
-that took the head pointer from -2.1 ps to +6.0 ps of hold before routing,
-with 14.4 ps of setup.
+such an endpoint where 22 ps of setup remain. A second trial at f76f32a,
+from the same ``vt`` database, put that buffer ahead of the head pointer
+(-2.1 ps to +6.0 ps of hold before routing, 14.4 ps of setup), and after
+routing and the swaps the goal sessions read setup +20.3 ps at SS, hold
++7.1 ps at FF in both modes, and port skew 32.0 ps at SS and 40.9 ps at FF,
+where the reset synchronizer (``u_core_rst_sync/stage3``) misses the goal by
+0.9 ps and stays within the command's 44.4 ps. No leaf within 30 um sits
+nearer the mean for it.
 
 The runs of make signoff
 ------------------------
@@ -216,7 +221,8 @@ What is left
   334 ps in a trial.
 - ``rs_ready`` leaves 12.2 ps between the tile's setup and hold, where the
   goals need 15 ps; its budget or its capture clock must give.
-- The head pointer's hold and the reset synchronizer's skew at FF on the
-  top are to be read on the next full build.
+- The reset synchronizer's port skew at FF (40.9 ps in the trial) needs
+  its own clock branch or a place nearer the tree's mean; the head
+  pointer's hold is to be confirmed on the next full build.
 - The new tile views (``r13_tile_views.rst``) and the ECO changes after
   776a38d go into the next build, which must start from a clean clone.

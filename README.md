@@ -84,8 +84,8 @@ Open:
   on a fault since fixed (`runs/r13_closure.rst`).
 - Margin goals (setup +10 ps, hold +5 ps, port skew 40 ps): that tile has
   +11.1 ps and +1.1 ps, where `rs_ready` leaves 12.2 ps between setup and
-  hold. A trial of the top's ECOs read +20.4 ps, -5.0 ps at the head pointer
-  and 40.9 ps at FF (`runs/r13/eco_top_trial.txt`). Flat timing has not run
+  hold. A trial of the top's ECOs at f76f32a read +20.3 ps, +7.1 ps and
+  40.9 ps at FF on the reset synchronizer (`runs/r13/eco_top_trial.txt`). Flat timing has not run
   on the changed flow.
 - The top's route did not repeat between the last two machines, and the
   cause is unknown; stage hashes are now recorded (`scripts/stage_hashes.sh`).
