@@ -700,3 +700,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r13_closure.rst; r13/prove_second_top.txt (stopped in the hook)
+   * - Top ECO chain trial again with the hold buffer rule (f76f32a)
+     - top
+     - ECO
+     - +20.3
+     - \-
+     - +7.1
+     - \-
+     - 0
+     - \-
+     - r13_closure.rst; r13/eco_top_trial.txt (port skew 40.9 ps at FF)
