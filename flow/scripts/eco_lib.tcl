@@ -126,9 +126,10 @@ proc eco_upsize_slew_drivers {limit} {
   return $resized
 }
 
-# One step up for each driver over the limit
-proc eco_upsize_slew_step {limit} {
-  set resized 0
+# Nets with one driver whose loads see more slew than the limit (ps), as
+# the loaded parasitics give it: net, driving cell and worst load slew
+proc eco_slew_violators {limit} {
+  set found {}
   foreach net [get_nets *] {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
@@ -141,10 +142,18 @@ proc eco_upsize_slew_step {limit} {
         set worst $slew
       }
     }
-    if {$worst <= $limit} {
-      continue
+    if {$worst > $limit} {
+      lappend found [list $net [get_cells -of_objects $driver] $worst]
     }
-    set cell [get_cells -of_objects $driver]
+  }
+  return $found
+}
+
+# One step up for each driver over the limit
+proc eco_upsize_slew_step {limit} {
+  set resized 0
+  foreach violator [eco_slew_violators $limit] {
+    lassign $violator net cell worst
     set master [get_property $cell ref_name]
     if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(SL|L|R)$} $master -> kind strength flavour]} {
       utl::warn FLW 1010 [format "Slew %.1f ps on %s: its driver %s (%s) is no buffer or inverter" $worst \

@@ -121,27 +121,14 @@ report_worst_slack -min
 
 # Slew: drivers of nets whose loads see more than the limit
 set swaps 0
-foreach net [get_nets *] {
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set worst 0
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set slew [get_property $load slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  if {$worst > $slew_limit} {
-    set cell [get_cells -of_objects $driver]
-    if {[flavour $cell] ne "SL" && [set faster [twin $cell SL]] ne ""} {
-      if {[try_swap $cell $faster]} {
-        incr swaps
-        utl::info FLW 931 [format "slew %.1f ps on [get_full_name $net]: [get_full_name $cell] to SLVT" $worst]
-      } else {
-        utl::info FLW 937 [format "slew %.1f ps on [get_full_name $net]: [get_full_name $cell] kept, its hold margin" $worst]
-      }
+foreach violator [eco_slew_violators $slew_limit] {
+  lassign $violator net cell worst
+  if {[flavour $cell] ne "SL" && [set faster [twin $cell SL]] ne ""} {
+    if {[try_swap $cell $faster]} {
+      incr swaps
+      utl::info FLW 931 [format "slew %.1f ps on [get_full_name $net]: [get_full_name $cell] to SLVT" $worst]
+    } else {
+      utl::info FLW 937 [format "slew %.1f ps on [get_full_name $net]: [get_full_name $cell] kept, its hold margin" $worst]
     }
   }
 }
