@@ -218,7 +218,14 @@ What is left
 
 - The tile's test-control trees need the slew repair after global route
   that the top's have; upsizing their drivers on the routed tile reached only
-  334 ps in a trial.
+  334 ps in a trial. A scratch build of the tile with ``SLEW_MARGIN=30`` on
+  make's command line (``make tile-eco BUILD=build/eco_test/tsb``, scripts at
+  the last commit of this session) repaired 4 nets with 7 buffers at global
+  route, and its ECO then found no net over 304 ps as the flow reads it,
+  but the ECO's setup repair (70 threshold swaps) left hold at +0.46 ps, and
+  no sign-off run judged its slew. This run also exercised the shared slew
+  list of the ECO library, which the threshold swaps and the upsizing now
+  read.
 - ``rs_ready`` leaves 12.2 ps between the tile's setup and hold, where the
   goals need 15 ps; its budget or its capture clock must give.
 - The reset synchronizer's port skew at FF (40.9 ps in the trial) needs
