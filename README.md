@@ -125,6 +125,6 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
 `make ci` passed from a clean clone of commit f76f32a with an empty HOME in
-22 min 19 s. The commits after it change flow scripts that CI does not reach (port budgets and the ECOs),
-and documents. A level is signed off only when its
-run of `signoff run signoff/NAME.toml` ends in SIGNOFF PASS.
+22 min 19 s. The commits after it change flow scripts that CI does not reach
+(port budgets and the ECOs) and documents. A level is signed off only when
+its run of `signoff run signoff/NAME.toml` ends in SIGNOFF PASS.
