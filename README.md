@@ -102,7 +102,9 @@ Open:
 - The tile is larger than planned (37,574 cells) and its pair latency is 121
   cycles against 40 to 70.
 - No release has been made, and the flow scripts and RTL have not been read
-  against the house style.
+  against the house style. `scripts/view_accuracy.tcl` repeats the flat
+  design loading of `scripts/flat_timing.tcl` (parasitics and the port
+  budgets' reference kept out of the tiles) and should share it.
 
 ## Repository
 
