@@ -111,9 +111,9 @@ proc eco_write {} {
 
 # Drivers of nets whose loads see more slew than the limit (ps), as the
 # loaded parasitics give it, become stronger buffers or inverters of their
-# threshold flavour, one step a round for up to three rounds; other cells
-# are reported. Returns the number of steps. The caller legalises and
-# routes the changes.
+# threshold flavour, one step a round for up to three rounds (a delay cell
+# becomes the smallest buffer first); other cells are reported. Returns
+# the number of steps. The caller legalises and routes the changes.
 proc eco_upsize_slew_drivers {limit} {
   set resized 0
   for {set round 0} {$round < 3} {incr round} {
@@ -155,6 +155,18 @@ proc eco_upsize_slew_step {limit} {
   foreach violator [eco_slew_violators $limit] {
     lassign $violator net cell worst
     set master [get_property $cell ref_name]
+    # A delay cell has a buffer's function and a weak output: the first
+    # step is the smallest buffer of its flavour. On one build the flow's
+    # repair had put HB1xp67 on the test enable's branch to eight clock
+    # gates, whose SE pins sign-off read at 407 ps against 320.
+    if {[regexp {^HB\dxp67_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+      set master_next [get_lib_cells */BUFx2_ASAP7_75t_$flavour]
+      replace_cell $cell $master_next
+      incr resized
+      utl::info FLW 1012 [format "Slew %.1f ps on %s: %s from %s to %s" $worst [get_full_name $net] \
+        [get_full_name $cell] $master [get_name $master_next]]
+      continue
+    }
     if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(SL|L|R)$} $master -> kind strength flavour]} {
       utl::warn FLW 1010 [format "Slew %.1f ps on %s: its driver %s (%s) is no buffer or inverter" $worst \
         [get_full_name $net] [get_full_name $cell] $master]

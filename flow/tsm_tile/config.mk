@@ -28,7 +28,11 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = flow/tsm_tile/scan_chains.tcl
 
-# Repairs aim 15% under the Liberty slew limit: on the routed first build an
-# input buffer's net of 19 loads, repaired to the limit at placement, came out
-# 4 ps over it (sign-off electrical, 324.0 ps against 320 ps).
-export SLEW_MARGIN = 15
+# Repairs aim 30% under the Liberty slew limit. The routed wires of the
+# scan enable's long nets add more than the placement and global-route
+# estimates give: at 15% the SE pins of one build came out at 332 ps against
+# 320 ps in sign-off electrical, and a routed driver then one size stronger
+# moved them by 8 ps only, since the wire sets their slew. A scratch build at
+# 30% from global route on added 7 buffers on 4 nets and left no net over
+# 304 ps in the routed repair's view.
+export SLEW_MARGIN = 30
