@@ -313,3 +313,30 @@ database depend on more than the committed files.
      - The two-corner session against the command's run on every port
        group (``runs/r13/port_budgets.txt``), ``make tile-goals`` and
        ``make top-goals``, and the whole runs of ``make signoff``.
+
+Review of the hand-off views
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Only the tile's LEF and Liberty were built, the block's constraints
+       sourced a helper file of the sign-off tool, and nothing compared the
+       views with each other or with sign-off. A chip team could not place
+       and time the block from what it received.
+     - major
+     - ``make views`` writes GDS, LEF, netlist, SPEF, Liberty at SS, TT and
+       FF (one corner a session) and a standalone SDC for each mode and
+       corner for both levels. The port delays are numbers at each corner.
+     - ``make check-views`` compares the port lists of LEF, Liberty,
+       netlist and SDC and the tile's cell in the top's GDS, and fails on
+       each of its bad inputs. ``make views-compare`` gives the error of
+       each Liberty against sign-off by port group (run record "Hand-off
+       views of both levels"), which the integration notes state.
