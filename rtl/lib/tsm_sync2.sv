@@ -9,7 +9,7 @@ module tsm_sync2 (
   logic stage1;
   logic stage2;
 
-  // Synchronous clear: the first stage must stay free of any other logic
+  // The clear is synchronous, and no other logic may feed the first stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1 <= 1'b0;

@@ -1,5 +1,5 @@
 // Two-operand adder with a Sklansky parallel-prefix carry network, log2(WIDTH) levels deep.
-// Sum bits below LOW are left out; their carries still count.
+// Sum bits below LOW are not formed, but their carries still count.
 module tile_adder #(
   parameter int WIDTH = 40,
   parameter int LOW   = 0

@@ -1,5 +1,5 @@
-// Radix-4 Booth digits of a signed multiplier: each digit is one or two times the multiplicand,
-// with its sign; negate flips every digit, which negates the product
+// Radix-4 Booth digits of a signed multiplier, each one or two times the multiplicand with a sign.
+// Setting negate flips the sign of every digit, which negates the product.
 module tile_booth #(
   parameter int B_WIDTH = 20,
   parameter int DIGITS  = (B_WIDTH + 1) / 2

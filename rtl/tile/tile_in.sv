@@ -1,4 +1,4 @@
-// Pair input register. The beat register at the pins takes every beat of the pair bus; a side-A half
+// Pair input register. The beat register at the pins takes every beat of the pair bus. A side-A half
 // for this tile moves on into the side-A register, and a side-B half that follows it is kept in the
 // beat register. The pair stays there, read in place by the first operations of its schedule, until
 // the sequencer releases it.

@@ -1,9 +1,7 @@
-// Multiplier lane: y = sat20(c + rnd(x1 * x2, s)), or c - rnd(...) when subtract is set, with s = 12
-// when round is set and 0 otherwise. The factors enter at the issue, already Booth encoded; stage 1
-// forms the product rows with the rounding offset, stage 2 propagates the carries of the rounded
-// product, and stage 3 limits it to 21 bits, adds c and saturates. The result is readable four cycles
-// after the issue. The addend c is taken two cycles after the issue, or with forward set it is this
-// lane's result of the operation issued one cycle before, which lets a chain of sums run back to back.
+// Multiplier lane computing y = sat20(c + rnd(x1 * x2, s)), or c - rnd(...) when subtract is set,
+// with s = 12 when round is set and 0 otherwise. The result is readable four cycles after the
+// issue. The addend c is taken two cycles after the issue, or with forward set it is this lane's
+// result of the operation issued one cycle before, which lets a chain of sums run back to back.
 module tile_lane (
   input  logic        clk,
   input  logic [19:0] multiplicand,
@@ -45,7 +43,7 @@ module tile_lane (
   logic [21:0] total;
   logic        overflow;
 
-  // issue: Booth digits of x2, with the sign of the product known from the operand signs
+  // issue, Booth digits of x2 and the product sign from the operand signs
   tile_booth #(
     .B_WIDTH (20)
   ) u_booth (

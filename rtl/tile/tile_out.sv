@@ -1,4 +1,4 @@
-// Result buffer and result bus. A finished pair is captured whole; on the way to the bus its
+// Result buffer and result bus. A finished pair is captured whole, and on the way to the bus its
 // chi-square is forced to 65535 when the pair is singular, limited to 16 bits and compared with the
 // gate. The result leaves as two beats, and the buffer is free again once the second beat is loaded.
 module tile_out (

@@ -1,7 +1,7 @@
-// Reciprocal of a pivot, 2^24 / D, from a 64-entry seed table and one Newton step. The pivot floor
-// is applied on entry: a pivot at or below 32 is taken as 33 and flagged singular. The two roundings
-// of the Newton step and of the final scaling are merged into one addend, which gives the same
-// result because both are floor divisions of non-negative values by powers of two.
+// Reciprocal of a pivot, 2^24 / D, from a 64-entry seed table and one Newton step. A pivot at or
+// below the floor of 32 is taken as 33 on entry and flagged singular. The two roundings of the
+// Newton step and of the final scaling are merged into one addend, which gives the same result
+// because both are floor divisions of non-negative values by powers of two.
 module tile_recip (
   input  logic        clk,
   input  logic [19:0] pivot,
@@ -81,9 +81,9 @@ module tile_recip (
     exponent_q <= floor_hit ? 5'd5 : lead;
   end
 
-  // stage 2: seed table, and Booth digits of m. The top digit of {0, m} is
-  // zero and negated, so its negative flag is always 1: it goes to the tree as
-  // a constant, not through a register.
+  // stage 2: seed table, and Booth digits of m. The top digit of {0, m} is a
+  // negated zero, so its negative flag is always 1 and goes to the tree as a
+  // constant instead of through a register.
   always_comb begin
     seed_value = '0;
     for (int n = 0; n < 64; n++) begin

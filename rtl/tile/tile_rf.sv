@@ -1,8 +1,8 @@
 // Operand store for every pair in flight. The registers form chains that advance one place at each
 // slot boundary, so a value keeps a fixed place relative to its pair while it waits. A register loads
-// either from its one producer (a lane, the reciprocal or an input field) or from its predecessor in
-// the chain, under a clock gate shared by the registers that load in the same phases. Each read port
-// takes one of a short list of sources, chosen by a one-hot select from the schedule ROM.
+// from its producer (a lane, the reciprocal or an input field) or from its predecessor in the chain,
+// under a clock gate shared by the registers that load in the same phases. Each read port takes one
+// of a short list of sources, chosen by a one-hot select from the schedule ROM.
 module tile_rf #(
   parameter int LANES = tsm_pkg::LANES
 ) (

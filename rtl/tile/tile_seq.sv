@@ -85,7 +85,7 @@ module tile_seq #(
     end
   end
 
-  // ROM read: the one-hot phase picks one word
+  // ROM word of the current phase
   logic [SLOT-1:0][LANES-1:0]                  subtract_word;
   logic [SLOT-1:0][LANES-1:0]                  round_word;
   logic [SLOT-1:0][LANES-1:0]                  forward_word;

@@ -52,7 +52,7 @@ module tsm_tile #(
   logic [19:0]                       recip_result;
   logic                              recip_singular;
 
-  // The flow inserts the scan chains.
+  // The scan chains are inserted by the flow, so scan_out is tied low here.
   assign scan_out = 2'b00;
   assign test_enable = scan_en | test_mode;
 

@@ -1,10 +1,10 @@
-// Best-match table: keeps, for each side-A segment, the result with the lowest
-// chi16, ties going to the lower side-B index. A result reads its entry, is
-// compared in the cycle the read data arrives and, when better, writes back on
-// the next edge. The single port is shared as read, read, write, write: a read
-// is not started two cycles after another one, because that edge belongs to
-// the earlier read's write. The second of two back-to-back reads to one entry
-// compares against the first one's write, forwarded from the pin registers.
+// Best-match table. It keeps the result with the lowest chi16 for each side-A
+// segment, and a tie goes to the lower side-B index. A result reads its entry,
+// is compared in the cycle the read data arrives and, when better, is written
+// back at the next edge. A read is not started two cycles after another one,
+// because that edge belongs to the earlier read's write, and the second of two
+// back-to-back reads to one entry compares against the first one's write,
+// forwarded from the pin registers.
 module tsm_bmt (
   input  logic         clk,
   input  logic         rst_n,
@@ -33,7 +33,7 @@ module tsm_bmt (
   logic [7:0]   pin_address;
   logic [123:0] pin_data;
 
-  // Start of a result: not two cycles after the previous start
+  // Result start, blocked two cycles after the previous one
   logic start;
   logic started_1;
   logic started_2;
@@ -87,7 +87,7 @@ module tsm_bmt (
   end
 
   // The valid bit is sampled in stage 1. It then holds every write decided up
-  // to two cycles before the compare; the write decided one cycle before is
+  // to two cycles before the compare. The write decided one cycle before is
   // forwarded below, and none can be decided in between.
   always_ff @(posedge clk) begin
     stage_2_mask <= entry_valid[stage_1[7:0]];
@@ -133,7 +133,7 @@ module tsm_bmt (
   end
 
   // The write data is loaded for every compared result, so it does not wait
-  // for the compare; it is used only when pin_write is set.
+  // for the compare. It is used only when pin_write is set.
   logic data_clk;
 
   tsm_icg u_data_gate (
@@ -210,15 +210,15 @@ module tsm_bmt (
 
   assign read_entry = raw_entry;
 
-  // The write inputs are loaded one cycle after the read data arrives: a read
-  // for a result on the pins is followed two edges later by its write or by
-  // an idle port, never by another access.
+  // The write inputs are loaded one cycle after the read data arrives, so a
+  // read for a result on the pins is followed two edges later by its write or
+  // by an idle port, and by no other access.
   compare_latency: assert property (@(posedge clk) disable iff (!rst_n)
     $past(pin_enable && !pin_write && stage_1_valid, 2)
       |-> (!pin_enable || (pin_write && pin_address == $past(pin_address, 2))));
 
-  // Two writes to one entry in consecutive cycles: the second was compared
-  // with the first through forwarding, so it must be strictly better.
+  // When one entry is written in consecutive cycles, the second write was
+  // compared with the first through forwarding, so it must be strictly better.
   forwarded_compare: assert property (@(posedge clk) disable iff (!rst_n)
     (pin_enable && pin_write && $past(pin_enable && pin_write) && pin_address == $past(pin_address))
       |-> (pin_data[115:100] < $past(pin_data[115:100])

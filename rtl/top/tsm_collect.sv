@@ -1,8 +1,8 @@
-// Result collector: serves the eight tile result buses round robin, starting
-// after the tile served last. A grant holds rs_ready high for exactly two
+// Result collector. It serves the eight tile result buses round robin,
+// starting after the tile served last. A grant holds rs_ready high for two
 // cycles, so the two beats of one result are taken in consecutive transfers.
-// Results under the gate go to a two-entry queue for the best-match table, the
-// others are retired here.
+// Results under the gate go to a two-entry queue for the best-match table, and
+// the others are retired here.
 module tsm_collect (
   input  logic         clk,
   input  logic         rst_n,
@@ -99,7 +99,7 @@ module tsm_collect (
     first_beat <= beat_data;
   end
 
-  // Result queue: side-A index, side-B index, chi16 and x_0..x_4
+  // Result queue (indices, chi16 and x_0 to x_4)
   logic         push;
   logic [131:0] pushed;
   logic [131:0] queue_head;

@@ -1,9 +1,9 @@
-// Window control. The front window is loaded and, once both sides have given
-// the same window number, paired; the back window waits for its last result
-// and is then drained. The next window's LOAD starts as soon as PAIR ends, and
-// its PAIR waits until the back window's DRAIN has ended. The configuration is
-// copied from LOAD start until the window's first beat is in, and the gate
-// reaches the tiles at PAIR start.
+// Window control. The front window is loaded and then paired once both sides
+// have given the same window number, while the back window waits for its last
+// result and is then drained. The next window's LOAD starts as soon as PAIR
+// ends, and its PAIR waits until the back window's DRAIN has ended. The
+// configuration is copied from LOAD start until the window's first beat is in,
+// and the gate reaches the tiles at PAIR start.
 module tsm_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -64,7 +64,7 @@ module tsm_ctrl (
   logic [15:0]  window_gate;
   logic [7:0]   outstanding;
 
-  // Window numbers: the older side, modulo 256, discards its window. The
+  // Window numbers. The older side, modulo 256, discards its window. The
   // feeders clear their numbers one cycle after a load start or a discard,
   // so we do not compare in that cycle.
   logic       compare;

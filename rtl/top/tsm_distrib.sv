@@ -1,4 +1,4 @@
-// Pair distributor: reserves a free tile when the pair generator issues a
+// Pair distributor. It reserves a free tile when the pair generator issues a
 // side-B read, then drives the pair bus with the side-A half and, in the next
 // cycle, the side-B half, with a one-hot load to the reserved tile. The bus
 // register is built twice, one copy for the west tiles 0 to 3 and one for the
@@ -24,10 +24,10 @@ module tsm_distrib (
   output logic         pr_half_east
 );
 
-  // Free tiles. After a reservation the tile is held off until its pr_ready
-  // has had time to show the load: the side-B half is on the bus four cycles
-  // after the reservation, the tile reflects a load within three cycles, and
-  // we see pr_ready through one more register.
+  // Free tiles. After a reservation the tile is held off for eight cycles, until
+  // its pr_ready has had time to show the load. The side-B half is on the bus
+  // four cycles after the reservation, the tile reflects a load within three
+  // cycles, and we see pr_ready through one more register.
   logic [7:0] ready_sampled;
   logic [7:0][3:0] holdoff;
   logic [7:0] eligible;
@@ -62,9 +62,10 @@ module tsm_distrib (
     end
   end
 
-  // Delivery pipeline: reservation at the side-B read request, side-B address
-  // into the store one edge later (edge k), side-A half on the bus at k + 1,
-  // side-B half at k + 2, in the tile's input register at k + 3.
+  // Delivery pipeline. The tile is reserved at the side-B read request, and the
+  // side-B address goes into the store one edge later (edge k). The side-A half
+  // is on the bus at k + 1, the side-B half at k + 2, and the pair is in the
+  // tile's input register at k + 3.
   logic [7:0] reserved_1;
   logic [7:0] reserved_2;
   logic [7:0] reserved_3;

@@ -1,7 +1,7 @@
-// Merged-track egress: in the drain phase, reads the best-match table for each
-// stored side-A segment in index order, sends one record per segment and then
-// the window trailer. Reads are issued only against free places in the
-// two-entry output queue, so back-pressure on mt_ready never loses a record.
+// Merged-track egress. In the drain phase it reads the best-match table for
+// each stored side-A segment in index order, and sends one record per segment
+// and then the window trailer. Reads are issued only against free places in the
+// two-entry output queue, so back-pressure on mt_ready cannot lose a record.
 module tsm_egress (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,7 +35,7 @@ module tsm_egress (
   logic       first_pending;
   logic [8:0] matched_count;
 
-  // Output queue: the mt_ registers and one spare entry. Bit 127 of a record
+  // Output queue of the mt_ registers and one spare entry. Bit 127 of a record
   // is always zero, and bit 126 is the trailer flag, which is also mt_last.
   logic [126:0] out_data;
   logic [126:0] spare_data;

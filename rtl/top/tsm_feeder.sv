@@ -1,11 +1,11 @@
-// Sector feeder: takes three-beat segment records, rotates each segment into the
-// boundary frame, steps it to the boundary plane, bins it and writes it to the
-// segment store. The parameters go through a fixed pipeline that starts with
-// beat 0 and shares one two-stage multiplier over the three beats, while the
-// covariance beats wait in an assembly register and move to the store's write
-// register once the previous record is written. Because a kept segment never
-// lands below max_raw - 1, only the three bins max_raw - 1 .. max_raw + 1 can
-// still change; their list heads and counts live in flops and are written back
+// Sector feeder. It takes three-beat segment records, rotates each segment into
+// the boundary frame, steps it to the boundary plane, bins it and writes it to
+// the segment store. The parameters go through a fixed pipeline that starts
+// with beat 0 and shares one two-stage multiplier over the three beats, while
+// the covariance beats wait in an assembly register and move to the store's
+// write register once the previous record is written. A kept segment does not
+// land below max_raw - 1, so only bins max_raw - 1 to max_raw + 1 can still
+// change, and their list heads and counts are held in flops and written back
 // to the bin index when they close.
 module tsm_feeder #(
   parameter int SIDE = 0
@@ -386,9 +386,9 @@ module tsm_feeder #(
     end
   end
 
-  // Shared multiplier: turn from p4 at stage 0, z from p3 at stage 1, y from
-  // phi_r at stage 2. Its operands are loaded in the cycle before each of
-  // these, and each result arrives two cycles after its stage.
+  // Shared multiplier, for the turn from p4 at stage 0, z from p3 at stage 1
+  // and y from phi_r at stage 2. Its operands are loaded in the cycle before
+  // each of these, and each result arrives two cycles after its stage.
   logic [19:0] multiply_operand;
   logic [19:0] multiply_addend;
   logic        multiply_t1;
@@ -563,7 +563,7 @@ module tsm_feeder #(
     end
   end
 
-  // Store write: covariance at the transfer, word 0 at the decision
+  // Store write, covariance at the transfer and word 0 at the decision
   logic [7:0] next_index;
 
   always_comb begin
@@ -655,8 +655,8 @@ module tsm_feeder #(
     end
   end
 
-  // Loading on a dropped segment is harmless: no write-back is pending then,
-  // and the valid bits above are set only for a kept one.
+  // Loading on a dropped segment is harmless, because no write-back is pending
+  // then and the valid bits above are set only for a kept one.
   logic writeback_clk;
 
   tsm_icg u_writeback_gate (

@@ -1,11 +1,10 @@
-// Merged-track port stage: a two-entry queue placed at the east end of the
-// strip, next to the mt_ ports. The entries are two slots, and a registered
-// head pointer selects the one on the port. mt_ready reaches only the head
-// pointer and the two slot flags; the slots' data registers load from
-// registered state and in_valid, so mt_ready never fans out to the 254 data
-// enables. Records leave in the order they arrive, one a cycle, and a record
-// that is not taken stays on the port. At the ports the stage behaves as a
-// queue of two: ready towards the egress falls when both slots are full.
+// Merged-track port stage, a two-entry queue placed at the east end of the
+// strip next to the mt_ ports. A registered head pointer selects the slot on
+// the port, and mt_ready reaches only that pointer and the two slot flags, so
+// it does not fan out to the 254 data enables. Records leave in the order they
+// arrive, one a cycle, and a record that is not taken stays on the port. At
+// the ports the stage behaves as a queue of two, whose in_ready falls when
+// both slots are full.
 module tsm_mt_stage (
   input  logic         clk,
   input  logic         rst_n,

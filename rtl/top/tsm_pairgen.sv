@@ -45,8 +45,8 @@ module tsm_pairgen (
   output logic [15:0] pairs_issued
 );
 
-  // Fetch stage. Step s reads side-A bin s-1 and side-B bin s, for s = 0..64;
-  // step 0 only primes the side-B window.
+  // Fetch stage. Step s reads side-A bin s-1 and side-B bin s, for s from 0 to
+  // 64, and step 0 only primes the side-B window.
   typedef enum logic [1:0] {
     FETCH_WAIT,
     FETCH_READ,

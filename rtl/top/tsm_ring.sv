@@ -1,8 +1,9 @@
 // Register ring and the configuration handshake into the core clock.
 // The 40-bit frame is shifted and updated on ring_clk. An update, a ring reset
 // or a reload request from the core copies the update register into the held
-// register and raises req; the core copies the held register while req is high
-// and answers with ack (four-phase, two-flop synchronizers both ways).
+// register and raises req. The core copies the held register while req is
+// high and answers with ack, in a four-phase handshake with two-flop
+// synchronizers both ways.
 module tsm_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,

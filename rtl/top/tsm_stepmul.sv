@@ -1,8 +1,8 @@
-// Feeder multiply-add: result = sat20(addend + rnd(operand * T, 12)), a turn
-// product (T3) clamped to +-2047. The operands are loaded one cycle before the
-// issue. The issue cycle reduces the six partial products of the constant,
+// Feeder multiply-add, result = sat20(addend + rnd(operand * T, 12)), with a
+// turn product (T3) clamped to +-2047. The operands are loaded one cycle before
+// the issue. The issue cycle reduces the six partial products of the constant,
 // the addend and the rounding constant to a sum and a carry word and resolves
-// their low twelve bits to one carry; the next cycle adds the upper bits.
+// their low twelve bits to one carry, and the next cycle adds the upper bits.
 module tsm_stepmul #(
   parameter int SIDE = 0
 ) (
@@ -51,8 +51,8 @@ module tsm_stepmul #(
 
   // Partial products. T1 is exactly twice T3 on both sides, so both products
   // are |T3| = 819 = 2^9 + 2^8 + 2^5 + 2^4 + 2^1 + 2^0 times the multiplicand.
-  // Side B's constants are negative: its terms are inverted, which subtracts
-  // them and one more each, so six is added back below.
+  // Side B's constants are negative, so its terms are inverted. Each inverted
+  // term is one less than the negated term, and six is added back below.
   logic [33:0] wide;
   logic [33:0] term [6];
 

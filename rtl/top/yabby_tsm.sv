@@ -1,7 +1,8 @@
-// Yabby-TSM top level: two feeders with their segment stores and bin
-// indices, the window control, the pair generator and distributor, eight match
-// tiles, the result collector, the best-match table, the merged-track egress
-// and the register ring.
+// Yabby-TSM top level. Each side's feeder writes the segments of a window to
+// its segment store and bin index, the pair generator sweeps the bins, and the
+// distributor sends each pair to one of the eight match tiles. The collector
+// returns the results to the best-match table, which the egress streams out as
+// merged-track records once the window's last result is in.
 module yabby_tsm (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,4 +1,4 @@
-// Simulation model of the kit's ICG cell for the project's own Verilator and Icarus runs
+// Simulation model of the kit's ICG cell
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,

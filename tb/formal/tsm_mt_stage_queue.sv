@@ -1,4 +1,4 @@
-// Port stage as it stood before the change to two slots, kept as the reference of the port-equivalence proof
+// Port stage before the change to two slots, the reference of the port-equivalence proof
 // The output register and a spare register make the queue of two, and mt_ready reaches every data enable.
 module tsm_mt_stage_queue (
   input  logic         clk,

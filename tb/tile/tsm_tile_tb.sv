@@ -676,7 +676,7 @@ module tsm_tile_tb;
     tile_compute(pair.half_a, pair.half_b, 16'd105, beat0, beat1);
     expect_int("diagonal at gate 105", beat0[32], 0);
 
-    // Design-review case R8
+    // Saturated covariance sum with a pivot under the floor (Design review findings, R8)
     pair = tile_stimulus::r8_pair(1'b0);
     result = tile_solve(pair.half_a, pair.half_b, 16'd65535);
     expect_int("R8 pivot 0", result.pivot[0], 64000);

@@ -30,7 +30,7 @@ package tsm_stimulus_pkg;
 
   typedef tsm_model_pkg::tile_result_t pair_result_t;
 
-  // How a window is filled: tracks clustered in each bin and the special cases added to them
+  // Window contents, tracks clustered in each bin and the special cases added to them
   typedef struct {
     int bin_low;
     int bin_high;
@@ -57,7 +57,7 @@ package tsm_stimulus_pkg;
     int key;
   } segment_t;
 
-  // Fixed-point helpers of the specification
+  // Fixed-point helpers
   function automatic longint rnd(input longint x, input int s);
     longint half;
     if (s == 0) begin
@@ -210,7 +210,7 @@ package tsm_stimulus_pkg;
       this.source = source;
     endfunction
 
-    // Positive-definite covariance: each correlation at most 0.2, so every row is dominated by its diagonal
+    // Positive-definite covariance. Each correlation is at most 0.2, so every row is dominated by its diagonal.
     function void covariance(input int low, input int high, output covariance_t cov);
       int diagonal[5];
       int k;

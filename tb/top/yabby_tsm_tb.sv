@@ -147,8 +147,8 @@ module yabby_tsm_tb;
     end
   end
 
-  // Reset synchronizers as the specification times them: each reset takes
-  // effect, and ends, three edges after its input changes
+  // Expected reset timing. Each reset takes effect, and ends, three edges
+  // after its input changes.
   logic [RESET_STAGES-1:0] core_sync = '1;
   logic [RESET_STAGES-1:0] ring_sync = '1;
   logic core_synced;
@@ -167,7 +167,7 @@ module yabby_tsm_tb;
   assign core_synced = core_sync[RESET_STAGES-1];
   assign ring_synced = ring_sync[RESET_STAGES-1];
 
-  // Random sources for the records and for the stalls, so that the records do not depend on the design's timing
+  // Separate random sources for records and stalls, so that the records do not depend on the design's timing
   random_source record_random = new(1);
   random_source stall_random = new(1001);
   window_maker maker = new(record_random);
@@ -654,9 +654,9 @@ module yabby_tsm_tb;
     attributed = 1'b0;
   endfunction
 
-  // Ring driver and its shift register as seen from the ports. The
-  // specification allows ring_so either straight from bit 0 or from a register
-  // of the bit last shifted out, so we follow both and need one to hold.
+  // Ring driver and its shift register as seen from the ports. ring_so may
+  // come straight from bit 0 or from a register of the bit last shifted out,
+  // so we follow both and need one to hold.
   ring_command_t ring_queue[$];
   ring_command_t ring_applied = '{RING_IDLE, 1'b0};
   bit ring_applied_in_reset = 1'b0;
@@ -1057,7 +1057,7 @@ module yabby_tsm_tb;
     queue_window(0, none, 254);
     queue_window(1, none, 254);
 
-    // Side A one window ahead across the wrap: its window 255 is older than 0 and discarded
+    // Side A one window ahead across the wrap, where its window 255 is older than 0 and discarded
     maker.make(255, plain_style(10, 13, 2, 2), frame, a_records, b_records);
     queue_window(0, a_records, 255);
     send_window(0, plain_style(10, 13, 2, 2), frame);
@@ -1240,7 +1240,7 @@ module yabby_tsm_tb;
     expect_config(27, frames[4]);
     wait_idle();
 
-    // Shift with update on the last bit: the update is ignored, so window 28 keeps the old frame
+    // Shift with update on the last bit. The update is ignored, so window 28 keeps the old frame.
     for (int i = 0; i < 40; i++) begin
       command.kind = i == 39 ? RING_SHIFT_UPDATE : RING_SHIFT;
       command.data = frames[5][i];
@@ -1328,7 +1328,7 @@ module yabby_tsm_tb;
     expect_differs(34, frames[0]);
     wait_idle();
 
-    // Core reset while the ring is held in reset: no beat may be taken until the ring answers
+    // Core reset while the ring is held in reset, with no beat taken until the ring answers
     ring_command(RING_RESET);
     repeat (4) @(negedge ring_clk);
     assert_core_reset();
@@ -1378,7 +1378,7 @@ module yabby_tsm_tb;
     send_window(40, probed(plain_style(10, 30, 2, 2)), frames[0]);
     wait_idle();
 
-    // In LOAD: the rest of window 41 is offered from the first cycle after the reset and discarded
+    // In LOAD, with the rest of window 41 offered from the first cycle after the reset and discarded
     send_window(41, probed(plain_style(10, 30, 2, 2)), frames[0]);
     maker.make(42, probed(plain_style(10, 30, 2, 2)), frames[0], later_a, later_b);
     queue_window(0, later_a, 42);
@@ -1424,7 +1424,7 @@ module yabby_tsm_tb;
       fail("reset in DRAIN: the cut window 45 was not followed by window 46 with first set");
     end
 
-    // Side B a window ahead of side A: B has sent window 47 and begun 48 while A is halfway through 47
+    // Side B a window ahead, having sent window 47 and begun 48 while side A is halfway through 47
     maker.make(47, probed(plain_style(10, 30, 2, 2)), frames[0], a_records, b_records);
     queue_records(0, a_records, 0, a_records.size() / 2);
     queue_window(1, b_records, 47);
@@ -1577,7 +1577,7 @@ module yabby_tsm_tb;
       end
     end
 
-    // Pivot groups: 32 at the floor, then the ties, which start at 33, the lowest pivot above it
+    // Pivot groups, 32 at the floor and then the ties, which start at 33, the lowest pivot above it
     newton_ties(60000, pivots);
     pivots.push_front(32);
     foreach (pivots[i]) begin
