@@ -1,12 +1,13 @@
-# Yabby-TSM build: each level through OpenROAD-flow-scripts, stage by stage
+# Yabby-TSM build through OpenROAD-flow-scripts
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 STAGE_TIMEOUT ?= 3h
 
-# Threads of every flow stage at both levels. Placement, repair and detailed
-# routing give another database at another count, so the count belongs to
-# the design and is not taken from make's command line or the environment.
+# Thread count of every stage at both levels
+# Placement, repair and detailed routing give a different database at another
+# count, so the count is fixed here and not taken from the command line or
+# the environment.
 FLOW_THREADS := 8
 ifneq ($(origin THREADS)$(origin NUM_CORES),undefinedundefined)
 $(error THREADS and NUM_CORES are fixed at $(FLOW_THREADS) in the Makefile, so that a rebuild repeats the signed-off databases)
@@ -29,8 +30,9 @@ stamps = $(BUILD)/$(1)/stamps
 all: top-place
 FORCE:
 
-# A stage reruns only when the content of its inputs changes: its .inputs
-# file lists their hashes and is rewritten only when one of them differs.
+# Input hashes of a stage
+# A stage reruns only when the content of its inputs changes, because its
+# .inputs file is rewritten only when one of the hashes differs.
 # $(1) level, $(2) stage, $(3) input files, $(4) stages that come first
 define inputs
 $(call stamps,$(1))/$(2).inputs: FORCE | $(4)
@@ -61,8 +63,8 @@ $(eval $(call inputs,tsm_tile,floorplan,$(layout_inputs) flow/tsm_tile/config.mk
 $(eval $(call inputs,tsm_tile,place,$(layout_inputs) flow/tsm_tile/config.mk \
   flow/tsm_tile/scan_chains.tcl flow/scripts/post_place.tcl flow/scripts/report_place.tcl \
   $(tile_results)/2_floorplan.odb $(tile_results)/2_floorplan.sdc,$(call stamps,tsm_tile)/floorplan))
-# The top reads the views of the routed tile after its ECO; TILE_VIEWS=3_place
-# or 4_cts lets it start while the tile is still being routed.
+# The top reads the routed tile's views after its ECO. TILE_VIEWS=3_place or
+# 4_cts lets it start while the tile is still being routed.
 TILE_VIEWS ?= 6_final
 tile_view_stage = $(if $(filter 3_place,$(TILE_VIEWS)),place,$(if $(filter 4_cts,$(TILE_VIEWS)),cts,eco))
 tile_view_variant = $(if $(filter eco,$(tile_view_stage)),eco,base)
@@ -82,8 +84,7 @@ $(call stamps,tsm_tile)/place: $(call stamps,tsm_tile)/place.inputs
 	$(call orfs,tsm_tile) do-place
 	touch $@
 
-# Timing views and abstract of the tile for the top. Each corner is written
-# in a session of its own.
+# Tile timing views and abstract, one corner a session
 $(call stamps,tsm_tile)/abstract: $(call stamps,tsm_tile)/abstract.inputs
 	for corner in slow typical fast; do \
 	  $(call orfs,tsm_tile) FLOW_VARIANT=$(tile_view_variant) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
@@ -148,7 +149,7 @@ top-early: top-synth
 
 include flow/tsm_tile/layout.mk flow/yabby_tsm/layout.mk
 
-# Clock tree, global route, detailed route and finishing of a level.
+# Clock tree, global route, detailed route and finishing of a level
 # $(1) level, $(2) stage, $(3) inputs besides the previous stage's database,
 # $(4) previous stage, $(5) its database, $(6) flow targets
 define layout_stage
@@ -186,8 +187,7 @@ top-grt: $(call stamps,yabby_tsm)/grt
 top-route: $(call stamps,yabby_tsm)/route
 top-final: $(call stamps,yabby_tsm)/final
 
-# Timing ECO on the routed tile, in the flow variant eco: threshold swaps on
-# the routed parasitics, then the flow's final report and GDS
+# Tile timing ECO in the flow variant eco
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 $(eval $(call inputs,tsm_tile,eco,flow/scripts/eco_vt.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_lib.tcl flow/scripts/port_budgets.tcl \
   flow/tsm_tile/grt.tcl \
@@ -204,11 +204,9 @@ $(call stamps,tsm_tile)/eco: $(call stamps,tsm_tile)/eco.inputs
 .PHONY: tile-eco
 tile-eco: $(call stamps,tsm_tile)/eco
 
-# ECO stages of the routed top. Each runs its script in a flow variant of
-# its own on the final database of the stage before it, then the flow's
-# final report and GDS. $(1) variant, $(2) script, $(3) results folder read,
-# $(4) stage before, $(5) further inputs, $(6) flow settings for the script's
-# run.
+# Top ECO stage in its own flow variant, on the previous stage's database
+# $(1) variant, $(2) script, $(3) results folder read, $(4) stage before,
+# $(5) further inputs, $(6) flow settings for the script's run
 top_variant = $(BUILD)/yabby_tsm/results/asap7/yabby_tsm/$(1)
 define top_eco_stage
 $(eval $(call inputs,yabby_tsm,$(1),$(2) $(5) $(3)/6_final.odb $(3)/6_final.sdc $(3)/6_final.spef $(tile_gds),$(call stamps,yabby_tsm)/$(4)))
@@ -224,35 +222,26 @@ $(call stamps,yabby_tsm)/$(1): $(call stamps,yabby_tsm)/$(1).inputs
 top-$(1): $(call stamps,yabby_tsm)/$(1)
 endef
 
-# ECO stages of the top choose their cells from the database they load,
-# by timing queries with the port budgets moved to the command's references
-# (flow/scripts/port_budgets.tcl).
+# Inputs of every top ECO stage
 top_eco_inputs = flow/scripts/eco_lib.tcl flow/scripts/port_budgets.tcl constraints/yabby_tsm/func.sdc
 
-# Threshold swaps on the routed top, in the flow variant vt: no cell moves
-# and no wire changes.
+# Threshold swaps on the routed top
 top_vt = $(call top_variant,vt)
 $(eval $(call top_eco_stage,vt,flow/yabby_tsm/eco_vt.tcl,$(top_results),final,$(top_eco_inputs),))
 
-# Routed clock, slew and timing ECO on the threshold-swap variant, in the
-# flow variant fix: port registers onto leaves near the mean, long leaves
-# split, the flow's repairs, then incremental global and detailed routing
-# of the changed nets.
+# Clock, slew and timing ECO on the swapped top
 top_fix = $(call top_variant,fix)
 $(eval $(call top_eco_stage,fix,flow/yabby_tsm/eco_fix.tcl,$(top_vt),vt,\
   $(top_eco_inputs) flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
 
-# Threshold swaps again on the routed ECO's database, in the flow variant
-# swap, for what its routing moved. Sign-off reads this variant's database
-# and GDS.
+# Threshold swaps again for what the ECO's routing moved
+# Sign-off reads this variant's database and GDS.
 top_swap = $(call top_variant,swap)
 $(eval $(call top_eco_stage,swap,flow/yabby_tsm/eco_vt.tcl,$(top_fix),fix,$(top_eco_inputs),))
 
-# Closure goals of a level's signed-off database in sessions of one corner
-# and one mode, as the command times them: setup +10 ps, hold +5 ps and
-# port registers within 40 ps of the mean clock arrival
-# (flow/scripts/eco_goals.tcl). ECO_GOALS_CORRUPT=setup asks for 1 ns of
-# setup slack, a bad input on which they must fail. $(1) level, $(2) variant
+# Closure goals of a level's final database, one corner and mode a session
+# ECO_GOALS_CORRUPT=setup asks for 1 ns of setup slack, a bad input on which
+# the goals must fail. $(1) level, $(2) variant
 ECO_GOALS_CORRUPT ?=
 goals_run = failed=0; \
   for mode in func shift; do \
@@ -272,9 +261,9 @@ tile-goals: $(call stamps,tsm_tile)/eco
 top-goals: $(call stamps,yabby_tsm)/swap
 	$(call goals_run,yabby_tsm,swap)
 
-# Sign-off: whole runs of both levels in their default folders, where the
-# top's levels check finds the tile's, then flat timing and the own checks
-# on the routed databases
+# Sign-off of both levels, then flat timing and our own checks
+# Both runs use their default folders, where the top's levels check finds
+# the tile's.
 SIGNOFF_OUT = $(BUILD)/signoff
 FLAT_OUT = $(BUILD)/flat
 
@@ -310,8 +299,7 @@ signoff:
 	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb || status=1; \
 	exit $$status
 
-# CI: the tile through placement with its checks, and the top's constraints
-# on its netlist
+# CI placement and early checks
 ci-place: tile-check tile-early top-early
 
 .PHONY: clean-tile clean-top

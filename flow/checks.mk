@@ -1,15 +1,4 @@
-# The project's own checks beside the sign-off command: scan shift and
-# four-state runs in Icarus, and the targets that the command does not measure.
-# CHECK_CORRUPT spoils the input on purpose, to see a check fail: cut, skip or
-# gate-test (a clock gate's test enable tied low) for the scan runs, no-reset
-# or force-x for the X runs, slvt, utilization, channel or aspect for the
-# targets, ir-drop or ir-rail for the IR drop of both levels, and d-pin or
-# se-tie (a chain head takes its scan input on D, or its SE is tied high) for
-# the scan-path proof. MT_STAGE_RTL puts another port stage into its equivalence proof.
-# FREEZE_CORRUPT edits the new copy in the proof against the RTL before 7679f88:
-# stepmul-sign zero-extends the narrowed upper words, pairgen-last never sets
-# issued_last. MUTANT_CORRUPT=bit4 sticks bit 4 of mutant 23's $xor at 0 instead
-# of bit 2, which does change the reciprocal.
+# Our own checks beside the sign-off command
 
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TILE_ODB ?= $(BUILD)/tsm_tile/results/asap7/tsm_tile/base/3_place.odb
@@ -19,9 +8,22 @@ CHECK_TILE_NETLIST ?= $(CHECK_DIR)/tsm_tile.v
 CHECK_TOP_NETLIST ?= $(CHECK_DIR)/yabby_tsm.v
 CHECK_IR_TILE ?= $(BUILD)/signoff/tsm_tile
 CHECK_IR_TOP ?= $(BUILD)/signoff/yabby_tsm
+
+# CHECK_CORRUPT spoils an input to see a check fail: cut, skip or gate-test
+# (a clock gate's test enable tied low) for the scan runs, no-reset or
+# force-x for the X runs, slvt, utilization, channel or aspect for the
+# targets, ir-drop or ir-rail for the IR drop of both levels, and d-pin or
+# se-tie (a chain head takes its scan input on D, or its SE is tied high)
+# for the scan-path proof.
 CHECK_CORRUPT ?=
+
+# MT_STAGE_RTL puts another port stage into its equivalence proof
 MT_STAGE_RTL ?= rtl/top/tsm_mt_stage.sv
 MT_STAGE_DIR = $(BUILD)/formal/mt_stage
+
+# FREEZE_CORRUPT edits the new copy in the proof against the RTL before
+# 7679f88. stepmul-sign zero-extends the narrowed upper words, and
+# pairgen-last never sets issued_last.
 FREEZE_CORRUPT ?=
 FREEZE_DIR = $(BUILD)/formal/freeze
 
@@ -127,6 +129,8 @@ check-freeze:
 
 # Mutant 23 of the tile's draw, bit 2 of an $xor in the reciprocal's error
 # tree stuck at 0, changes no output of tile_recip
+# MUTANT_CORRUPT=bit4 sticks bit 4 at 0 instead, which does change the
+# reciprocal.
 MUTANT_CORRUPT ?=
 MUTANT23_DIR = $(BUILD)/formal/mutant23
 mutant23_tasks = $(if $(MUTANT_CORRUPT),any_$(MUTANT_CORRUPT),any zero)

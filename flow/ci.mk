@@ -1,7 +1,4 @@
-# The README's test command: function checks of both levels, the schedule
-# check, the freeze proofs, the tile through global placement with its
-# checks, and the early constraint runs of both levels. Each signoff run gets
-# its own folder.
+# CI checks of both levels, each sign-off run in its own folder
 
 CI_OUT = $(BUILD)/ci
 SIGNOFF = timeout 90m signoff run

@@ -26,17 +26,16 @@ set plan(match_table) u_bmt/*
 set plan(side_a_index) u_index_a/*
 set plan(side_b_index) u_index_b/*
 
-# Tile pins on its long edge, facing the centre, five M4 tracks apart: the
-# 450 pins then span 108 um of the 149 um edge, which spreads the buses
-# that cross the tiles on M6 and leaves the ends of the channels free.
+# Tile pins on the long edge facing the centre, five M4 tracks apart
+# The 450 pins then span 108 um of the 149 um edge, which spreads the buses
+# that cross the tiles on M6 and leaves the channel ends free.
 set plan(tile_pin_layer) M4
 set plan(tile_pin_pitch) 0.24
 
 # Supply straps
-# M5 belongs to the tile and to the top's standard-cell areas. The M6 straps
-# are the top's, over the whole die, and their positions count from the die's
-# lower edge, which is also the tile's, so the tile's supply is fed exactly
-# where these cross its M5 straps.
+# M5 belongs to the tile and to the top's standard-cell areas. The top's M6
+# straps cover the whole die and count from its lower edge, which is also
+# the tile's, so the tile is fed where they cross its M5 straps.
 set plan(m5_width) 0.12
 set plan(m5_spacing) 0.072
 set plan(m5_pitch) 5.4
@@ -50,7 +49,6 @@ set plan(m7_spacing) 0.128
 set plan(m7_pitch) 10.8
 set plan(m7_offset) 5.4
 
-# Supply feed of the top: the parent's M8 straps cross our M7 straps every
-# 20 um for each net, VDD and VSS alternating.
+# Parent's M8 feed straps, 20 um apart for each net, VDD and VSS alternating
 set plan(parent_m8_pitch) 20.0
 set plan(parent_m8_offset) {VDD 5.0 VSS 15.0}

@@ -1,11 +1,9 @@
-# Detailed route of the top twice from one global-route database, at the
-# flow's thread count, then the two compared: violations after each
-# iteration, wire length and a hash of the routed DEF. REPEAT_CORRUPT=def
-# adds a via to the second DEF before it is hashed, a bad input on which
-# the comparison must fail.
+# Top detailed route twice from one global route, compared
 
 REPEAT_DIR = $(BUILD)/route_repeat
 REPEAT_GRT ?= $(top_results)/5_1_grt
+# REPEAT_CORRUPT=def adds a via to the second DEF before it is hashed, a bad
+# input on which the comparison must fail.
 REPEAT_CORRUPT ?=
 repeat_results = $(REPEAT_DIR)/$(1)/results/asap7/yabby_tsm/base
 repeat_log = $(REPEAT_DIR)/$(1)/logs/asap7/yabby_tsm/base/5_2_route.log

@@ -2,10 +2,11 @@
 
 export PLATFORM = asap7
 
-# ASAP7 synthesis sets the clock: the stock adder map and RVT-first mapping
-# leave the multipliers far short of the period, so we map without the adder
-# cells and let yosys-abc choose among three threshold flavours. The first one
-# named gives the flops and clock buffers.
+# Mapping
+# The stock adder map and RVT-first mapping leave the multipliers far short
+# of the period, so we map without the adder cells and let yosys-abc choose
+# among three threshold flavours. The first one named gives the flops and
+# clock buffers.
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -1,13 +1,11 @@
-# Floorplan and scan targets, held against a placed database and the flow's settings.
-# Runs in the flow's environment for one level:
-#   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/tsm_tile/config.mk ... run RUN_SCRIPT=scripts/check_floorplan.tcl
-# CHECK_ODB names another database (a path) than the level's 3_place.odb.
+# Floorplan and scan targets of a placed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/common.tcl
 source flow/plan.tcl
 source flow/scripts/scan.tcl
 
+# CHECK_ODB names another database than the level's 3_place.odb
 if {[info exists ::env(CHECK_ODB)]} {
   read_db $::env(CHECK_ODB)
 } else {

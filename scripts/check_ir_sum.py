@@ -145,7 +145,7 @@ def main():
     tile = read_level(args.tile, TILE, args.corrupt)
     top = read_level(args.top, TOP, args.corrupt)
     # The top's analysis draws each tile copy's current from the tile's own
-    # run only when its levels check passed; otherwise the tiles draw what
+    # run only when its levels check passed. Otherwise the tiles draw what
     # their Liberty states, and the drop at their pins comes out near zero
     # (0.08 mV on the second pass's whole run, 13.4 mV with the tiles' power).
     levels = top["report"].get("checks", {}).get("levels")

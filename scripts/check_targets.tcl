@@ -6,8 +6,7 @@ set channel_limit 12.0
 set aspect 5.0
 set aspect_tolerance 0.001
 
-# A bad input on request: the database is spoiled in memory before it is
-# measured, to see the check fail
+# CHECK_CORRUPT spoils the database in memory, to see the check fail
 set failures 0
 set corrupt [expr {[info exists ::env(CHECK_CORRUPT)] ? $::env(CHECK_CORRUPT) : ""}]
 if {$corrupt ni {"" slvt utilization channel aspect}} {

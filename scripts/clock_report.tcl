@@ -1,10 +1,5 @@
 # Clock arrival at the port registers and macro clock pins of a built tree
-#
-# Runs in the flow's environment for one level after clock-tree synthesis:
-#   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=... run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_STAGE=4_cts
-# Prints, for each group of registers, the earliest, mean and latest arrival at
-# the slow corner and the spread, and fails when a group is empty or a
-# clock pin has no arrival.
+# Usage: make -f $FLOW_HOME/Makefile DESIGN_CONFIG=... run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_STAGE=4_cts
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CLOCK_STAGE)

@@ -1,7 +1,6 @@
 #!/bin/bash
-# Synthesized cell, flop and area counts of tsm_tile for each LANES, at ASAP7 RVT SS.
-# The ABC script maps for delay; the stock area script folds the prefix adders into ripple chains.
-# Usage: scripts/count_cells.sh [LANES ...]   (default 6 7 8 9 10); results in build/tile/count/
+# Tile cell, flop and area counts for each LANES at ASAP7 RVT SS
+# Usage: scripts/count_cells.sh [LANES ...]   (default 6 7 8 9 10), results in build/tile/count/
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,7 +10,7 @@ libs=${TMPDIR:-/tmp}/asap7_rvt_ss
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$out" "$libs"
 
-# liberty copies, unpacked outside the repository
+# Liberty copies, unpacked outside the repository
 for lib in AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120; do
   [ -f "$libs/$lib.lib" ] || gunzip -c "$nldm/asap7sc7p5t_$lib.lib.gz" > "$libs/$lib.lib"
 done
@@ -24,6 +23,8 @@ sources="rtl/lib/tsm_pkg.sv rtl/tile/tile_schedule_pkg.sv rtl/lib/tsm_icg.sv rtl
   rtl/tile/tile_recip.sv rtl/tile/tile_rf.sv rtl/tile/tile_seq.sv rtl/tile/tile_in.sv rtl/tile/tile_out.sv
   rtl/tile/tsm_tile.sv"
 
+# The ABC script maps for delay, because the stock area script folds the
+# prefix adders into ripple chains.
 for lanes in $lanes_list; do
   cat > "$out/lanes$lanes.ys" <<YS
 read_liberty -lib $libs/SEQ_RVT_SS_nldm_220123.lib

@@ -1,6 +1,5 @@
-# Cell and flop count of the top level's own logic at SS, with the match tiles
-# and the SRAM macros left as black boxes. Run from the repository root:
-#   TMPDIR=/tmp yosys -c scripts/count_cells_top.tcl
+# Cell and flop count of the top's own logic at SS
+# Usage: TMPDIR=/tmp yosys -c scripts/count_cells_top.tcl, from the repository root
 yosys -import
 
 # Liberty: a run-time copy of the kit's RVT SS views, unpacked

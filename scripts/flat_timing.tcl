@@ -1,10 +1,4 @@
 # Flat timing of the top with every tile copy in place of its timing view
-#
-# Run in sta with the environment set by make flat-timing: TILE_OUT and
-# TOP_OUT are the folders of sign-off runs of each level (their
-# layout/final.v and parasitics/CORNER.spef), CORNER is slow or fast and
-# MODE is func or shift. Writes the figures and worst paths to REPORT and
-# exits non-zero on a negative slack or anything that could not be read.
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -18,6 +12,9 @@ proc need {path} {
   return $path
 }
 
+# Settings from make flat-timing
+# TILE_OUT and TOP_OUT are the sign-off run folders of each level, with
+# their layout/final.v and parasitics/CORNER.spef.
 foreach name {TILE_OUT TOP_OUT CORNER MODE REPORT FLOW_HOME} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
@@ -198,7 +195,8 @@ if {[llength $wired] > 0} {
 # The top's own sign-off picks the reference register for its port budgets
 # without its macros, the tile and the SRAMs. Flat, the tile copies'
 # registers would pull it into a tile, so we wrap the SDC helper's register
-# list after every source to drop them and the SRAMs. FLAT_CORRUPT=tile-reference leaves the wrap out and must fail.
+# list after every source to drop them and the SRAMs.
+# FLAT_CORRUPT=tile-reference leaves the wrap out and must fail.
 namespace eval ::flat {}
 set ::flat::tiles $tiles
 set ::flat::macros $macros

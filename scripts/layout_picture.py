@@ -1,6 +1,4 @@
-# Draws a placed or routed database as a PNG for runs/: die, macros, and
-# standard cells shaded by the first level of their instance name. With a
-# global-route congestion report, its overflowing cells are drawn in red.
+# Placed or routed database as a PNG for runs/
 # Usage: openroad -python scripts/layout_picture.py DB.odb OUT.png [WIDTH [CONGESTION.rpt]]
 import re
 import struct
@@ -37,7 +35,7 @@ def fill(box, color):
         image[start:start + len(row)] = row
 
 
-# Standard cells by top-level group, lightened
+# Standard cells shaded by top-level group
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or not inst.isPlaced():
@@ -54,7 +52,7 @@ for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(inst.getBBox(), (60, 60, 60))
 
-# Overflowing global-route cells
+# Overflowing global-route cells, in red
 if congestion:
     dbu = block.getDbUnitsPerMicron()
     pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")

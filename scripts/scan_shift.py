@@ -407,7 +407,7 @@ def main():
         sources.append(copy)
     # Flop and latch outputs change 50 ps after the clock, so that the run
     # follows the chains' order rather than the order of zero-delay events
-    # behind the clock tree; hold is sign-off's to judge.
+    # behind the clock tree. Hold is for sign-off to judge.
     sources += netlist_sim.cell_model_files(out, 0.05) + netlist_sim.SRAM_MODELS
     # The window covers the longest chain that the walk found and a balanced
     # share of the flops, so a chain that the walk lost is still measured

@@ -1,7 +1,6 @@
 #!/bin/sh
-# Stage databases' hashes as the flow's logs give them (the first 20 digits
-# of each .odb's sha1), for both levels and every variant, so that a rebuild
-# on another machine can be compared stage by stage
+# Stage database hashes of both levels, to compare rebuilds stage by stage
+# The flow's logs give the first 20 digits of each .odb's sha1.
 set -eu
 build=${1:-build}
 found=0

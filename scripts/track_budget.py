@@ -1,14 +1,13 @@
-# Horizontal track budget of the top at vertical cuts (design review R3).
-# For each cut it counts the horizontal routing tracks that cross it, less
-# those under macro obstructions and power straps, and the signal nets whose
-# pins lie on both sides of it. Each such net needs at least one horizontal
-# wire across the cut. The budget is 60% of the free tracks.
+# Horizontal track budget of the top at vertical cuts
 # Usage: openroad -python scripts/track_budget.py DB.odb [X_UM ...]   (TRACK_BUDGET=0.60)
 import os
 import sys
 
 import odb
 
+# Every signal net with pins on both sides of a cut needs a horizontal wire
+# across it. The budget is 60% of the tracks free of macro obstructions and
+# power straps, as the design review sets it.
 BUDGET = float(os.environ.get("TRACK_BUDGET", "0.60"))
 
 db = odb.dbDatabase.create()

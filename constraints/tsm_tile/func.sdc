@@ -5,8 +5,7 @@ create_clock -name clk -period 888.8 [get_ports clk]
 set_clock_uncertainty -setup 26.7 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Test controls
-# Both are low in functional mode.
+# Test controls, low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -5,8 +5,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Test controls
-# Both are high while the chains shift.
+# Test controls, high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

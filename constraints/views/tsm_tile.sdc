@@ -3,8 +3,7 @@
 # Core clock
 create_clock -name clk -period 888.8 [get_ports clk]
 
-# Test controls
-# Both are low in functional mode.
+# Test controls, low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

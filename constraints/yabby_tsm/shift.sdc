@@ -8,8 +8,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# Test controls
-# Both are high while the chains shift.
+# Test controls, high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -47,7 +46,7 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # Ring crossing
 # The handshake and held data cross as in functional mode, with the same
-# bound; hold between the clocks is meaningless.
+# bound. Hold between the clocks is meaningless.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -24,9 +24,9 @@ set view $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $view
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
 
-# The view's own arcs are reworked below: write_timing_model finds each
-# input check with an ideal slew at the pin and without the derates, and
-# ends each output arc at its driver, before the tile's wire to the pin.
+# The view's arcs are reworked below. write_timing_model finds each input
+# check with an ideal slew at the pin and without derates, and ends each
+# output arc at its driver, before the tile's wire to the pin.
 set channel [open $view]
 set text [read $channel]
 close $channel
@@ -71,10 +71,10 @@ proc format_list {values} {
 }
 
 # Input checks against the slew at the pin
-# A setup or hold margin is what the pin needs before or after the clock
-# edge at the clock pin, so with the data arriving at zero it is the period
-# less the setup slack, or the hold slack negated. The derates are in.
-# Pin properties crash the timer until a first search has built its graph.
+# With data arriving at zero, the setup margin is the period less the setup
+# slack and the hold margin is the hold slack negated, derates included.
+
+# Pin properties crash the timer until a first search has built the graph
 sta::worst_slack_cmd max
 set period [get_property [get_clocks clk] period]
 set input_slews {10 40 80 160 320 640}
@@ -106,11 +106,10 @@ if {$at < 0} {
 set text "[string range $text 0 [expr {$at - 1}]]$template[string range $text $at end]"
 
 # Output arcs with the wire to the pin
-# The tile's wire from an output driver to its pin sits between the driver
-# and the top's load, which write_timing_model leaves out. Its resistance,
-# from the flow's own SPEF, times the top's part of the load is a pole that
-# each arc's ramp passes through. The fast view is used for hold, so its
-# arcs start from the earliest clock-to-output instead of the latest.
+# write_timing_model leaves out the tile's wire from an output driver to its
+# pin. Its resistance from our SPEF, times the top's part of the load, is a
+# pole that each arc's ramp passes through. The fast view serves hold, so
+# its arcs start from the earliest clock-to-output instead of the latest.
 unset_timing_derate
 set wire_resistance {}
 if {[file exists $spef]} {

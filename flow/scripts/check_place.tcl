@@ -1,5 +1,4 @@
-# The placed database against the flow's constraints: every endpoint
-# constrained, every name in the SDC matched, macros legal, supplies joined
+# Placed database against the flow's constraints
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/common.tcl
@@ -21,9 +20,10 @@ load_design 3_place.odb 3_place.sdc
 read_sdc $::env(SDC_FILE)
 expect [expr {[llength $unmatched] == 0}] "every name in $::env(SDC_FILE) matches [lrange $unmatched 0 4]"
 
-# Unconstrained endpoints. The reset synchronizers' first stages take the
-# asynchronous reset ports, which the SDC bounds by set_max_delay alone;
-# OpenSTA starts no path at a port without an input delay and lists them.
+# Unconstrained endpoints
+# The reset synchronizers' first stages take the asynchronous reset ports,
+# which the SDC bounds by set_max_delay alone. OpenSTA starts no path at a
+# port without an input delay and lists those D pins, so they are skipped.
 estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

@@ -1,4 +1,4 @@
-# Procedures shared by the pin scripts and the placement checks
+# Pin and placement check helpers
 
 # Ports of the named groups, each group in bit order
 proc group_ports {block names} {
@@ -20,7 +20,7 @@ proc group_ports {block names} {
   return $ports
 }
 
-# One check line; the caller exits non-zero when failures is not zero
+# Pass or fail line, counted in failures
 proc expect {condition message} {
   global failures
   if {$condition} {

@@ -1,14 +1,4 @@
 # Closure goals of a routed level, one corner and one mode a session
-#
-# Run after the level's last ECO stage and its final report, on its database and SPEF,
-# with CORNERS naming one corner and ECO_MODE func or shift. The port
-# budgets are moved to the command's references (port_budgets.tcl), which
-# in a session of one corner is where the SDC put them anyway, unless the
-# database carries older ones. The goals hold a guard band over the
-# command's limits for the noise that a rebuild brings: setup +10 ps and
-# hold +5 ps, and port registers within 40 ps of the mean clock arrival.
-# ECO_GOALS_CORRUPT=setup asks for 1 ns more setup slack, a bad input on
-# which the check must fail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/eco_lib.tcl
@@ -22,6 +12,10 @@ set mode $::env(ECO_MODE)
 if {$mode ni {func shift}} {
   utl::error FLW 1001 "ECO goals: ECO_MODE must be func or shift, not '$mode'"
 }
+
+# Guard band over the command's limits for the noise of a rebuild
+# ECO_GOALS_CORRUPT=setup asks for 1 ns more setup slack, a bad input on
+# which the check must fail.
 set setup_goal 10.0
 set hold_goal 5.0
 set skew_goal 40.0
@@ -32,6 +26,8 @@ if {[info exists ::env(ECO_GOALS_CORRUPT)] && $::env(ECO_GOALS_CORRUPT) ne ""} {
   set setup_goal 1000.0
 }
 
+# A one-corner session already puts the budgets at the command's
+# references, unless the database carries older ones.
 eco_load_routed 6_final constraints/$::env(DESIGN_NAME)/$mode.sdc
 shift_to_command_budgets $corner $corner
 
@@ -51,7 +47,7 @@ foreach {side goal_ps kind} [list max $setup_goal setup min $hold_goal hold] {
   if {$mode eq "shift" && $side eq "max"} {
     continue
   }
-  # One path of each group, sorted, so that the first is the worst of all
+  # Worst path over all groups
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
   if {$path eq ""} {
     utl::error FLW 1005 "ECO goals: no $kind path at $corner in $mode"
@@ -71,8 +67,7 @@ foreach cell [concat [get_fanout -from $ports -endpoints_only -only_cells] [get_
     dict set port_pins [get_full_name $pin] 1
   }
 }
-# Shift mode's own bound is 5% of the 10 ns scan period, far above the
-# goal, so the goal holds in functional mode.
+# Functional mode only, since shift mode's bound is 5% of its 10 ns period
 if {$mode eq "shift"} {
   set clocks {}
 } else {

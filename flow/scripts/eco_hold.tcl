@@ -1,24 +1,12 @@
 # Routed slew, setup and hold repair after the threshold swaps
-#
-# The swaps change only buffers that drive a short path's next pin alone,
-# and the tile's shortest paths run from a flop's QN straight into the
-# next scan flop's SI, with no buffer to swap. A threshold swap is also too
-# weak for a long net such as the scan enable's, whose SE pins sign-off
-# read at 332 ps against 320 on one build, or for rs_ready's fan-out to the
-# result register (+6.6 ps of setup at SS on the same build). The drivers
-# that the SPEF shows over the slew limit are upsized, since the flow's
-# slew repair reads wire load models on a routed database (a first version
-# with it left the test enable's SE pins at 407 ps), and the flow's setup
-# repair runs on every violator; then, where hold is still
-# under the margin, the flow's hold repair adds delay cells. The port
-# budgets sit at the command's references throughout, and the changed nets
-# are routed again. Reads 6_1_fill.odb with the swaps' SPEF (6_0_eco.spef,
-# since the swaps change no wire) and writes 6_1_fill.odb and .sdc again.
 
+# The swaps change no wire, so their SPEF (6_0_eco) still holds
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/eco_lib.tcl
 eco_load_routed 6_1_fill "" 6_0_eco
 set_thread_count $::env(NUM_CORES)
+
+# Port budgets at the command's references
 source flow/scripts/port_budgets.tcl
 set budget_changes [shift_to_command_budgets slow fast]
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
@@ -37,8 +25,19 @@ set worst [get_property $path slack]
 set before [eco_cell_states]
 remove_fillers
 global_route -start_incremental
+
+# Slew and setup
+# Threshold swaps cannot mend the tile's shortest paths (a flop's QN straight
+# into the next SI, with no buffer to swap) or long nets such as the scan
+# enable (SE pins at 332 ps against 320 on one build) and rs_ready's fan-out
+# to the result register (+6.6 ps of setup at SS on the same build). We
+# upsize the slew drivers from the SPEF because the flow's slew repair reads
+# wire load models on a routed database (a first version with it left the
+# test enable's SE pins at 407 ps).
 eco_upsize_slew_drivers 304.0
 repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Hold, with delay cells, only where still under the margin
 if {$worst >= $hold_margin} {
   utl::info FLW 984 [format "Hold ECO: worst hold %.1f ps, at least %.1f, no hold repair" $worst $hold_margin]
 } else {
@@ -51,5 +50,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 restore_port_budgets $budget_changes
+
+# Route the changed nets again
 eco_route_changes $before [dict create] hold
 eco_write

@@ -1,10 +1,9 @@
 # Steps shared by the routed ECOs
 
-# The routed database NAME.odb with the mode's constraints, read afresh on
-# the built clock tree, and NAME.spef (or the SPEF named) at each corner of
-# the session. The stage's own SDC is not read: OpenSTA keeps the first
-# reference pin that a port budget gets, so its budgets would count from
-# the register picked when the tree was built.
+# Routed database with fresh mode constraints and SPEF at every corner
+# The stage's own SDC is not read because OpenSTA keeps the first reference
+# pin that a port budget gets. Its budgets would count from the register
+# picked when the tree was built.
 proc eco_load_routed {name {sdc ""} {spef ""}} {
   if {$sdc eq ""} {
     set sdc $::env(FLOW_SDC)
@@ -30,8 +29,7 @@ proc eco_cell_states {} {
   return $states
 }
 
-# Cells added or changed since the states given are legalised while the
-# others are locked, so that only they move; returns them
+# Legalise the changed cells around the locked others
 proc eco_legalize {before} {
   set changed {}
   set locked {}
@@ -52,11 +50,8 @@ proc eco_legalize {before} {
   return $changed
 }
 
-# Closing steps of a routed ECO: cells added or changed since the states
-# given are legalised around the locked others, every net that they or
-# the edits touched loses its wires, and global and detailed routing run
-# incrementally before the filler goes back. touched is a dict of net
-# names; global_route -start_incremental must have run before the edits.
+# Legalise, reroute the touched nets and refill
+# The caller must run global_route -start_incremental before its edits.
 proc eco_route_changes {before touched report} {
   set block [ord::get_db_block]
   set changed [eco_legalize $before]
@@ -103,17 +98,13 @@ proc eco_route_changes {before touched report} {
   global_connect
 }
 
-# The database and its constraints for the flow's final report and GDS
+# Database and SDC for the final report and GDS
 proc eco_write {} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 }
 
-# Drivers of nets whose loads see more slew than the limit (ps), as the
-# loaded parasitics give it, become stronger buffers or inverters of their
-# threshold flavour, one step a round for up to three rounds (a delay cell
-# becomes the smallest buffer first); other cells are reported. Returns
-# the number of steps. The caller legalises and routes the changes.
+# Upsize slew-limit drivers, one step a round for up to three rounds
 proc eco_upsize_slew_drivers {limit} {
   set resized 0
   for {set round 0} {$round < 3} {incr round} {
@@ -126,8 +117,7 @@ proc eco_upsize_slew_drivers {limit} {
   return $resized
 }
 
-# Nets with one driver whose loads see more slew than the limit (ps), as
-# the loaded parasitics give it: net, driving cell and worst load slew
+# Single-driver nets over the slew limit in ps, with driver and worst slew
 proc eco_slew_violators {limit} {
   set found {}
   foreach net [get_nets *] {
@@ -155,10 +145,9 @@ proc eco_upsize_slew_step {limit} {
   foreach violator [eco_slew_violators $limit] {
     lassign $violator net cell worst
     set master [get_property $cell ref_name]
-    # A delay cell has a buffer's function and a weak output: the first
-    # step is the smallest buffer of its flavour. On one build the flow's
-    # repair had put HB1xp67 on the test enable's branch to eight clock
-    # gates, whose SE pins sign-off read at 407 ps against 320.
+    # A delay cell becomes the smallest buffer of its flavour first. On one
+    # build the flow's repair had put HB1xp67 on the test enable's branch to
+    # eight clock gates, and sign-off read their SE pins at 407 ps against 320.
     if {[regexp {^HB\dxp67_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
       set master_next [get_lib_cells */BUFx2_ASAP7_75t_$flavour]
       replace_cell $cell $master_next

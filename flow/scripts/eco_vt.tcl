@@ -1,22 +1,14 @@
-# Threshold-swap ECO on a routed database
-#
-# Mends slew, hold and setup misses by swapping cells between threshold
-# flavours, which share their footprint, so no cell moves and no wire
-# changes: a driver over the slew limit becomes its SLVT twin, a buffer on a
-# path short of hold its next slower twin (SLVT to LVT to RVT), and a buffer
-# on a path short of setup its next faster twin while the path keeps its
-# hold margin. Reads
-# 6_0_eco.odb with its SDC and SPEF in the ECO variant's results folder and
-# writes 6_1_fill.odb there, for the flow's final report and GDS steps.
+# Threshold-swap ECO on the routed tile
 
+# Flavours share a footprint, so a swap moves no cell and no wire
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/eco_lib.tcl
 eco_load_routed 6_0_eco
 source flow/scripts/port_budgets.tcl
 set budget_changes [shift_to_command_budgets slow fast]
 
-# The libraries' max_transition is 320 ps; swaps aim 5% inside it, and
-# 7 ps inside hold and 12 ps inside setup, 2 ps over the closure goals.
+# Slew 5% inside the libraries' 320 ps max_transition, hold and setup
+# 2 ps over the closure goals
 set slew_limit 304.0
 set hold_margin 7.0
 set setup_margin 12.0
@@ -69,7 +61,7 @@ foreach violator [eco_slew_violators $slew_limit] {
 }
 
 # Hold: slower buffers on each short path, one step at a time
-# Path ends die with the first swap, so the endpoints are kept by name.
+# Path objects go stale after the first swap, so endpoints are kept by name.
 set slower {SL L L R}
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_margin] {
@@ -106,8 +98,8 @@ foreach name $endpoints {
 
 # Setup: faster buffers on each long path, while its hold keeps the margin
 # Hold repair before routing can leave delay cells on an input path that the
-# routed clock no longer needs: on the tile's second build, two HB4 cells
-# held pr_data[88] at -35.8 ps setup and +47.8 ps hold.
+# routed clock no longer needs. On the tile's second build two HB4 cells held
+# pr_data[88] at -35.8 ps setup and +47.8 ps hold.
 set faster {R L L SL}
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {

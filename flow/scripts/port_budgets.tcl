@@ -1,4 +1,4 @@
-# Port budgets of the SDC's reference registers, as the flow reads and moves them
+# Port budget helpers
 
 proc port_budgets {} {
   set file $::env(OBJECTS_DIR)/port_margin.sdc
@@ -35,19 +35,16 @@ proc restore_port_budgets {changes} {
 }
 
 # Port budgets as the command reads them
-# The command times each corner in a session of its own, where the SDC's
-# at_mean_arrival picks the register nearest the mean arrival at that
-# corner. A session with both corners loaded picks one register for both,
-# which put the head pointer's input path 14 ps off the command's on the
-# routed fifth pass. While the repairs run, each budget moves by the
-# difference in clock arrival between the session's reference and the
-# command's, at the corner that binds it: late budgets at the slow corner,
-# early ones at the fast corner.
+# The command times each corner in its own session, where at_mean_arrival
+# picks the register nearest the mean arrival at that corner. With both
+# corners loaded one register serves both, which put the head pointer's
+# input path 14 ps off the command's on the routed fifth pass. During the
+# repairs each budget moves by the arrival difference between the two
+# references, at the slow corner for late budgets and the fast for early.
 
-# A stage that reads its SDC as the flow wrote it out has no helper
-# procedures, since write_sdc drops the source line: the global-route
-# stage stopped on ::clock_arrival::measure. The sign-off command's helper
-# is read here then, as the mode SDCs read it.
+# write_sdc drops the line that sources the sign-off helper, so a stage that
+# reads the written SDC lacks ::clock_arrival::measure (global route stopped
+# on it). The helper is sourced here as the mode SDCs do.
 if {[info commands ::clock_arrival::measure] eq ""} {
   source /opt/signoff/sdc.tcl
 }
@@ -82,8 +79,7 @@ proc command_reference {clock corner} {
   return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
 }
 
-# Moves every port budget with a reference pin to the command's reading;
-# returns what to restore
+# Move referenced budgets to the command's reading, return the originals
 proc shift_to_command_budgets {slow fast} {
   set budgets [port_budgets]
   set shifts [dict create]

@@ -1,5 +1,5 @@
-# Clock wire estimate for the tree builder
+# Clock wire RC for the tree builder
 # The platform's clock wire resistance is the mean over all layers, about
-# 2.7 times M5's; the trunks are routed on M4 and M5, so buffers placed
-# for the stock value stand too close and the insertion grows.
+# 2.7 times M5's. Our trunks run on M4 and M5, and with the stock value the
+# buffers are placed too close together and the insertion delay grows.
 set_wire_rc -clock -layer M5

@@ -1,4 +1,4 @@
-# Placement summary: slack at each corner, area, cell mix and scan chains
+# Placement summary
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -1,8 +1,8 @@
 # Scan insertion by odb: flop swap after the floorplan, chains after placement
 
-# The scan twin of a plain rising-edge flop: DFFHQNx2_ASAP7_75t_L gives
-# SDFHx2_ASAP7_75t_L, or "" for any other cell. SDFH has only QN, like the
-# flops that it replaces, so each chain inverts at every stage.
+# Scan twin of a plain flop (DFFHQNx2_ASAP7_75t_L to SDFHx2_ASAP7_75t_L)
+# SDFH has only QN like the flops it replaces, so every chain inverts at
+# each stage.
 proc scan_twin {master} {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} {
     return ""
@@ -28,8 +28,8 @@ proc scan_is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-# Swap every plain flop for its scan twin, keeping its name and connections.
-# SE goes to scan_en; SI stays open until the chains are stitched.
+# Swap plain flops for scan twins, names and nets kept
+# SI stays open until the chains are stitched.
 proc scan_swap {} {
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm scan_en] getNet]
@@ -110,8 +110,7 @@ proc scan_domain_flops {clock_port} {
   return $flops
 }
 
-# Order flops along a serpentine through bands (band um wide) that run
-# along x or y, so that chain neighbours sit close together.
+# Serpentine order through bands (band um wide) along x or y
 proc scan_serpentine {flops along band} {
   set band [expr {round($band * [[ord::get_db_block] getDefUnits])}]
   set keyed {}
@@ -153,8 +152,7 @@ proc scan_split {ordered count} {
   return $pieces
 }
 
-# Link flops from a source net: each SI takes the previous flop's QN.
-# Returns the net of the last QN.
+# Chain flops from a source net, returning the last QN net
 proc scan_link {source flops} {
   set net $source
   foreach inst $flops {

@@ -1,4 +1,4 @@
-# Scan flops in place of plain ones, ahead of the power grid and placement
+# Scan flop swap before the power grid
 
 source flow/scripts/scan.tcl
 scan_swap

@@ -1,8 +1,4 @@
-# Supply feed points for sign-off's IR run, written as the [power] table to
-# supply_sources.toml beside the floorplan
-#   tile: where the top's M6 straps cross the tile's M5 straps
-#   top: where the parent's M8 straps cross the top's M7 straps
-# Runs in the flow's environment on the level's floorplan.
+# Supply feed points for the sign-off IR run
 
 source flow/plan.tcl
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
@@ -39,6 +35,8 @@ proc m6_centres {net} {
   return $centres
 }
 
+# The tile is fed where the top's M6 straps cross its M5 straps, the top
+# where the parent's M8 straps cross its M7 straps
 if {$::env(DESIGN_NAME) eq "tsm_tile"} {
   set layer M5
 } else {

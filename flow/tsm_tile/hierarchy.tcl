@@ -1,3 +1,3 @@
-# Each multiplier lane stays a block of its own; smaller modules are
-# flattened into their parents, so constants at their ports fold away.
+# Multiplier lanes kept as blocks
+# Smaller modules are flattened so that constants at their ports fold away.
 setattr -mod -set keep_hierarchy 1 tile_lane*

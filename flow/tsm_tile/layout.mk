@@ -1,5 +1,5 @@
-# Match tile: settings of the stages after placement. They go on the flow's
-# command line, so that a change here reruns only those stages.
+# Tile settings after placement
+# These go on the flow's command line, so a change reruns only their stage.
 
 # Clock tree
 tsm_tile_cts = PRE_CTS_TCL=flow/scripts/pre_cts.tcl

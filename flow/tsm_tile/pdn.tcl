@@ -1,4 +1,4 @@
-# Tile supply grid: M1 and M2 rails, M5 straps that are its supply pins
+# Tile supply grid, with the M5 straps as supply pins
 
 global plan
 source flow/plan.tcl

@@ -1,4 +1,4 @@
-# Tile chains: two, by location, all on clk
+# Two tile scan chains on clk, by location
 
 source flow/scripts/scan.tcl
 

@@ -1,5 +1,6 @@
-# The tile is a hard macro here. Its blackboxed instances carry the tile's
-# elaborated parameters, which the flow's Verilog reader refuses, so they go.
+# Tile blackbox without parameters
+# The flow's Verilog reader refuses the elaborated parameters that the
+# blackboxed tile instances carry.
 set names {}
 foreach {match name} [regexp -all -inline {parameter \\(\S+)} [tee -q -s result.string dump t:tsm_tile]] {
   dict set names $name 1

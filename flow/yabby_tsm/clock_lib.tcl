@@ -1,8 +1,6 @@
-# Clock procedures of the top, shared by the clock-tree step (post_cts.tcl)
-# and the routed ECO (eco.tcl)
+# Top clock procedures
 
-# Whether a clock net is reached from the port through buffers and
-# inverters only, never through a clock gate, with the clock upright
+# Clock net reached upright from the port through buffers and inverters only
 proc ungated_from_port {net port} {
   set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -42,8 +40,7 @@ proc ungated_from_port {net port} {
   return 0
 }
 
-# A clock buffer of master ::clock_buffer at x y (DBU), driven by the net
-# input, driving the iterms in output from a new clock net NAME_net
+# Clock buffer at x y (DBU) from net input onto the iterms in output
 proc add_clock_buffer {name input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $::clock_buffer $name]
   $inst setLocation $x $y
@@ -74,9 +71,9 @@ proc leaf_driver {net} {
   return "NULL"
 }
 
-# Registers on the data ports' paths, as timing cells: the fan-out of the
-# data inputs and the fan-in of the outputs, scan, test and reset ports left
-# out; clock gates, SRAMs and tiles are no port registers here
+# Registers on the data ports' paths, as timing cells
+# Scan, test and reset ports are left out, and clock gates, SRAMs and tiles
+# do not count as port registers.
 proc port_register_cells {} {
   set data_ports {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
@@ -116,24 +113,21 @@ proc port_registers {} {
 }
 
 # Leaf nets within reach of their buffer
-# The tree builder clusters sinks by count and capacitance, and on the fourth
+# The tree builder clusters sinks by count and capacitance. On the fourth
 # pass a leaf of u_distrib's gated east clock reached 104 um from its buffer
-# after the tree step (111 um routed), where sign-off measured 122 ps of
-# clock slew at TT against 60 ps. A leaf net, one whose loads are all
-# registers, clock gates or SRAMs (the tree's dummy loads aside), with a
-# load farther than max_reach um from its buffer is split in two by position
-# (two-means on the loads' positions): the half nearer the buffer keeps it
-# where the tree builder put it, and the other half gets a copy of it, fed
-# from the same net and placed at that half's centre. Halves still out of
-# reach are split again, up to three levels. With nets given, only those are
-# looked at. Returns the number of buffers added; cells are left for the
-# caller to legalize.
-# A first version also moved each kept buffer to its half's centre, and was
-# run again after the port registers' moves, where it put a buffer 100 um
-# away beside two moved port registers: on the fifth pass's first tree step
-# they came out about 150 ps late. Fed from the leaf's own net instead of
-# the net ahead of it, the copies left the worst port register 16 ps further
-# from the mean on a trial on the fourth pass's tree.
+# after the tree step (111 um routed), and sign-off measured 122 ps of clock
+# slew at TT against 60 ps. A leaf net (loads all registers, clock gates or
+# SRAMs, dummy loads aside) with a load beyond max_reach um is split in two
+# by two-means on the load positions. The half nearer the buffer keeps it in
+# place, and the other half gets a copy fed from the buffer's input net and
+# placed at that half's centre. Halves still out of reach are split again,
+# up to three levels. The caller legalizes the new buffers.
+# A first version also moved each kept buffer to its half's centre and ran
+# again after the port register moves. It put a buffer 100 um away beside
+# two moved port registers, which came out about 150 ps late on the fifth
+# pass's first tree step. Copies fed from the leaf's own net instead of the
+# net ahead of it left the worst port register 16 ps further from the mean
+# on a trial on the fourth pass's tree.
 proc load_position {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -192,8 +186,8 @@ proc split_leaf {buffer loads reach depth} {
   if {$depth >= 3 || [llength $loads] < 2} {
     return 0
   }
-  # Two-means from the load farthest from the centre and the one farthest
-  # from that
+  # Two-means seeded with the load farthest from the centre and the load
+  # farthest from that one
   set first [farthest_from $cx $cy $points]
   set second [farthest_from {*}$first $points]
   set centres [list $first $second]

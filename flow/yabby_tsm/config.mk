@@ -19,12 +19,12 @@ export VERILOG_FILES = rtl/lib/tsm_pkg.sv $(filter-out rtl/lib/tsm_pkg.sv,$(wild
 export SYNTH_BLACKBOXES = tsm_tile
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = flow/yabby_tsm/blackbox.tcl
-# Functional constraints, scan_en and test_mode held low. Left free, the
-# registers' clock spread turned them into 4,200 hold misses at the tree;
-# scan_chains.tcl builds their buffer trees instead.
+# Functional constraints with scan_en and test_mode held low
+# Left free, the registers' clock spread turned them into 4,200 hold misses
+# at the tree. Their buffer trees are built in scan_chains.tcl instead.
 export SDC_FILE = constraints/yabby_tsm/func.sdc
 
-# Repairs aim 15% under the Liberty slew limit, as in the tile
+# Repairs aim 15% under the Liberty slew limit
 export SLEW_MARGIN = 15
 
 # Floorplan and placement, kept apart so that a change there does not

@@ -1,12 +1,4 @@
 # Routed clock, slew and timing ECO of the top, after the threshold swaps
-#
-# Every edit is chosen from the database loaded here, by timing queries
-# with the port budgets moved to the command's references. Port registers
-# off the mean clock arrival move to a leaf near the mean, leaves that then
-# reach too far are split, and the flow's slew, hold and setup repairs run
-# with a guard band over the closure goals. Reads 6_0_eco.odb and .spef in
-# the variant's results folder and writes 6_1_fill.odb and .sdc there, for
-# the flow's final report and GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/eco_lib.tcl
@@ -14,6 +6,8 @@ eco_load_routed 6_0_eco
 set_thread_count $::env(NUM_CORES)
 source flow/yabby_tsm/clock_lib.tcl
 source flow/yabby_tsm/grt.tcl
+
+# Port budgets at the command's references
 source flow/scripts/port_budgets.tcl
 set budget_changes [shift_to_command_budgets slow fast]
 
@@ -44,15 +38,13 @@ remove_fillers
 global_route -start_incremental
 
 # Port registers off the mean
-# The command counts as port registers those on any port's paths, scan
-# and reset ports included, and takes each clock pin's arrival midway
-# between early and late at each corner against the mean of all registers
-# (clock_arrival in the SDC helper). A register of clk more than
-# skew_target off at either corner moves to the leaf within reach that
-# comes from the same clock gate (or the port) with the same sense and
-# whose registers sit nearest the mean, if that is within leaf_target.
-# The port stage keeps the clock of its own that the tree step gave it for
-# the output budgets.
+# The command counts the registers on any port's paths, scan and reset
+# ports included, and compares each clock pin's arrival (midway between
+# early and late) at each corner with the mean of all registers. A clk
+# register more than skew_target off at either corner moves to the leaf
+# within reach that comes from the same clock gate (or the port) with the
+# same sense and sits nearest the mean, if within leaf_target. The port
+# stage keeps the clock that the tree step gave it for the output budgets.
 lassign [::clock_arrival::measure clk] clock_name arrivals means
 set ports [concat [all_inputs -no_clocks] [all_outputs]]
 set port_pins [dict create]
@@ -91,8 +83,8 @@ proc mean_offsets {list} {
   return [list $slow $fast]
 }
 
-# The driver that a clock net comes from through buffers and inverters,
-# with the number of inversions: "instance/parity" or "port/parity"
+# Root of a clock net through buffers and inverters, as instance/parity or
+# port/parity
 proc clock_root {net} {
   set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -123,8 +115,8 @@ proc root_of {net} {
   return [dict get $::roots $name]
 }
 
-# The leaf of the register's root, other than its own, nearest the mean
-# within the reach given; "" if none is within leaf_target
+# Other leaf of the same root nearest the mean within the reach, or none
+# within leaf_target
 proc leaf_near_mean {inst net limit} {
   lassign [$inst getLocation] x y
   set root [root_of $net]
@@ -153,10 +145,10 @@ proc leaf_near_mean {inst net limit} {
   return [list $best $best_off]
 }
 
-# Only leaves within 30 um: in a trial with a second reach of 60 um the
-# reset synchronizer moved to a leaf whose registers sat 21 ps off the
-# mean and came out 47 ps late at FF, since its new clock wire is not in
-# the leaf's own arrivals.
+# Only leaves within 30 um
+# In a trial with a second reach of 60 um the reset synchronizer moved to a
+# leaf whose registers sat 21 ps off the mean and came out 47 ps late at FF,
+# because its new clock wire is not in the leaf's arrivals.
 set moved 0
 set moved_insts [dict create]
 set stayed {}
@@ -176,9 +168,9 @@ foreach register $registers {
     lappend stayed $inst
     continue
   }
-  # Registers of the same module on the leaf move with it, up to eight,
-  # so that paths among them keep their skew: moving two stages of the
-  # reset synchronizer without the middle one cost 80 ps of hold.
+  # Up to eight registers of the same module on the leaf move together to
+  # keep the skew between them. Moving two reset synchronizer stages without
+  # the middle one cost 80 ps of hold.
   set module [string range $name 0 [expr {[string last / $name] - 1}]]
   set group {}
   foreach iterm [$net getITerms] {
@@ -221,10 +213,10 @@ proc register_offsets {insts} {
 }
 
 # Late registers behind a clock gate
-# A gated leaf offers no other leaf to move to. Where every port register
-# behind the gate would still sit within skew_target, the gate's clock
-# input moves to the net ahead of the buffer that drives it, which takes
-# its whole tree one buffer delay earlier, up to two buffers.
+# A gated leaf has no other leaf to move to. Where every port register
+# behind the gate would stay within skew_target, the gate's clock input
+# moves ahead of the buffer that drives it, which takes its whole tree one
+# buffer delay earlier (two buffers at most).
 proc gate_of {net} {
   set root [root_of $net]
   set name [string range $root 0 [expr {[string last / $root] - 1}]]
@@ -284,9 +276,9 @@ dict for {gate_name gate} $gates {
 }
 
 # Early registers without a leaf near the mean
-# They get clock buffers of their own, fed from their leaf and placed
-# among them, one after another until they sit within half of skew_target
-# of the mean, up to three.
+# They get their own clock buffers, fed from their leaf and placed among
+# them, up to three in a row until they sit within half of skew_target of
+# the mean.
 set offsets [register_offsets $stayed]
 set early_groups [dict create]
 foreach inst $stayed {
@@ -343,10 +335,10 @@ if {[llength $clock_nets] > 0} {
 
 # Slew, hold and setup
 # The flow's slew repair reads wire load models on a routed database
-# (EST-0027), not the SPEF, and in a trial it put 45 buffers on long result
-# wires that then read up to 700 ps of slew once routed. The drivers that
-# the SPEF shows over the limit are upsized instead. The timing repairs
-# read the new nets without wires too.
+# (EST-0027), not the SPEF. In a trial it put 45 buffers on long result
+# wires that then read up to 700 ps of slew once routed, so the drivers
+# over the limit in the SPEF are upsized instead. The timing repairs also
+# see the new nets without wires.
 eco_upsize_slew_drivers 304.0
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
@@ -355,14 +347,13 @@ set_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin -verbose
 
 # Hold left under the margin
-# The repair gives up on an endpoint whose setup slack, as it estimates
-# it, would fall under the setup margin: in a trial the head pointer's
-# input path from mt_ready stayed at -5.0 ps of hold at FF. Such an
-# endpoint gets one SLVT buffer ahead of its pin where the SPEF-based
-# setup slack keeps 12 ps over the setup goal for it: on the top signed
-# off at ea52a77, a BUFx2 there cost 12.3 ps of setup at SS and gave 8.0 ps
-# of hold at FF in SLVT, 17.8 and 9.4 ps in LVT. The threshold swaps of
-# the next stage trim it.
+# The repair gives up on an endpoint whose estimated setup slack would fall
+# under the setup margin (in a trial the head pointer's input path from
+# mt_ready stayed at -5.0 ps of hold at FF). Such an endpoint gets one SLVT
+# buffer ahead of its pin where the SPEF setup slack keeps 12 ps over the
+# setup goal. On the top signed off at ea52a77 a BUFx2 there cost 12.3 ps
+# of setup at SS and gave 8.0 ps of hold at FF in SLVT (17.8 and 9.4 ps in
+# LVT). The threshold swaps of the next stage trim it.
 set inserted 0
 foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max $hold_margin -sort_by_slack] {

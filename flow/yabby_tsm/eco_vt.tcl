@@ -1,23 +1,6 @@
 # Threshold-swap ECO on the routed top
-#
-# Cells of one function share their footprint and pins across the kit's
-# threshold flavours, so swapping a cell for its twin moves no cell and
-# changes no wire. As in the tile's ECO (flow/scripts/eco_vt.tcl): a driver
-# over the slew limit becomes its SLVT twin; a cell on a path short of hold
-# its next slower twin (SLVT to LVT to RVT); a cell on a path short of setup
-# its next faster twin. Unlike the tile's, which swaps only buffers that
-# drive the path's next pin alone, every cell on the path may swap, flops
-# included, since the top's short paths run from a register through one
-# gate, or from an input port through its buffer and two gates; a swap
-# stands only if no data pin of the cell falls below 0 of setup slack or
-# the hold margin of hold slack (or, if already below, gets worse), at both
-# corners; and endpoints may be ports. The script of the tile is left as it is, since its ECO and views
-# are signed off.
-#
-# Reads 6_0_eco.odb with its SDC and SPEF in the ECO variant's results
-# folder, with the port budgets set again on the routed clock (func.sdc),
-# and writes 6_1_fill.odb there, for the flow's final report and GDS steps.
 
+# Flavours share footprint and pins, so a swap moves no cell and no wire
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/eco_lib.tcl
 eco_load_routed 6_0_eco
@@ -65,6 +48,10 @@ proc worst_path {name side} {
 }
 
 # Cells that drive a point of the path, in path order
+# Unlike the tile's ECO, every cell on the path may swap, flops included,
+# because the top's short paths run from a register through one gate or
+# from an input port through its buffer and two gates. The tile's script
+# stays as it is because its ECO and views are signed off.
 proc path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
@@ -77,8 +64,7 @@ proc path_cells {path} {
   return $cells
 }
 
-# Setup and hold slack at each data pin of the cell (clock pins left out),
-# in ps; a pin with no timed path reads INF
+# Setup and hold slack of each data pin in ps, INF where untimed
 proc pin_slacks {cell} {
   set slacks {}
   foreach pin [get_pins -of_objects $cell] {
@@ -96,9 +82,9 @@ proc below {value floor} {
   return [expr {$value ne "INF" && $value < $floor}]
 }
 
-# Swaps cell to lib_cell; the swap stands if no data pin of the cell falls
-# below a floor that it was above (setup 0, hold the hold margin) and no pin
-# already below one gets worse, else the cell is put back
+# Swap cell to lib_cell and keep it only if no data pin falls below a floor
+# that it was above (setup 0, hold the hold margin) and no pin already below
+# one gets worse, at both corners
 proc try_swap {cell lib_cell} {
   set before [pin_slacks $cell]
   set original [get_lib_cells -of_objects $cell]
@@ -133,10 +119,9 @@ foreach violator [eco_slew_violators $slew_limit] {
   }
 }
 
-# Swaps along the worst path to each endpoint within margin of side (min
-# for hold, max for setup), one cell and one flavour step at a time, up to
-# rounds swaps an endpoint; steps maps each flavour to the next one that
-# way, and the last flavour in it has none. Returns the number of swaps.
+# Swaps along the worst path to each endpoint within margin, ports included
+# One cell and one flavour step at a time, up to rounds swaps an endpoint.
+# steps maps each flavour to the next one in that direction.
 proc swap_paths {side margin steps rounds kind found_id swap_id} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {

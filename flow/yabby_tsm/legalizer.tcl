@@ -1,13 +1,12 @@
-# Legalization at the top, after every step that adds cells
-#
-# Buffers that repair puts over a tile can lie 31 um from the nearest row,
-# beyond the legalizer's default reach of 500 sites (27 um), so it may move
-# cells up to 65 um. Port buffers, tie cells and repair buffers at the mt_
-# ports or inside the port-stage box are made after the box's members were
-# chosen; they join it first, or the legalizer has no room for them there.
-# So do cells that global placement left over the last tile, east of the
-# box and level with it: the nearest rows outside the box lie beyond the
-# legalizer's reach (the mt_valid and mt_last gates on the fourth pass).
+# Top legalization after every step that adds cells
+
+# Late cells join the port-stage region
+# Port buffers, tie cells and repair buffers at the mt_ ports or inside the
+# port-stage box are made after its members were chosen, and the legalizer
+# has no room for them there unless they join first. So do cells that
+# global placement left over the last tile, east of the box and level with
+# it, because the nearest rows outside the box are beyond the legalizer's
+# reach (the mt_valid and mt_last gates on the fourth pass).
 
 proc join_port_stage {} {
   set block [ord::get_db_block]
@@ -57,6 +56,10 @@ proc leave_port_stage {} {
   }
 }
 
+# Legalizer and check wrappers
+# Buffers that repair puts over a tile can lie 31 um from the nearest row,
+# beyond the legalizer's default reach of 500 sites (27 um), so cells may
+# move up to 65 um.
 if {[info commands ::detailed_placement_default] eq ""} {
   rename ::detailed_placement ::detailed_placement_default
   proc ::detailed_placement {args} {

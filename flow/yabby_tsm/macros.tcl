@@ -1,4 +1,4 @@
-# Macro placement: the tiles in one row, the SRAMs upright in the centre
+# Top macro placement
 
 global plan dbu
 source flow/plan.tcl
@@ -90,7 +90,7 @@ foreach {name orientation gap} $row {
   set x [expr {[lindex $location 0] + $ram_width}]
 }
 
-# Bin indices in the feeder bands, by the mid logic: side A north, side B south
+# Bin indices by the mid logic, side A north and side B south
 set index_a [macros_of fakeram7_64x28 $plan(side_a_index)]
 set index_b [macros_of fakeram7_64x28 $plan(side_b_index)]
 require $index_a 1 "side-A bin index macro"

@@ -1,4 +1,4 @@
-# Top supply grid: M6 and M7 straps over the whole die, supply pins on M7
+# Top supply grid
 
 global plan
 source flow/plan.tcl
@@ -29,7 +29,7 @@ add_pdn_connect -grid top -layers {M5 M6}
 # The stock M6 to M7 vias stand closer than the V6 spacing rule allows.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Tiles: their M5 straps are their supply pins, joined where M6 crosses
+# Tiles, joined where M6 crosses their M5 supply pins
 define_pdn_grid -name tiles -macro -cells tsm_tile -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M5 M6}
 

@@ -1,21 +1,8 @@
 # Flow margins on the merged-track port budgets
-#
-# The flow repairs against func.sdc's port budgets with the parasitics of its
-# stage, and on the fourth pass the merged-track outputs lost their margin
-# on the way to sign-off: the worst, u_mt_stage/head to mt_data[124], read
-# +5.9 ps after the repair at global route, -24.8 ps in the flow's final
-# report and -45.9 ps at SS in sign-off; hold from mt_ready to the head
-# pointer read +9.5 ps or better at global route and -4.4 ps at FF in
-# sign-off. While the repairs below run, the merged outputs' late budget is
-# tightened by setup_margin and mt_ready's early budget by hold_margin; the
-# budgets are put back exactly as they were afterwards, so the stage's SDC
-# and every later report keep func.sdc's. The reference pin and the values
-# come from the session's own constraints (write_sdc), and a budget that
-# cannot be read there stops the step.
 
 source flow/scripts/port_budgets.tcl
 
-# Tightens the budgets; returns what to restore
+# Tighten the merged outputs' late and mt_ready's early budgets
 proc tighten_port_budgets {setup_margin hold_margin} {
   set budgets [port_budgets]
   set changes {}
@@ -39,6 +26,14 @@ proc tighten_port_budgets {setup_margin hold_margin} {
 }
 
 # Setup and hold repair of the merged-track ports with the margins
+# The flow repairs against func.sdc's budgets with its stage's parasitics,
+# and on the fourth pass the merged-track outputs lost their margin on the
+# way to sign-off. The worst, u_mt_stage/head to mt_data[124], read +5.9 ps
+# after the repair at global route, -24.8 ps in the flow's final report and
+# -45.9 ps at SS in sign-off. Hold from mt_ready to the head pointer read
+# +9.5 ps or better at global route and -4.4 ps at FF in sign-off. The
+# budgets are put back exactly afterwards, so the stage's SDC and every
+# later report keep func.sdc's.
 proc repair_port_margins {setup_margin hold_margin} {
   set shifted [shift_to_command_budgets slow fast]
   set changes [tighten_port_budgets $setup_margin $hold_margin]

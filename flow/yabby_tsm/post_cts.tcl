@@ -1,14 +1,11 @@
-# SRAM clock pins onto the register tree
-# Each SRAM joins the leaf net of the nearest flop whose clock comes from
-# the clk port through buffers and inverters only, never through a clock
-# gate, so that the SRAM sees the same ungated clock as before.
+# Top clock tree after CTS
 
 set block [ord::get_db_block]
-
-# Shared clock procedures: ungated_from_port, add_clock_buffer, output_net,
-# leaf_driver, port_registers
 source flow/yabby_tsm/clock_lib.tcl
 
+# SRAM clock pins onto the register tree
+# Each SRAM joins the leaf net of the nearest flop that the clk port reaches
+# through buffers and inverters only, so it keeps an ungated clock.
 set leaves {}
 set checked [dict create]
 foreach inst [$block getInsts] {
@@ -57,14 +54,13 @@ foreach inst_name $::sram_clock_pins {
     [expr {double($best_distance) / [$block getDefUnits]}]]
 }
 
-# Leaf nets within 50 um of their buffer (split_long_leaves in
-# clock_lib.tcl), before the tree is timed against the tiles and the port
-# stage; the trunk's detailed placement below legalizes the new buffers
+# Leaves split at 50 um before the tree is timed against the tiles
+# The trunk's detailed placement below legalizes the new buffers.
 split_long_leaves 50
 
 # Tile clock trunk
-# The tiles' clock pins hang on a spine of their own from a buffer at the
-# clk port, one buffer in each channel on the way west and east, since
+# The tiles' clock pins hang on their own spine from a buffer at the clk
+# port, with one buffer in each channel on the way west and east, because
 # cells can stand only in the channels. Each tile is fed from the channel
 # that its pins face.
 set ::clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -102,11 +98,10 @@ foreach side {west east} {
   set driver $tile_root
   foreach tile [lsort -real -index 0 $tiles] {
     lassign $tile distance x y iterm inst_name
-    # Repeaters on a long hop. The first hop runs from the port on the
-    # north edge through the centre to the nearest tile's channel, about
-    # 190 um, and on the second pass the spine buffer there saw 324 ps of
-    # slew at TT and FF. A repeater every 80 um or less, on the straight
-    # line, which for that hop lies over the centre's rows.
+    # Repeaters at most 80 um apart on the straight line of a long hop
+    # The first hop runs about 190 um from the port on the north edge over
+    # the centre's rows to the nearest tile's channel. On the second pass
+    # the spine buffer there saw 324 ps of slew at TT and FF.
     lassign [$driver getLocation] driver_x driver_y
     set hop [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     set repeaters [expr {int(ceil(double($hop) / (80 * $units))) - 1}]
@@ -124,11 +119,11 @@ foreach side {west east} {
 detailed_placement
 
 # Tiles against the registers
-# A tile's registers see its clock pin's arrival plus the tile's own
-# insertion, the mean of the clock-tree paths of its slow view. Buffers go
-# ahead of the top's tree until its mean arrival is no earlier than the
-# latest tile's registers, then ahead of each tile's tap until the tile is
-# within half a buffer's delay of the top's mean.
+# A tile's registers see its clock pin's arrival plus the tile's insertion
+# (the mean clock-tree path of its slow view). Buffers go ahead of the top's
+# tree until its mean arrival is no earlier than the latest tile's
+# registers, then ahead of each tile's tap until the tile is within half a
+# buffer delay of the top's mean.
 set view [open $::env(TILE_ABSTRACT)/tsm_tile_slow.lib]
 set text [read $view]
 close $view
@@ -142,13 +137,12 @@ foreach kind {min max} {
 }
 set ::tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
 
-# Spine-fed clocks aim this much ahead of the registers' estimated mean.
-# On the routed first pass, with sign-off's parasitics at SS, the tiles'
-# pins and the port stage came out 36 to 42 ps later against the register
-# tree than the placement estimate had them, since the unrepeated spine
-# routes slower than the estimate's M5 wires. With repeaters on its first
-# hop (third pass) the port stage, aimed 58 ps early, sat 51 ps early at
-# SS: the spine's lag is now 7 ps.
+# Spine-fed clocks aim this far ahead of the registers' estimated mean
+# The unrepeated spine routed slower than the estimate's M5 wires, and on
+# the routed first pass (sign-off parasitics at SS) the tile pins and the
+# port stage came out 36 to 42 ps later than placement estimated. With
+# repeaters on the first hop (third pass) the port stage, aimed 58 ps
+# early, sat 51 ps early at SS, which leaves a 7 ps lag.
 set ::spine_lag 7.0
 
 set ::register_pins {}
@@ -223,11 +217,10 @@ utl::info FLW 959 "$added alignment buffers ahead of the top's tree"
 
 # Port-stage clock
 # The port stage stands 200 um east of any other register outside the
-# tiles, and the tree reached it through long wires, up to 200 ps after the
-# registers' mean. The leaf buffers that clock it move onto the tile trunk's
-# spine buffer in the same channel, behind delay buffers until the stage is
-# within half a buffer's delay of the registers' mean. Tree buffers left
-# without loads are removed.
+# tiles, and the tree reached it through long wires up to 200 ps after the
+# registers' mean. Its leaf buffers move onto the tile trunk's spine buffer
+# in the same channel, behind delay buffers until the stage is within half
+# a buffer delay of the mean. Tree buffers left without loads are removed.
 set stage_pins {}
 set stage_flops [dict create]
 foreach cell [get_cells u_mt_stage/*] {
@@ -247,13 +240,13 @@ if {[llength $stage_pins] == 0} {
   utl::error FLW 961 "Port stage: no clocked register found"
 }
 
-# A leaf that also clocks registers outside the stage gives them up first:
-# on the first pass one such leaf reached 144 um west, and its clock pins saw
-# 135 ps of slew at TT once it hung on the spine. They move to the nearest
-# ungated leaf that clocks no stage register. A leaf that also drives a
-# repeater of the tree stays on the tree whole, and its stage registers move
-# to the nearest other stage leaf. The tree's dummy loads stay where they
-# are. The stage's reset copy stands beside it and joins its nearest leaf.
+# Stage leaves give up their other registers
+# On the first pass one such leaf reached 144 um west, and its clock pins
+# saw 135 ps of slew at TT once it hung on the spine. The other registers
+# move to the nearest ungated leaf that clocks no stage register. A leaf
+# that also drives a tree repeater stays on the tree, and its stage
+# registers move to the nearest other stage leaf. The tree's dummy loads
+# stay, and the stage's reset copy joins its nearest stage leaf.
 set reset_copy [sta::sta_to_db_inst [get_cells {u_mt_port_rst/rst_n_local$_DFF_P_}]]
 set leaf_loads [dict create]
 set leaf_insts [dict create]
@@ -391,10 +384,10 @@ proc mean_of {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The stage's chain of buffers scales with the corner more than the tree's
-# wires do: on the second pass, placed at the spine lag, the stage sat at the
-# port registers' mean at SS and 39 ps after it at FF (sign-off's
-# parasitics). It aims this much earlier, to sit between the two.
+# The stage's buffer chain scales with the corner more than the tree's wires
+# On the second pass, placed at the spine lag, the stage sat at the port
+# registers' mean at SS and 39 ps after it at FF (sign-off parasitics). It
+# aims this much earlier to sit between the two.
 set ::stage_lead 20.0
 set added 1
 set step 0.0
@@ -446,15 +439,10 @@ measure_clocks
 
 # Port registers near the mean
 # Sign-off holds every register on a port path within 44.4 ps of the
-# registers' mean arrival; on the first pass a reset copy sat on a leaf
-# 150 ps late. A port register of the ungated tree that is more than 20 ps
-# off moves to the nearest ungated leaf, within 50 um, whose registers
-# arrive within 10 ps of the mean. The port stage keeps its own leaves.
-# A leaf takes moved registers only up to 20 sinks while one under that
-# lies within reach: on the third pass one that had taken them drove 21
-# pins with 69.6 ps of slew at TT. Where no leaf lies within 50 um the
-# reach is 120 um: on a trial of the fourth pass, u_a_port_rst's copy of
-# the reset sat 220 ps late on a leaf of its own in a channel.
+# registers' mean arrival, and on the first pass a reset copy sat on a leaf
+# 150 ps late. A port register of the ungated tree more than 20 ps off moves
+# to the nearest ungated leaf within 50 um whose registers arrive within
+# 10 ps of the mean. The port stage keeps its own leaves.
 set port_names [port_registers]
 set leaf_totals [dict create]
 set movable {}
@@ -500,6 +488,12 @@ dict for {name totals} $leaf_totals {
   }
 }
 
+# Sink limit and reach of each try
+# A leaf takes moved registers only up to 20 sinks while a smaller one is in
+# reach (on the third pass one drove 21 pins with 69.6 ps of slew at TT).
+# With no leaf within 50 um the reach is 120 um (on a trial of the fourth
+# pass u_a_port_rst's reset copy sat 220 ps late on its own leaf in a
+# channel).
 set moved 0
 foreach entry $movable {
   lassign $entry inst value
@@ -540,11 +534,10 @@ utl::info FLW 969 "[llength $movable] port registers over 20 ps from the mean, $
 measure_clocks
 
 # Early port registers on gated leaves
-# A gated leaf offers no other leaf to move to: on the third pass
-# u_store_a/read_half[258] sat 65 ps before the mean at SS and 49 ps at FF.
-# Such a register, or one that found no leaf, gets clock buffers of its own
-# ahead of its clock pin until it is within half a buffer's delay of the
-# mean.
+# A gated leaf has no other leaf to move to (on the third pass
+# u_store_a/read_half[258] sat 65 ps before the mean at SS and 49 ps at FF).
+# Such a register, or one that found no leaf, gets its own clock buffers
+# until it is within half a buffer delay of the mean.
 set delayed 0
 foreach pin $::register_pins {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -572,12 +565,12 @@ if {$delayed > 0} {
 
 # Reset synchronizer in shift mode
 # In test mode the tester drives rst_n as data into the core synchronizer's
-# first stage, a path that the flow's functional constraints leave untimed
-# for hold. On the second pass sign-off's shift mode found hold -33.6 ps at
+# first stage, a path that the functional constraints leave untimed for
+# hold. On the second pass sign-off's shift mode found -33.6 ps of hold at
 # FF there (u_core_rst_sync/stage1, 7 endpoints at FF, the others through
-# the same net), and the flow's own parasitics -42.0 ps. Two HB4 delay cells
-# (about 34 ps each at FF and 67 ps at SS, from the Liberty tables) go ahead
-# of that D pin; functional setup there had 677 ps to spare.
+# the same net) and the flow's own parasitics -42.0 ps. Two HB4 delay cells
+# (about 34 ps each at FF and 67 ps at SS in the Liberty tables) go ahead of
+# that D pin, where functional setup had 677 ps to spare.
 set delay_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
 unset_dont_use $delay_cell
 set sync_pins {}
@@ -598,9 +591,9 @@ utl::info FLW 986 "Reset synchronizer: two delay cells ahead of [get_full_name [
 
 source flow/scripts/post_cts.tcl
 
-# Merged-track ports with margin (port_margin.tcl): the output setup and
-# mt_ready hold lost 52 ps and 14 ps between the flow's global route and
-# sign-off on the fourth pass
+# Merged-track ports with margin
+# Output setup and mt_ready hold lost 52 ps and 14 ps between the flow's
+# global route and sign-off on the fourth pass.
 source flow/yabby_tsm/port_margin.tcl
 repair_port_margins 50 15
 detailed_placement

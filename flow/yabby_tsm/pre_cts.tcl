@@ -1,9 +1,4 @@
 # SRAM and tile clock pins off the tree
-# The tree builder puts macros on a tree of their own and every clock gate
-# with them, balanced to the tiles' pins, so the gated registers ended up
-# 250 ps ahead of the others. The SRAMs' and tiles' clock pins are taken off
-# the clock net here. The SRAMs join the register tree after it is built,
-# and the tiles get a trunk of their own, timed to the registers.
 
 source flow/scripts/pre_cts.tcl
 source flow/yabby_tsm/legalizer.tcl
@@ -24,6 +19,10 @@ proc take_clock_pins {pattern pin} {
   return $taken
 }
 
+# The tree builder puts macros on their own tree with every clock gate,
+# balanced to the tiles' pins, and the gated registers ended up 250 ps ahead
+# of the others. The SRAMs rejoin the register tree after it is built, and
+# the tiles get their own trunk timed to the registers.
 set ::sram_clock_pins [take_clock_pins fakeram* clk]
 if {[llength $::sram_clock_pins] != 9} {
   utl::error FLW 950 "Expected 9 SRAM clock pins, found [llength $::sram_clock_pins]"

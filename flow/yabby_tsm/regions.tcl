@@ -1,12 +1,4 @@
 # Placement regions, made before global placement
-#
-# The merged-track port stage and its reset copy go in the north end of the
-# channel between the two easternmost tiles, the nearest standard-cell rows
-# to the mt_ pins (the last tile is flush with the east edge). One box only:
-# the legalizer's region check rejected cells of a two-box region that lay
-# inside its boxes. It is 77 um tall, half the channel: at 38.5 um the
-# second pass's stage, with the test-control tree's buffers and the port
-# buffers that join it, had 1,493 members and left a port buffer unplaced.
 
 global plan
 source flow/plan.tcl
@@ -22,6 +14,14 @@ proc tile_box {name} {
   return [$inst getBBox]
 }
 
+# Port-stage box
+# The merged-track port stage and its reset copy go in the north end of the
+# channel between the two easternmost tiles, the nearest rows to the mt_
+# pins (the last tile is flush with the east edge). One box only, because
+# the legalizer's region check rejected cells inside the boxes of a two-box
+# region. It is 77 um tall, half the channel, because at 38.5 um the second
+# pass's stage had 1,493 members with the test-control and port buffers
+# that joined it, and a port buffer was left unplaced.
 set west [tile_box u_tile6]
 set east [tile_box u_tile7]
 set x0 [$west xMax]

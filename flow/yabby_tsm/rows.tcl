@@ -1,6 +1,4 @@
-# Rows within the tile's margins, cut once the macros have been placed
-# against the full-height core: the outer rails then lie inside the die and
-# reach the straps, and top and tile rows line up.
+# Rows within the tile's margins
 
 global plan
 source flow/plan.tcl
@@ -8,6 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set margin [expr {round($plan(tile_margin_y) * $dbu)}]
+
+# Cut only after macro placement against the full-height core, so that the
+# outer rails lie inside the die and reach the straps, and top and tile
+# rows line up.
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]

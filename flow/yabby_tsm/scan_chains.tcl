@@ -1,5 +1,4 @@
-# Top chains: 0 to 15 through chain c of tile t (chain 2t + c), then top clk
-# flops, 16 through the ring_clk flops
+# Top scan chains
 
 source flow/scripts/scan.tcl
 set block [ord::get_db_block]
@@ -12,12 +11,13 @@ foreach inst [$block getInsts] {
 }
 set tiles [lsort -dictionary $tiles]
 
-# Core flops from west to east, a group for each chain, so that each group
-# lies on the side of its tile. A tile's scan inputs stay on their ports, as
-# in the RTL, since sign-off compares a macro's inputs with the synthesized
-# netlist and lists only ports as rewired. The tile's scan output feeds the
-# end of its group nearer the tile, since the resizer leaves nets driven by a
-# block's pin unbuffered, and the group's other end drives the scan port.
+# Core flops from west to east, one group per chain beside its tile
+# Chain 2t + c runs through chain c of tile t and then its group, and chain
+# 16 holds the ring_clk flops. A tile's scan inputs stay on their ports as
+# in the RTL, because sign-off compares a macro's inputs with the
+# synthesized netlist and lists only ports as rewired. The tile's scan
+# output feeds the group's end nearer the tile, because the resizer leaves
+# nets driven by a block pin unbuffered.
 set groups [scan_split [scan_serpentine [scan_domain_flops clk] y 2.0] 16]
 for {set chain 0} {$chain < 16} {incr chain} {
   set tile [$block findInst [lindex $tiles [expr {$chain / 2}]]]
@@ -44,19 +44,10 @@ scan_report [concat $groups [list $ring]]
 
 # Test-control trees
 # The flow's SDC holds scan_en and test_mode low, so buffer_ports skips them
-# and no repair step buffers their nets (scan_en reaches every scan flop; on
+# and no repair buffers their nets (scan_en reaches every scan flop, and on
 # the first pass it had no buffer and 225 ns of slew). Each gets a buffer at
 # its pin here, and one repair with both freed builds the trees behind it.
-# The repair only resized that buffer until a fanout limit was set; the limit
-# holds for this step alone, since the next stage reads the SDC again.
-# Buffers that split another net for the fanout limit come out again: on
-# the second pass the limit reached all nets, and 666 buffers split 155 of
-# them, among them the port stage's head pointer, whose 127-way select then
-# missed output setup by 17 ps at SS. (Marking the other nets do-not-touch
-# for the repair stopped it with ORD-2018.) Buffers on long wires stay: on
-# the third pass they came out as well, and the scan inputs that cross the
-# die to the east tiles missed setup by 55 ps.
-# The placer's parasitics predate the stitching, and insert_buffer stops on
+# The placer's parasitics predate the stitching and insert_buffer stops on
 # them (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
 set units [$block getDefUnits]
@@ -72,8 +63,9 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 
-# The trees' roots: insert_buffer appends a number to the names given, so
-# each tree starts from the buffer that its port now drives.
+# Tree roots
+# insert_buffer appends a number to the names given, so each tree starts
+# from the buffer that its port now drives.
 set roots {}
 foreach port {scan_en test_mode} {
   set loads [[[$block findBTerm $port] getNet] getITerms]
@@ -88,6 +80,8 @@ foreach port {scan_en test_mode} {
 }
 
 # Drivers of the other nets over the fanout limit
+# The repair only resized the port buffers until a fanout limit was set. The
+# limit holds for this step alone, since the next stage reads the SDC again.
 set fanout_limit 24
 set crowded {}
 foreach net [$block getNets] {
@@ -140,6 +134,12 @@ proc new_buffers {nets existing found} {
 set tree [new_buffers $roots $existing [dict create]]
 
 # The split nets' buffers, reached from their drivers through new buffers
+# These come out again. On the second pass the limit reached all nets, and
+# 666 buffers split 155 of them, among them the port stage's head pointer,
+# whose 127-way select then missed output setup by 17 ps at SS. Marking the
+# other nets do-not-touch stopped the repair with ORD-2018. Buffers on long
+# wires stay, because when they came out as well on the third pass the scan
+# inputs that cross the die to the east tiles missed setup by 55 ps.
 set nets {}
 foreach entry $crowded {
   lassign $entry inst_name pin_name
