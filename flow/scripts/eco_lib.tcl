@@ -52,6 +52,42 @@ proc eco_legalize {before} {
   return $changed
 }
 
+# Detailed route that survives a pin without access point
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, next to a cell that legalisation put beside it (the tile's routed
+# repair on the build at 5d918e8, a scan flop's SI pin). The wires of the
+# nets named are removed and the route runs again, up to three times.
+proc eco_detailed_route {block report route_args} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${report}_drc.rpt -verbose 1 {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {- pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 1016 "ECO detailed route: no instance for pin $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} {
+        utl::error FLW 1016 "ECO detailed route: no net on pin $pin"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 1017 "ECO detailed route stopped at $pin without access point (attempt $attempt): wire of [$net getName] removed, routing again"
+    }
+  }
+}
+
 # Closing steps of a routed ECO: cells added or changed since the states
 # given are legalised around the locked others, every net that they or
 # the edits touched loses its wires, and global and detailed routing run
@@ -89,7 +125,7 @@ proc eco_route_changes {before touched report} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${report}_drc.rpt -verbose 1 {*}$route_args
+  eco_detailed_route $block $report $route_args
   set violations [detailed_route_num_drvs]
   utl::info FLW 969 "ECO detailed route: $violations violations"
   if {$violations > 0} {
