@@ -52,39 +52,58 @@ proc eco_legalize {before} {
   return $changed
 }
 
-# Detailed route that survives a pin without access point
+# Detailed route, again where it stops or leaves violations
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, next to a cell that legalisation put beside it (the tile's routed
-# repair on the build at 5d918e8, a scan flop's SI pin). The wires of the
-# nets named are removed and the route runs again, up to three times.
+# touch, next to a cell that legalisation put beside it, and the route
+# after it can leave a few shorts (the tile's routed repair on the build at
+# 5d918e8: a scan flop's SI pin, then four violations through 60
+# iterations). The wires of the nets named in the error or in the
+# violation report are removed and the route runs again, up to four times.
+proc eco_remove_wire {block name attempt reason} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 1017 "ECO detailed route, attempt $attempt: wire of $name removed ($reason)"
+}
+
 proc eco_detailed_route {block report route_args} {
-  for {set attempt 1} {1} {incr attempt} {
+  set drc $::env(REPORTS_DIR)/6_0_${report}_drc.rpt
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${report}_drc.rpt -verbose 1 {*}$route_args} message]
+    set failed [catch {detailed_route -output_drc $drc -verbose 1 {*}$route_args} message]
     set output [utl::teeStringEnd]
-    if {!$failed} {
+    if {$failed} {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+      if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+        error $message
+      }
+      foreach {- pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          utl::error FLW 1016 "ECO detailed route: no net on pin $pin"
+        }
+        eco_remove_wire $block [[$iterm getNet] getName] $attempt "$pin without access point"
+      }
+      continue
+    }
+    if {[detailed_route_num_drvs] == 0} {
       return
     }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
-      error $message
+    set file [open $drc]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    foreach net $nets {
+      eco_remove_wire $block [string range $net 4 end] $attempt "in a violation"
     }
-    foreach {- pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 1016 "ECO detailed route: no instance for pin $pin"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net eq "NULL"} {
-        utl::error FLW 1016 "ECO detailed route: no net on pin $pin"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::info FLW 1017 "ECO detailed route stopped at $pin without access point (attempt $attempt): wire of [$net getName] removed, routing again"
-    }
+  }
+  if {$failed} {
+    utl::error FLW 1018 "ECO detailed route stopped in each of four attempts: $message"
   }
 }
 
