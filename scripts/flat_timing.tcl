@@ -1,16 +1,6 @@
 # Flat timing of the top with every tile copy in place of its timing view
 
-proc fail {message} {
-  puts "FAIL: $message"
-  exit 1
-}
-
-proc need {path} {
-  if {![file exists $path]} {
-    fail "missing $path"
-  }
-  return $path
-}
+source scripts/flat_design.tcl
 
 # Settings from make flat-timing
 # TILE_OUT and TOP_OUT are the sign-off run folders of each level, with
@@ -28,78 +18,11 @@ if {![dict exists {slow SS fast FF} $corner]} {
 }
 set corner_tag [dict get {slow SS fast FF} $corner]
 
-# Cells and macros at one corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]]
-    if {[llength $files] == 0} {
-      fail "no $group $vt library at $corner_tag"
-    }
-    read_liberty [lindex $files 0]
-  }
-}
-set macros {fakeram_256x128 fakeram7_64x28}
-foreach macro $macros {
-  read_liberty [need $lib_dir/$macro.lib]
-}
-
-# Both netlists, linked flat
-set tile_netlist [need $::env(TILE_OUT)/layout/final.v]
-set top_netlist [need $::env(TOP_OUT)/layout/final.v]
-read_verilog $tile_netlist
-read_verilog $top_netlist
-link_design yabby_tsm
-
-set tiles {}
-foreach cell [get_cells -filter "ref_name == tsm_tile" *] {
-  lappend tiles [get_full_name $cell]
-}
-set tiles [lsort $tiles]
-if {[llength $tiles] != 8} {
-  fail "expected 8 tile copies, found [llength $tiles]"
-}
-
-# Parasitics of the top and of each tile copy
-# A SPEF of the wrong level would mostly find no names, so its header is
-# checked before it is read.
-proc spef_design {path} {
-  set channel [open $path]
-  set header [read $channel 4096]
-  close $channel
-  if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> design]} {
-    fail "$path has no *DESIGN line"
-  }
-  return $design
-}
-
-# Any warning from the reader means names that did not match, so it fails
-# the run. The top goes first because a D_NET read at the top replaces the
-# network already on that net, which would drop the tile side of every
-# boundary net.
-proc read_parasitics {path design args} {
-  set found [spef_design $path]
-  if {$found ne $design} {
-    fail "$path is a SPEF of $found, not $design"
-  }
-  sta::redirect_string_begin
-  set failed [catch {read_spef {*}$args $path} message]
-  set log [sta::redirect_string_end]
-  puts -nonewline $log
-  if {$failed} {
-    fail "read_spef $path: $message"
-  }
-  if {[regexp -line {^(Warning|Error).*$} $log line]} {
-    fail "read_spef $path: $line"
-  }
-}
-
-set top_spef [need $::env(TOP_OUT)/parasitics/$corner_tag.spef]
-set tile_spef [need $::env(TILE_OUT)/parasitics/$corner_tag.spef]
-read_parasitics $top_spef yabby_tsm
-foreach tile $tiles {
-  read_parasitics $tile_spef tsm_tile -path $tile
-}
+# Design and parasitics at the corner
+set tile_out $::env(TILE_OUT)
+set top_out $::env(TOP_OUT)
+read_libraries $::env(FLOW_HOME) $corner_tag
+set tiles [read_flat_design $tile_out $top_out $corner_tag]
 
 # Drivers without parasitics
 # A driver whose output is open, or whose net has no other pin, has no wire
@@ -191,79 +114,22 @@ if {[llength $wired] > 0} {
   fail "drivers with loads but no parasitics among $unannotated unannotated"
 }
 
-# Port budget reference
-# The top's own sign-off picks the reference register for its port budgets
-# without its macros, the tile and the SRAMs. Flat, the tile copies'
-# registers would pull it into a tile, so we wrap the SDC helper's register
-# list after every source to drop them and the SRAMs.
-# FLAT_CORRUPT=tile-reference leaves the wrap out and must fail.
-namespace eval ::flat {}
-set ::flat::tiles $tiles
-set ::flat::macros $macros
-
-proc ::flat::in_tile {name} {
-  foreach tile $::flat::tiles {
-    if {[string match $tile/* $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# {clock {pin corners}} without the pins inside a tile copy
-proc ::flat::top_registers {found} {
-  set kept {}
-  dict for {clock pins} $found {
-    dict for {pin corners} $pins {
-      if {![::flat::in_tile [sta::get_full_name $pin]]} {
-        dict set kept $clock $pin $corners
-      }
-    }
-  }
-  return $kept
-}
-
-proc ::flat::wrap {args} {
-  if {[info procs ::clock_arrival::latencies] eq ""} {
-    return
-  }
-  if {[string match *::flat::top_registers* [info body ::clock_arrival::latencies]]} {
-    return
-  }
-  if {[info commands ::clock_arrival::latencies_all] ne ""} {
-    rename ::clock_arrival::latencies_all ""
-  }
-  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
-  proc ::clock_arrival::latencies {{skip {}}} {
-    return [::flat::top_registers [::clock_arrival::latencies_all [concat $skip $::flat::macros]]]
-  }
-}
-
+# Port budget reference in the top
+# FLAT_CORRUPT=tile-reference leaves the tile copies' registers in the
+# choice and must fail.
 set corrupt [expr {[info exists ::env(FLAT_CORRUPT)] ? $::env(FLAT_CORRUPT) : ""}]
 if {$corrupt ni {"" tile-reference}} {
   fail "unknown FLAT_CORRUPT $corrupt"
 }
 if {$corrupt eq ""} {
-  trace add execution source leave ::flat::wrap
+  trace add execution source leave keep_reference_in_top
 } else {
   puts "FLAT_CORRUPT=$corrupt: port budget references taken over both levels"
 }
-
-# The top's constraints for the mode, with clocks propagated through both levels
-set ::clock_tree_built 1
-read_sdc [need constraints/yabby_tsm/$mode.sdc]
-set_propagated_clock [all_clocks]
-
-set references {}
-if {[array exists ::clock_arrival::chosen]} {
-  set references [lsort [array names ::clock_arrival::chosen]]
-}
-if {[llength $references] == 0} {
-  fail "no port budget reference was chosen"
-}
+set references [read_top_constraints $mode]
 foreach reference $references {
   set label [join [lrange [split $reference ,] 1 end] ,]
-  if {[::flat::in_tile $label]} {
+  if {[in_tile $label] ne ""} {
     fail "port budget reference inside a tile copy: $label"
   }
 }
@@ -290,8 +156,8 @@ set flop_hold [worst_between_flops min]
 set report [open $::env(REPORT) w]
 puts $report "Flat timing, $mode mode, $corner corner"
 puts $report "Tile copies: [join $tiles { }]"
-puts $report "Netlists: $top_netlist, $tile_netlist"
-puts $report "Parasitics: $top_spef, $tile_spef on each copy"
+puts $report "Netlists: $top_out/layout/final.v, $tile_out/layout/final.v"
+puts $report "Parasitics: $top_out/parasitics/$corner_tag.spef, $tile_out/parasitics/$corner_tag.spef on each copy"
 puts $report ""
 puts $report [format "setup WNS %.1f ps, TNS %.1f ps" $setup $setup_total]
 puts $report [format "hold WNS %.1f ps, TNS %.1f ps" $hold $hold_total]

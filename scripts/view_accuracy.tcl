@@ -1,16 +1,6 @@
 # Tile timing views against flat timing, pin by pin on every tile copy
 
-proc fail {message} {
-  puts "FAIL: $message"
-  exit 1
-}
-
-proc need {path} {
-  if {![file exists $path]} {
-    fail "missing $path"
-  }
-  return $path
-}
+source scripts/flat_design.tcl
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -39,15 +29,6 @@ proc port_group {port} {
     clk {return clk}
   }
   fail "port $port belongs to no group"
-}
-
-proc in_tile {name} {
-  foreach tile $::tiles {
-    if {[string match $tile/* $name]} {
-      return $tile
-    }
-  }
-  return ""
 }
 
 proc ps {value} {
@@ -202,47 +183,8 @@ set tile_out [setting TILE_OUT]
 set top_out [setting TOP_OUT]
 
 # Cells and macros at the corner
-set lib_dir $flow_home/platforms/asap7/lib/NLDM
-set cell_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]]
-    if {[llength $files] == 0} {
-      fail "no $group $vt library at $corner_tag"
-    }
-    lappend cell_libs [lindex $files 0]
-  }
-}
 suppress_msg 1212
-foreach lib $cell_libs {
-  read_liberty $lib
-}
-set macros {fakeram_256x128 fakeram7_64x28}
-foreach macro $macros {
-  read_liberty [need $lib_dir/$macro.lib]
-}
-
-# Parasitics, with the header and every reader warning checked
-proc read_parasitics {path design args} {
-  set channel [open [need $path]]
-  set header [read $channel 4096]
-  close $channel
-  if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> found]} {
-    fail "$path has no *DESIGN line"
-  }
-  if {$found ne $design} {
-    fail "$path is a SPEF of $found, not $design"
-  }
-  sta::redirect_string_begin
-  set failed [catch {read_spef {*}$args $path} message]
-  set log [sta::redirect_string_end]
-  if {$failed} {
-    fail "read_spef $path: $message"
-  }
-  if {[regexp -line {^(Warning|Error).*$} $log line]} {
-    fail "read_spef $path: $line"
-  }
-}
+set cell_libs [read_libraries $flow_home $corner_tag]
 
 # Nominal voltage and temperature from a Liberty header
 proc operating_point {path} {
@@ -259,19 +201,9 @@ proc operating_point {path} {
   return [list [expr {double($voltage)}] [expr {double($temperature)}]]
 }
 
+# Netlists and parasitics
 if {$step eq "flat"} {
-  set tile_netlist [need $tile_out/layout/final.v]
-  set top_netlist [need $top_out/layout/final.v]
-  read_verilog $tile_netlist
-  read_verilog $top_netlist
-  link_design yabby_tsm
-  read_parasitics $top_out/parasitics/$corner_tag.spef yabby_tsm
-  foreach tile $tiles {
-    if {[get_cells -quiet $tile] eq ""} {
-      fail "no tile copy $tile"
-    }
-    read_parasitics $tile_out/parasitics/$corner_tag.spef tsm_tile -path $tile
-  }
+  read_flat_design $tile_out $top_out $corner_tag
 } elseif {$step eq "view"} {
   set views [setting VIEWS]
   set view_corner $corner
@@ -300,62 +232,19 @@ if {$step eq "flat"} {
   if {[get_lib_cells -quiet tsm_tile_$view_corner/tsm_tile] eq ""} {
     fail "$view_lib holds no tsm_tile"
   }
-  foreach tile $tiles {
-    set cell [get_cells -quiet $tile]
-    if {$cell eq "" || [get_property $cell ref_name] ne "tsm_tile"} {
-      fail "no tile copy $tile"
-    }
-  }
 } else {
   fail "unknown STEP $step"
 }
-
-# Port budget reference
-# Both sessions must choose it among the top's own registers, as the top's
-# sign-off does: the tile copies and the SRAMs are left out of the SDC
-# helper's register list after every file the SDC sources.
-namespace eval ::view_accuracy {}
-
-proc ::view_accuracy::top_registers {found} {
-  set kept {}
-  dict for {clock pins} $found {
-    dict for {pin corners} $pins {
-      if {[in_tile [sta::get_full_name $pin]] eq ""} {
-        dict set kept $clock $pin $corners
-      }
-    }
-  }
-  return $kept
-}
-
-proc ::view_accuracy::wrap {args} {
-  if {[info procs ::clock_arrival::latencies] eq ""} {
-    return
-  }
-  if {[string match *::view_accuracy::top_registers* [info body ::clock_arrival::latencies]]} {
-    return
-  }
-  if {[info commands ::clock_arrival::latencies_all] ne ""} {
-    rename ::clock_arrival::latencies_all ""
-  }
-  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
-  proc ::clock_arrival::latencies {{skip {}}} {
-    return [::view_accuracy::top_registers [::clock_arrival::latencies_all [concat $skip $::macros]]]
+foreach tile $tiles {
+  set cell [get_cells -quiet $tile]
+  if {$cell eq "" || [get_property $cell ref_name] ne "tsm_tile"} {
+    fail "no tile copy $tile"
   }
 }
-trace add execution source leave ::view_accuracy::wrap
 
-set ::clock_tree_built 1
-read_sdc [need constraints/yabby_tsm/func.sdc]
-set_propagated_clock [all_clocks]
-
-set references {}
-if {[array exists ::clock_arrival::chosen]} {
-  set references [lsort [array names ::clock_arrival::chosen]]
-}
-if {[llength $references] == 0} {
-  fail "no port budget reference was chosen"
-}
+# Port budget reference in the top, in both steps
+trace add execution source leave keep_reference_in_top
+set references [read_top_constraints func]
 
 # Leaf pins on the net of a tile pin inside the copy
 proc inside_pins {tile pin} {
