@@ -54,33 +54,33 @@ proc eco_legalize {before} {
 
 # Detailed route, again where it stops or leaves violations
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, next to a cell that legalisation put beside it, and the route
-# after it can leave a few shorts (the tile's routed repair on the build at
-# 5d918e8: a scan flop's SI pin, then four violations through 60
-# iterations). The wires of the nets named in the error or in the
-# violation report are removed and the route runs again, up to four times.
-proc eco_remove_wire {block name attempt reason} {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    return
-  }
-  if {[$net getWire] ne "NULL"} {
+# touch, next to a cell that legalisation put beside it. The wires of the
+# nets named are removed and the route runs again. Where violations stay,
+# every signal wire is removed and the whole block is routed again on its
+# guides. On the tile's routed repair at 5d918e8 the first retry left four
+# violations (two shorts to VDD) through 60 iterations.
+proc eco_remove_wire {block net} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    return 1
   }
-  utl::info FLW 1017 "ECO detailed route, attempt $attempt: wire of $name removed ($reason)"
+  return 0
 }
 
 proc eco_detailed_route {block report route_args} {
   set drc $::env(REPORTS_DIR)/6_0_${report}_drc.rpt
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc -verbose 1 {*}$route_args} message]
     set output [utl::teeStringEnd]
-    if {$failed} {
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-      if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
-        error $message
-      }
+    if {!$failed && [detailed_route_num_drvs] == 0} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$failed && (![string match *DRT-1231* $message] || [llength $pins] == 0)} {
+      error $message
+    }
+    if {$failed && $attempt == 1} {
       foreach {- pin} $pins {
         set split [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -88,22 +88,23 @@ proc eco_detailed_route {block report route_args} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
           utl::error FLW 1016 "ECO detailed route: no net on pin $pin"
         }
-        eco_remove_wire $block [[$iterm getNet] getName] $attempt "$pin without access point"
+        eco_remove_wire $block [$iterm getNet]
+        utl::info FLW 1017 "ECO detailed route stopped at $pin without access point: wire of [[$iterm getNet] getName] removed"
       }
       continue
     }
-    if {[detailed_route_num_drvs] == 0} {
-      return
+    if {$attempt == 3} {
+      break
     }
-    set file [open $drc]
-    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-    close $file
-    foreach net $nets {
-      eco_remove_wire $block [string range $net 4 end] $attempt "in a violation"
+    set removed 0
+    foreach net [$block getNets] {
+      incr removed [eco_remove_wire $block $net]
     }
+    set state [expr {$failed ? "stopped ($message)" : "left [detailed_route_num_drvs] violations"}]
+    utl::info FLW 1017 "ECO detailed route $state: all $removed signal wires removed, routing the block again"
   }
   if {$failed} {
-    utl::error FLW 1018 "ECO detailed route stopped in each of four attempts: $message"
+    utl::error FLW 1018 "ECO detailed route stopped in its last attempt: $message"
   }
 }
 
