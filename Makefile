@@ -18,7 +18,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # One flow run at a time in a work folder; orfs runs in the level's build folder
 orfs_at = mkdir -p $(2) && flock $(2)/.lock timeout $(STAGE_TIMEOUT) \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' $(if $($(1)_rtl),VERILOG_FILES='$($(1)_rtl)')
 orfs = $(call orfs_at,$(1),$(BUILD)/$(1))
@@ -303,9 +303,16 @@ flat-timing:
 	done; \
 	exit $$failed
 
+# The tile's sign-off and goals run beside the top's build, which waits
+# only for the tile's views and GDS.
+.PHONY: signoff-tile-goals
+signoff-tile-goals: $(call stamps,tsm_tile)/eco
+	$(MAKE) -j1 -k signoff-tile tile-goals
+
 signoff:
 	status=0; \
-	$(MAKE) -k signoff-tile tile-goals signoff-top top-goals || status=1; \
+	$(MAKE) -j2 -k signoff-tile-goals top-swap || status=1; \
+	$(MAKE) -j1 -k signoff-top top-goals || status=1; \
 	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_swap)/6_final.odb \
 	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb || status=1; \
 	exit $$status
