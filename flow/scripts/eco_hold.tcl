@@ -51,5 +51,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 restore_port_budgets $budget_changes
-eco_route_changes $before [dict create] hold
-eco_write
+
+# A repair whose route is not clean is dropped, and the swaps' database
+# (6_1_fill.odb as loaded) stands. make tile-goals then reports the margins.
+if {[catch {eco_route_changes $before [dict create] hold} message]} {
+  utl::warn FLW 1019 "Routed repair dropped, since its route failed ($message); the swaps' database stands"
+} else {
+  eco_write
+}

@@ -52,59 +52,39 @@ proc eco_legalize {before} {
   return $changed
 }
 
-# Detailed route, again where it stops or leaves violations
+# Detailed route, again where it stops on a pin
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch, next to a cell that legalisation put beside it. The wires of the
-# nets named are removed and the route runs again. Where violations stay,
-# every signal wire is removed and the whole block is routed again on its
-# guides. On the tile's routed repair at 5d918e8 the first retry left four
-# violations (two shorts to VDD) through 60 iterations.
-proc eco_remove_wire {block net} {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
-
+# nets named are removed and the route runs once more. On the tile's routed
+# repair at 5d918e8 that route left four violations (two shorts to the VDD
+# strap on M3), and so did a route of the whole block on its guides, so
+# the violations come from the cells' places and the caller must judge.
 proc eco_detailed_route {block report route_args} {
   set drc $::env(REPORTS_DIR)/6_0_${report}_drc.rpt
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc -verbose 1 {*}$route_args} message]
     set output [utl::teeStringEnd]
-    if {!$failed && [detailed_route_num_drvs] == 0} {
+    if {!$failed} {
       return
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$failed && (![string match *DRT-1231* $message] || [llength $pins] == 0)} {
+    if {$attempt == 2 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
       error $message
     }
-    if {$failed && $attempt == 1} {
-      foreach {- pin} $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          utl::error FLW 1016 "ECO detailed route: no net on pin $pin"
-        }
-        eco_remove_wire $block [$iterm getNet]
-        utl::info FLW 1017 "ECO detailed route stopped at $pin without access point: wire of [[$iterm getNet] getName] removed"
+    foreach {- pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 1016 "ECO detailed route: no net on pin $pin"
       }
-      continue
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 1017 "ECO detailed route stopped at $pin without access point: wire of [$net getName] removed"
     }
-    if {$attempt == 3} {
-      break
-    }
-    set removed 0
-    foreach net [$block getNets] {
-      incr removed [eco_remove_wire $block $net]
-    }
-    set state [expr {$failed ? "stopped ($message)" : "left [detailed_route_num_drvs] violations"}]
-    utl::info FLW 1017 "ECO detailed route $state: all $removed signal wires removed, routing the block again"
-  }
-  if {$failed} {
-    utl::error FLW 1018 "ECO detailed route stopped in its last attempt: $message"
   }
 }
 
