@@ -12,14 +12,14 @@ in one row, and the top `yabby_tsm` with nine SRAM macros in the middle.
 
 **Status.** Both levels signed off on the databases of commit ea52a77: the
 tile with 28 checks and the top with 29, each in a whole run, with flat
-timing over both levels passing and `signoff/pending` empty. The figures
-below come from those runs. The flow has changed since, so that `make
-signoff` rebuilds the signed-off result from a clean clone (thread counts
-fixed, ECOs that choose their cells by timing queries, port budgets read as
-the command reads them, closure goals with a guard band). No build of the
-changed flow has been signed off yet: its first `make signoff` stopped at the
-tile, whose whole run fails electrical alone (`runs/r13_closure.rst`). The
-RTL is frozen at 7679f88. The story is in `runs/history.rst` and `runs/`.
+timing over both levels passing. The figures below come from those runs.
+The flow has changed since, so that `make signoff` rebuilds the result from
+a clean clone. Its run from a clean clone (`runs/r14_prove.rst`) signed off
+the tile at commit 83c8d67, with setup +2.0 ps at SS and hold +3.7 ps at
+FF, under the closure goals of +10 ps and +5 ps. The top of that run was
+still being built when this README was written, so the changed flow has no
+signed-off top yet. The RTL's logic is frozen at 7679f88, and only its
+comments changed since. The story is in `runs/history.rst` and `runs/`.
 
 ## Targets and measured results
 
@@ -58,58 +58,57 @@ timing figure is an estimate.
 Closed: the specification, interface, design review and integration notes in
 `doc/`; the reference model, RTL and both benches; sign-off of both levels on
 the databases of ea52a77, with flat timing and the project's own checks, each
-seen to fail on a bad input. The proofs behind the port stage (`make
-check-mt-stage`), the freeze commit (`check-freeze`), the tile's surviving
-mutant (`check-mutant23`) and the scan inputs' false path
-(`check-scan-paths`) pass. Since then (`runs/r13_closure.rst`):
+seen to fail on a bad input; the proofs behind the port stage, the freeze
+commit, the tile's surviving mutant 23 and the scan inputs' false path.
+Since then (`runs/r13_closure.rst`, `runs/r14_prove.rst`):
 
-- Every flow stage runs at 8 threads, fixed in the Makefile (a4e9e27).
-- The top's detailed route repeats to the last bit on one machine, at 8
-  threads as at 10 (`make top-route-repeat`, `runs/r13/route_repeat.txt`).
-- The ECOs choose their cells by timing queries and name none, and the
-  trials that `make signoff` does not use left the flow (7cc3828).
-- The flow's repairs and ECOs read the port budgets as the command does, to
-  0.01 ps on every port group (`runs/r13/port_budgets.txt`).
-- `make views` builds the hand-off set of both levels and `make check-views`
-  holds their port lists together (`runs/r13_views.rst`).
-- The tile's views now model input slew, derates and the tile's output wire,
-  within 10 ps of flat timing on inputs and 15 ps on outputs
-  (`make view-accuracy`, `runs/r13_tile_views.rst`). No build uses them yet.
+- Every flow stage runs at 8 threads, fixed in the Makefile, and the top's
+  detailed route repeats to the last bit on one machine
+  (`runs/r13/route_repeat.txt`).
+- The ECOs choose their cells by timing queries and read the port budgets
+  as the command does, to 0.01 ps (`runs/r13/port_budgets.txt`).
+- `make views` builds the hand-off set of both levels, `make check-views`
+  holds their port lists together (`runs/r13_views.rst`), and the tile's
+  views are within 10 ps of flat timing on inputs and 15 ps on outputs
+  (`runs/r13_tile_views.rst`).
+- `make signoff` from a clean clone built the tile to SIGNOFF PASS. Its SE
+  pins' slew, which failed the last two builds, passes with the repairs
+  30% under the slew limit.
+- Flow scripts, constraints, RTL and benches were read against the house
+  style (comments only).
 
 Open:
 
-- The changed flow has no signed-off build. In its `make signoff` from a
-  clean clone the tile fails electrical alone (test enable's SE pins at
-  407 ps against 320, `signoff/pending`), and the top stopped at global route
-  on a fault since fixed (`runs/r13_closure.rst`).
-- Margin goals (setup +10 ps, hold +5 ps, port skew 40 ps): that tile has
-  +11.1 ps and +1.1 ps, where `rs_ready` leaves 12.2 ps between setup and
-  hold. A trial of the top's ECOs at f76f32a read +20.3 ps, +7.1 ps and
-  40.9 ps at FF on the reset synchronizer (`runs/r13/eco_top_trial.txt`). Flat timing has not run
-  on the changed flow.
-- The top's route did not repeat between the last two machines, and the
-  cause is unknown; stage hashes are now recorded (`scripts/stage_hashes.sh`).
+- The changed flow has no signed-off top. Its build in the same run had
+  reached detailed route when this was written.
+- Closure goals (setup +10 ps, hold +5 ps, port skew 40 ps) are missed at
+  the tile (setup +2.0 ps, hold +3.7 ps). Its port registers are clocked
+  60 ps before the command's reference at SS and 47 ps after it at FF,
+  because their branch of delay buffers scales 1.45 times from FF to SS
+  and the gated trees 2.0 times. That costs every input path about 107 ps
+  of its window. The routed repair that reached +12.1 ps of setup was
+  dropped, since its hold buffers left four route violations. The top's
+  reset synchronizer read 40.9 ps of port skew at FF in a trial for the
+  same reason (`runs/r13/eco_top_trial.txt`).
+- The top's route did not repeat between the last two machines, for a
+  cause unknown. Stage hashes are now recorded.
 - In the top, 92 tile input pins see over 320 ps of slew at SS, which the
   top's check cannot see through the views. The block's Liberty is up to
-  203.6 ps optimistic on port paths, so a chip should time the block by its
-  netlist, SPEF and SDC (`runs/r13_views.rst`).
-- Surviving mutants: the tile's 23 is proved harmless (`check-mutant23`).
-  The top's 6 changes only results that the specification leaves undefined
-  in test mode, so no bench can catch it; the scan-shift check does.
+  203.6 ps optimistic on port paths (`runs/r13_views.rst`).
+- The top's mutant 6 changes only results that the specification leaves
+  undefined in test mode, so no bench can catch it. Flat timing's bad
+  input fails three of its four sessions (in shift mode at SS the
+  reference moves within the top, unseen).
 - The scan inputs' crossing rests on `make check-scan-paths`, the scan-shift
-  check gives every flop output 50 ps, and the freeze commit's changes to
-  `tsm_distrib` and `tsm_feeder` rest on the bench and the rtl check.
+  check gives every flop output 50 ps, and the freeze commit's changes rest
+  on the bench and the rtl check.
 - The tile is larger than planned (37,574 cells) and its pair latency is 121
-  cycles against 40 to 70.
-- No release has been made, and the flow scripts and RTL have not been read
-  against the house style. `scripts/view_accuracy.tcl` repeats the flat
-  design loading of `scripts/flat_timing.tcl` (parasitics and the port
-  budgets' reference kept out of the tiles) and should share it.
+  cycles against 40 to 70. No release has been made.
 
 ## Repository
 
-`rtl/` (with the SRAM wrappers and models), `model/`, `tb/`, `constraints/` by
-level and mode, `flow/`, `signoff/`, `scripts/`, `runs/` and `doc/`.
+`rtl/`, `model/`, `tb/`, `constraints/`, `flow/`, `signoff/`, `scripts/`,
+`runs/` and `doc/`.
 
 ## Building and testing
 
@@ -126,7 +125,7 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `make top-route-repeat`, `make tile-goals`, `make top-goals` | Two detailed routes of the top compared, and the closure goals of each level in one-corner sessions |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
-`make ci` passed from a clean clone of commit f76f32a with an empty HOME in
-22 min 19 s. The commits after it change flow scripts that CI does not reach
-(port budgets and the ECOs) and documents. A level is signed off only when
-its run of `signoff run signoff/NAME.toml` ends in SIGNOFF PASS.
+`make ci` passed from a clean clone of commit 8e23c26 with an empty HOME in
+25 min 37 s; later commits change documents, the tile's ECO and
+`signoff/pending`. A level is signed off only when its run of `signoff run
+signoff/NAME.toml` ends in SIGNOFF PASS.
