@@ -710,3 +710,33 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0
      - \-
      - r13_closure.rst; r13/eco_top_trial.txt (port skew 40.9 ps at FF)
+   * - make signoff from a clean clone, 5d918e8 to 98bf927, tile whole run
+     - tile
+     - sign-off
+     - +2.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 5,809.4 (cell_area_um2)
+     - r14_prove.rst; r14/prove_tile_signoff.txt (SIGNOFF PASS at 83c8d67; goals missed)
+   * - Tile ECO route in the same run, five starts
+     - tile
+     - ECO
+     - +12.1 (repair, dropped)
+     - \-
+     - +0.5 (repair, dropped)
+     - \-
+     - 4
+     - \-
+     - r14_prove.rst; r14/prove_tile_eco_route.txt
+   * - Tree builder's delay-buffer derate 0.75 and 0.90, scratch tiles from the same placement
+     - tile
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r14_prove.rst (48 delay buffers in all three)
