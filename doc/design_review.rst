@@ -314,6 +314,19 @@ database depend on more than the committed files.
        group (``runs/r13/port_budgets.txt``), ``make tile-goals`` and
        ``make top-goals``, and the whole runs of ``make signoff``.
 
+   * - B5
+     - The tile's routed repair stopped its detailed route on a pin without
+       access point, and rerouting it, the nets in its violations or the
+       whole tile left the same four violations at the VDD strap on M3.
+       ``make signoff`` from a clean clone stopped there four times.
+     - major
+     - On DRT-1231 the ECO route removes the named nets' wires and routes
+       once more. A tile repair whose route is not clean is dropped, and
+       the threshold swaps' database stands, with a warning.
+     - ``make signoff`` from a clean clone (run record "The run that proves
+       it"), where the tile then signed off, and ``make tile-goals``, which
+       reports the margins that the dropped repair would have given.
+
 Review of the hand-off views
 ----------------------------
 
