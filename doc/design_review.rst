@@ -313,7 +313,6 @@ database depend on more than the committed files.
      - The two-corner session against the command's run on every port
        group (``runs/r13/port_budgets.txt``), ``make tile-goals`` and
        ``make top-goals``, and the whole runs of ``make signoff``.
-
    * - B5
      - The tile's routed repair stopped its detailed route on a pin without
        access point, and rerouting it, the nets in its violations or the
