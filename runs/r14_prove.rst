@@ -15,8 +15,8 @@ what follows it, and nothing before it.
 The tile's ECO route
 --------------------
 
-The routed repair (``flow/scripts/eco_hold.tcl``) swapped 70 cells to a
-faster threshold for setup and added 3 hold buffers. In its own view setup
+The routed repair (``flow/scripts/eco_hold.tcl``) resized 70 cells for
+setup and added 17 delay cells for hold. In its own view setup
 went from +2.05 ps to +12.08 ps and hold from +3.73 ps to +0.46 ps. It
 found no net over 304 ps of slew, where the last build had the scan
 enable's SE pins over the limit, so the repairs' 30% margin did its job.
@@ -53,18 +53,20 @@ enable's SE pins over the limit, so the repairs' 30% margin did its job.
        (FLW-1019), setup +2.05 ps and hold +3.73 ps in the ECO's view
      - none
 
-The routes that failed reran about 170 nets, those of the 87 cells that
-the repair changed, and none of them had a wire left when the route began.
-``replace_cell`` alone keeps a routed net's wire, with and without an
-incremental global route open (a scratch session on the same database), so
-the repair's own trials remove them. We did not find which step does.
-A route of the whole tile on the same guides left the same four
-violations, so they come from where the repair's cells stand, not from the
-order of routing. The threshold variants of a cell have the same pins in
-the kit's LEF (only the threshold layers differ), so the swaps alone cannot
-cause them. The three hold buffers, which legalisation placed, are the
-likely cause, and we did not confirm it. The tile therefore keeps the
-swaps' database and misses the setup goal by about 8 ps.
+A scratch run of the repair, stopped before its route and counting the
+nets without a wire after each step (``r14/tile_eco_diag.txt``), found the
+cause. The setup repair's 70 threshold swaps were mostly not swaps. It
+turned 65 delay cells (``HB4xp67_ASAP7_75t_R``) into ``BUFx4_ASAP7_75t_SL``,
+a cell with other pins, which left 139 nets without a wire. The hold repair
+then added 17 new delay cells, mostly on the same input paths near the
+tile's right edge, and legalisation moved five of the changed buffers to
+make room. One new delay cell (``hold7524``) landed beside the VDD strap on
+M3 at x = 60.93 um, where the shorts are. A route of the whole tile on the
+same guides left the same four violations, so the cells' places cause
+them, and the tile keeps the swaps' database. The setup and hold repairs
+also work against each other there. The next change is to keep the setup
+repair from turning delay cells into buffers, and to keep new cells off
+the strap's edge.
 
 d7c7e90 also runs the tile's whole sign-off and its goals beside the top's
 build, since the top needs only the tile's views and GDS. That saves the

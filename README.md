@@ -87,7 +87,8 @@ Open:
   because their branch of delay buffers scales 1.45 times from FF to SS
   and the gated trees 2.0 times. That costs every input path about 107 ps
   of its window. The routed repair that reached +12.1 ps of setup was
-  dropped, since its hold buffers left four route violations. The top's
+  dropped. It turned delay cells into buffers, its new delay cells crowded
+the VDD strap at the tile's edge, and its route kept four violations. The top's
   reset synchronizer read 40.9 ps of port skew at FF in a trial for the
   same reason (`runs/r13/eco_top_trial.txt`).
 - The top's route did not repeat between the last two machines, for a
