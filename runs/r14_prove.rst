@@ -156,3 +156,18 @@ buffers as the default, so the setting does not act on this balance. A
 fix would build the port registers' branch from cells that scale like the
 gated trees, or balance it at both corners after the tree is built. That
 is listed open.
+
+The top in the same run
+-----------------------
+
+The top's build started beside the tile's sign-off. Its detailed route
+ended clean (violations after iterations 0 to 6: 10,605, 1,091, 547, 11,
+7, 7, 0). The threshold-swap ECO made 367 swaps. The fix ECO moved no
+port register (four had no leaf near the mean), gave two early port
+registers clock buffers of their own, and added 191 hold buffers. In its
+own view it ended at setup +19.57 ps and hold +0.75 ps, where the head
+pointer's hold (+0.7 ps) stays because setup leaves no room. Its slew
+step found nets into the tiles' ``scan_in[1]`` and ``test_mode`` pins at up
+to 1,189 ps, already driven by the strongest buffer, which the tiles'
+views do not limit. The fix ECO was still routing when this record was
+written, so the top has no sign-off result from this run.

@@ -17,7 +17,7 @@ The flow has changed since, so that `make signoff` rebuilds the result from
 a clean clone. Its run from a clean clone (`runs/r14_prove.rst`) signed off
 the tile at commit 83c8d67, with setup +2.0 ps at SS and hold +3.7 ps at
 FF, under the closure goals of +10 ps and +5 ps. The top of that run was
-still being built when this README was written, so the changed flow has no
+still in its ECOs when this README was written, so the changed flow has no
 signed-off top yet. The RTL's logic is frozen at 7679f88, and only its
 comments changed since. The story is in `runs/history.rst` and `runs/`.
 
@@ -79,8 +79,9 @@ Since then (`runs/r13_closure.rst`, `runs/r14_prove.rst`):
 
 Open:
 
-- The changed flow has no signed-off top. Its build in the same run had
-  reached detailed route when this was written.
+- The changed flow has no signed-off top. In the same run the top routed
+  clean and its fix ECO was routing when this was written (setup +19.6 ps,
+  hold +0.8 ps in the ECO's view, `runs/r14_prove.rst`).
 - Closure goals (setup +10 ps, hold +5 ps, port skew 40 ps) are missed at
   the tile (setup +2.0 ps, hold +3.7 ps). Its port registers are clocked
   60 ps before the command's reference at SS and 47 ps after it at FF,
