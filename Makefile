@@ -298,10 +298,16 @@ flat-timing:
 signoff-tile-goals: $(call stamps,tsm_tile)/eco
 	$(MAKE) -j1 -k signoff-tile tile-goals
 
+# The top's sign-off runs only on a top that the first step finished, since
+# another make would build a failed stage, such as the tile's ECO, again.
 signoff:
 	status=0; \
 	$(MAKE) -j2 -k signoff-tile-goals top-swap || status=1; \
-	$(MAKE) -j1 -k signoff-top top-goals || status=1; \
+	if [ $(call stamps,yabby_tsm)/swap -nt $(call stamps,yabby_tsm)/swap.inputs ]; then \
+	  $(MAKE) -j1 -k signoff-top top-goals || status=1; \
+	else \
+	  echo "make signoff: the top was not built, so it has no sign-off run"; status=1; \
+	fi; \
 	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_swap)/6_final.odb \
 	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb || status=1; \
 	exit $$status

@@ -740,3 +740,33 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r14_prove.rst (48 delay buffers in all three)
+   * - Tile routed repair, diagnosis in a scratch run (98bf927 with counts)
+     - tile
+     - ECO
+     - +12.1
+     - \-
+     - +0.5
+     - \-
+     - \-
+     - \-
+     - r14_prove.rst; r14/tile_eco_diag.txt (65 delay cells became BUFx4, 17 new delay cells, one beside the VDD strap)
+   * - make signoff from a clean clone, top (98bf927)
+     - top
+     - fix ECO, routing
+     - +19.6 (ECO view)
+     - \-
+     - +0.8 (ECO view)
+     - 0
+     - 0 (flow route)
+     - \-
+     - r14_prove.rst (no sign-off result in the session)
+   * - Shared flat loading, flat timing and view comparison before and after (8dffa06, on the sign-off outputs of ea52a77)
+     - both
+     - sign-off databases
+     - +3.6
+     - 0
+     - +0.6
+     - \-
+     - \-
+     - \-
+     - r14/flat_loading.txt (equal outputs; FLAT_CORRUPT fails three of four sessions)

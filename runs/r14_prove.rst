@@ -70,7 +70,13 @@ the strap's edge.
 
 d7c7e90 also runs the tile's whole sign-off and its goals beside the top's
 build, since the top needs only the tile's views and GDS. That saves the
-tile's sign-off time on the path to the top's result.
+tile's sign-off time on the path to the top's result. Its second make,
+for the top's sign-off, built the failed tile ECO again in the fourth
+start, so after this run the top's sign-off starts only when the first
+make finished the top. The repair's fallback was also narrowed after the
+run to a route that keeps violations (FLW-0970); any other error stops the
+stage. On this build that is the path it took, so the tile's result
+stands. Neither change has run in a ``make signoff`` yet.
 
 The tile's result
 -----------------

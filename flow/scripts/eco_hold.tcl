@@ -52,10 +52,14 @@ report_check_types -max_slew -violators
 restore_port_budgets $budget_changes
 
 # Route the changed nets again
-# A repair whose route is not clean is dropped, and the swaps' database
-# (6_1_fill.odb as loaded) stands. make tile-goals then reports the margins.
+# A repair whose route keeps violations (FLW-0970) is dropped, and the
+# swaps' database (6_1_fill.odb as loaded) stands. make tile-goals then
+# reports the margins. Any other error stops the stage.
 if {[catch {eco_route_changes $before [dict create] hold} message]} {
-  utl::warn FLW 1019 "Routed repair dropped, since its route failed ($message); the swaps' database stands"
+  if {![string match *FLW-0970* $message]} {
+    error $message
+  }
+  utl::warn FLW 1019 "Routed repair dropped, since its route kept violations ($message); the swaps' database stands"
 } else {
   eco_write
 }

@@ -81,8 +81,9 @@ Open:
 
 - The changed flow has no signed-off top. In the same run the top routed
   clean and its fix ECO was routing when this was written (setup +19.6 ps,
-  hold +0.8 ps in the ECO's view, `runs/r14_prove.rst`).
-- Closure goals (setup +10 ps, hold +5 ps, port skew 40 ps) are missed at
+  hold +0.8 ps in the ECO's view, built at 98bf927, `runs/r14_prove.rst`).
+- Closure goals (setup +10 ps, hold +5 ps, port skew 40 ps) stand in
+  `signoff/pending` with their figures. They are missed at
   the tile (setup +2.0 ps, hold +3.7 ps). Its port registers are clocked
   60 ps before the command's reference at SS and 47 ps after it at FF,
   because their branch of delay buffers scales 1.45 times from FF to SS
