@@ -214,13 +214,13 @@ module tsm_bmt (
   // read for a result on the pins is followed two edges later by its write or
   // by an idle port, and by no other access.
   compare_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(pin_enable && !pin_write && stage_1_valid, 2)
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(pin_enable && !pin_write && stage_1_valid, 2)
       |-> (!pin_enable || (pin_write && pin_address == $past(pin_address, 2))));
 
   // When one entry is written in consecutive cycles, the second write was
   // compared with the first through forwarding, so it must be strictly better.
   forwarded_compare: assert property (@(posedge clk) disable iff (!rst_n)
-    (pin_enable && pin_write && $past(pin_enable && pin_write) && pin_address == $past(pin_address))
+    ($past(rst_n) && pin_enable && pin_write && $past(pin_enable && pin_write) && pin_address == $past(pin_address))
       |-> (pin_data[115:100] < $past(pin_data[115:100])
            || (pin_data[115:100] == $past(pin_data[115:100]) && pin_data[123:116] < $past(pin_data[123:116]))));
 

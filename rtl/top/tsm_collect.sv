@@ -27,6 +27,7 @@ module tsm_collect (
   logic [7:0] request;
   logic [7:0] grant;
   logic [2:0] grant_index;
+  logic [2:0] candidate;
   logic       grant_found;
   logic [1:0] queue_count;
   logic       queue_room;
@@ -40,9 +41,10 @@ module tsm_collect (
     grant_found = 1'b0;
     grant_index = last_served;
     for (int i = 1; i <= 8; i++) begin
-      if (!grant_found && request[3'(int'(last_served) + i)]) begin
+      candidate = last_served + 3'(i);
+      if (!grant_found && request[candidate]) begin
         grant_found = 1'b1;
-        grant_index = 3'(int'(last_served) + i);
+        grant_index = candidate;
       end
     end
   end

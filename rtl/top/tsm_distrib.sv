@@ -140,9 +140,10 @@ module tsm_distrib (
   // The side-B half must be on the bus two edges after the edge that starts
   // its store read, so that it is in the tile's input register at k + 3.
   delivery_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(b_read_start, 3) |-> (pr_half_west && pr_half_east && pr_load != 8'd0
-                                && pr_data_west[347:340] == $past(b_read_address, 3)
-                                && pr_data_east[347:340] == $past(b_read_address, 3)));
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(b_read_start, 3)
+      |-> (pr_half_west && pr_half_east && pr_load != 8'd0
+           && pr_data_west[347:340] == $past(b_read_address, 3)
+           && pr_data_east[347:340] == $past(b_read_address, 3)));
 
   single_tile_load: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(pr_load));
