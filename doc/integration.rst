@@ -309,14 +309,19 @@ one period of its clock (888.8 ps and 4 ns). Each reset acts on its own domain
 only, as the specification describes (Yabby-TSM specification, section
 Resets).
 
-After a core reset, the power-on reset included, both ``sa_ready`` and
-``sb_ready`` stay low until the core has fetched the configuration from the
-ring. A ring held in reset, or a stopped ``ring_clk``, therefore holds off both
-streams. The feeders then discard beats up to the end of the next trailer, so
-a tracker that starts after a reset should send a lone trailer first. The
-merged-track receiver must drop an unfinished window when it sees a beat with
-the ``first`` bit set. A ring reset alone leaves the window in progress alone,
-and the next window starts with the reset values of the ring registers.
+At power-on and after a test, ``rst_n`` must rise only after ``ring_clk`` has
+run for at least three edges with ``ring_rst_n`` low, because the ring's state
+is undefined until its reset has taken effect. After a core reset, the
+power-on reset included, both ``sa_ready`` and ``sb_ready`` stay low until the
+core has fetched the configuration from the ring. A ring held in reset
+therefore holds off both streams, and so does a stopped ``ring_clk``, unless
+the ring's request was already raised when it stopped, in which case the core
+takes the frame that the ring holds. The feeders then discard beats up to the
+end of the next trailer, so a tracker that starts after a reset should send a
+lone trailer first. The merged-track receiver must drop an unfinished window
+when it sees a beat with the ``first`` bit set. A ring reset alone leaves the
+window in progress alone, and the first window that starts after the ring has
+left reset and answered takes the reset values of the ring registers.
 
 Test
 ----

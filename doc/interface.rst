@@ -48,8 +48,10 @@ come from one of two port-stage registers, selected by a registered pointer.
 ``sa_ready``, ``sb_ready`` and ``mt_valid`` are also gated by the
 synchronized core reset, and ``mt_last`` by ``mt_valid``. Every stream is a
 valid/ready stream: a beat is transferred on a rising ``clk`` edge where both
-are high. The sender must hold a beat and its valid until it is taken, and
-``sa_ready``, ``sb_ready`` and ``mt_valid`` may change at any edge.
+are high. The sender must hold a beat and its valid until it is taken.
+``sa_ready`` and ``sb_ready`` may change at any edge, and ``mt_valid`` may rise
+at any edge, then stays high with its beat until the beat is taken, except in
+a core reset.
 
 Scan chains 0 to 15 each run through one chain of one tile (chain ``2t + c``
 holds chain ``c`` of tile ``t``) and then through top-level flip-flops of the
@@ -212,10 +214,10 @@ Bits       Field
 
 A pair is two beats with ``pr_load`` high: the side-A half (``pr_half`` = 0),
 then the side-B half (``pr_half`` = 1) in the next cycle. The distributor
-loads a tile only when that tile's ``pr_ready`` was high and it loaded no pair
-into that tile in the previous three cycles, so a load never meets a full
-input register. A side-B half whose side-A half was not the previous beat to
-that tile is ignored.
+loads a tile only when that tile's ``pr_ready`` was high, and it keeps the
+side-A halves of two pairs to one tile at least four cycles apart, so a load
+never meets a full input register. A side-B half whose side-A half was not the
+previous beat to that tile is ignored.
 
 Result bus
 ~~~~~~~~~~
@@ -261,12 +263,15 @@ Ring update during a handshake                    Kept in the update register an
 ``ring_shift`` and ``ring_update`` together       The shift is done, the update ignored
 Core reset during any phase                       Window abandoned, ``mt_`` cut off, see the
                                                   specification
-Ring reset during a window                        Window unaffected, reset values at the next
-                                                  window start
+Ring reset during a window                        Window unaffected, reset values from the
+                                                  first window start after the ring has left
+                                                  reset and answered
 Back-pressure on ``mt_``                          DRAIN waits. The next window's PAIR waits for
                                                   DRAIN, and its LOAD runs until its stores fill
 Back-pressure on a result bus                     The tile keeps its results and holds
                                                   ``pr_ready`` low while its buffer is full
 Segment after 256 stored, or in a closed bin      Dropped and counted in the trailer
-Windows with unequal numbers                      The older side's window is discarded
+Windows with unequal numbers                      The older side's window is discarded, and
+                                                  side A's window when the numbers differ by
+                                                  exactly 128
 ================================================  ==========================================

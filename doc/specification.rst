@@ -130,7 +130,8 @@ Windows
 Every record carries its window number (8 bits). A window of a side ends with a
 trailer record, and an empty window is a trailer alone. Window numbers are
 compared modulo 256: window ``u`` is older than window ``w`` when
-``(u - w) mod 256`` is 128 or more.
+``(u - w) mod 256`` is 128 or more. When the numbers differ by exactly 128,
+side A's window is discarded.
 
 The control unit runs each window through three phases.
 
@@ -161,7 +162,9 @@ During LOAD, until a beat of the window waits in either feeder, the control
 unit copies the held configuration (``phi_lo``, ``bin_shift`` and ``gate``)
 into the window's copy at every edge. From the edge at which the window's
 first beat waits in a feeder on, the copy is frozen, and the feeders use it
-for the whole window. A ring update made while the block waits for a window
+for the whole window. The beats of a window that is then discarded freeze the
+copy too, so the window loaded after it in the same LOAD phase uses the same
+configuration. A ring update made while the block waits for a window
 therefore applies to that window. The gate is held in a second register and
 reaches the tiles' ``cfg_gate`` only when the window's PAIR starts. At that
 point the previous window's DRAIN has ended, so every tile is empty, and no
@@ -467,19 +470,19 @@ Core reset alone
    Every window in progress is abandoned. The stores, bin indices, table
    mask, tiles and egress are cleared, and a partly sent merged window is cut
    off without a trailer. While the synchronized core reset is active,
-   ``sa_ready``, ``sb_ready`` and ``mt_valid`` are low. After the reset, the
-   core asks the ring for the held configuration, and both ready outputs stay
-   low until that handshake has completed, so the first window never runs on
-   reset values. If the ring is itself in reset, both streams are held off
+   ``sa_ready``, ``sb_ready`` and ``mt_valid`` are low, and the core raises
+   its request for the held configuration. Both ready outputs stay low until
+   that handshake has completed, so the first window always runs on the
+   configuration that the ring holds. If the ring is itself in reset, both streams are held off
    until it leaves reset and answers. Then each feeder discards beats up to
    and including the next beat with ``sa_last`` (or ``sb_last``), which is
    the end of a trailer, and the sides are matched by window number as usual.
-   This holds after power-on too, so a sender that starts after a reset
-   should send a lone trailer first, or its first window is discarded. Only a
-   window's first record, or its lone trailer, sets the window number, and
-   the numbers of later records are not checked. The receiver of ``mt_`` sees
-   the next window's first beat with ``first`` set, and drops any unfinished
-   window.
+   This holds after power-on too, with the resets in the order given under
+   Both, so a sender that starts after a reset should send a lone trailer
+   first, or its first window is discarded. Only a window's first record, or
+   its lone trailer, sets the window number, and the numbers of later records
+   are not checked. The receiver of ``mt_`` sees the next window's first beat
+   with ``first`` set, and drops any unfinished window.
 Ring reset alone
    The shift, update and held registers return to their reset values,
    ``ring_so`` is low, and ``ring_shift`` and ``ring_update`` are ignored.
@@ -487,7 +490,10 @@ Ring reset alone
    configuration returns to the reset values and the next window start takes
    them. Windows in progress are not affected.
 Both
-   The core waits for the ring as above.
+   At power-on and after a test, ``rst_n`` must rise only after ``ring_clk``
+   has run for at least three edges with ``ring_rst_n`` low, because the
+   ring's state is undefined until its reset has taken effect. The core then
+   waits for the ring as above.
 
 Floorplan and clocking
 ----------------------
