@@ -66,11 +66,21 @@ def run(command, log, timeout, folder=None):
 
 def icarus(sources, top, work, timeout, plusargs=()):
     """Compile and run one testbench; returns the simulator's output"""
+    image = icarus_compile(sources, top, work, timeout)
+    return vvp(image, f"{top}.vvp.log", timeout, plusargs)
+
+
+def icarus_compile(sources, top, work, timeout):
     work = Path(work).resolve()
     image = work / f"{top}.vvp"
     run(["iverilog", "-g2012", "-o", str(image), "-s", top] + [str(Path(s).resolve()) for s in sources],
         work / f"{top}.iverilog.log", timeout)
-    return run(["vvp", "-n", str(image)] + list(plusargs), work / f"{top}.vvp.log", timeout, work)
+    return image
+
+
+def vvp(image, log_name, timeout, plusargs=()):
+    """Run a compiled testbench in its own folder; returns the simulator's output"""
+    return run(["vvp", "-n", str(image)] + list(plusargs), image.parent / log_name, timeout, image.parent)
 
 
 # Flat netlists as written by OpenROAD

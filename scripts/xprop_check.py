@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Four-state run from power-up: no control output unknown once reset has applied"""
+"""Four-state run from power-up: no control output unknown once reset has applied,
+idle and, at the top, under a window of traffic through every tile"""
 
 import argparse
 import json
@@ -31,6 +32,76 @@ SEQUENCES = {
                  "ring_reset": None, "end": 600},
 }
 
+# Traffic run of the top: power-up as above, then a lone trailer a side and
+# one window, offered from cycle start on with mt_ready high. The window must
+# be out, trailer and all, by cycle limit.
+TRAFFIC = {"yabby_tsm": {"start": 40, "limit": 3000}}
+TILE_PINS = ("pr_load", "pr_half", "pr_ready", "rs_valid", "rs_ready")
+
+# Step constants of each side and the ring's reset values (phi_lo, bin_shift)
+ROTATION = (-174533, 174533)
+STEP = (1638, -1638)
+PHI_LO = -262144
+BIN_WIDTH = 1 << 13
+DIAGONAL = (0, 5, 9, 12, 14)
+VARIANCE = 2000
+
+
+def rnd(value, shift):
+    half = 1 << (shift - 1)
+    return (value + half) >> shift if value >= 0 else -((-value + half) >> shift)
+
+
+def field(value, width):
+    return value & ((1 << width) - 1)
+
+
+def segment_beats(side, track, window, identifier):
+    """Three beats of a segment whose stepped parameters are (y, z, phi, 0, 0)"""
+    y, z, phi = track
+    params = (y - rnd(phi * STEP[side], 12), z, phi - ROTATION[side], 0, 0)
+    head = sum(field(p, 20) << (20 * k) for k, p in enumerate(params)) | window << 100 | identifier << 108
+    covariance = [VARIANCE if k in DIAGONAL else 0 for k in range(15)]
+    middle = sum(c << (16 * k) for k, c in enumerate(covariance[:8]))
+    tail = sum(c << (16 * k) for k, c in enumerate(covariance[8:]))
+    return [(0, head), (0, middle), (0, tail)]
+
+
+def trailer_beats(window):
+    return [(0, 1 << 127 | window << 100), (0, 0), (1, 0)]
+
+
+def traffic_window(corrupt):
+    """Beats of both sides and the merged records they must give.
+
+    Both sides send the same four tracks in each of bins 10 to 12, 4,000 LSB
+    apart in y, so each side-A segment meets its own twin with a zero residual
+    among the 8 or 12 side-B segments of its bins: 112 pairs, enough to load
+    every tile several times. The twin's chi-square is 0 and its combined
+    parameters are the side-A segment's own, so every merged record is known
+    without the model."""
+    tracks = [(4000 * j - 6000 + 300 * (b - 10), 3000 * (b - 10) - 4000 + 700 * j,
+               PHI_LO + b * BIN_WIDTH + 1024 * (j + 1), b)
+              for b in range(10, 13) for j in range(4)]
+    window = 21
+    beats = []
+    for side in (0, 1):
+        side_beats = trailer_beats(window - 1)
+        for index, (y, z, phi, _) in enumerate(tracks):
+            side_beats += segment_beats(side, (y, z, phi), window, index)
+        if not (corrupt == "no-trailer" and side == 1):
+            side_beats += trailer_beats(window)
+        beats.append(side_beats)
+
+    records = []
+    for index, (y, z, phi, _) in enumerate(tracks):
+        parameters = field(y, 20) | field(z, 20) << 20 | field(phi, 20) << 40
+        records.append(parameters | index << 116 | 1 << 124 | (index == 0) << 125)
+    pairs = sum(1 for a in tracks for b in tracks if abs(a[3] - b[3]) <= 1)
+    count = len(tracks)
+    records.append(window | count << 8 | count << 17 | pairs << 46 | count << 62 | 1 << 126)
+    return beats, records, pairs
+
 
 def rtl_netlist(level, out, timeout):
     """Icarus cannot read the RTL's SystemVerilog (array parameters in the
@@ -48,7 +119,88 @@ def rtl_netlist(level, out, timeout):
     return target
 
 
-def testbench(level, ports, controls, corrupt, path):
+def tile_pin(kind, tile, pin):
+    """A pin of a tile instance. Read_slang flattens the RTL and keeps the
+    tile's nets under escaped names, and the netlist keeps the tile whole."""
+    return f"dut.\\u_tile{tile}.{pin} " if kind == "RTL" else f"dut.u_tile{tile}.{pin}"
+
+
+def traffic_text(level, kind, corrupt):
+    """Declarations, per-cycle steps and summary of the traffic run, which +traffic selects"""
+    settings = TRAFFIC[level]
+    beats, records, pairs = traffic_window(corrupt)
+    tables = []
+    for name, side_beats in zip(("a", "b"), beats):
+        tables.append(f"  reg [128:0] {name}_beats [0:{len(side_beats) - 1}];")
+    tables.append(f"  reg [127:0] merged [0:{len(records) - 1}];")
+    tables.append("  initial begin")
+    for name, side_beats in zip(("a", "b"), beats):
+        for index, (last, data) in enumerate(side_beats):
+            tables.append(f"    {name}_beats[{index}] = 129'h{last << 128 | data:033x};")
+    for index, record in enumerate(records):
+        tables.append(f"    merged[{index}] = 128'h{record:032x};")
+    tables.append("  end")
+    declarations = "\n".join(tables) + f"""
+  integer a_next = 0;
+  integer b_next = 0;
+  reg a_taken = 1'b0;
+  reg b_taken = 1'b0;
+  integer received = 0;
+  integer mismatches = 0;
+  integer finished = -1;
+  integer tile_pairs [0:7];
+  integer tile_beats [0:7];
+  integer tile_unknown [0:7];
+  integer tile;
+  initial for (tile = 0; tile < 8; tile = tile + 1) begin
+    tile_pairs[tile] = 0;
+    tile_beats[tile] = 0;
+    tile_unknown[tile] = 0;
+  end
+"""
+    tile_counts = []
+    for t in range(8):
+        pin = {name: tile_pin(kind, t, name) for name in TILE_PINS}
+        tile_counts += [
+            f"        if ({pin['pr_load']} === 1'b1 && {pin['pr_half']} === 1'b1) tile_pairs[{t}] = tile_pairs[{t}] + 1;",
+            f"        if ({pin['rs_valid']} === 1'b1 && {pin['rs_ready']} === 1'b1) tile_beats[{t}] = tile_beats[{t}] + 1;",
+            f"        if (cycle >= {SEQUENCES[level]['check_from']} && (^{{{', '.join(pin.values())}}}) === 1'bx)",
+            f"          tile_unknown[{t}] = tile_unknown[{t}] + 1;"]
+    tile_text = "\n".join(tile_counts)
+    steps = f"""      if (traffic) begin
+        if (a_taken) a_next = a_next + 1;
+        sa_valid = cycle >= {settings['start']} && a_next < {len(beats[0])};
+        {{sa_last, sa_data}} = sa_valid ? a_beats[a_next] : 129'd0;
+        a_taken = sa_valid && sa_ready === 1'b1;
+        if (b_taken) b_next = b_next + 1;
+        sb_valid = cycle >= {settings['start']} && b_next < {len(beats[1])};
+        {{sb_last, sb_data}} = sb_valid ? b_beats[b_next] : 129'd0;
+        b_taken = sb_valid && sb_ready === 1'b1;
+
+        // mt_ready is high throughout, so a valid record is taken at the next edge
+        if (mt_valid === 1'b1) begin
+          if (received >= {len(records)} || mt_data !== merged[received]) begin
+            if (mismatches < 4) $display("XPROP_RECORD %0d cycle %0d got %h", received, cycle, mt_data);
+            mismatches = mismatches + 1;
+          end
+          if (mt_last === 1'b1 && finished < 0) finished = cycle;
+          received = received + 1;
+        end
+
+        // Pairs loaded, result beats taken and unknown handshakes, by tile
+{tile_text}
+      end
+"""
+    summary = f"""    if (traffic) begin
+      $display("XPROP_TRAFFIC finished %0d records %0d of {len(records)} differing %0d pairs {pairs}", finished, received, mismatches);
+      for (tile = 0; tile < 8; tile = tile + 1)
+        $display("XPROP_TILE %0d pairs %0d beats %0d unknown %0d", tile, tile_pairs[tile], tile_beats[tile], tile_unknown[tile]);
+    end
+"""
+    return declarations, steps, summary
+
+
+def testbench(level, kind, ports, controls, corrupt, path):
     sequence = SEQUENCES[level]
     declarations = []
     connections = []
@@ -70,8 +222,8 @@ def testbench(level, ports, controls, corrupt, path):
     ring_steps = ""
     if sequence["ring_reset"]:
         ring_from, ring_to = sequence["ring_reset"]
-        ring_steps = (f"      if (cycle == {ring_from}) ring_rst_n = 1'b0;\n"
-                      f"      if (cycle == {ring_to}) ring_rst_n = 1'b1;\n")
+        ring_steps = (f"      if (!traffic && cycle == {ring_from}) ring_rst_n = 1'b0;\n"
+                      f"      if (!traffic && cycle == {ring_to}) ring_rst_n = 1'b1;\n")
     force = ""
     if corrupt == "force-x":
         force = f"      if (cycle == 100) force dut.{controls[0]} = 1'bx;\n"
@@ -93,6 +245,14 @@ def testbench(level, ports, controls, corrupt, path):
     summary = "\n".join(
         f"    $display(\"XPROP_OUTPUT {name} unknown %0d first %0d\", unknown_{name}, first_{name});"
         for name in controls)
+    traffic_declarations, traffic_steps, traffic_summary = "", "", ""
+    if level in TRAFFIC:
+        traffic_declarations, traffic_steps, traffic_summary = traffic_text(level, kind, corrupt)
+        limit = f"traffic ? {TRAFFIC[level]['limit']} : {sequence['end']}"
+        running = "cycle < last_cycle && (finished < 0 || cycle < finished + 20)"
+    else:
+        limit = f"{sequence['end']}"
+        running = "cycle < last_cycle"
     path.write_text(f"""`timescale 1ns/1ps
 module xprop_tb;
   reg clk = 1'b0;
@@ -104,7 +264,9 @@ module xprop_tb;
   integer cycle;
   integer checked = 0;
   integer changes = 0;
-
+  reg traffic = 1'b0;
+  integer last_cycle;
+{traffic_declarations}
   always #0.4444 clk = !clk;
   always #2.0 ring_clk = !ring_clk;
 
@@ -114,25 +276,69 @@ module xprop_tb;
 
   // Inputs change and outputs are sampled at the falling edge of clk
   initial begin
-    for (cycle = 0; cycle < {sequence['end']}; cycle = cycle + 1) begin
+    traffic = $test$plusargs("traffic");
+    last_cycle = {limit};
+    for (cycle = 0; {running}; cycle = cycle + 1) begin
       @(negedge clk);
       if (cycle == {sequence['release']}) begin
         rst_n = 1'b1;
         ring_rst_n = 1'b1;
       end
-      if (cycle == {core_from}) rst_n = 1'b0;
-      if (cycle == {core_to}) rst_n = 1'b1;
-{ring_steps}{force}      if (cycle >= {sequence['check_from']}) begin
+      if (!traffic && cycle == {core_from}) rst_n = 1'b0;
+      if (!traffic && cycle == {core_to}) rst_n = 1'b1;
+{ring_steps}{force}{traffic_steps}      if (cycle >= {sequence['check_from']}) begin
         checked = checked + 1;
 {checks}
       end
     end
 {summary}
-    $display("XPROP_DONE cycles %0d checked %0d", cycle, checked);
+{traffic_summary}    $display("XPROP_DONE cycles %0d checked %0d", cycle, checked);
     $finish;
   end
 endmodule
 """)
+
+
+def judge_traffic(output, limit):
+    """Failures of the traffic run beyond unknown outputs"""
+    failed = []
+    for line in output.splitlines():
+        if line.startswith("XPROP_RECORD"):
+            print(f"  merged record {line.split(' ', 1)[1]}")
+    summary = [line.split() for line in output.splitlines() if line.startswith("XPROP_TRAFFIC")]
+    if not summary:
+        return ["no traffic summary"]
+    _, _, finished, _, received, _, expected, _, differing, _, pairs = summary[0]
+    if int(finished) < 0:
+        failed.append(f"no mt_last within {limit} cycles")
+        print(f"  window     not complete by cycle {limit}, {received} of {expected} merged records taken")
+    else:
+        print(f"  window     complete at cycle {finished}, {received} of {expected} merged records taken")
+    if int(differing):
+        failed.append("merged records")
+        print(f"  records    {differing} differ from the expected ones")
+    elif int(finished) >= 0 and int(received) != int(expected):
+        failed.append("merged records")
+    loaded = 0
+    idle, missed, unknown = [], [], []
+    for line in output.splitlines():
+        if line.startswith("XPROP_TILE"):
+            _, tile, _, tile_pairs, _, beats, _, unknown_cycles = line.split()
+            loaded += int(tile_pairs)
+            print(f"  tile {tile}     {tile_pairs} pairs loaded, {int(beats) // 2} results taken"
+                  + (f", handshake unknown in {unknown_cycles} cycles" if int(unknown_cycles) else ""))
+            if int(tile_pairs) == 0:
+                idle.append(tile)
+            if int(beats) != 2 * int(tile_pairs):
+                missed.append(tile)
+            if int(unknown_cycles):
+                unknown.append(tile)
+    for tiles, text in ((idle, "no pair loaded"), (missed, "results left"), (unknown, "handshake unknown")):
+        if tiles:
+            failed.append(f"{text} in tile {' '.join(tiles)}")
+    if loaded != int(pairs):
+        failed.append(f"{loaded} pairs loaded of {pairs}")
+    return failed
 
 
 def main():
@@ -142,11 +348,14 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST",
                         help="netlist of a hard block that the level holds")
     parser.add_argument("--out", required=True, help="work folder")
-    parser.add_argument("--corrupt", choices=["no-reset", "force-x"],
-                        help="run without any reset, or force a control output to X, to see the check fail")
+    parser.add_argument("--corrupt", choices=["no-reset", "force-x", "no-trailer"],
+                        help="run without any reset, force a control output to X, or leave out side B's "
+                             "trailer in the traffic run, to see the check fail")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
+    if args.corrupt == "no-trailer" and args.level not in TRAFFIC:
+        netlist_sim.fail(f"{args.level} has no traffic run to corrupt")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -171,27 +380,36 @@ def main():
     if missing:
         netlist_sim.fail(f"{args.level} has no port {missing}")
 
-    testbench(args.level, ports, controls, args.corrupt, out / "xprop_tb.v")
-    output = netlist_sim.icarus(sources + [out / "xprop_tb.v"], "xprop_tb", out, args.timeout)
-    done = [line for line in output.splitlines() if line.startswith("XPROP_DONE")]
-    if not done:
-        netlist_sim.fail(f"the simulation did not finish (log {out}/xprop_tb.vvp.log)")
-    for line in output.splitlines():
-        if line.startswith("XPROP_CHANGE"):
-            print(line.split(" ", 1)[1])
-    checked = int(done[0].split()[4])
+    testbench(args.level, kind, ports, controls, args.corrupt, out / "xprop_tb.v")
+    image = netlist_sim.icarus_compile(sources + [out / "xprop_tb.v"], "xprop_tb", out, args.timeout)
+    runs = [("reset", [])] + ([("traffic", ["+traffic"])] if args.level in TRAFFIC else [])
     failed = []
-    print(f"{args.level} {kind}, {checked} cycles checked from cycle {SEQUENCES[args.level]['check_from']}:")
-    for line in output.splitlines():
-        if line.startswith("XPROP_OUTPUT"):
-            _, name, _, count, _, first = line.split()
-            if int(count):
-                failed.append(name)
-                print(f"  {name:<10} unknown in {count} cycles, first at cycle {first}")
-            else:
-                print(f"  {name:<10} known throughout")
-    if checked == 0 or failed:
-        print(f"xprop: FAIL ({', '.join(failed) or 'nothing checked'})")
+    for run, plusargs in runs:
+        output = netlist_sim.vvp(image, f"xprop_tb.{run}.log", args.timeout, plusargs)
+        done = [line for line in output.splitlines() if line.startswith("XPROP_DONE")]
+        if not done:
+            netlist_sim.fail(f"the {run} run did not finish (log {out}/xprop_tb.{run}.log)")
+        for line in output.splitlines():
+            if line.startswith("XPROP_CHANGE"):
+                print(line.split(" ", 1)[1])
+        checked = int(done[0].split()[4])
+        run_failed = []
+        print(f"{args.level} {kind}, {run} run, {checked} cycles checked from cycle {SEQUENCES[args.level]['check_from']}:")
+        for line in output.splitlines():
+            if line.startswith("XPROP_OUTPUT"):
+                _, name, _, count, _, first = line.split()
+                if int(count):
+                    run_failed.append(name)
+                    print(f"  {name:<10} unknown in {count} cycles, first at cycle {first}")
+                else:
+                    print(f"  {name:<10} known throughout")
+        if run == "traffic":
+            run_failed += judge_traffic(output, TRAFFIC[args.level]["limit"])
+        if checked == 0:
+            run_failed.append("nothing checked")
+        failed += [f"{run} run: {item}" for item in run_failed]
+    if failed:
+        print(f"xprop: FAIL ({'; '.join(failed)})")
         sys.exit(1)
     print("xprop: passed")
 

@@ -1360,7 +1360,8 @@ module yabby_tsm_tb;
   endtask
 
   // Core reset alone in each phase, with the sides a window apart, against ring
-  // updates, and with a trailer on the merged-track port or in its stage
+  // updates, with a trailer on the merged-track port or in its stage, and as
+  // pulses of one to three edges
   task automatic test_core_reset(input int seed);
     logic [383:0] a_records[$];
     logic [383:0] b_records[$];
@@ -1542,6 +1543,78 @@ module yabby_tsm_tb;
     if (window_log.exists(58) || dropped_partials != count_before || !window_log.exists(59)) begin
       fail("trailer in the port stage at the reset: expected window 59 alone");
     end
+
+    // Pulses of one to three edges while pairs are being issued
+    short_core_resets(60);
+  endtask
+
+  // Core reset pulses of one, two and three clk edges while pairs are being
+  // issued, each followed by a lone trailer a side and a window of ten
+  // segments. The abandoned window has 40 segments a side on the same 40
+  // tracks, 60 urad apart in bin 20, so its 1,600 pairs take thousands of
+  // cycles. A pulse catches a pair in delivery only if a side-B read starts
+  // just before it. Reads come every other cycle in bursts, once per tile slot,
+  // with gaps of up to 7 cycles, so each length is applied at two pairs of
+  // consecutive offsets 12 cycles apart, and one pair lands inside a burst
+  // whatever the phase.
+  task automatic short_core_resets(input int first);
+    int offsets[4] = '{200, 201, 212, 213};
+    logic [383:0] a_records[$];
+    logic [383:0] b_records[$];
+    logic [39:0] frame;
+    track_t track;
+    segment_t segment;
+    int width;
+    int number;
+    frame = reset_frame();
+    width = 1 << RESET_BIN_SHIFT;
+    number = first;
+    for (int edges = 1; edges <= 3; edges++) begin
+      foreach (offsets[i]) begin
+        a_records.delete();
+        b_records.delete();
+        for (int k = 0; k < 40; k++) begin
+          track.y = record_random.range(-20000, 20000);
+          track.z = record_random.range(-20000, 20000);
+          track.phi = RESET_PHI_LO + 20 * width + 2000 + 60 * k;
+          track.tan_lambda = record_random.range(-3000, 3000);
+          track.q_pt = record_random.range(-1200, 1200);
+          segment = maker.new_segment(1'b0, track);
+          a_records.push_back(segment_record(raw_params(1'b0, track), number[7:0], 16'(k), segment.cov));
+          segment = maker.new_segment(1'b1, track);
+          b_records.push_back(segment_record(raw_params(1'b1, track), number[7:0], 16'(k), segment.cov));
+        end
+        queue_window(0, a_records, number);
+        queue_window(1, b_records, number);
+        wait_sent(0, 0);
+        wait_sent(1, 0);
+        cycles(offsets[i]);
+        if (attributed || expected.size() != 1) begin
+          fail($sformatf("test timing: window %0d was not pairing at the reset", number));
+        end
+
+        // rst_n low at exactly this many rising edges
+        $display("%0.3f ns: core reset of %0d edges, %0d cycles after the trailers of window %0d", $realtime, edges,
+                 offsets[i], number);
+        assert_core_reset();
+        cycles(edges - 1);
+        release_core_reset();
+        cycles(10);
+        queue_trailers(number);
+        send_window(number + 1, plain_style(10, 14, 2, 2), frame);
+        wait_idle();
+        if (window_log.exists(number) || !window_log.exists(number + 1)) begin
+          fail($sformatf("reset of %0d edges in PAIR: expected window %0d alone", edges, number + 1));
+        end
+        number += 2;
+      end
+    end
+  endtask
+
+  task automatic test_short_reset();
+    time_limit = 60000.0;
+    start_run(69);
+    short_core_resets(70);
   endtask
 
   // Arithmetic corners under the highest gate: first pivots at the floor, one
@@ -1737,6 +1810,7 @@ module yabby_tsm_tb;
       "ring": test_ring(seed);
       "ring_reset": test_ring_reset(seed);
       "core_reset": test_core_reset(seed);
+      "short_reset": test_short_reset();
       "corners": test_corners();
       "full_store": test_full_store();
       "reload": test_reload();
