@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Four-state run from power-up: no control output unknown once reset has applied,
-idle and, at the top, under a window of traffic through every tile"""
+idle and, on the top's RTL, under a window of traffic through every tile"""
 
 import argparse
 import json
@@ -34,7 +34,11 @@ SEQUENCES = {
 
 # Traffic run of the top: power-up as above, then a lone trailer a side and
 # one window, offered from cycle start on with mt_ready high. The window must
-# be out, trailer and all, by cycle limit.
+# be out, trailer and all, by cycle limit. It runs on the RTL only. On the gate
+# netlist the feeders' live_count registers stay unknown through reset, since
+# their synthesized D logic reduces to Q and not Q there, which a four-state
+# simulator cannot resolve, and the unknown reaches the pair generator and
+# mt_valid once traffic starts.
 TRAFFIC = {"yabby_tsm": {"start": 40, "limit": 3000}}
 TILE_PINS = ("pr_load", "pr_half", "pr_ready", "rs_valid", "rs_ready")
 
@@ -119,13 +123,13 @@ def rtl_netlist(level, out, timeout):
     return target
 
 
-def tile_pin(kind, tile, pin):
+def tile_pin(tile, pin):
     """A pin of a tile instance. Read_slang flattens the RTL and keeps the
-    tile's nets under escaped names, and the netlist keeps the tile whole."""
-    return f"dut.\\u_tile{tile}.{pin} " if kind == "RTL" else f"dut.u_tile{tile}.{pin}"
+    tile's nets under escaped names."""
+    return f"dut.\\u_tile{tile}.{pin} "
 
 
-def traffic_text(level, kind, corrupt):
+def traffic_text(level, corrupt):
     """Declarations, per-cycle steps and summary of the traffic run, which +traffic selects"""
     settings = TRAFFIC[level]
     beats, records, pairs = traffic_window(corrupt)
@@ -160,7 +164,7 @@ def traffic_text(level, kind, corrupt):
 """
     tile_counts = []
     for t in range(8):
-        pin = {name: tile_pin(kind, t, name) for name in TILE_PINS}
+        pin = {name: tile_pin(t, name) for name in TILE_PINS}
         tile_counts += [
             f"        if ({pin['pr_load']} === 1'b1 && {pin['pr_half']} === 1'b1) tile_pairs[{t}] = tile_pairs[{t}] + 1;",
             f"        if ({pin['rs_valid']} === 1'b1 && {pin['rs_ready']} === 1'b1) tile_beats[{t}] = tile_beats[{t}] + 1;",
@@ -246,8 +250,8 @@ def testbench(level, kind, ports, controls, corrupt, path):
         f"    $display(\"XPROP_OUTPUT {name} unknown %0d first %0d\", unknown_{name}, first_{name});"
         for name in controls)
     traffic_declarations, traffic_steps, traffic_summary = "", "", ""
-    if level in TRAFFIC:
-        traffic_declarations, traffic_steps, traffic_summary = traffic_text(level, kind, corrupt)
+    if level in TRAFFIC and kind == "RTL":
+        traffic_declarations, traffic_steps, traffic_summary = traffic_text(level, corrupt)
         limit = f"traffic ? {TRAFFIC[level]['limit']} : {sequence['end']}"
         running = "cycle < last_cycle && (finished < 0 || cycle < finished + 20)"
     else:
@@ -354,8 +358,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
-    if args.corrupt == "no-trailer" and args.level not in TRAFFIC:
-        netlist_sim.fail(f"{args.level} has no traffic run to corrupt")
+    if args.corrupt == "no-trailer" and (args.level not in TRAFFIC or args.netlist):
+        netlist_sim.fail(f"{args.level} has no traffic run to corrupt on {'its netlist' if args.netlist else 'RTL'}")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -382,7 +386,7 @@ def main():
 
     testbench(args.level, kind, ports, controls, args.corrupt, out / "xprop_tb.v")
     image = netlist_sim.icarus_compile(sources + [out / "xprop_tb.v"], "xprop_tb", out, args.timeout)
-    runs = [("reset", [])] + ([("traffic", ["+traffic"])] if args.level in TRAFFIC else [])
+    runs = [("reset", [])] + ([("traffic", ["+traffic"])] if args.level in TRAFFIC and kind == "RTL" else [])
     failed = []
     for run, plusargs in runs:
         output = netlist_sim.vvp(image, f"xprop_tb.{run}.log", args.timeout, plusargs)
