@@ -770,3 +770,33 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r14/flat_loading.txt (equal outputs; FLAT_CORRUPT fails three of four sessions)
+   * - make signoff from a clean clone after the collector mend (290bb6f), tile
+     - tile
+     - sign-off
+     - +2.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 5,809.4 (cell_area_um2)
+     - r15_collector.rst; r15/run_summary.txt (SIGNOFF PASS, figures equal to 98bf927's; goals missed)
+   * - The same run, top
+     - top
+     - sign-off
+     - +13.1
+     - 0
+     - -0.9
+     - 0
+     - 0
+     - 5,193.0 (cell_area_um2)
+     - r15_collector.rst; r15/top_signoff.txt (SIGNOFF FAIL: ir, slack, clocks, electrical); r15/top_failures_diag.txt
+   * - Four-state traffic run on the top's gate netlist from the same run
+     - top
+     - netlist simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r15/xprop_netlist_traffic.txt (mt_valid unknown from cycle 115 through X pessimism; the run stays on the RTL)
