@@ -112,7 +112,7 @@ RTL.
      - 75.7 ps, 23 clock pins over
    * - IR drop, VDD and VSS
      - 1.47%, 1.85%
-     - VSS 2.153% (at most 2) at ``clkbuf_3_2_0_clk_regs``
+     - 1.52%, 2.153% (at most 2) at ``clkbuf_3_2_0_clk_regs``
    * - Power at TT
      - 220.95 mW
      - 221.11 mW
@@ -132,7 +132,8 @@ Causes and next fixes
 
 The four timing and electrical failures were read on the command's own
 layout and parasitics in scratch sessions that reproduce its figures
-exactly (``r15/top_failures_diag.txt``). No fix was run.
+exactly, and the IR drop from the command's voltage map
+(``r15/top_failures_diag.txt``). No fix was run.
 
 - Hold at the head pointer: four R cells within 4 um, so the swap stage
   cannot slow them, and the fix ECO's hold buffer would take more setup
@@ -151,13 +152,18 @@ exactly (``r15/top_failures_diag.txt``). No fix was run.
   only at SS. Moving the two ``drain_clk`` leaf buffers to their loads
   left 7 pins over, all on the SRAMs' leaf, which needs a buffer of its
   own per SRAM.
-- The IR drop at VSS was not diagnosed.
+- IR drop at VSS: two ``BUFx24`` buffers of the clock tree sit side by
+  side at the end of a row against a macro, where the rail is fed from one
+  side. The next-highest drop is 1.84%. Moving them off the row end was
+  not tried.
 
 What was not done
 -----------------
 
 Flat timing and the project's own checks ran after the top's sign-off in
-the same ``make signoff``; their results are in the README. The mutant
+the same ``make signoff`` (``r15/checks.txt``). Flat timing fails hold at
+FF on the same path (-0.9 ps in func, -0.5 ps in shift), with setup at
++13.1 ps. The scan, four-state, target, IR sum and formal checks pass. The mutant
 survivors 90 and 101 sit in the new grant search line
 (``tsm_collect.sv``, the ``!grant_found && request[candidate]`` term in the
 logic of ``grant_found``). The command's proof of each ended undecided,

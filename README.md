@@ -8,15 +8,16 @@ streams out the best side-B match of every side-A segment. It is hardened in
 ASAP7 at 1.125 GHz as a 5:1 strip: eight copies of the match tile `tsm_tile`
 in one row, and the top `yabby_tsm` with nine SRAM macros in the middle.
 
-![Routed top level as signed off, tiles and SRAMs dark, top-level cells shaded by unit](runs/pictures/yabby_tsm_rebuilt_routed.png)
+![Routed top level of the run at 290bb6f, tiles and SRAMs dark, top-level cells shaded by unit (scripts/layout_picture.py)](runs/pictures/yabby_tsm_290bb6f_routed.png)
 
 **Status.** The block is not signed off at the current RTL. Commit
 290bb6f mended the result collector's grant index and three assertions
 (`runs/r15_collector.rst`), and `make signoff` rebuilt both levels from a
 clean clone. The tile passed (SIGNOFF PASS, 28 checks, the same figures as
 its build at 98bf927). The top routed clean but failed four of the
-command's checks: hold at FF, a data slew, port skew and clock slew at TT,
-and static IR drop at VSS. Each stands in `signoff/pending` with its cause.
+command's checks (slack, electrical, clocks and ir): hold at FF, a data
+slew, port skew, clock slew at TT and static IR drop at VSS. Flat timing
+fails hold on the same path, and the project's other checks pass. Each stands in `signoff/pending` with its cause.
 The last signed-off result is that of commit ea52a77, whose RTL had the
 collector's signed index (its netlist served all eight tiles).
 
@@ -30,18 +31,18 @@ top-level timing figure is an estimate. Misses are in bold.
 
 | Target | Specification | Measured at 290bb6f |
 |---|---|---|
-| Core clock | 1.125 GHz at SS | tile setup +2.0 ps at SS, hold +3.7 ps at FF; top setup +13.1 ps, **hold -0.94 ps**; flat FLAT_FIGURES |
+| Core clock | 1.125 GHz at SS | tile setup +2.0 ps at SS, hold +3.7 ps at FF; top setup +13.1 ps, **hold -0.94 ps**; flat setup +13.1 ps, **hold -0.9 ps** at FF (the same path) |
 | Ring clock | 250 MHz, asynchronous | crossings into `clk` pass |
-| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; SCAN_FIGURES |
+| Modes | functional and scan shift, full scan, clock gating | both modes timed at both levels; 16 chains of 3,442 to 3,444 flops and one of 126, all shifted through |
 | Clock uncertainty | setup 3%, hold 8 ps | in the SDC of both modes |
 | Port delays | inputs 35%, `mt_` 50%, ring 45% | **port skew 45.9 ps at SS** against 44.4 ps |
 | Outline | 5:1, frozen: die at most 111,065 um2, tile 9,255.4 um2 | 745.2 x 149.04 um, 111,064.6 um2; tile 9,255.4 um2; both goals pass |
-| Tile utilization | 58% at start | UTIL_FIGURE |
-| Channels | at most 12 um | CHANNEL_FIGURE |
+| Tile utilization | 58% at start | 57.65% |
+| Channels | at most 12 um | 10.044 um |
 | Routing layers | tiles M1 to M5, top to M7 | no net above either, no violations |
 | Slew | 320 ps data, 60 ps clock at TT | **322.6 ps** on `rs_data[29]` at SS, **clock 75.7 ps** at TT (23 pins) |
-| SLVT share | at most 28% of cells | SLVT_FIGURE |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.68%; top **VSS 2.153%** IR_FIGURE |
+| SLVT share | at most 28% of cells | tile 22.99%, top 11.22%, block 21.80% |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.68%; top **VSS 2.153%** (VDD 1.52%); tile plus top at the tile pins 1.565% VDD, 1.656% VSS |
 | Power | estimate | tile 18.32 mW, block 221.11 mW at TT on the workload |
 | Pair delivery | at most 4 cycles | 3 cycles, asserted in the RTL, bench passes |
 | Best-match compare | one cycle with forwarding | one cycle, asserted in the RTL, bench passes |
@@ -69,9 +70,10 @@ Open:
 - The top fails hold at FF (-0.94 ps, `mt_ready` to the merged-track
   stage's head pointer), the data slew on `rs_data[29]` (322.6 ps), port
   skew (45.9 ps) and clock slew at TT (75.7 ps), and IR drop at VSS
-  (2.153%). Scratch sessions on the command's layout found a cause and a
-  trial fix for all but the IR drop (`runs/r15/top_failures_diag.txt`). No
-  fix has been run.
+  (2.153%, two large clock buffers side by side at a row's end against a
+  macro). Scratch sessions on the command's layout found a cause for each
+  and a trial fix for all but the IR drop (`runs/r15/top_failures_diag.txt`).
+  No fix has been run.
 - Closure goals (setup +10 ps, hold +5 ps, port skew 40 ps) are missed at
   the tile (setup +2.0 ps, hold +3.7 ps) and the top (hold, port skew).
   The tile's port registers hang on a chain of delay buffers that scales
@@ -113,6 +115,6 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `make top-route-repeat`, `make tile-goals`, `make top-goals` | Two detailed routes of the top compared, and the closure goals of each level in one-corner sessions |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
-`make ci` passed from a clean clone of commit 24e0a48 with an empty HOME in
-21 min 0 s. A level is signed off only when its run of `signoff run
+`make ci` passed from a clean clone of commit 23ccd46 with an empty HOME in
+20 min 0 s. A level is signed off only when its run of `signoff run
 signoff/NAME.toml` ends in SIGNOFF PASS.
