@@ -12,7 +12,7 @@ CHECK_IR_TOP ?= $(BUILD)/signoff/yabby_tsm
 # CHECK_CORRUPT spoils an input to see a check fail: cut, skip or gate-test
 # (a clock gate's test enable tied low) for the scan runs, no-reset or
 # force-x for the X runs, no-trailer (side B's trailer left out of the top's
-# traffic run) for the top's RTL X run, slvt, utilization, channel or aspect for the
+# traffic run) for the top's X runs, slvt, utilization, channel or aspect for the
 # targets, ir-drop or ir-rail for the IR drop of both levels, and d-pin or
 # se-tie (a chain head takes its scan input on D, or its SE is tied high)
 # for the scan-path proof.
@@ -59,7 +59,7 @@ check-scan-paths: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 	  --block tsm_tile=$(CHECK_TILE_NETLIST) $(check_corrupt)
 
 # Control outputs known after reset, on the RTL and the netlists of both
-# levels, and on the top's RTL also under a window of traffic through every tile
+# levels, and at the top also under a window of traffic through every tile
 check-xprop: check-xprop-tile check-xprop-top check-xprop-tile-netlist check-xprop-top-netlist
 
 check-xprop-tile:

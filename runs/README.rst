@@ -799,4 +799,4 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - \-
-     - r15/xprop_netlist_traffic.txt (mt_valid unknown from cycle 115 through X pessimism; the run stays on the RTL)
+     - r15/xprop_netlist_traffic.txt (flops started at x: mt_valid unknown from cycle 115 through X pessimism); with flops started at random 0 or 1 the run passes, r15/checks.txt

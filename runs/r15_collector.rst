@@ -56,15 +56,18 @@ bench runs; ``+test=short_reset`` runs them alone. No run reaches
 mend has no failing test. ``CHECK_CORRUPT=no-trailer`` fails the traffic
 run on its time bound.
 
-On the gate netlist the traffic run failed: ``mt_valid`` unknown from
-cycle 115 and no pair loaded (``r15/xprop_netlist_traffic.txt``). Traced
-back through a VCD, the unknown starts at ``u_feeder_a/live_count[2][5]``,
-whose synthesized D logic under reset is ``(QN | 0) & (0 | Q)``. That is 0
-for any known Q, but a four-state simulator keeps it unknown, so the
-register never leaves ``x``. The traffic run is therefore made on the RTL
-only (19261a5), and the netlist runs keep the reset sequence. The
-command's gate-level bench (gatesim, 24 of 24) runs the traffic on both
-netlists.
+On the gate netlist the traffic run first failed: ``mt_valid`` unknown
+from cycle 115 and no pair loaded (``r15/xprop_netlist_traffic.txt``).
+Traced back through a VCD, the unknown starts at
+``u_feeder_a/live_count[2][5]``, whose synthesized D logic under reset is
+``(QN | 0) & (0 | Q)``. That is 0 for any known Q, but a four-state
+simulator keeps it unknown when the flop starts at ``x``, so the register
+never leaves ``x``. In silicon a flop powers up at 0 or 1, so the netlist's
+traffic run now starts every plain flop of the cell models at a random 0
+or 1 (a copy of the kit's models in the work folder), while the reset run
+keeps the flops at ``x``. On the routed top of this run the netlist's
+traffic run then passed (window out at cycle 854, 14 pairs and 14 results
+a tile), and ``no-trailer`` fails it.
 
 The run
 -------

@@ -14,28 +14,41 @@ SRAM_MODELS = sorted((REPOSITORY / "rtl/models").glob("*.sv"))
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)\b")
 
 
-def cell_model_files(work=None, output_delay=None):
+def cell_model_files(work=None, output_delay=None, random_start=False):
     """The kit's cell models, RVT only; dff.v is a Verilator stand-in that clashes.
     With output_delay (ns), a copy of each model file written to work gives every
     flop and latch output (Q, QN) that delay: the models have none, so behind a
     clock tree a zero-delay run lets a flop whose clock passes more buffers
-    than its neighbour's take that neighbour's new value on the same edge."""
+    than its neighbour's take that neighbour's new value on the same edge.
+    With random_start, every plain flop of the copy starts at a random 0 or 1,
+    as in silicon, instead of x."""
     files = sorted(CELL_MODELS.glob("asap7sc7p5t_*.v")) + [CELL_MODELS / "empty.v"]
     missing = [str(path) for path in files if not path.is_file()]
     if not files or missing:
         fail(f"cell models missing under {CELL_MODELS}: {missing}")
-    if output_delay is None:
+    if output_delay is None and not random_start:
         return files
     copies = []
     delayed = 0
+    started = 0
     for path in files:
-        text, count = re.subn(r"^(\s*)buf \((QN?),", rf"\1buf #({output_delay}) (\2,", path.read_text(), flags=re.M)
-        delayed += count
+        text = path.read_text()
+        if output_delay is not None:
+            text, count = re.subn(r"^(\s*)buf \((QN?),", rf"\1buf #({output_delay}) (\2,", text, flags=re.M)
+            delayed += count
+        if random_start:
+            text, count = re.subn(r"^(\s*)altos_dff \((\w+), notifier, (\w+), (\w+), xcr_0\);",
+                                  r"\1reg start_state;\n\1initial start_state = $random;\n"
+                                  r"\1always @(posedge \3) start_state <= \4;\n\1assign \2 = start_state;",
+                                  text, flags=re.M)
+            started += count
         copy = Path(work) / path.name
         copy.write_text(text)
         copies.append(copy)
-    if delayed == 0:
+    if output_delay is not None and delayed == 0:
         fail("no flop or latch output found in the cell models to delay")
+    if random_start and started == 0:
+        fail("no flop found in the cell models to start at random")
     return copies
 
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Four-state run from power-up: no control output unknown once reset has applied,
-idle and, on the top's RTL, under a window of traffic through every tile"""
+idle and, at the top, under a window of traffic through every tile"""
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -34,19 +35,29 @@ SEQUENCES = {
 
 # Traffic run of the top: power-up as above, then a lone trailer a side and
 # one window, offered from cycle start on with mt_ready high. The window must
-# be out, trailer and all, by cycle limit. It runs on the RTL only. On the gate
-# netlist the feeders' live_count registers stay unknown through reset, since
-# their synthesized D logic reduces to Q and not Q there, which a four-state
-# simulator cannot resolve, and the unknown reaches the pair generator and
-# mt_valid once traffic starts.
+# be out, trailer and all, by cycle limit. On a gate netlist every flop starts
+# at a random 0 or 1 in this run. Started at x, the feeders' live_count
+# registers stay unknown through reset, since their synthesized D logic reduces
+# to Q and not Q there, which a four-state simulator cannot resolve, and the
+# unknown reaches the pair generator and mt_valid once traffic starts.
 TRAFFIC = {"yabby_tsm": {"start": 40, "limit": 3000}}
 TILE_PINS = ("pr_load", "pr_half", "pr_ready", "rs_valid", "rs_ready")
 
+
+def stimulus_constant(name):
+    """A localparam of the top testbench's stimulus package"""
+    text = (REPOSITORY / "tb/top/tsm_stimulus_pkg.sv").read_text()
+    match = re.search(rf"localparam [^=;]*\b{name} = (-?)(?:\d+'d)?(\d+);", text)
+    if not match:
+        netlist_sim.fail(f"no localparam {name} in tb/top/tsm_stimulus_pkg.sv")
+    return -int(match.group(2)) if match.group(1) else int(match.group(2))
+
+
 # Step constants of each side and the ring's reset values (phi_lo, bin_shift)
-ROTATION = (-174533, 174533)
-STEP = (1638, -1638)
-PHI_LO = -262144
-BIN_WIDTH = 1 << 13
+ROTATION = (stimulus_constant("ROT_A"), stimulus_constant("ROT_B"))
+STEP = (stimulus_constant("T1_A"), stimulus_constant("T1_B"))
+PHI_LO = stimulus_constant("RESET_PHI_LO")
+BIN_WIDTH = 1 << stimulus_constant("RESET_BIN_SHIFT")
 DIAGONAL = (0, 5, 9, 12, 14)
 VARIANCE = 2000
 
@@ -123,13 +134,13 @@ def rtl_netlist(level, out, timeout):
     return target
 
 
-def tile_pin(tile, pin):
+def tile_pin(kind, tile, pin):
     """A pin of a tile instance. Read_slang flattens the RTL and keeps the
-    tile's nets under escaped names."""
-    return f"dut.\\u_tile{tile}.{pin} "
+    tile's nets under escaped names, and the netlist keeps the tile whole."""
+    return f"dut.\\u_tile{tile}.{pin} " if kind == "RTL" else f"dut.u_tile{tile}.{pin}"
 
 
-def traffic_text(level, corrupt):
+def traffic_text(level, kind, corrupt):
     """Declarations, per-cycle steps and summary of the traffic run, which +traffic selects"""
     settings = TRAFFIC[level]
     beats, records, pairs = traffic_window(corrupt)
@@ -162,13 +173,16 @@ def traffic_text(level, corrupt):
     tile_unknown[tile] = 0;
   end
 """
+    check_from = SEQUENCES[level]["check_from"]
     tile_counts = []
     for t in range(8):
-        pin = {name: tile_pin(t, name) for name in TILE_PINS}
+        pin = {name: tile_pin(kind, t, name) for name in TILE_PINS}
         tile_counts += [
-            f"        if ({pin['pr_load']} === 1'b1 && {pin['pr_half']} === 1'b1) tile_pairs[{t}] = tile_pairs[{t}] + 1;",
-            f"        if ({pin['rs_valid']} === 1'b1 && {pin['rs_ready']} === 1'b1) tile_beats[{t}] = tile_beats[{t}] + 1;",
-            f"        if (cycle >= {SEQUENCES[level]['check_from']} && (^{{{', '.join(pin.values())}}}) === 1'bx)",
+            f"        if (cycle >= {check_from} && {pin['pr_load']} === 1'b1 && {pin['pr_half']} === 1'b1)",
+            f"          tile_pairs[{t}] = tile_pairs[{t}] + 1;",
+            f"        if (cycle >= {check_from} && {pin['rs_valid']} === 1'b1 && {pin['rs_ready']} === 1'b1)",
+            f"          tile_beats[{t}] = tile_beats[{t}] + 1;",
+            f"        if (cycle >= {check_from} && (^{{{', '.join(pin.values())}}}) === 1'bx)",
             f"          tile_unknown[{t}] = tile_unknown[{t}] + 1;"]
     tile_text = "\n".join(tile_counts)
     steps = f"""      if (traffic) begin
@@ -250,8 +264,8 @@ def testbench(level, kind, ports, controls, corrupt, path):
         f"    $display(\"XPROP_OUTPUT {name} unknown %0d first %0d\", unknown_{name}, first_{name});"
         for name in controls)
     traffic_declarations, traffic_steps, traffic_summary = "", "", ""
-    if level in TRAFFIC and kind == "RTL":
-        traffic_declarations, traffic_steps, traffic_summary = traffic_text(level, corrupt)
+    if level in TRAFFIC:
+        traffic_declarations, traffic_steps, traffic_summary = traffic_text(level, kind, corrupt)
         limit = f"traffic ? {TRAFFIC[level]['limit']} : {sequence['end']}"
         running = "cycle < last_cycle && (finished < 0 || cycle < finished + 20)"
     else:
@@ -358,8 +372,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
-    if args.corrupt == "no-trailer" and (args.level not in TRAFFIC or args.netlist):
-        netlist_sim.fail(f"{args.level} has no traffic run to corrupt on {'its netlist' if args.netlist else 'RTL'}")
+    if args.corrupt == "no-trailer" and args.level not in TRAFFIC:
+        netlist_sim.fail(f"{args.level} has no traffic run to corrupt")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -372,6 +386,7 @@ def main():
             copy = out / f"block{index}.sim.v"
             copy.write_text(netlist_sim.rvt_text(Path(item.split("=", 1)[1]).read_text()))
             sources.append(copy)
+        designs = list(sources)
         sources += netlist_sim.cell_model_files() + netlist_sim.SRAM_MODELS
         kind = "netlist"
     else:
@@ -386,13 +401,22 @@ def main():
 
     testbench(args.level, kind, ports, controls, args.corrupt, out / "xprop_tb.v")
     image = netlist_sim.icarus_compile(sources + [out / "xprop_tb.v"], "xprop_tb", out, args.timeout)
-    runs = [("reset", [])] + ([("traffic", ["+traffic"])] if args.level in TRAFFIC and kind == "RTL" else [])
+    runs = [("reset", image, [])]
+    if args.level in TRAFFIC:
+        traffic_image = image
+        if kind == "netlist":
+            work = out / "random_start"
+            work.mkdir(exist_ok=True)
+            models = netlist_sim.cell_model_files(work, random_start=True)
+            traffic_image = netlist_sim.icarus_compile(designs + models + netlist_sim.SRAM_MODELS + [out / "xprop_tb.v"],
+                                                       "xprop_tb", work, args.timeout)
+        runs.append(("traffic", traffic_image, ["+traffic"]))
     failed = []
-    for run, plusargs in runs:
-        output = netlist_sim.vvp(image, f"xprop_tb.{run}.log", args.timeout, plusargs)
+    for run, run_image, plusargs in runs:
+        output = netlist_sim.vvp(run_image, f"xprop_tb.{run}.log", args.timeout, plusargs)
         done = [line for line in output.splitlines() if line.startswith("XPROP_DONE")]
         if not done:
-            netlist_sim.fail(f"the {run} run did not finish (log {out}/xprop_tb.{run}.log)")
+            netlist_sim.fail(f"the {run} run did not finish (log {run_image.parent}/xprop_tb.{run}.log)")
         for line in output.splitlines():
             if line.startswith("XPROP_CHANGE"):
                 print(line.split(" ", 1)[1])

@@ -85,9 +85,10 @@ Open:
   survive, and the mend of the table's two assertions has no failing
   test. The top's mutant 6 changes only results that the specification
   leaves undefined in test mode.
-- The four-state traffic run fails on the gate netlist through X
-  pessimism in a feeder count's reset logic, so it runs on the RTL only
-  (`runs/r15/xprop_netlist_traffic.txt`).
+- On the gate netlist the four-state traffic run starts every flop at one
+  fixed random draw of 0 and 1, because a feeder count's synthesized reset
+  logic keeps an `x` start unknown (`runs/r15/xprop_netlist_traffic.txt`).
+  The netlist's reset run still starts every flop at `x`.
 - In the top, the tiles' `scan_in` pins see up to 1,807 ps of slew in the
   fix ECO's view, which the top's check cannot see through the views. The
   block's Liberty is up to 203.6 ps optimistic on port paths
