@@ -160,14 +160,21 @@ exactly, and the IR drop from the command's voltage map
   side. The next-highest drop is 1.84%. Moving them off the row end was
   not tried.
 
-What was not done
------------------
+Flat timing and checks
+----------------------
 
 Flat timing and the project's own checks ran after the top's sign-off in
 the same ``make signoff`` (``r15/checks.txt``). Flat timing fails hold at
 FF on the same path (-0.9 ps in func, -0.5 ps in shift), with setup at
-+13.1 ps. The scan, four-state, target, IR sum and formal checks pass. The mutant
-survivors 90 and 101 sit in the new grant search line
++13.1 ps. The scan, four-state, target, IR sum and formal checks pass. The
+netlist's traffic run with random flop values was run after the make, on
+the same netlists, and passes.
+
+What was not done
+-----------------
+
+The mutant survivors 90 and 101 sit in the new grant search line
 (``tsm_collect.sv``, the ``!grant_found && request[candidate]`` term in the
 logic of ``grant_found``). The command's proof of each ended undecided,
-and no better test was written in this run.
+and no better test was written in this run. No fix of the top's failures
+was run.

@@ -10,16 +10,16 @@ in one row, and the top `yabby_tsm` with nine SRAM macros in the middle.
 
 ![Routed top level of the run at 290bb6f, tiles and SRAMs dark, top-level cells shaded by unit (scripts/layout_picture.py)](runs/pictures/yabby_tsm_290bb6f_routed.png)
 
-**Status.** The block is not signed off at the current RTL. Commit
-290bb6f mended the result collector's grant index and three assertions
+**Status.** The block is not signed off at the current RTL. Commit 290bb6f
+mended the result collector's grant index and three assertions
 (`runs/r15_collector.rst`), and `make signoff` rebuilt both levels from a
 clean clone. The tile passed (SIGNOFF PASS, 28 checks, the same figures as
-its build at 98bf927). The top routed clean but failed four of the
-command's checks (slack, electrical, clocks and ir): hold at FF, a data
-slew, port skew, clock slew at TT and static IR drop at VSS. Flat timing
-fails hold on the same path, and the project's other checks pass. Each stands in `signoff/pending` with its cause.
-The last signed-off result is that of commit ea52a77, whose RTL had the
-collector's signed index (its netlist served all eight tiles).
+its build at 98bf927). The top routed clean but failed four of the command's
+checks (slack, electrical, clocks and ir): hold at FF, a data slew, port
+skew, clock slew at TT and static IR drop at VSS. Flat timing fails hold on
+the same path, and the project's other checks pass. Each stands in
+`signoff/pending` with its cause. The last signed-off result is that of
+commit ea52a77, whose RTL had the collector's signed index.
 
 ## Targets and measured results
 
@@ -56,13 +56,13 @@ top-level timing figure is an estimate. Misses are in bold.
 
 Closed: the specification, interface, design review and integration notes in
 `doc/`; the reference model, RTL and both benches; the collector's grant
-index and the assertions across a short core reset, each with a test that
-fails on the RTL before 290bb6f; the proofs behind the port stage, the
-freeze commit, the tile's surviving mutant 23 and the scan inputs' false
+index and the pair delivery assertion across a short core reset, each with a
+test that fails on the RTL before 290bb6f; the proofs behind the port stage,
+the freeze commit, the tile's surviving mutant 23 and the scan inputs' false
 path; every flow stage at 8 threads fixed in the Makefile, and ECOs that
-choose their cells by timing queries (`runs/r13_closure.rst`); the
-hand-off views of both levels and their port check (`runs/r13_views.rst`);
-the tile's sign-off from a clean clone, which repeated across two machines
+choose their cells by timing queries (`runs/r13_closure.rst`); the hand-off
+views of both levels and their port check (`runs/r13_views.rst`); the tile's
+sign-off from a clean clone, which repeated across two machines
 (`runs/r14_prove.rst`, `runs/r15_collector.rst`).
 
 Open:
