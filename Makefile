@@ -235,9 +235,21 @@ $(eval $(call top_eco_stage,fix,flow/yabby_tsm/eco_fix.tcl,$(top_vt),vt,\
   $(top_eco_inputs) flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
 
 # Threshold swaps again for what the ECO's routing moved
-# Sign-off reads this variant's database and GDS.
 top_swap = $(call top_variant,swap)
 $(eval $(call top_eco_stage,swap,flow/yabby_tsm/eco_vt.tcl,$(top_fix),fix,$(top_eco_inputs),))
+
+# Closing ECO on the swapped top: clock slew, port skew, data slew from a
+# tile, IR drop and hold, each by a rule of flow/yabby_tsm/eco_close.tcl
+top_close = $(call top_variant,close)
+$(eval $(call top_eco_stage,close,flow/yabby_tsm/eco_close.tcl,$(top_swap),swap,\
+  $(top_eco_inputs) flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
+
+# Routed hold repair for the registers that the closing ECO's clock
+# changes made launch earlier
+# Sign-off reads this variant's database and GDS.
+top_trim = $(call top_variant,trim)
+$(eval $(call top_eco_stage,trim,flow/yabby_tsm/eco_trim.tcl,$(top_close),close,\
+  $(top_eco_inputs) flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
 
 # Closure goals of a level's final database, one corner and mode a session
 # ECO_GOALS_CORRUPT=setup asks for 1 ns of setup slack, a bad input on which
@@ -258,8 +270,8 @@ goals_run = failed=0; \
 tile-goals: $(call stamps,tsm_tile)/eco
 	$(call goals_run,tsm_tile,eco)
 
-top-goals: $(call stamps,yabby_tsm)/swap
-	$(call goals_run,yabby_tsm,swap)
+top-goals: $(call stamps,yabby_tsm)/trim
+	$(call goals_run,yabby_tsm,trim)
 
 # Sign-off of both levels, then flat timing and our own checks
 # Both runs use their default folders, where the top's levels check finds
@@ -271,7 +283,7 @@ FLAT_OUT = $(BUILD)/flat
 signoff-tile: tile-eco
 	timeout 4h signoff run signoff/tsm_tile.toml -j 4
 
-signoff-top: top-swap
+signoff-top: top-trim
 	timeout 6h signoff run signoff/yabby_tsm.toml -j 8
 
 # FLAT_CORRUPT=tile-reference takes the port budgets' reference register
@@ -302,13 +314,13 @@ signoff-tile-goals: $(call stamps,tsm_tile)/eco
 # another make would build a failed stage, such as the tile's ECO, again.
 signoff:
 	status=0; \
-	$(MAKE) -j2 -k signoff-tile-goals top-swap || status=1; \
-	if [ $(call stamps,yabby_tsm)/swap -nt $(call stamps,yabby_tsm)/swap.inputs ]; then \
+	$(MAKE) -j2 -k signoff-tile-goals top-trim || status=1; \
+	if [ $(call stamps,yabby_tsm)/trim -nt $(call stamps,yabby_tsm)/trim.inputs ]; then \
 	  $(MAKE) -j1 -k signoff-top top-goals || status=1; \
 	else \
 	  echo "make signoff: the top was not built, so it has no sign-off run"; status=1; \
 	fi; \
-	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_swap)/6_final.odb \
+	$(MAKE) -k flat-timing checks CHECK_TOP_ODB=$(top_trim)/6_final.odb \
 	  CHECK_TILE_ODB=$(call eco_results,tsm_tile)/6_final.odb || status=1; \
 	exit $$status
 

@@ -3,7 +3,7 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views_work
 VIEWS_TILE ?= $(call eco_results,tsm_tile)/6_final
-VIEWS_TOP ?= $(top_swap)/6_final
+VIEWS_TOP ?= $(top_trim)/6_final
 # Whole sign-off runs whose port timing make views-compare reads
 VIEWS_SIGNOFF ?= $(BUILD)/signoff
 VIEWS_TIMEOUT ?= 1h
