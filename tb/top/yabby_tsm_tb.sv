@@ -1790,6 +1790,67 @@ module yabby_tsm_tb;
     if (checked_windows != 28) begin
       fail($sformatf("reload: %0d of 28 windows checked", checked_windows));
     end
+
+    lone_pairs(118);
+  endtask
+
+  // Lone results at each step of the collector's search
+  // A burst of n pairs goes to tiles 0 to n - 1, so the lone pair that
+  // follows (tile 0) is the only request at step 9 - n after the last tile
+  // served. A step that misses it leaves the window stalled, since no other
+  // result comes to move the search on. The bin-12 segment has no partner and
+  // releases the burst, and the trailer releases the lone pair.
+  task automatic lone_pairs(input int first);
+    int segment_bins[3] = '{10, 12, 20};
+    logic [383:0] a_records[$];
+    logic [383:0] b_records[$];
+    segment_t segment;
+    track_t track;
+    int width;
+    int queued;
+    width = 1 << RESET_BIN_SHIFT;
+    for (int burst = 1; burst <= 8; burst++) begin
+      int number;
+      number = first + burst - 1;
+      a_records.delete();
+      b_records.delete();
+      foreach (segment_bins[i]) begin
+        track.y = record_random.range(-20000, 20000);
+        track.z = record_random.range(-20000, 20000);
+        track.phi = RESET_PHI_LO + segment_bins[i] * width + width / 2;
+        track.tan_lambda = record_random.range(-3000, 3000);
+        track.q_pt = record_random.range(-1200, 1200);
+        segment = maker.new_segment(1'b0, track);
+        a_records.push_back(segment_record(raw_params(1'b0, segment.track), number[7:0], 16'(i), segment.cov));
+        if (segment_bins[i] != 12) begin
+          repeat (segment_bins[i] == 10 ? burst : 1) begin
+            segment = maker.new_segment(1'b1, maker.jitter(track, 150, 150));
+            b_records.push_back(segment_record(raw_params(1'b1, segment.track), number[7:0], 16'(i), segment.cov));
+          end
+        end
+      end
+
+      // Burst, then the lone pair once every tile is done
+      queued = accepted_beats[0];
+      queue_window(1, b_records, number);
+      queue_records(0, a_records, 0, 2);
+      wait_accepted(0, queued + 6);
+
+      // A tile gives its result 121 cycles after the pair arrives
+      cycles(250);
+      queue_records(0, a_records, 2, 1);
+      queue_record(0, trailer_record(number[7:0]));
+      wait_idle();
+      if (!window_log.exists(number)) begin
+        fail($sformatf("lone pair after a burst of %0d: window %0d missing", burst, number));
+      end
+    end
+  endtask
+
+  task automatic test_lone_pairs();
+    time_limit = 60000.0;
+    start_run(129);
+    lone_pairs(130);
   endtask
 
   initial begin
@@ -1814,6 +1875,7 @@ module yabby_tsm_tb;
       "corners": test_corners();
       "full_store": test_full_store();
       "reload": test_reload();
+      "lone_pairs": test_lone_pairs();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
