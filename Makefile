@@ -249,7 +249,7 @@ $(eval $(call top_eco_stage,close,flow/yabby_tsm/eco_close.tcl,$(top_swap),swap,
 # Sign-off reads this variant's database and GDS.
 top_trim = $(call top_variant,trim)
 $(eval $(call top_eco_stage,trim,flow/yabby_tsm/eco_trim.tcl,$(top_close),close,\
-  $(top_eco_inputs) flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
+  $(top_eco_inputs) flow/yabby_tsm/grt.tcl flow/yabby_tsm/weaker_drive.tcl,$(yabby_tsm_route)))
 
 # Closure goals of a level's final database, one corner and mode a session
 # ECO_GOALS_CORRUPT=setup asks for 1 ns of setup slack, a bad input on which

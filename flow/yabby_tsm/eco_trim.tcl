@@ -34,6 +34,18 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 set_dont_use $delay_cells
 
+# Weaker drives where the repair gives up for want of setup room
+# On the closing ECO's database the repair left the head pointer's input
+# path from mt_ready at -0.8 ps of hold, with 15.5 ps of setup. Its INVx1
+# also starts the top's worst setup path (to u_mt_stage/slot1_valid, 13.1 ps
+# at SS on the run at 290bb6f), which INVxp67 in its place leaves at 8.5 ps
+# while the head gains 3 ps of hold (scratch timing on that run's layout and
+# parasitics); a buffer ahead of the head's pin would cost it about 12 ps of
+# setup. Paths through a swapped cell keep 5 ps of setup.
+source flow/yabby_tsm/weaker_drive.tcl
+set swaps [weaker_drive_repair $hold_margin 12.0 5.0]
+utl::info FLW 1055 "$swaps cells to a weaker drive"
+
 # Hold left under the margin gets one SLVT buffer ahead of its pin where the
 # setup slack keeps 12 ps over the setup goal, as in make top-fix
 set inserted 0
