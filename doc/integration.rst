@@ -13,7 +13,7 @@ the specification (Yabby-TSM specification).
 
 Every figure below comes from the signed-off databases. For the top that is
 the database after ``make top-headvt``, the last ECO stage of the flow as it
-stood then (it is now ``make top-swap``), with its whole sign-off run at commit
+stood then (it is now ``make top-trim``), with its whole sign-off run at commit
 ea52a77 (``runs/r12/signoff_top_whole.txt``). For the tile it is the rebuild
 from the tile sources of commit f5eaaa1 with its whole run
 (``runs/r12/signoff_tile_rebuilt.txt``). The project's own checks on the same
