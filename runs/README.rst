@@ -800,3 +800,23 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r15/xprop_netlist_traffic.txt (flops started at x: mt_valid unknown from cycle 115 through X pessimism); with flops started at random 0 or 1 the run passes, r15/checks.txt
+   * - Closing ECO on the 290bb6f build's swap database (make top-close), the command's slack, clocks, electrical and ir checks
+     - top
+     - sign-off (partial)
+     - +14.5
+     - 0
+     - -13.5 at SS
+     - \-
+     - 0
+     - \-
+     - r16_close.rst; r16/close_eco.txt; r16/close_partial_signoff.txt (clock slew, port skew, data slew and IR drop pass; 8 new hold misses)
+   * - Routed hold repair on that database (make top-trim), whole sign-off run with --record at af13e9e
+     - top
+     - sign-off
+     - +9.8
+     - 0
+     - +3.8
+     - \-
+     - 0
+     - 5,198.0 (cell_area_um2)
+     - r16_close.rst; r16/trim_eco.txt; r16/top_signoff.txt (SIGNOFF PASS, 29 checks); r16/top_goals.txt (goals missed)

@@ -18,18 +18,18 @@ yabby_tsm,bench_lanes,6
 yabby_tsm,bench_pairs_per_kcycle,310.9
 yabby_tsm,bench_workload_end_ns,26145.8
 yabby_tsm,bench_workload_start_ns,75.9
-yabby_tsm,cell_area_um2,5187.83
+yabby_tsm,cell_area_um2,5198.02
 yabby_tsm,core_area_um2,111065
 yabby_tsm,die_area_um2,111065
 yabby_tsm,die_aspect,5
 yabby_tsm,excepted_endpoints,199
 yabby_tsm,exceptions,17
-yabby_tsm,hold_slack_ns,0.002738
+yabby_tsm,hold_slack_ns,0.003847
 yabby_tsm,max_delays_ns,4.8888
 yabby_tsm,pair_rate_efficiency,1.5545
 yabby_tsm,period_ns,0.8888
-yabby_tsm,power_mw,220.949
-yabby_tsm,setup_slack_ns,0.003635
-yabby_tsm,synth_cells,23918
+yabby_tsm,power_mw,221.163
+yabby_tsm,setup_slack_ns,0.009841
+yabby_tsm,synth_cells,23964
 yabby_tsm,timed_endpoints,34278
-yabby_tsm,wire_length_um,699927
+yabby_tsm,wire_length_um,688574
