@@ -137,3 +137,24 @@ hold +3.8 ps at FF against +5, setup +9.8 ps against +10, and port skew
 further off the mean than the command does (35.8 ps). The head pointer's
 path has only the margin that INVxp67 gave it, and its INVx1 also starts
 the worst setup path, so the two goals trade against each other there.
+
+Flat timing and the project's checks
+------------------------------------
+
+Flat timing on the whole run's netlists and parasitics now passes in both
+modes at both corners, with setup +9.8 ps at SS and hold +3.7 ps at FF
+(``r16/checks.txt``), inside its goals of +5 and +3 ps. At 290bb6f it had
+failed hold at FF on the head pointer's path (-0.9 ps). Every other check
+of the project passed on the same databases: scan shift through all 17
+chains, the scan inputs' false path, the four-state runs of both levels
+(the top's traffic run on the netlist takes every tile's 14 results), the
+targets, the summed IR drop (1.565 % VDD, 1.656 % VSS) and the proofs.
+
+Not run
+-------
+
+The two new stages ran on the databases of the 290bb6f build in that
+clone. No ``make signoff`` from a clean clone has run through them, so the
+repeatability of their result across machines is not shown. The closing
+ECO's hold rule, its IR rule and the weaker-drive repair each acted on one
+case only.
