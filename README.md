@@ -124,6 +124,6 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
 `make ci` passed from a clean clone of commit d2ceb48 with an empty HOME in
-22 min 11 s; the commits after it change only the README, `runs/` and an own
-row of `signoff/pending`. A level is signed off only when its run of `signoff run
-signoff/NAME.toml` ends in SIGNOFF PASS.
+22 min 11 s. The commits after it change only the README, `runs/` and an
+own row of `signoff/pending`. A level is signed off only when its run of
+`signoff run signoff/NAME.toml` ends in SIGNOFF PASS.
