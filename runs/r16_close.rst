@@ -158,3 +158,16 @@ clone. No ``make signoff`` from a clean clone has run through them, so the
 repeatability of their result across machines is not shown. The closing
 ECO's hold rule, its IR rule and the weaker-drive repair each acted on one
 case only.
+
+Hand-off views
+--------------
+
+``make views`` wrote the hand-off views of both levels from the signed-off
+databases (the top's from ``make top-trim``) in 722 s, and ``make
+check-views`` passed (``r16/views.txt``). ``make views-compare`` read each
+view's port slacks against the whole sign-off runs. The numeric SDCs agree
+with sign-off to 0.0 ps on every data port. The top's Liberty model reads
+the data ports up to 177.4 ps optimistic (``mt_data[104]``; 203.6 ps at
+``mt_data[80]`` at r13). It reads ``rst_n`` up to 752.6 ps optimistic at SS,
+where sign-off's slack is 391.0 ps, and ``scan_in[14]`` up to 405.0 ps
+pessimistic. These two were not looked into.

@@ -96,8 +96,10 @@ Open:
   The netlist's reset run still starts every flop at `x`.
 - In the top, the tiles' `scan_in` pins see up to 1,807 ps of slew in the
   fix ECO's view, which the top's check cannot see through the views. The
-  block's Liberty is up to 203.6 ps optimistic on port paths
-  (`runs/r13_views.rst`).
+  hand-off views, written again from the signed-off databases, pass their
+  check. The block's Liberty reads its data ports up to 177.4 ps
+  optimistic, `rst_n` up to 752.6 ps optimistic at SS (sign-off slack
+  391.0 ps) and `scan_in[14]` 405.0 ps pessimistic (`runs/r16/views.txt`).
 - The integration notes give the figures of the databases signed off at
   ea52a77, before the collector mend.
 - The tile is larger than planned and its pair latency is 121 cycles
