@@ -820,3 +820,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - 0
      - 5,198.0 (cell_area_um2)
      - r16_close.rst; r16/trim_eco.txt; r16/top_signoff.txt (SIGNOFF PASS, 29 checks); r16/top_goals.txt (goals missed)
+   * - Hand-off views from the signed-off databases (make views, views-compare, check-views)
+     - both
+     - views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r16/views.txt (check-views passes; the top's Liberty reads data ports up to 177.4 ps optimistic, rst_n 752.6 ps)
