@@ -57,8 +57,8 @@ estimate.
 
 ## Closed and open
 
-Closed: the specification, interface, design review and integration notes in
-`doc/`; the reference model, RTL and both benches; the collector's grant
+Closed: the specification, interface and design review in `doc/`, and the
+integration notes apart from their figures; the reference model, RTL and both benches; the collector's grant
 index and the pair delivery assertion across a short core reset, each with a
 test that fails on the RTL before 290bb6f; the proofs behind the port stage,
 the freeze commit, the tile's surviving mutant 23 and the scan inputs' false
