@@ -17,7 +17,7 @@ The stages
 measure on the database, one rule for each item:
 
 - Clock slew. The flow loads only the slow and fast corners, and on the
-  290bb6f run every clock pin read less at TT than at SS (0.76 to 0.98 of
+  290bb6f run every clock pin read less at TT than at SS (0.66 to 0.98 of
   it), so a leaf is judged at SS against 58 ps. A leaf with SRAM clock pins
   gives each SRAM its own buffer beside the pin, fed from the leaf buffer's
   input. A leaf whose loads sit in a tight group far from the buffer has the

@@ -59,7 +59,7 @@ global_route -start_incremental
 # 1. Clock slew
 # The command checks clock slew at TT against 60 ps; the flow loads only
 # the slow and fast corners. On the run at 290bb6f every register and SRAM
-# clock pin read a lower slew at TT than at SS (0.76 to 0.98 of it), so a
+# clock pin read a lower slew at TT than at SS (0.66 to 0.98 of it), so a
 # clock pin within clock_slew_aim at the slow corner is within the limit at
 # TT. Two kinds of leaf were over: a tight group of registers 43 um from its
 # buffer (u_ctrl's drain clock), and a leaf that carries SRAM clock pins of
