@@ -11,13 +11,12 @@ the chip needs to place, power, clock and test the block. Ports and record
 formats are in the interface document (Yabby-TSM interface), and behaviour in
 the specification (Yabby-TSM specification).
 
-Every figure below comes from the signed-off databases. For the top that is
-the database after ``make top-headvt``, the last ECO stage of the flow as it
-stood then (it is now ``make top-trim``), with its whole sign-off run at commit
-ea52a77 (``runs/r12/signoff_top_whole.txt``). For the tile it is the rebuild
-from the tile sources of commit f5eaaa1 with its whole run
-(``runs/r12/signoff_tile_rebuilt.txt``). The project's own checks on the same
-databases are in ``runs/r12/checks_routed.txt``.
+Every figure below comes from the signed-off databases. For the tile that is
+the ``make signoff`` run of commit 290bb6f from a clean clone
+(``runs/r15/run_summary.txt``). For the top it is the database after ``make
+top-trim``, the last ECO stage of the flow, on that build, with its whole
+sign-off run at commit af13e9e (``runs/r16/top_signoff.txt``). The project's
+own checks on the same databases are in ``runs/r16/checks.txt``.
 
 Outline and pins
 ----------------
@@ -41,7 +40,7 @@ Views
 The block is handed over with the views below, and the match tile with the
 same set, because the block holds eight copies of it. ``make views`` writes
 both levels' views into ``build/views/`` from the signed-off databases, the
-top after ``make top-headvt`` and the tile after ``make tile-eco``. The top was
+top after ``make top-trim`` and the tile after ``make tile-eco``. The top was
 built and signed off against the tile's abstract and Liberty from ``make
 tile-abstract``, which come from the same tile database.
 
@@ -117,15 +116,21 @@ FF (0.77 V, 0 C).
        and ``make views-compare`` checks these views port by port.
 
 ``make views``, ``make views-compare`` and ``make check-views`` ran at commit
-4edf6a8 on those databases (run record "Hand-off views of both levels"). The
-stand-alone SDC gives sign-off's port slacks to 0.05 ps at every port, in both
-modes at SS and FF. The block's Liberty is optimistic by up to 57.7 ps of
-setup (``sb_data``) and 203.6 ps of hold (``mt_data``, whose one
-clock-to-output arc comes from its longest path), so the block's ports should
-be timed with its netlist, SPEF and SDC rather than its Liberty alone.
+af13e9e on those databases (run record "Closing ECO of the top after the
+collector mend", section Hand-off views). The stand-alone SDC gives sign-off's
+port slacks to 0.05 ps at every port of both levels, in both modes at SS and
+FF, except the block's scan inputs into the tiles (``scan_in[0]`` to
+``scan_in[15]``). There it differs from sign-off by up to 614.4 ps
+(``scan_in[14]``, setup in ``shift`` at SS), which has not been looked into.
+The block's Liberty is optimistic on the data ports by up to 56.1 ps of setup
+(``sa_data``) and 177.4 ps of hold (``mt_data``, whose one clock-to-output arc
+comes from its longest path). It reads ``rst_n`` up to 752.6 ps optimistic at
+SS, where sign-off's slack is 391.0 ps, and the hold of ``scan_in[14]`` up to
+405.0 ps pessimistic. The block's ports should therefore be timed with its
+netlist, SPEF and SDC rather than its Liberty alone.
 
 The DRC deck ran on 225 of the die's 1,125 windows in the top's whole run,
-and 111,391 markers in 17 rules that stock ASAP7 blocks also break were not
+and 109,739 markers in 16 rules that stock ASAP7 blocks also break were not
 judged. The chip's own DRC will see them. ASAP7 has no LVS deck, so LVS traced
 metal and vias to the cells' pins. The SRAMs were taken as their LEF pins, and
 the tiles were traced to their pins and checked inside by their own run.
@@ -143,7 +148,7 @@ VSS (the ``[power]`` table of the top's sign-off configuration, written by
 sparser one or another offset changes the figures below.
 
 Power at TT on the top bench's workload (``test=workload``, 26.2 us) is
-220.95 mW. It is an estimate. The activity comes from a run without cell
+221.16 mW. It is an estimate. The activity comes from a run without cell
 delays, which leaves out glitch power, and the SRAMs count only with their
 Liberty power and the 4 mW and 1 mW per macro that the specification assumes.
 
@@ -154,16 +159,16 @@ Liberty power and the 4 mW and 1 mW per macro that the specification assumes.
      - Power (mW)
      - Source
    * - Eight tiles
-     - 146.7 (18.33 each)
+     - 146.6 (18.32 each)
      - Tile whole run on the tile bench's workload
    * - Nine SRAMs
      - 58.5 (28.5 from Liberty, 30.0 assumed)
      - Top whole run, power by instance
    * - Top-level cells
-     - 15.7
+     - 16.1
      - Top whole run, power by instance
    * - Block
-     - 220.95
+     - 221.16
      - Top whole run
 
 Static IR drop is limited to 3% of 700 mV per rail, shared out as 1% for the
@@ -180,20 +185,20 @@ tile's worst drop to the top's drop at the tile pins.
      - VSS
    * - Tile alone
      - 1%
-     - 0.565% (3.95 mV)
-     - 0.598% (4.19 mV)
+     - 0.676% (4.73 mV)
+     - 0.632% (4.42 mV)
    * - Top at the tile pins (``u_tile7``)
      - \-
-     - 0.891% (6.24 mV)
-     - 1.028% (7.20 mV)
+     - 0.889% (6.22 mV)
+     - 1.024% (7.17 mV)
    * - Tile plus top
      - 3%
-     - 1.456%
-     - 1.626%
+     - 1.565%
+     - 1.656%
    * - Top, worst anywhere
      - 2%
-     - 1.466% (10.3 mV at a buffer of the tile clock trunk)
-     - 1.850% (12.9 mV at ``u_index_a``)
+     - 1.522% (10.7 mV at the ``clk`` leaf buffer ``clkbuf_leaf_2_clk``)
+     - 1.850% (13.0 mV at the SRAM of ``u_index_a``)
 
 Clocks
 ------
@@ -216,32 +221,32 @@ plus the insertion delay.
      - Port registers around it (ps)
    * - ``clk``
      - SS
-     - 713.5
-     - 43.3
+     - 726.7
+     - 36.7
    * - ``clk``
      - TT
-     - 548.6
-     - 32.6
+     - 560.1
+     - 31.9
    * - ``clk``
      - FF
-     - 456.0
-     - 40.4
+     - 466.4
+     - 35.8
    * - ``ring_clk``
      - SS
-     - 238.6
-     - 2.8
+     - 239.7
+     - 6.7
    * - ``ring_clk``
      - TT
-     - 182.9
-     - 4.8
+     - 183.6
+     - 3.6
    * - ``ring_clk``
      - FF
-     - 152.6
-     - 5.9
+     - 153.1
+     - 4.0
 
-The second column is the spread of the 794 ``clk`` port registers (42 for
+The second column is the spread of the 798 ``clk`` port registers (42 for
 ``ring_clk``) around the mean, which sign-off holds to 44.4 ps for ``clk`` and
-200 ps for ``ring_clk``. The worst clock slew is 55.5 ps at TT, against 60 ps.
+200 ps for ``ring_clk``. The worst clock slew is 54.1 ps at TT, against 60 ps.
 The tiles' registers are not in the mean.
 
 Skew that the chip may add
@@ -253,7 +258,7 @@ against the block's mean arrival by as much as the worst port path of that
 interface leaves. A neighbour clocked later by ``d`` costs ``d`` of setup on
 the block's inputs and ``d`` of hold on its outputs, and one clocked earlier
 the reverse. The slack of each port group, setup at SS and hold at FF, is
-from the top's whole run at ea52a77, read again group by group in OpenSTA
+from the top's whole run at af13e9e, read again group by group in OpenSTA
 with that run's database, parasitics and ``func.sdc``:
 
 .. list-table::
@@ -263,39 +268,40 @@ with that run's database, parasitics and ``func.sdc``:
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``sa_`` inputs
-     - +9.4
-     - +16.1
+     - +26.4
+     - +11.9
    * - ``sb_`` inputs
-     - +3.6
-     - +20.0
+     - +17.7
+     - +8.6
    * - ``sa_ready``, ``sb_ready``
-     - +119.6, +123.1
-     - +62.7, +73.0
+     - +64.1, +140.7
+     - +101.9, +63.0
    * - ``mt_`` outputs
-     - +24.8
-     - +81.9
+     - +60.1
+     - +63.7
    * - ``mt_ready``
-     - +23.9
-     - +19.5
+     - +9.8
+     - +3.8
    * - ``ring_si``, ``ring_shift``, ``ring_update``
-     - +1,572.8
-     - +95.0
+     - +1,569.9
+     - +79.9
    * - ``ring_so``
-     - +1,790.0
-     - +150.2
+     - +1,749.9
+     - +159.9
    * - ``scan_in``
      - not timed in this mode
-     - +20.0
+     - +22.2
    * - ``scan_out``
-     - +205.5
-     - +135.3
+     - +184.6
+     - +153.5
 
-So the side-A tracker may see its clock up to 9.4 ps later or 16.1 ps earlier
-than the block's mean arrival, the side-B tracker 3.6 ps later or 20.0 ps
-earlier, and the merged-track receiver 23.9 ps later or 19.5 ps earlier.
-``ring_clk`` tolerates 150 ps later and 95 ps earlier. The sector inputs leave
-the least, and the chip's clock plan has to keep both trackers' clocks within
-these few picoseconds of the block's.
+So the side-A tracker may see its clock up to 26.4 ps later or 11.9 ps earlier
+than the block's mean arrival, the side-B tracker 17.7 ps later or 8.6 ps
+earlier, and the merged-track receiver 9.8 ps later or 3.8 ps earlier.
+``ring_clk`` tolerates 159.9 ps later and 79.9 ps earlier. The merged-track
+interface and the sector inputs leave the least, and the chip's clock plan has
+to keep the clocks of both trackers and of the receiver within these few
+picoseconds of the block's.
 
 Resets
 ------
@@ -333,8 +339,8 @@ chain ``c`` and then through top ``clk`` flops on that tile's side, and leaves
 at ``scan_out[2t + c]``. Chain 16 holds the ``ring_clk`` flops. ASAP7's scan
 flop has only an inverted output, so a chain may invert its data, and a
 pattern must be compared with the polarity in the table. The lengths and
-polarities are from ``make check-scan-top`` on the routed netlists at
-ea52a77, which shifted a pattern through every chain.
+polarities are from ``make check-scan-top`` on the netlists of the signed-off
+databases, which shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +405,7 @@ cycle.
 
 We establish both on the signed-off netlist in two steps. First, assertions in
 the RTL hold in every run of the top bench (12 runs, all passing in the whole
-run at ea52a77, where a failed assertion fails the run):
+run at af13e9e, where a failed assertion fails the run):
 
 .. list-table::
    :header-rows: 1
@@ -445,18 +451,23 @@ therefore an estimate, and the command marks the SRAM paths as such.
 
 ``make flat-timing`` times the top with every tile copy in place of its view,
 from both whole runs' netlists and parasitics. It passes in both modes at SS
-and FF (func: setup +3.6 ps at SS, hold +0.6 ps at FF), at ea52a77 and again
-at f95a13b (``runs/r12/flat_timing.txt``). On the one path compared in detail
-(``u_tile7`` ``rs_data[31]`` to ``u_collect/result[103]``, before the last
-swaps) the view reads the tile's output 5.4 ps faster than the flat netlist:
-2.4 ps earlier at the tile's pin and 3.0 ps less in the top's cells after it,
-with the same required time (run record "Rebuild on a new machine, flat timing
-from the top's own registers"). Every port group of all eight tile copies was then compared (run record
-"Tile timing views against flat timing"). The views used for sign-off read
-input setup up to 125 ps optimistic, because the model's checks assumed an
-ideal input slew and left out the derates. Views written with slew tables,
-the derates and the tile's output wire are within 10 ps of flat timing on
-every input group and 15 ps on outputs, but no build has used them yet.
+and FF (func: setup +9.8 ps at SS, hold +3.7 ps at FF), as
+``runs/r16/checks.txt`` records.
+
+The views themselves were compared with flat timing on the earlier databases
+signed off at ea52a77, not on the current ones. There, on the one path
+compared in detail (``u_tile7`` ``rs_data[31]`` to ``u_collect/result[103]``,
+before the last swaps), the view read the tile's output 5.4 ps faster than the
+flat netlist: 2.4 ps earlier at the tile's pin and 3.0 ps less in the top's
+cells after it, with the same required time (run record "Rebuild on a new
+machine, flat timing from the top's own registers"). Every port group of all
+eight tile copies was then compared (run record "Tile timing views against
+flat timing"). The views then used for sign-off read input setup up to 125 ps
+optimistic, because the model's checks assumed an ideal input slew and left
+out the derates. Views written with slew tables, the derates and the tile's
+output wire came within 10 ps of flat timing on every input group and 15 ps
+on outputs. The build of 290bb6f writes the tile's views this way, and ``make
+view-accuracy`` has not been run on it.
 
 Match tile abstract
 -------------------

@@ -57,8 +57,8 @@ estimate.
 
 ## Closed and open
 
-Closed: the specification, interface and design review in `doc/`, and the
-integration notes apart from their figures; the reference model, RTL and both benches; the collector's grant
+Closed: the specification, interface, design review and integration notes in
+`doc/`; the reference model, RTL and both benches; the collector's grant
 index and the pair delivery assertion across a short core reset, each with a
 test that fails on the RTL before 290bb6f; the proofs behind the port stage,
 the freeze commit, the tile's surviving mutant 23 and the scan inputs' false
@@ -100,8 +100,9 @@ Open:
   check. The block's Liberty reads its data ports up to 177.4 ps
   optimistic, `rst_n` up to 752.6 ps optimistic at SS (sign-off slack
   391.0 ps) and `scan_in[14]` 405.0 ps pessimistic (`runs/r16/views.txt`).
-- The integration notes give the figures of the databases signed off at
-  ea52a77, before the collector mend.
+- The integration notes' comparison of the tile's views with flat timing is
+  still that of the databases signed off at ea52a77, and `make
+  view-accuracy` has not run on the current build.
 - The tile is larger than planned and its pair latency is 121 cycles
   against 40 to 70. No release has been made.
 
@@ -126,6 +127,6 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
 `make ci` passed from a clean clone of commit d2ceb48 with an empty HOME in
-22 min 11 s. The commits after it change only the README, `runs/` and an
-own row of `signoff/pending`. A level is signed off only when its run of
+22 min 11 s. The commits after it change only documents, `runs/`, an own
+row of `signoff/pending` and a comment in `flow/yabby_tsm/eco_close.tcl`. A level is signed off only when its run of
 `signoff run signoff/NAME.toml` ends in SIGNOFF PASS.
