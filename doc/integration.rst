@@ -454,20 +454,14 @@ from both whole runs' netlists and parasitics. It passes in both modes at SS
 and FF (func: setup +9.8 ps at SS, hold +3.7 ps at FF), as
 ``runs/r16/checks.txt`` records.
 
-The views themselves were compared with flat timing on the earlier databases
-signed off at ea52a77, not on the current ones. There, on the one path
-compared in detail (``u_tile7`` ``rs_data[31]`` to ``u_collect/result[103]``,
-before the last swaps), the view read the tile's output 5.4 ps faster than the
-flat netlist: 2.4 ps earlier at the tile's pin and 3.0 ps less in the top's
-cells after it, with the same required time (run record "Rebuild on a new
-machine, flat timing from the top's own registers"). Every port group of all
-eight tile copies was then compared (run record "Tile timing views against
-flat timing"). The views then used for sign-off read input setup up to 125 ps
-optimistic, because the model's checks assumed an ideal input slew and left
-out the derates. Views written with slew tables, the derates and the tile's
-output wire came within 10 ps of flat timing on every input group and 15 ps
-on outputs. The build of 290bb6f writes the tile's views this way, and ``make
-view-accuracy`` has not been run on it.
+The tile's views were compared with flat timing pin by pin (``make
+view-accuracy``: every pin of all eight copies on its worst path, setup at SS
+and hold at FF, view minus flat). On the current databases every group agrees
+within 9.1 ps of slack. The data groups agree within 4.6 ps (``rs_data``
+outputs 4.5 ps pessimistic at SS), ``rst_n`` within 7.2 ps, and the scan
+outputs within 9.1 ps (``runs/r16/view_accuracy.txt``). The scan inputs
+were compared only for hold at FF, on the 16 rows that have a timed path
+there. None of their 32 rows at SS has one.
 
 Match tile abstract
 -------------------

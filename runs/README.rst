@@ -830,3 +830,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r16/views.txt (check-views passes; the top's Liberty reads data ports up to 177.4 ps optimistic, rst_n 752.6 ps)
+   * - Tile views against flat timing on the current build (make view-accuracy)
+     - tile in top
+     - views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r16/view_accuracy.txt (every group within 9.1 ps of slack, data groups within 4.6 ps)

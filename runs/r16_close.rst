@@ -171,3 +171,7 @@ the data ports up to 177.4 ps optimistic (``mt_data[104]``; 203.6 ps at
 ``mt_data[80]`` at r13). It reads ``rst_n`` up to 752.6 ps optimistic at SS,
 where sign-off's slack is 391.0 ps, and ``scan_in[14]`` up to 405.0 ps
 pessimistic. These two were not looked into.
+
+``make view-accuracy`` on the same build compared the tile's views with
+flat timing pin by pin in 719 s (``r16/view_accuracy.txt``). Every group
+agrees within 9.1 ps of slack, and the data groups within 4.6 ps.

@@ -100,9 +100,6 @@ Open:
   check. The block's Liberty reads its data ports up to 177.4 ps
   optimistic, `rst_n` up to 752.6 ps optimistic at SS (sign-off slack
   391.0 ps) and `scan_in[14]` 405.0 ps pessimistic (`runs/r16/views.txt`).
-- The integration notes' comparison of the tile's views with flat timing is
-  still that of the databases signed off at ea52a77, and `make
-  view-accuracy` has not run on the current build.
 - The tile is larger than planned and its pair latency is 121 cycles
   against 40 to 70. No release has been made.
 
