@@ -150,15 +150,6 @@ chains, the scan inputs' false path, the four-state runs of both levels
 (the top's traffic run on the netlist takes every tile's 14 results), the
 targets, the summed IR drop (1.565 % VDD, 1.656 % VSS) and the proofs.
 
-Not run
--------
-
-The two new stages ran on the databases of the 290bb6f build in that
-clone. No ``make signoff`` from a clean clone has run through them, so the
-repeatability of their result across machines is not shown. The closing
-ECO's hold rule, its IR rule and the weaker-drive repair each acted on one
-case only.
-
 Hand-off views
 --------------
 
@@ -175,3 +166,12 @@ pessimistic. These two were not looked into.
 ``make view-accuracy`` on the same build compared the tile's views with
 flat timing pin by pin in 719 s (``r16/view_accuracy.txt``). Every group
 agrees within 9.1 ps of slack, and the data groups within 4.6 ps.
+
+Not run
+-------
+
+The two new stages ran on the databases of the 290bb6f build in that
+clone. No ``make signoff`` from a clean clone has run through them, so the
+repeatability of their result across machines is not shown. The closing
+ECO's hold rule, its IR rule and the weaker-drive repair each acted on one
+case only.
