@@ -173,5 +173,5 @@ Not run
 The two new stages ran on the databases of the 290bb6f build in that
 clone. No ``make signoff`` from a clean clone has run through them, so the
 repeatability of their result across machines is not shown. The closing
-ECO's hold rule, its IR rule and the weaker-drive repair each acted on one
-case only.
+ECO's hold rule swapped nothing, and its IR rule and the weaker-drive
+repair each acted on one case only.
