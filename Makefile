@@ -242,7 +242,7 @@ $(eval $(call top_eco_stage,swap,flow/yabby_tsm/eco_vt.tcl,$(top_fix),fix,$(top_
 # tile, IR drop and hold, each by a rule of flow/yabby_tsm/eco_close.tcl
 top_close = $(call top_variant,close)
 $(eval $(call top_eco_stage,close,flow/yabby_tsm/eco_close.tcl,$(top_swap),swap,\
-  $(top_eco_inputs) flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl,$(yabby_tsm_route)))
+  $(top_eco_inputs) flow/yabby_tsm/clock_lib.tcl flow/yabby_tsm/grt.tcl flow/yabby_tsm/weaker_drive.tcl,$(yabby_tsm_route)))
 
 # Routed hold repair for the registers that the closing ECO's clock
 # changes made launch earlier

@@ -175,3 +175,12 @@ clone. No ``make signoff`` from a clean clone has run through them, so the
 repeatability of their result across machines is not shown. The closing
 ECO's hold rule swapped nothing, and its IR rule and the weaker-drive
 repair each acted on one case only.
+
+After the run, the closing ECO's hold rule was moved into
+``flow/yabby_tsm/weaker_drive.tcl``, which ``make top-trim`` already used,
+with the same floors. Run up to its route on the same swap database, the
+script before and after the move touched the same 16 nets and changed the
+same 7 cells (``r16/close_refactor_dry.txt``), as the stage's route had
+(``FLW-0968``), so the signed-off database stands for the script as
+committed. The port-register rule and the hold-buffer step still repeat
+code of ``eco_fix.tcl``.

@@ -344,101 +344,12 @@ utl::info FLW 1042 [format "IR drop: %s moves 10 um left, off the rail it shares
 # room that the head pointer's input path lacks (FLW-1013). A cell on the
 # worst short path to such an endpoint is swapped for a weaker drive of the
 # same function, threshold and footprint (INVx1 to INVxp67 or INVxp33),
-# strongest first, while the setup slack through it stays over setup_floor.
-# On the run at 290bb6f, INVxp67 in place of the INVx1 on that path read
-# +2.1 ps of hold at FF and +15.1 ps of setup at SS at the endpoint.
-proc drive_of {name} {
-  if {![regexp {^(.+?)x(\d*)(?:p(\d+))?(f?)_ASAP7_75t_(SL|L|R)$} $name -> stem whole part f flavour]} {
-    return ""
-  }
-  set value [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0 : double("0.$part"))}]
-  return [list $stem $value $f $flavour]
-}
-proc weaker_cells {cell} {
-  set master [get_property $cell ref_name]
-  set drive [drive_of $master]
-  if {$drive eq ""} {
-    return {}
-  }
-  lassign $drive stem value f flavour
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  set found {}
-  foreach lib_cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$flavour] {
-    set name [get_name $lib_cell]
-    set other [drive_of $name]
-    set db_master [[ord::get_db] findMaster $name]
-    if {$other eq "" || [lindex $other 0] ne $stem || $db_master eq "NULL" || [$db_master getWidth] != $width} {
-      continue
-    }
-    if {[lindex $other 1] < $value} {
-      lappend found [list [lindex $other 1] $lib_cell]
-    }
-  }
-  return [lmap entry [lsort -real -decreasing -index 0 $found] {lindex $entry 1}]
-}
-proc endpoint_slacks {pin} {
-  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
-}
-set downsized 0
-# Endpoints first: a path object does not outlive the next cell change.
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
-  set endpoint [get_property $path endpoint]
-  if {![get_property $endpoint is_port]} {
-    lappend endpoints [get_full_name $endpoint]
-  }
-}
-foreach name $endpoints {
-  lassign [endpoint_slacks [get_pins $name]] setup hold
-  set path [lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0]
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
-      lappend cells [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-  set done 0
-  foreach cell_name $cells {
-    if {$done} {
-      break
-    }
-    set cell [get_cells $cell_name]
-    set master [[sta::sta_to_db_inst $cell] getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-      continue
-    }
-    set original [get_lib_cells -of_objects $cell]
-    foreach lib_cell [weaker_cells $cell] {
-      replace_cell $cell $lib_cell
-      lassign [endpoint_slacks [get_pins $name]] new_setup new_hold
-      set through $new_setup
-      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        set slack [get_property $output slack_max]
-        if {$slack ne "" && $slack < $through} {
-          set through $slack
-        }
-      }
-      if {$new_hold > $hold && $new_setup >= $setup_floor && $through >= $setup_floor} {
-        utl::info FLW 1043 [format "Hold %.1f ps at %s: %s from %s to %s, now hold %.1f ps, setup %.1f ps" $hold $name \
-          $cell_name [get_name $original] [get_name $lib_cell] $new_hold $new_setup]
-        touch_cell [sta::sta_to_db_inst $cell]
-        incr downsized
-        set hold $new_hold
-        set original $lib_cell
-        if {$new_hold >= $hold_margin} {
-          set done 1
-          break
-        }
-      } else {
-        replace_cell $cell $original
-      }
-    }
-  }
-  if {!$done} {
-    utl::warn FLW 1044 [format "Hold %.1f ps at %s stays under %.1f ps" $hold $name $hold_margin]
-  }
-}
+# strongest first, while the setup slack at the endpoint and through the
+# cell stays over setup_floor (flow/yabby_tsm/weaker_drive.tcl). On the run
+# at 290bb6f, INVxp67 in place of the INVx1 on that path read +2.1 ps of
+# hold at FF and +15.1 ps of setup at SS at the endpoint.
+source flow/yabby_tsm/weaker_drive.tcl
+set downsized [weaker_drive_repair $hold_margin $setup_floor $setup_floor]
 utl::info FLW 1045 "Hold: $downsized cells to a weaker drive"
 
 report_worst_slack -max

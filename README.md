@@ -86,7 +86,13 @@ Open:
   databases of the 290bb6f build in the same clone, not from one `make
   signoff` run from a clean clone. The closing ECO names the two clock
   buffers of its IR drop rule, and stops if they no longer stand stacked at
-  a row's end.
+  a row's end. Its clock-slew and IR rules mend on the routed top what the
+  clock tree step leaves (SRAM clock pins on shared leaves, large buffers
+  stacked at row ends); the tree step itself does not avoid them yet.
+- The closing ECO's port-register rule and the routed hold repair's buffer
+  step repeat code of `flow/yabby_tsm/eco_fix.tcl`. Moving it into one
+  library changes the inputs of the signed-off `make top-fix` stage, so it
+  waits for the next rebuild of the top.
 - The mend of the table's two assertions has no failing test. The top's
   mutant 6 changes only results that the specification leaves undefined in
   test mode.
