@@ -1548,6 +1548,17 @@ module yabby_tsm_tb;
     short_core_resets(60);
   endtask
 
+  // Random track at a given angle, drawn from the record stream
+  function automatic track_t random_track(int phi);
+    track_t track;
+    track.y = record_random.range(-20000, 20000);
+    track.z = record_random.range(-20000, 20000);
+    track.phi = phi;
+    track.tan_lambda = record_random.range(-3000, 3000);
+    track.q_pt = record_random.range(-1200, 1200);
+    return track;
+  endfunction
+
   // Core reset pulses of one, two and three clk edges while pairs are being
   // issued, each followed by a lone trailer a side and a window of ten
   // segments. The abandoned window has 40 segments a side on the same 40
@@ -1574,11 +1585,7 @@ module yabby_tsm_tb;
         a_records.delete();
         b_records.delete();
         for (int k = 0; k < 40; k++) begin
-          track.y = record_random.range(-20000, 20000);
-          track.z = record_random.range(-20000, 20000);
-          track.phi = RESET_PHI_LO + 20 * width + 2000 + 60 * k;
-          track.tan_lambda = record_random.range(-3000, 3000);
-          track.q_pt = record_random.range(-1200, 1200);
+          track = random_track(RESET_PHI_LO + 20 * width + 2000 + 60 * k);
           segment = maker.new_segment(1'b0, track);
           a_records.push_back(segment_record(raw_params(1'b0, track), number[7:0], 16'(k), segment.cov));
           segment = maker.new_segment(1'b1, track);
@@ -1755,11 +1762,7 @@ module yabby_tsm_tb;
       a_records.delete();
       b_records.delete();
       foreach (segment_bins[i]) begin
-        track.y = record_random.range(-20000, 20000);
-        track.z = record_random.range(-20000, 20000);
-        track.phi = RESET_PHI_LO + segment_bins[i] * width + width / 2;
-        track.tan_lambda = record_random.range(-3000, 3000);
-        track.q_pt = record_random.range(-1200, 1200);
+        track = random_track(RESET_PHI_LO + segment_bins[i] * width + width / 2);
         segment = maker.new_segment(1'b0, track);
         a_records.push_back(segment_record(raw_params(1'b0, segment.track), number[7:0], 16'(i), segment.cov));
         if (segment_bins[i] == 10 || segment_bins[i] == 15) begin
@@ -1815,11 +1818,7 @@ module yabby_tsm_tb;
       a_records.delete();
       b_records.delete();
       foreach (segment_bins[i]) begin
-        track.y = record_random.range(-20000, 20000);
-        track.z = record_random.range(-20000, 20000);
-        track.phi = RESET_PHI_LO + segment_bins[i] * width + width / 2;
-        track.tan_lambda = record_random.range(-3000, 3000);
-        track.q_pt = record_random.range(-1200, 1200);
+        track = random_track(RESET_PHI_LO + segment_bins[i] * width + width / 2);
         segment = maker.new_segment(1'b0, track);
         a_records.push_back(segment_record(raw_params(1'b0, segment.track), number[7:0], 16'(i), segment.cov));
         if (segment_bins[i] != 12) begin
