@@ -840,3 +840,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r16/view_accuracy.txt (every group within 9.1 ps of slack, data groups within 4.6 ps)
+   * - The command's bench, coverage, mutants and gate-level checks after the bench's random_track function (fdf1be7)
+     - top
+     - function
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r16/bench_refactor.txt (all pass; control mutants 20 of 20; bench logs equal to the whole run's)

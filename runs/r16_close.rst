@@ -167,6 +167,23 @@ pessimistic. These two were not looked into.
 flat timing pin by pin in 719 s (``r16/view_accuracy.txt``). Every group
 agrees within 9.1 ps of slack, and the data groups within 4.6 ps.
 
+After the run
+-------------
+
+The closing ECO's hold rule was moved into
+``flow/yabby_tsm/weaker_drive.tcl``, which ``make top-trim`` already used,
+with the same floors. Run up to its route on the same swap database, the
+script before and after the move touched the same 16 nets and changed the
+same 7 cells (``r16/close_refactor_dry.txt``), as the stage's route had
+(``FLW-0968``), so the signed-off database stands for the script as
+committed. The port-register rule and the hold-buffer step still repeat
+code of ``eco_fix.tcl``.
+
+The bench's track draws were then gathered into one function. The command's
+bench, coverage, mutants and gate-level checks passed again on it, and its
+12 bench logs equal those of the whole run apart from run times, with
+mutants 90 and 101 caught (``r16/bench_refactor.txt``).
+
 Not run
 -------
 
@@ -175,12 +192,3 @@ clone. No ``make signoff`` from a clean clone has run through them, so the
 repeatability of their result across machines is not shown. The closing
 ECO's hold rule swapped nothing, and its IR rule and the weaker-drive
 repair each acted on one case only.
-
-After the run, the closing ECO's hold rule was moved into
-``flow/yabby_tsm/weaker_drive.tcl``, which ``make top-trim`` already used,
-with the same floors. Run up to its route on the same swap database, the
-script before and after the move touched the same 16 nets and changed the
-same 7 cells (``r16/close_refactor_dry.txt``), as the stage's route had
-(``FLW-0968``), so the signed-off database stands for the script as
-committed. The port-register rule and the hold-buffer step still repeat
-code of ``eco_fix.tcl``.
