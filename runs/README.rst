@@ -850,3 +850,13 @@ DRC from the router. A dash means the run did not reach that stage.
      - \-
      - \-
      - r16/bench_refactor.txt (all pass; control mutants 20 of 20; bench logs equal to the whole run's)
+   * - The command's bench, coverage and mutants with the bench's high_bins windows, and its bench on a copy without the feeder's next_high_bin assignment (RTL of 96f45cd)
+     - top
+     - function
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r17_high_bins.rst; r17/function.txt (all pass; mutants 29 of 30 and 20 of 20); r17/line_fault_bench.txt (96f45cd's bench passes the fault, the new one fails it)

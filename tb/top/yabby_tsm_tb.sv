@@ -1728,6 +1728,89 @@ module yabby_tsm_tb;
         fail($sformatf("test setup: window %0d should store 256 and drop 12 on side %s", number, full == 0 ? "A" : "B"));
       end
     end
+
+    high_bins(82);
+  endtask
+
+  // Bin above the highest raw bin
+  // Only a segment that the step carries up over the edge of the highest raw
+  // bin lands in bin max_raw + 1. The feeder writes that bin's list to the
+  // bin index from its top live slot, at the trailer or when a later raw bin
+  // lies three or more bins higher. Each window has one such crossing on one
+  // side, either last or followed by a pair four bins up, and its partner on
+  // the other side, so a lost or misplaced index entry changes the merged
+  // records. The entries go to bins 7, 34 and 59, which differ in bit 0 and
+  // in bits 5 to 1.
+  task automatic high_bins(input int first);
+    int low_bins[3] = '{6, 33, 58};
+    logic [383:0] records[2][$];
+    segment_t crossing;
+    segment_t partner;
+    segment_t segment;
+    track_t track;
+    int width;
+    int number;
+    width = 1 << RESET_BIN_SHIFT;
+    number = first;
+    foreach (low_bins[i]) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int followed = 0; followed < 2; followed++) begin
+          int boundary;
+          boundary = RESET_PHI_LO + (low_bins[i] + 1) * width;
+          records[0].delete();
+          records[1].delete();
+
+          // Plain pair in the bin below
+          track = random_track(RESET_PHI_LO + low_bins[i] * width + width / 2);
+          for (int s = 0; s < 2; s++) begin
+            segment = maker.new_segment(s == 1, s == 0 ? track : maker.jitter(track, 120, 120));
+            records[s].push_back(segment_record(raw_params(s == 1, segment.track), number[7:0], 16'(3 * s), segment.cov));
+          end
+
+          // Crossing, raw bin low_bins[i] and bin low_bins[i] + 1 on its own side
+          track = random_track(boundary + 600);
+          track.q_pt = q_for_turn(side == 1, 900);
+          crossing = maker.new_segment(side == 1, track);
+          partner = maker.new_segment(side == 0, maker.jitter(track, 120, 120));
+          if ((raw_angle(side == 1, track) - RESET_PHI_LO) / width != low_bins[i]
+              || (raw_angle(side == 0, partner.track) - RESET_PHI_LO) / width != low_bins[i] + 1) begin
+            fail($sformatf("test setup: window %0d crossing misses its bins", number));
+          end
+          if (maker.chi_of(side == 0 ? crossing : partner, side == 0 ? partner : crossing, RESET_GATE) >= RESET_GATE) begin
+            fail($sformatf("test setup: window %0d crossing pair fails the gate", number));
+          end
+          records[side].push_back(segment_record(raw_params(side == 1, crossing.track), number[7:0], 16'(1), crossing.cov));
+          records[1 - side].push_back(segment_record(raw_params(side == 0, partner.track), number[7:0], 16'(4),
+                                                     partner.cov));
+
+          // Pair four bins up, which shifts every live bin out at once
+          if (followed == 1) begin
+            track = random_track(RESET_PHI_LO + (low_bins[i] + 4) * width + width / 2);
+            for (int s = 0; s < 2; s++) begin
+              segment = maker.new_segment(s == 1, s == 0 ? track : maker.jitter(track, 120, 120));
+              records[s].push_back(segment_record(raw_params(s == 1, segment.track), number[7:0], 16'(2 + 3 * s),
+                                                  segment.cov));
+            end
+          end
+
+          queue_window(0, records[0], number);
+          queue_window(1, records[1], number);
+          number++;
+        end
+      end
+    end
+    wait_idle();
+    for (int n = first; n < number; n++) begin
+      if (!window_log.exists(n)) begin
+        fail($sformatf("high bins: window %0d missing", n));
+      end
+    end
+  endtask
+
+  task automatic test_high_bins();
+    time_limit = 60000.0;
+    start_run(139);
+    high_bins(140);
   endtask
 
   // Two lone pairs some cycles apart reach idle tiles, which start them at
@@ -1875,6 +1958,7 @@ module yabby_tsm_tb;
       "full_store": test_full_store();
       "reload": test_reload();
       "lone_pairs": test_lone_pairs();
+      "high_bins": test_high_bins();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

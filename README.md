@@ -68,7 +68,10 @@ views of both levels and their port check (`runs/r13_views.rst`); the tile's
 sign-off from a clean clone, which repeated across two machines
 (`runs/r14_prove.rst`, `runs/r15_collector.rst`); the top's sign-off at the
 current RTL after its closing ECO, with the grant search's two surviving
-control mutants now caught by the bench (`runs/r16_close.rst`).
+control mutants now caught by the bench (`runs/r16_close.rst`); the
+feeder's write-back of bin `max_raw + 1` from its top live slot, whose
+windows at the end of the bench's `full_store` run fail on a one-line fault
+in its address that the bench of 96f45cd passed (`runs/r17_high_bins.rst`).
 
 Open:
 
@@ -106,6 +109,10 @@ Open:
   check. The block's Liberty reads its data ports up to 177.4 ps
   optimistic, `rst_n` up to 752.6 ps optimistic at SS (sign-off slack
   391.0 ps) and `scan_in[14]` 405.0 ps pessimistic (`runs/r16/views.txt`).
+- The bench's `high_bins` windows have passed the command's bench,
+  coverage and mutant checks at the RTL of the signed-off build, but not
+  its gate-level check, which needs the netlists of a full build. The top's
+  sign-off at af13e9e ran the bench before them.
 - The tile is larger than planned and its pair latency is 121 cycles
   against 40 to 70. No release has been made.
 
