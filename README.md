@@ -136,6 +136,6 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `make top-route-repeat`, `make tile-goals`, `make top-goals` | Two detailed routes of the top compared, and the closure goals of each level in one-corner sessions |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
-`make ci` passed from a clean clone of commit fdf1be7 with an empty HOME in
-22 min 0 s. The commits after it change only the README and `runs/`. A level is signed off only when its run of
+`make ci` passed from a clean clone of commit 4f116d6 with an empty HOME in
+24 min 21 s. The commits after it change only the README. A level is signed off only when its run of
 `signoff run signoff/NAME.toml` ends in SIGNOFF PASS.
