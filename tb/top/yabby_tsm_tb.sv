@@ -1732,6 +1732,20 @@ module yabby_tsm_tb;
     high_bins(82);
   endtask
 
+  // Pair of records in the middle of a bin
+  function automatic void close_pair(input int bin, input int number, input int identifier, output logic [383:0] pair[2]);
+    track_t track;
+    segment_t segment;
+    int width;
+    width = 1 << RESET_BIN_SHIFT;
+    track = random_track(RESET_PHI_LO + bin * width + width / 2);
+    for (int side = 0; side < 2; side++) begin
+      segment = maker.new_segment(side == 1, side == 0 ? track : maker.jitter(track, 120, 120));
+      pair[side] = segment_record(raw_params(side == 1, segment.track), number[7:0], 16'(identifier + 3 * side),
+                                  segment.cov);
+    end
+  endfunction
+
   // Bin above the highest raw bin
   // Only a segment that the step carries up over the edge of the highest raw
   // bin lands in bin max_raw + 1. The feeder writes that bin's list to the
@@ -1744,9 +1758,9 @@ module yabby_tsm_tb;
   task automatic high_bins(input int first);
     int low_bins[3] = '{6, 33, 58};
     logic [383:0] records[2][$];
+    logic [383:0] pair[2];
     segment_t crossing;
     segment_t partner;
-    segment_t segment;
     track_t track;
     int width;
     int number;
@@ -1761,11 +1775,9 @@ module yabby_tsm_tb;
           records[1].delete();
 
           // Plain pair in the bin below
-          track = random_track(RESET_PHI_LO + low_bins[i] * width + width / 2);
-          for (int s = 0; s < 2; s++) begin
-            segment = maker.new_segment(s == 1, s == 0 ? track : maker.jitter(track, 120, 120));
-            records[s].push_back(segment_record(raw_params(s == 1, segment.track), number[7:0], 16'(3 * s), segment.cov));
-          end
+          close_pair(low_bins[i], number, 0, pair);
+          records[0].push_back(pair[0]);
+          records[1].push_back(pair[1]);
 
           // Crossing, raw bin low_bins[i] and bin low_bins[i] + 1 on its own side
           track = random_track(boundary + 600);
@@ -1785,12 +1797,9 @@ module yabby_tsm_tb;
 
           // Pair four bins up, which shifts every live bin out at once
           if (followed == 1) begin
-            track = random_track(RESET_PHI_LO + (low_bins[i] + 4) * width + width / 2);
-            for (int s = 0; s < 2; s++) begin
-              segment = maker.new_segment(s == 1, s == 0 ? track : maker.jitter(track, 120, 120));
-              records[s].push_back(segment_record(raw_params(s == 1, segment.track), number[7:0], 16'(2 + 3 * s),
-                                                  segment.cov));
-            end
+            close_pair(low_bins[i] + 4, number, 2, pair);
+            records[0].push_back(pair[0]);
+            records[1].push_back(pair[1]);
           end
 
           queue_window(0, records[0], number);
