@@ -67,6 +67,11 @@ logic, with mutant 6 (a clock gate's test enable inside a tile) still the
 survivor. The throughput figure is unchanged at 310.9 pairs per 1000
 cycles, since ``workload`` did not change.
 
+The plain pairs of ``high_bins`` then moved into one function
+(a8b9bd0). Its twelve bench logs and the fault's ``full_store`` log were
+equal to these apart from run times, and ``make ci`` passed from a clean
+clone of a8b9bd0 with the mutants again at 29 of 30 and 20 of 20.
+
 Not run
 -------
 

@@ -69,8 +69,8 @@ sign-off from a clean clone, which repeated across two machines
 (`runs/r14_prove.rst`, `runs/r15_collector.rst`); the top's sign-off at the
 current RTL after its closing ECO, with the grant search's two surviving
 control mutants now caught by the bench (`runs/r16_close.rst`); the
-feeder's write-back of bin `max_raw + 1` from its top live slot, whose
-windows at the end of the bench's `full_store` run fail on a one-line fault
+bench's `high_bins` windows at the end of `full_store`, which close bin
+`max_raw + 1` from the feeder's top live slot and fail on a one-line fault
 in its address that the bench of 96f45cd passed (`runs/r17_high_bins.rst`).
 
 Open:
@@ -136,6 +136,6 @@ SymbiYosys and the ASAP7 kit that comes with the flow scripts.
 | `make top-route-repeat`, `make tile-goals`, `make top-goals` | Two detailed routes of the top compared, and the closure goals of each level in one-corner sessions |
 | `python3 scripts/tile_schedule.py --check` | Builds and checks the tile schedule for every `LANES` from 6 to 10 |
 
-`make ci` passed from a clean clone of commit 4f116d6 with an empty HOME in
-24 min 21 s. The commits after it change only the README. A level is signed off only when its run of
+`make ci` passed from a clean clone of commit a8b9bd0 with an empty HOME in
+25 min 36 s. The commits after it change only the README and `runs/`. A level is signed off only when its run of
 `signoff run signoff/NAME.toml` ends in SIGNOFF PASS.
